@@ -1,0 +1,166 @@
+================================================================
+XRE die-failure rebuild engine: interface
+================================================================
+
+1 Ports
+=======
+
+1.1 Handshake
+-------------
+
+Every data port of XRE is a valid/ready handshake on the rising edge of
+``clk``. A transfer happens at the edge at which valid and ready are both
+high. The following rules hold at every port.
+
+- A sender keeps valid high and its data unchanged from the cycle in which
+  valid rises until the transfer.
+- A receiver may hold ready low as long as it likes, and may wait for valid
+  before it raises ready.
+- XRE's receiving ports (``ing*``, ``hrq``) drive ready from a register.
+  Ready may be high while valid is low, and a transfer in the cycle after
+  ready falls is never taken.
+- XRE's sending ports (``cmd``, ``eg``, ``map``) raise valid whenever they
+  hold data, whatever ready is, and take a new word in the cycle after a
+  transfer.
+
+1.2 Reset at the ports
+----------------------
+
+The following table gives the level of each handshake output during and
+after its domain's reset.
+
+================== ====================== =============================================
+Output             While in reset         After release
+================== ====================== =============================================
+ing*_ready         low from the assertion high once initialized (256 cycles of zero
+                                          fill after the synchronizer releases)
+hrq_ready          low from the assertion high once initialized
+cmd_valid          low from the assertion high when a command is issued
+eg_valid           low from the assertion high when a drain starts
+map_valid          low from the assertion high when a record is queued
+apb_pready         low from the assertion high for the first access, two ``pclk``
+                                          cycles after ``presetn`` rises at the latest
+apb_pslverr        low from the assertion with ``apb_pready`` only
+irq                low from the assertion as the interrupt registers give
+================== ====================== =============================================
+
+A transfer offered to an input port while its ready is low is not taken
+and must be held by the sender. Data held in XRE at the assertion of a
+reset is lost.
+
+1.3 Ingress
+-----------
+
+Port n takes the member chunks of dies 8n to 8n+7 in the order in which
+their commands left the command port, 512 beats each, with ``ingN_last``
+on beat 511 and ``ingN_tag`` constant over the chunk. Gaps between beats
+are allowed. A port takes at most one beat per cycle, and its ready falls
+only when its queue is full, because the slot's bank is busy with another
+port's word, or because the head beat waits for a reservation (spec,
+section 6.2). Each accepted beat is either XORed into its slot or
+discarded. Discarded beats are counted and are never visible elsewhere.
+
+1.4 Command
+-----------
+
+One command per member, in the order of spec section 5.4. A turn's
+commands leave at its start, one per cycle while ``cmd_ready`` is high. The
+flash fabric may take commands at any rate, and the schedule waits for it.
+
+1.5 Host request
+----------------
+
+A request is taken whenever ``hrq_ready`` is high. ``hrq_ready`` is low
+while the 128-entry host queue is full and until initialization ends.
+Requests are kept while ``CTRL.ENABLE`` is 0 and start only when it is 1.
+
+1.6 Egress and map update
+-------------------------
+
+A chunk leaves as 256 consecutive transfers on ``eg_*``, with no other
+chunk's rows between them, followed by its record on ``map_*``. Records
+leave in the order of their chunks. Either port may be held by its ready
+for any time. The block never drops or repeats a row or record.
+
+1.7 APB3
+--------
+
+Accesses follow APB3: ``apb_psel`` with ``apb_penable`` low for the setup
+cycle, then ``apb_penable`` high until ``apb_pready``. A ``pclk`` register
+completes in the first access cycle. A ``clk`` register or remap entry
+crosses to the ``clk`` domain and back, and completes after 4 to 8
+``pclk`` cycles while ``clk`` runs at 1.1 GHz. ``apb_prdata`` is valid in
+the cycle with ``apb_pready`` of a read. ``apb_pslverr`` is high in that
+cycle when the access was refused, and a refused write changes nothing.
+
+The conditions for ``apb_pslverr`` are given in the following table.
+
+====================================== =======================================
+Access                                 Result
+====================================== =======================================
+Unmapped address                       ``apb_pslverr``, nothing changes
+``clk`` register or remap entry while  ``apb_pslverr`` in the first access
+``CLK_STATE.INIT`` is 0                cycle, nothing changes
+``clk`` register or remap entry when   ``apb_pslverr``, a write may or may not
+the ``clk`` reset is seen during it    have taken effect
+Any other access                       OKAY
+====================================== =======================================
+
+1.8 Interrupt
+-------------
+
+``irq`` is a level, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It
+is synchronous to ``pclk``. A status bit stays set until it is written
+with 1. An event in the same cycle as that write leaves the bit set.
+
+2 Requests that meet
+====================
+
+The outcome where two requests meet on one address or resource is given
+in the following table. Where the order is free, every outcome listed is
+correct and a checker must accept each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two ingress ports have words for one bank in the same cycle
+     - The port earlier in the position order of spec section 5.4 is
+       granted. The other waits, and its ready falls once its queue is
+       full. Both words are XORed into the slot, and the result does not
+       depend on the order.
+   * - Two words of one row reach a bank back to back
+     - The second word is XORed with the result of the first, which is
+       forwarded before it is written. The row holds the XOR of both.
+   * - A beat for a slot in DRAIN
+     - It waits if it carries the slot's reserved generation, and is
+       discarded and counted if it carries any other.
+   * - A beat for a slot whose watchdog expires in that cycle
+     - The order is free. The beat is XORed in or discarded, and the slot
+       is failed either way.
+   * - An APB access to the remap table during the zero fill
+     - Refused with ``apb_pslverr``, because ``CLK_STATE.INIT`` is 0
+       until the fill has ended. The fill is never disturbed.
+   * - An APB remap write and a member lookup of the same entry
+     - Commands issued after the access completes use the new entry.
+       A command of a turn in progress during the access may use the
+       old or the new entry.
+   * - A host request and the sweep on one stripe
+     - Both are rebuilt separately. Each gives a chunk and a record with
+       its own host bit, in the order in which the stripes started.
+   * - ``CTRL.START`` while ``STATUS.SWEEP_BUSY`` is 1 or ``ENABLE`` is 0
+     - Ignored.
+   * - ``SWEEP_FIRST`` greater than ``SWEEP_LAST`` at ``START``
+     - The sweep has no stripe. It ends at once and sets ``SWEEP_DONE``.
+   * - ``CTRL.ENABLE`` cleared while stripes are in progress
+     - Stripes already started finish. No new stripe starts.
+   * - A ``RELOC_BASE`` write while a chunk drains
+     - The order is free. That chunk's record carries the old or the new
+       pointer, and the next record follows the one it carries.
+   * - A counter read while it counts
+     - The value in the ``clk`` cycle in which the access is performed.
+   * - Two slots finish in the same cycle
+     - The lower slot drains first.
+   * - A reset while a word is in a bank pipeline or a row in egress
+     - The word or row is lost. The zero fill clears every slot.
