@@ -88,8 +88,8 @@ for any time. The block never drops or repeats a row or record.
 Accesses follow APB3: ``apb_psel`` with ``apb_penable`` low for the setup
 cycle, then ``apb_penable`` high until ``apb_pready``. A ``pclk`` register
 completes in the first access cycle. A ``clk`` register or remap entry
-crosses to the ``clk`` domain and back, and completes after 4 to 8
-``pclk`` cycles while ``clk`` runs at 1.1 GHz. ``apb_prdata`` is valid in
+crosses to the ``clk`` domain and back, and completes after 5 ``pclk``
+cycles while ``clk`` runs at 1.1 GHz, or in 2 when it is refused. ``apb_prdata`` is valid in
 the cycle with ``apb_pready`` of a read. ``apb_pslverr`` is high in that
 cycle when the access was refused, and a refused write changes nothing.
 
@@ -98,7 +98,7 @@ The conditions for ``apb_pslverr`` are given in the following table.
 ====================================== =======================================
 Access                                 Result
 ====================================== =======================================
-Unmapped address                       ``apb_pslverr``, nothing changes
+Unmapped or unaligned address          ``apb_pslverr``, nothing changes
 ``clk`` register or remap entry while  ``apb_pslverr`` in the first access
 ``CLK_STATE.INIT`` is 0                cycle, nothing changes
 ``clk`` register or remap entry when   ``apb_pslverr``, a write may or may not

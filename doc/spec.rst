@@ -358,10 +358,10 @@ The APB3 register map is given in the following table. Addresses are byte
 addresses of 32-bit registers. Registers marked ``pclk`` are always
 accessible. Every access to a ``clk`` register or to the remap table
 completes with ``apb_pslverr`` while the ``pclk`` domain does not see the
-``clk`` domain initialized (``CLK_STATE.INIT`` is 0). Such an access takes
-at least four ``pclk`` cycles, since it crosses to the ``clk`` domain and
-back. An access to an unmapped address completes with ``apb_pslverr`` and
-changes nothing. Bits not listed read 0 and ignore writes.
+``clk`` domain initialized (``CLK_STATE.INIT`` is 0). Such an access
+crosses to the ``clk`` domain and back, and takes five ``pclk`` cycles with
+``clk`` at 1.1 GHz. An access to an unmapped or unaligned address completes with
+``apb_pslverr`` and changes nothing. Bits not listed read 0 and ignore writes.
 
 ============= ================ ====== ====== =================================================
 Address       Name             Domain Access Contents
@@ -397,13 +397,21 @@ The reset values are 0, except ``ACTIVE_SLOTS`` (``SLOTS``) and
 stores the nearer bound. ``DEAD_DIE``, ``SWEEP_FIRST``, ``SWEEP_LAST``,
 ``ACTIVE_SLOTS``, ``HOST_RATIO`` and ``WATCHDOG`` must be written only
 while ``STATUS.IDLE`` is 1. ``START`` while ``SWEEP_BUSY`` is 1, or while
-``ENABLE`` is 0, is ignored. ``STATUS.IDLE`` is 1 when every slot is FREE
-with no reservation, no command is waiting and the host queue is empty.
+``ENABLE`` is 0, is ignored. A write of ``CTRL`` with both ``ENABLE`` and
+``START`` set starts a sweep. ``STATUS.IDLE`` is 1 when no sweep is busy,
+every slot is FREE with no reservation, no command is waiting and the host
+queue is empty. ``HOST_RATIO`` counts the sweep stripes started since the
+last host stripe, across sweeps, so a host request queued at the end of a
+sweep goes first in the next.
 
 ``IRQ_STATUS`` bits are set by events and cleared by writing 1.
-``CLK_RESET`` is set whenever the ``pclk`` domain sees the ``clk`` domain
-in reset, so it is also set after power-up. ``INIT_DONE`` is set when the
-``pclk`` domain sees initialization end. ``CHUNK_FAILED`` is set for every
+``CLK_RESET`` is set in every ``pclk`` cycle in which the ``pclk`` domain
+sees the ``clk`` domain in reset or not initialized, so it is also set
+after power-up. ``INIT_DONE`` is set when the ``pclk`` domain, out of its
+own reset, sees initialization end. ``DISCARD``, ``CHUNK_FAILED`` and
+``SWEEP_DONE`` events cross from ``clk`` at most once every 16 ``clk``
+cycles, so events closer together set the bit once. ``irq`` follows
+``IRQ_STATUS`` one ``pclk`` cycle later. ``CHUNK_FAILED`` is set for every
 record with ``crc_ok`` at 0. ``SWEEP_DONE`` is set when the last stripe of
 a sweep has been drained.
 
@@ -496,9 +504,11 @@ APB3 and irq   2.5 ns        2.5 ns
 
 Every input is registered in the first flop behind its pin and every
 output comes from a flop, except the ready inputs of the sending ports.
-``eg_ready`` drives the load enables of 131 output flops through a buffer
-tree in 909 - 410 - 27 = 472 ps, and ``cmd_ready`` and ``map_ready`` do the
-same for 65 flops each.
+``eg_ready`` drives the load enables of the 131 egress output flops
+through a buffer tree in 909 - 410 - 27 = 472 ps. ``cmd_ready`` drives
+about 42 flops, because the command register loads its data only when a
+new command arrives, and ``map_ready`` drives the valid flop alone, because
+the map queue reads a record only into an empty output register.
 
 9 Manufacturability rules
 =========================
