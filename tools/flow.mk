@@ -1,0 +1,181 @@
+# ==============================================================================
+# flow.mk    Synthesis and layout stages, with their tools
+# ==============================================================================
+
+SYNTHESIS      := gatesyn
+LAYOUT         := laypnr
+EQUIVALENCE    := eqcheck
+FLOW_THREADS   ?= 8
+FLOW_CPUS      ?= 0-7
+RUN            := taskset -c $(FLOW_CPUS)
+LAYOUT_RUN      = $(RUN) $(LAYOUT) -threads $(FLOW_THREADS) -exit
+
+export FLOW_THREADS
+
+# A stage runs again only when the content of its inputs changes: each
+# stage depends on a hash file that is rewritten only when the hash moves.
+define content_hash
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ && \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(FLOW)/hash/synth.sha: $(RTL) design.json tools/synth.tcl $(SDC_ALL) FORCE
+	$(content_hash)
+
+$(FLOW)/synth/xre.v: $(FLOW)/hash/synth.sha
+	@mkdir -p $(@D) $(FLOW)/logs
+	printf '%s\n' $(RTL) > $(FLOW)/synth/files.f
+	rm -rf $(FLOW)/synth/stages
+	$(RUN) $(SYNTHESIS) tools/synth.tcl $(FLOW)/synth $(FLOW)/synth/files.f $(SDC) \
+	    > $(FLOW)/logs/synth.log 2>&1 || (tail -20 $(FLOW)/logs/synth.log; exit 1)
+	grep -E 'FLOW-040|PROOF-001' $(FLOW)/logs/synth.log
+
+.PHONY: synth
+synth: $(FLOW)/synth/xre.v
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# $(1) stage, $(2) input file whose content the stage reads, $(3) its scripts
+define layout_stage
+$(FLOW)/hash/$(1).sha: $(2) $(3) flow/config.tcl $(SDC_ALL) FORCE
+	$$(content_hash)
+
+$(FLOW)/$(1)/xre.def: $(FLOW)/hash/$(1).sha
+	@mkdir -p $$(@D) $(FLOW)/logs
+	FLOW_IN=$$(basename $(2)) FLOW_NETLIST=$(2) FLOW_SDC=$(SDC) FLOW_OUT=$(FLOW)/$(1)/xre \
+	    $$(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 \
+	    || (tail -20 $(FLOW)/logs/$(1).log; exit 1)
+
+.PHONY: $(1)
+$(1): $(FLOW)/$(1)/xre.def
+endef
+
+$(eval $(call layout_stage,floorplan,$(FLOW)/synth/xre.v,flow/floorplan.tcl))
+$(eval $(call layout_stage,power_grid,$(FLOW)/floorplan/xre.def,flow/power_grid.tcl))
+$(eval $(call layout_stage,scan_swap,$(FLOW)/power_grid/xre.def,flow/scan_swap.tcl flow/scan.tcl))
+$(eval $(call layout_stage,place_global,$(FLOW)/scan_swap/xre.def,flow/place_global.tcl flow/scan.tcl flow/padding.tcl))
+$(eval $(call layout_stage,place_detail,$(FLOW)/place_global/xre.def,flow/place_detail.tcl flow/padding.tcl))
+
+.PHONY: place
+place: place_detail
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+$(FLOW)/place_detail/xre.png: $(FLOW)/place_detail/xre.def scripts/layout_image.tcl
+	IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_image.tcl \
+	    > $(FLOW)/logs/image.log 2>&1
+
+.PHONY: image
+image: $(FLOW)/place_detail/xre.png
+
+# ------------------------------------------------------------------------------
+# Checks of the placed design
+# ------------------------------------------------------------------------------
+
+# $(1) name, $(2) database or layout, $(3) script, $(4) environment
+define run_check
+	@mkdir -p $(FLOW)/logs
+	$(4) $(RUN) $(LAYOUT) -exit $(3) > $(FLOW)/logs/$(1).log 2>&1 \
+	    || (grep -E 'MISS|FAILED|Error|ERROR' $(FLOW)/logs/$(1).log | head -40; exit 1)
+	grep -E 'PASSED' $(FLOW)/logs/$(1).log
+endef
+
+.PHONY: check-floorplan
+check-floorplan: $(FLOW)/place_detail/xre.def
+	$(call run_check,check_floorplan,$<,scripts/check_floorplan.tcl,CHECK_DEF=$<)
+
+.PHONY: check-constraints
+check-constraints: $(FLOW)/place_global/xre.def
+	$(call run_check,check_func,,scripts/check_constraints.tcl,CHECK_DB=$(FLOW)/place_global/xre.odb CHECK_SDC=constraints/func.sdc)
+	$(call run_check,check_shift,,scripts/check_constraints.tcl,CHECK_DB=$(FLOW)/place_global/xre.odb CHECK_SDC=constraints/shift.sdc)
+
+# Each bad input must make its check fail.
+CHECK_CASES := constraints_unmatched constraints_unconstrained
+
+.PHONY: check-cases
+check-cases: $(FLOW)/place_global/xre.def
+	@mkdir -p $(FLOW)/logs
+	@for case in $(CHECK_CASES); do \
+	    if CHECK_DB=$(FLOW)/place_global/xre.odb CHECK_SDC=tests/cases/$$case.sdc \
+	        $(RUN) $(LAYOUT) -exit scripts/check_constraints.tcl > $(FLOW)/logs/case_$$case.log 2>&1; \
+	    then echo "$$case: check passed a bad input"; exit 1; \
+	    else echo "$$case: fails as it must"; fi; \
+	done
+	@if CHECK_DEF=$(FLOW)/place_global/xre.def CHECK_EDIT=tests/cases/floorplan_unmirrored.tcl \
+	    $(RUN) $(LAYOUT) -exit scripts/check_floorplan.tcl > $(FLOW)/logs/case_floorplan_unmirrored.log 2>&1; \
+	then echo "floorplan_unmirrored: check passed a bad input"; exit 1; \
+	else grep MISS $(FLOW)/logs/case_floorplan_unmirrored.log; echo "floorplan_unmirrored: fails as it must"; fi
+
+# ------------------------------------------------------------------------------
+# Continuous integration: through global placement, then equivalence
+# ------------------------------------------------------------------------------
+
+.PHONY: ci-flow
+ci-flow: $(FLOW)/place_global/xre.def
+	$(call run_check,ci_floorplan,,scripts/check_floorplan.tcl,CHECK_DEF=$(FLOW)/place_global/xre.def)
+	$(call run_check,ci_func,,scripts/check_constraints.tcl,CHECK_DB=$(FLOW)/place_global/xre.odb CHECK_SDC=constraints/func.sdc)
+	$(call run_check,ci_shift,,scripts/check_constraints.tcl,CHECK_DB=$(FLOW)/place_global/xre.odb CHECK_SDC=constraints/shift.sdc)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the last netlist of ci-flow against the RTL
+# ------------------------------------------------------------------------------
+
+EQUIVALENCE_DIR := $(realpath build)/flow/equivalence
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+    $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_256x32 fakeram_256x64, \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+comma := ,
+
+.PHONY: equivalence
+equivalence: $(FLOW)/place_global/xre.def
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/golden $(EQUIVALENCE_DIR)/netlist
+	$(RUN) $(SYNTHESIS) ref --top xre $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	    --remove-port scan_out -o $(EQUIVALENCE_DIR)/golden/xre.v \
+	    --findings $(EQUIVALENCE_DIR)/golden/findings.txt $(RTL) > $(FLOW)/logs/eqcheck_ref.log 2>&1
+	python3 tools/eqcheck_netlist.py $(FLOW)/place_global/xre.v $(EQUIVALENCE_DIR)/netlist/xre.v scan_out
+	cp -r $(FLOW)/synth/stages $(EQUIVALENCE_DIR)/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['golden/xre.v', 'golden/xre.v.boxes']" \
+	    "  - ['netlist/xre.v', 'golden/xre.v.boxes']" \
+	    "verilog_design1_top: 'xre'" \
+	    "verilog_design2_top: 'xre'" \
+	    "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SLOW_LIBS) $(MACRO_LIBS)))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['clk', 'pclk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "ignored_cells: [TAPCELL_ASAP7_75t_L]" \
+	    "hints: ['stages']" \
+	    "threads: $(FLOW_THREADS)" \
+	    "budget_wall_s: 3600" \
+	    "report_json: report.json" \
+	    > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && $(RUN) $(EQUIVALENCE) --config job.yaml > $(realpath build)/flow/logs/eqcheck.log 2>&1 \
+	    || (tail -30 $(realpath build)/flow/logs/eqcheck.log; exit 1)
+	tail -5 $(FLOW)/logs/eqcheck.log
+
+# ------------------------------------------------------------------------------
+# Early sign-off on the placed layout
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff-early
+signoff-early: $(FLOW)/place_detail/xre.def
+	signoff run signoff/xre.toml --early $< > $(FLOW)/logs/signoff_early.log 2>&1 \
+	    || (tail -40 $(FLOW)/logs/signoff_early.log; exit 1)
+	tail -3 $(FLOW)/logs/signoff_early.log
