@@ -1,0 +1,21 @@
+# ==============================================================================
+# Makefile    Build of the xre block from its committed sources
+# ==============================================================================
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+FLOW     := build/flow
+RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC      := constraints/func.sdc
+SDC_ALL  := $(wildcard constraints/*.sdc)
+
+include tools/flow.mk
+-include tools/sim.mk
+
+.PHONY: all
+all: place
+
+.PHONY: clean
+clean:
+	rm -rf $(FLOW)

@@ -1,0 +1,282 @@
+..
+   ==========================================================================
+   floorplan.rst    Floorplan, constraints and layout targets of xre
+   ==========================================================================
+
+XRE Floorplan and Constraints
+=============================
+
+The block ``xre`` is laid out as one level on ASAP7. Data enters at the
+south edge, is accumulated in a row of eight SRAM pairs across the middle
+of the core, and leaves at the north edge. The figures below are derived
+from the synthesized netlist at ``SLOTS`` = 8 and checked on the placed
+design by ``scripts/check_floorplan.tcl``. Figures that rest on the SRAMs'
+typical-only timing views are estimates.
+
+1 Outline
+---------
+
+The core is a 3:2 rectangle sized for 50% utilization of cells and macros.
+The floorplan script sums the cell and macro areas of the netlist as it
+reads it, so the outline follows the netlist. The derivation at
+``SLOTS`` = 8 is given in the following table.
+
+=====================================  ==================  ================
+Quantity                               Rule                Value
+=====================================  ==================  ================
+SRAM area                              8 x 1,404.48 +      12,650 um2
+                                       361.15 + 351.12 +
+                                       702.24 um2
+Cell area of the synthesized netlist   LEF sizes           5,888 um2
+Core area                              (cells + SRAMs)     37,076 um2
+                                       / 0.50
+Core width                             sqrt(1.5 x area)    235.8 um
+Core height                            width / 1.5         157.1 um
+Die margin                             each side           1.08 um
+=====================================  ==================  ================
+
+The placed design holds 6,947 um2 of cells, so utilization rises from 50%
+to 52.9% through scan, repair and buffering.
+
+2 Macro Row
+-----------
+
+The accumulators stand in one row in pairs. Because every pin of the kit's
+SRAMs lies on the west edge of the unmirrored view, the left macro of each
+pair is mirrored (MY), so that both pin edges face a shared logic channel.
+The backs of neighbouring pairs are one halo apart. The remap table closes
+the row at the west end with its pins toward the west edge, and the map
+queue closes it at the east end, mirrored, with its pins toward the east
+edge. The row width is derived in the following table.
+
+=====================================  ==================  ================
+Part                                   Count x width       Width
+=====================================  ==================  ================
+Pin channels at both ends              2 x 6.0 um          12.00 um
+Remap table (fakeram7_256x32)          1 x 8.36 um         8.36 um
+Map queue (fakeram_256x64)             1 x 16.72 um        16.72 um
+Halos beside the end macros            2 x 2.0 um          4.00 um
+Pairs: two accumulators and a channel  4 x 45.44 um        181.76 um
+Halos between pairs                    3 x 2.0 um          6.00 um
+Row                                                        228.84 um
+=====================================  ==================  ================
+
+The row is centred in the 235.8 um core, so each end channel is 9.5 um wide
+on the placed design. Above eight slots the row no longer fits beside the
+end macros, and the script moves the remap table and the map queue to the
+two ends of the north band.
+
+The row is placed at 55% of the free height from the south edge, because
+the south band holds the ingress FIFOs, the crossbar, the bank input
+registers, the walker and the command port. The bands are given in the
+following table.
+
+=================  ==========  ===============================================
+Band               Height      Contents
+=================  ==========  ===============================================
+South              40.2 um     Ingress, crossbar, bank input, walker, command,
+                               host queue (fakeram7_128x64) in the south-west
+                               corner with its pins toward the west edge
+Macro row          84.0 um     Accumulators, channels, remap table, map queue
+North              32.9 um     Gather, CRC, egress, map update
+=================  ==========  ===============================================
+
+Every macro has a 2 um halo in which no row is left. M1 to M4 are blocked
+over the macros by their own views, so the crossbar and gather buses cross
+them on M5 to M7.
+
+3 Channel Density
+-----------------
+
+Each shared channel is 12 um wide and 84 um tall. It holds the read-data
+register, forwarding multiplexer, XOR, result register, clock gate and hold
+buffers of its two banks. The placed cell area inside each channel is given
+in the following table.
+
+======  ========
+Pair    Density
+======  ========
+0       33.9%
+1       35.6%
+2       34.7%
+3       36.6%
+======  ========
+
+The check fails above 70%, which leaves room for the hold buffers and the
+growth through clock tree synthesis and routing.
+
+4 Pins
+------
+
+Pins are placed by interface on the edges given in the following table.
+South and north pins are on M5, west and east pins on M4.
+
+===================  =======  ================================================
+Interface            Edge     Place
+===================  =======  ================================================
+Ingress port n       South    Under accumulator pair n
+Command              South    West of pair 0
+``clk``, ``rst_n``   South    Within 2 um of the middle
+Egress               North    60 um centred on the middle
+Map update           North    East of egress
+Host request         West     Lower third, beside the host queue
+APB, ``irq``,        West     Upper two thirds
+``pclk``,
+``presetn``
+Scan                 East     Whole edge
+===================  =======  ================================================
+
+5 Port Budgets
+--------------
+
+Port delays count from the mean clock arrival at the registers, so that
+they follow the clock tree once it is built. The budgets by interface,
+input and output alike, and the time left inside the block, are given in
+the following table.
+
+=================  ========  ======  ====================================
+Interface          Budget    Clock   Left inside (period - budget
+                                     - setup uncertainty)
+=================  ========  ======  ====================================
+Ingress            365 ps    clk     517 ps
+Host request       455 ps    clk     427 ps
+Command            410 ps    clk     472 ps
+Egress             410 ps    clk     472 ps
+Map update         500 ps    clk     382 ps
+APB, ``irq``       2,500 ps  pclk    2,350 ps
+Scan chains 0-7    30% of    clk     in ``func`` 609 ps
+                   period
+Scan chain 8       30% of    pclk    in ``func`` 3,350 ps
+                   period
+=================  ========  ======  ====================================
+
+Every input is driven by a BUFx4 LVT cell, the output stage of a
+neighbouring block. Every output carries 3 fF, about three ASAP7 input
+pins and 10 um of wire, and has a 150 ps transition limit so that its
+budget holds at the pin. ``rst_n`` and ``presetn`` are asynchronous: each
+reaches only its reset synchronizer, and the wire is bounded to one
+``clk`` period without a hold check.
+
+6 Clocks and Modes
+------------------
+
+The clocks of both modes are given in the following table. ``clk`` and
+``pclk`` are asynchronous. Every crossing is bounded to one ``clk``
+period with ``set_max_delay -ignore_clock_latency`` and has no hold check.
+
+=======  ===========  ===========  ===================  ===========
+Clock    ``func``     ``shift``    Setup uncertainty    Hold
+=======  ===========  ===========  ===================  ===========
+clk      909 ps       10 ns        27 ps                8 ps
+pclk     5 ns         10 ns        3% of the period     8 ps
+=======  ===========  ===========  ===================  ===========
+
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. Cells and nets
+carry 5% early and late derates, and the SRAMs 10%.
+
+7 Stage Budgets
+---------------
+
+A register-to-register path at 909 ps has 909 - 27 - 30 (setup) - 100
+(clock to output) = 752 ps for logic and wire. The stages that the
+architecture fixes are budgeted in the following table.
+
+=========================  ===============================  ===========
+Stage                      Content                          Budget left
+=========================  ===============================  ===========
+SRAM read (edge 2 to 3)    240 ps clock to output with      582 ps of
+                           derate, wire to the channel      wire
+                           register, 30 ps setup
+SRAM write (edge 5)        Result register to SRAM pins,    687 ps
+                           55 ps SRAM setup
+XOR (edge 4)               2-to-1 multiplexer, one XOR2     about 600 ps
+CRC-32C update             At most 7 XOR2 levels            about 400 ps
+Crossbar, gather           About 200 um, registered at      about 500 ps
+                           both ends
+``eg_ready`` to enables    Buffer tree to 131 loads         472 ps
+=========================  ===============================  ===========
+
+Placed timing at SS, with scan flops, clock gates, derates and
+uncertainty and before the clock tree, must be within 5% of the period
+(no worse than -45 ps).
+
+8 Clock Tree Targets
+--------------------
+
+Insertion delay at every flop and at the clock pins of all eleven macros
+must be at most 350 ps, and skew at most 80 ps. The tree is built for
+300 ps and 50 ps, so that the climb of the trunk to M6 and M7 and the
+derates stay inside the limits. The clock enters at the middle of the
+south edge, and above the leaf buffers it routes on M6 and M7 only,
+clear of the reserved M7 tracks.
+
+9 Power Grid
+------------
+
+The grid layers are given in the following table. The supply pins of the
+block are the M9 straps.
+
+=======  ===============  ===========  ===========  ==========================
+Layer    Use              Width        Pitch        Note
+=======  ===============  ===========  ===========  ==========================
+M1, M2   Rails            0.018 um     0.54 um      Follow the rows
+M4       SRAM rails       (macro)      (macro)      Joined from M5
+M5       Straps           0.12 um      5.4 um
+M6       Straps           0.288 um     5.4 um
+M7       Straps           0.032 um     4.096 um     One track wide, in the
+                                                    middle of a free group
+M8       Mesh             1.6 um       20 um
+M9       Mesh, pins       1.6 um       20 um
+=======  ===============  ===========  ===========  ==========================
+
+V6 arrays use a 0.078 um cut pitch and V8 arrays 0.114 um, to keep their
+spacing. Static IR drop must stay within 2% per rail, with 2.0 mW on each
+accumulator SRAM and 1.0 mW on each other SRAM.
+
+10 Manufacturability Rules
+--------------------------
+
+The rules are applied by the layout scripts to the design, not to the kit
+files. Their implementation is given in the following table.
+
+==============================  ==================================================
+Rule                            Implementation
+==============================  ==================================================
+Every fourth M7 track reserved  A routing blockage of one track width over the
+                                full height on tracks 0, 4, 8 and so on of the
+                                M7 grid (930 of 3,719); no M7 strap overlaps one
+One site of padding beside      Padding of one site left and right on every
+clock gates and cells with six  master with six or more signal pins and on every
+or more signal pins             clock gate, found from the libraries (180
+                                masters) and set before every legalization
+Clock above the leaf buffers    Layer range M6 to M7 on the trunk nets
+on M6 and M7
+==============================  ==================================================
+
+11 Scan
+-------
+
+Plain flops are swapped for SDFH flops after the floorplan. SDFH has the
+same D, CLK and QN pins as DFFHQN, so each register keeps its polarity,
+and the chain runs from QN to SI, so that every stage inverts the shifted
+data. Both stages of every synchronizer are found from the netlist (the
+first reads only registers of the other clock, the second only a first
+stage) and stay plain flops. The reset synchronizers use flops with an
+asynchronous clear, which have no scan twin.
+
+After global placement the scan flops of each clock are cut into bands of
+equal count from north to south, one chain each. A chain enters at the
+east edge, runs west through the upper half of its band and back east
+through the lower half. The chains are given in the following table.
+
+===========  ======  ==============  =========================
+Chains       Clock   Ports           Flops each
+===========  ======  ==============  =========================
+0 to 7       clk     ``scan_in[i]``  1,294 to 1,295
+                     ``scan_out[i]``
+8            pclk    ``scan_in[8]``  98
+                     ``scan_out[8]``
+===========  ======  ==============  =========================
+
+``scan_en`` drives every SE pin and the test enable of every clock gate
+through a buffer tree built by the placement repair.

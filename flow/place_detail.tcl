@@ -1,0 +1,52 @@
+# ==============================================================================
+# place_detail.tcl    Electrical repair, timing repair and legal placement
+# ==============================================================================
+
+source flow/config.tcl
+source flow/padding.tcl
+
+read_db $::env(FLOW_IN).odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# repair_design also builds the buffer trees of scan_en and the ready inputs.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+
+# ------------------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------------------
+
+apply_placement_padding
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set reports [file dirname $::env(FLOW_OUT)]/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+write_db  $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def
+write_verilog $::env(FLOW_OUT).v
