@@ -70,8 +70,8 @@ flash fabric may take commands at any rate, and the schedule waits for it.
 1.5 Host request
 ----------------
 
-A request is taken whenever ``hrq_ready`` is high. ``hrq_ready`` is low
-while the 128-entry host queue is full and until initialization ends.
+A request is taken whenever ``hrq_ready`` is high. ``hrq_ready`` is low while the host queue is full and until initialization
+ends. The queue holds at least 128 requests.
 Requests are kept while ``CTRL.ENABLE`` is 0 and start only when it is 1.
 
 1.6 Egress and map update
@@ -154,7 +154,21 @@ correct and a checker must accept each.
    * - ``SWEEP_FIRST`` greater than ``SWEEP_LAST`` at ``START``
      - The sweep has no stripe. It ends at once and sets ``SWEEP_DONE``.
    * - ``CTRL.ENABLE`` cleared while stripes are in progress
-     - Stripes already started finish. No new stripe starts.
+     - Stripes already started finish. No new stripe starts until
+       ``ENABLE`` is set again, and a sweep then goes on where it
+       stopped.
+   * - The first stripe after a ``clk`` reset or a change of
+       ``ACTIVE_SLOTS``
+     - The order is free. It may take any active slot, and the rotation
+       goes on from there.
+   * - A read of a ``clk`` register when ``rst_n`` asserts during it
+     - It completes with ``apb_pslverr``, or with OKAY and the value read
+       before the reset, never with a value from after it.
+   * - A ``clk`` register access in the first two ``pclk`` cycles after
+       ``presetn`` is released
+     - The order is free. It completes with ``apb_pslverr`` or performs
+       normally, because the ``pclk`` domain's view of ``CLK_STATE.INIT``
+       passes a two-flop synchronizer again.
    * - A ``RELOC_BASE`` write while a chunk drains
      - The order is free. That chunk's record carries the old or the new
        pointer, and the next record follows the one it carries.

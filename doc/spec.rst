@@ -331,9 +331,11 @@ their last write is done.
 
 Each slot in FILL counts the cycles since its last accepted beat, or since
 it entered FILL. The count runs only while fewer than 31 members have
-ended, and it is frozen while any ingress port holds a beat that waits for
-a reservation and while a drain is held by egress or map update
-backpressure, so backpressure never fails a slot. When the count reaches
+ended. It is frozen while a drain is held by egress or map update
+backpressure, and while any ingress port holds a beat that waits for the
+reservation of another slot, so backpressure never fails a slot. The
+count of the slot that a port waits for keeps running, because a lost
+member of that slot would otherwise hold the port for ever. When the count reaches
 ``WATCHDOG`` the slot is failed and drains at once. Its chunk leaves with
 ``eg_crc_ok`` at 0 and its record has ``failed`` set. Later beats of its
 members are discarded as older generations. A ``WATCHDOG`` of 0 turns the
