@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh    Landing checks of the xre block
+# ==============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    if "$@" > build/ci/$name.log 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($(( $(date +%s) - start )) s)"
+        tail -n 30 build/ci/$name.log
+    fi
+}
+
+# Function: lock, design, bench and mutants
+step function signoff run signoff/xre.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,mutants} --out build/ci/signoff_function
+
+# Flow through global placement, with its floorplan and constraint checks
+step flow make ci-flow
+
+# Own checks seen to fail on their bad inputs
+step check_cases make check-cases
+
+# Last netlist of that flow against the RTL
+step equivalence make equivalence
+
+# Constraints and taps of the placed design
+step early make signoff-early
+
+# Placed design against the floorplan and scan targets
+step floorplan make check-floorplan
+
+# No control output unknown after reset
+step xcheck make sim-xcheck
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
