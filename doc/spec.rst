@@ -332,7 +332,8 @@ their last write is done.
 Each slot in FILL counts the cycles since its last accepted beat, or since
 it entered FILL. The count runs only while fewer than 31 members have
 ended. It is frozen while a drain is held by egress or map update
-backpressure, and while any ingress port holds a beat that waits for the
+backpressure, in the cycle after a command is held at the command port,
+and while any ingress port holds a beat that waits for the
 reservation of another slot, so backpressure never fails a slot. The
 count of the slot that a port waits for keeps running, because a lost
 member of that slot would otherwise hold the port for ever. When the count reaches
