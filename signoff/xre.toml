@@ -60,3 +60,57 @@ output_ns = [0.0, 0.365]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 3.0
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clk_reset.capture_q", "u_clk_reset.stable_q", "u_clk_port_reset.capture_q", "u_clk_port_reset.stable_q"]
+reason = "rst_n asserts asynchronously and is released through the clk reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_pclk_reset.capture_q", "u_pclk_reset.stable_q"]
+reason = "presetn asserts asynchronously and is released through the pclk reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clk_reset.stable_q", "u_pclk_reset.stable_q"]
+reason = "each domain sees the other's reset state as a level through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_q", "u_cdc.ack_q"]
+reason = "four-phase request and acknowledge levels of the register access"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_slots.initialized_q"]
+reason = "initialized level of the clk domain, read by the APB side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.event_toggle"]
+reason = "toggles of the discard, chunk-failed and sweep-done events, edge-detected in pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.tunnel_write", "u_regs.tunnel_address", "u_regs.tunnel_write_data"]
+reason = "access held stable by pclk from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.read_data_q"]
+reason = "read data held stable by clk from before the acknowledge rises until the request falls"
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["hrq_data"]
+reason = "the specification ignores host request bits 63:24"
+
+[[allow]]
+what   = "constant_output"
+names  = ["cmd_data"]
+reason = "command bits 15:13 and 63:41 are zero by the specification"
