@@ -1,0 +1,86 @@
+# ==============================================================================
+# checks.mk    Targets that the sign-off command does not measure
+# ==============================================================================
+
+CHECKS      := build/checks
+CHECK_CPUS  ?= 12-14
+CHECK_TOOL  := taskset -c $(CHECK_CPUS) openroad -threads 2 -no_init -exit
+FINAL       := $(FLOW)/final/xre
+CORNERS     := slow fast typical
+MODES       := func shift
+
+# The tool's banner and messages stay in the log.
+TOOL_LINES  := ^(\[|OpenROAD |Features |This program |Components )
+
+# $(1) log name, $(2) script, $(3) environment
+define target_check
+	@mkdir -p $(CHECKS)
+	@$(3) $(CHECK_TOOL) $(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+	    grep -vE '$(TOOL_LINES)' $(CHECKS)/$(1).log; exit $$status
+endef
+
+# ------------------------------------------------------------------------------
+# Scan shift, clock tree, utilization and Vt mix
+# ------------------------------------------------------------------------------
+
+.PHONY: check-scan-shift
+check-scan-shift: $(FINAL).gds
+	$(call target_check,scan_shift,scripts/scan_shift.tcl,CHECK_NETLIST=$(FINAL).v CHECK_WORK=$(CHECKS)/scan)
+
+# The first session extracts the parasitics that the others read.
+.PHONY: check-clock-tree
+check-clock-tree: $(FINAL).gds
+	@mkdir -p $(CHECKS)/clock
+	@rm -f $(CHECKS)/clock_tree.rpt
+	@status=0; for corner in $(CORNERS); do for mode in $(MODES); do \
+	    CHECK_DEF=$(FINAL).def CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_PARASITICS=$(CHECKS)/clock/xre.spef \
+	        CHECK_REPORT=$(CHECKS)/clock/$${corner}_$$mode.rpt $(CHECK_TOOL) scripts/clock_tree.tcl \
+	        > $(CHECKS)/clock/$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep -E '^MISS' $(CHECKS)/clock/$${corner}_$$mode.log; tail -1 $(CHECKS)/clock/$${corner}_$$mode.log; \
+	    cat $(CHECKS)/clock/$${corner}_$$mode.rpt >> $(CHECKS)/clock_tree.rpt 2>/dev/null || status=1; \
+	    echo >> $(CHECKS)/clock_tree.rpt; \
+	done; done; \
+	cat $(CHECKS)/clock_tree.rpt; exit $$status
+
+.PHONY: check-utilization
+check-utilization: $(FLOW)/floorplan/xre.def $(FINAL).gds
+	$(call target_check,utilization_floorplan,scripts/utilization_vt.tcl,CHECK_DEF=$(FLOW)/floorplan/xre.def CHECK_STAGE=floorplan)
+	$(call target_check,utilization_final,scripts/utilization_vt.tcl,CHECK_DEF=$(FINAL).def CHECK_STAGE=final)
+
+.PHONY: check-targets
+check-targets: check-scan-shift check-clock-tree check-utilization
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+
+# Each bad input must make its check report a miss and fail.
+# $(1) case, $(2) script, $(3) environment
+define failing_case
+	@mkdir -p $(CHECKS)/cases
+	@if $(3) $(CHECK_TOOL) $(2) > $(CHECKS)/cases/$(1).log 2>&1; then \
+	    echo "$(1): check passed a bad input"; exit 1; \
+	elif ! grep -q '^MISS' $(CHECKS)/cases/$(1).log; then \
+	    tail -5 $(CHECKS)/cases/$(1).log; echo "$(1): check stopped without a finding"; exit 1; \
+	else grep '^MISS' $(CHECKS)/cases/$(1).log; echo "$(1): fails as it must"; fi
+endef
+
+.PHONY: check-targets-cases
+check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds
+	$(call failing_case,scan_skipped_flop,scripts/scan_shift.tcl, \
+	    CHECK_NETLIST=$(FINAL).v CHECK_WORK=$(CHECKS)/cases/scan CHECK_EDIT=tests/cases/scan_skipped_flop.tcl)
+	$(call failing_case,scan_inverted_stage,scripts/scan_shift.tcl, \
+	    CHECK_NETLIST=$(FINAL).v CHECK_WORK=$(CHECKS)/cases/scan CHECK_EDIT=tests/cases/scan_inverted_stage.tcl)
+	$(call failing_case,scan_ends_on_synchronizer,scripts/scan_shift.tcl, \
+	    CHECK_NETLIST=$(FINAL).v CHECK_WORK=$(CHECKS)/cases/scan CHECK_EDIT=tests/cases/scan_ends_on_synchronizer.tcl)
+	@rm -f $(CHECKS)/cases/clock_late_sram.spef
+	$(call failing_case,clock_late_sram,scripts/clock_tree.tcl, \
+	    CHECK_DEF=$(FINAL).def CHECK_CORNER=slow CHECK_MODE=func CHECK_PARASITICS=$(CHECKS)/cases/clock_late_sram.spef \
+	    CHECK_REPORT=$(CHECKS)/cases/clock_late_sram.rpt CHECK_EDIT=tests/cases/clock_late_sram.tcl)
+	$(call failing_case,clock_slew_limit,scripts/clock_tree.tcl, \
+	    CHECK_DEF=$(FINAL).def CHECK_CORNER=slow CHECK_MODE=func CHECK_PARASITICS=$(CHECKS)/clock/xre.spef \
+	    CHECK_REPORT=$(CHECKS)/cases/clock_slew_limit.rpt CHECK_SDC=tests/cases/clock_slew_limit.sdc)
+	$(call failing_case,utilization_sram_removed,scripts/utilization_vt.tcl, \
+	    CHECK_DEF=$(FLOW)/floorplan/xre.def CHECK_STAGE=floorplan CHECK_EDIT=tests/cases/utilization_sram_removed.tcl)
+	$(call failing_case,vt_slvt_heavy,scripts/utilization_vt.tcl, \
+	    CHECK_DEF=$(FINAL).def CHECK_STAGE=final CHECK_EDIT=tests/cases/vt_slvt_heavy.tcl)
