@@ -47,7 +47,10 @@ pair is mirrored (MY), so that both pin edges face a shared logic channel.
 The backs of neighbouring pairs are one halo apart. The remap table closes
 the row at the west end with its pins toward the west edge, and the map
 queue closes it at the east end, mirrored, with its pins toward the east
-edge. The row width is derived in the following table.
+edge. Every macro is placed on the M4 track grid, because the router can
+reach the SRAM pins only from their own tracks. This moves a macro by less
+than one track from its derived place, and each shared channel is 11.95 um
+wide. The row width is derived in the following table.
 
 =====================================  ==================  ================
 Part                                   Count x width       Width
@@ -200,15 +203,50 @@ Placed timing at SS, with scan flops, clock gates, derates and
 uncertainty and before the clock tree, must be within 5% of the period
 (no worse than -45 ps).
 
-8 Clock Tree Targets
---------------------
+8 Clock Tree
+------------
 
 Insertion delay at every flop and at the clock pins of all eleven macros
-must be at most 350 ps, and skew at most 80 ps. The tree is built for
-300 ps and 50 ps, so that the climb of the trunk to M6 and M7 and the
-derates stay inside the limits. The clock enters at the middle of the
-south edge, and above the leaf buffers it routes on M6 and M7 only,
-clear of the reserved M7 tracks.
+must be at most 350 ps, and skew at most 80 ps. The clock enters at the
+middle of the south edge. The tree is built by the tree builder with a
+skew bound of 50 ps, from LVT buffers (BUFx4 to BUFx16f, with a BUFx24 at
+the root). Its wires are estimated with the M5 resistance, because the
+platform's default clock wire value (51 ohm/um) is that of the lowest
+layers, and the trunks lie on M6 and M7.
+
+The tree is built with every SRAM clock pin connected. The builder makes
+each SRAM a sink of the register tree of its clock, with a leaf buffer of
+its own, so no separate macro tree is built and the SRAMs are clocked
+within the spread of their neighbouring flops. The stage checks this after
+the tree is built and stops if insertion delay or skew, SRAMs included, is
+over its limit. The eight bank clock gates are sinks of the root tree, and
+each drives a subtree of its own. ``pclk`` has a tree of its own from its
+pin on the west edge.
+
+The trunk nets, which drive tree buffers only, are given the clock layer
+range M6 to M7, both as the design's clock range and as a
+range on each trunk net, because the router otherwise leaves the range
+between two trunk pins that stand close together. The leaf nets, which
+reach the registers, take the signal layers.
+
+The routed tree is given in the following table, measured on the routed
+layout with extracted parasitics, registers and SRAMs together. Insertion
+delay is the latest late arrival with the 5% derate. Skew is given both
+with the derates (latest late against earliest early arrival) and without
+them.
+
+=======  ======  ======  ===============  ==============  ==============
+Clock    Corner  Pins    Insertion delay  Skew, derated   Skew, nominal
+=======  ======  ======  ===============  ==============  ==============
+clk      SS      10,692  252.2 ps         55.8 ps         21.8 ps
+pclk     SS      112     81.8 ps          15.8 ps         5.0 ps
+clk      FF      10,692  157.1 ps         39.9 ps         21.1 ps
+pclk     FF      112     50.4 ps          9.4 ps          3.2 ps
+=======  ======  ======  ===============  ==============  ==============
+
+The eleven SRAM clock pins arrive at 222.5 to 229.5 ps at SS without
+derates, inside the flops' 218.4 to 240.2 ps. The mean arrival of ``clk``
+at the registers, which the port budgets count from, is 223 ps at SS.
 
 9 Power Grid
 ------------
@@ -225,13 +263,23 @@ M5       Straps           0.12 um      5.4 um
 M6       Straps           0.288 um     5.4 um
 M7       Straps           0.032 um     4.096 um     One track wide, in the
                                                     middle of a free group
-M8       Mesh             1.6 um       20 um
-M9       Mesh, pins       1.6 um       20 um
+M8       Mesh             1.8 um       10 um
+M9       Mesh, pins       1.8 um       10 um
 =======  ===============  ===========  ===========  ==========================
 
-V6 arrays use a 0.078 um cut pitch and V8 arrays 0.114 um, to keep their
-spacing. Static IR drop must stay within 2% per rail, with 2.0 mW on each
-accumulator SRAM and 1.0 mW on each other SRAM.
+Pitches are those of one net, and the VDD and VSS straps alternate. V6
+arrays use a 0.078 um cut pitch and V8 arrays 0.114 um, to keep their
+spacing. M9 reads 0.4 ohm a square, so the M8 and M9 straps are close to
+the layers' 2 um width limit, at twice the density of a first grid whose
+1.6 um straps at a 20 um pitch dropped 4% (run 06 of the run records).
+
+Static IR drop must stay within 2% per rail, with 2.0 mW on each
+accumulator SRAM and 1.0 mW on each other SRAM. Sign-off feeds the grid at
+points on the M9 supply pins, 20 um apart across the block and at three
+heights (27.7, 80.0 and 132.2 um), which stand for the top level's
+connections to the block. Sign-off adds the SRAMs' own Liberty power to the
+assumed figures, so the SRAMs draw about 40 mW in its analysis and the
+drop is an estimate on the safe side.
 
 10 Manufacturability Rules
 --------------------------
@@ -244,16 +292,70 @@ Rule                            Implementation
 ==============================  ==================================================
 Every fourth M7 track reserved  A routing blockage of one track width over the
                                 full height on tracks 0, 4, 8 and so on of the
-                                M7 grid (930 of 3,719); no M7 strap overlaps one
+                                M7 grid (933 of 3,732); no M7 strap overlaps one
 One site of padding beside      Padding of one site left and right on every
 clock gates and cells with six  master with six or more signal pins and on every
 or more signal pins             clock gate, found from the libraries (180
                                 masters) and set before every legalization
-Clock above the leaf buffers    Layer range M6 to M7 on the trunk nets
-on M6 and M7
+Clock above the leaf buffers    Clock layer range M6 to M7 for every clock net
+on M6 and M7                    that drives tree buffers only, also set on each
+                                such net before both routing steps
 ==============================  ==================================================
 
-11 Scan
+``scripts/check_rules.tcl`` reports the rules from the routed layout
+(``make check-rules``) and fails unless every count is zero. It counts the
+metal of every net, vias and supply wires included, that overlaps a
+reserved M7 track. It finds the trunk nets by tracing the clock network
+from the clock pins, and counts their wire below M6 that is not pin access,
+that is, wire with a point more than 1 um from every pin of its net. That
+reach covers the via stack from an M1 pin to the nearest free M6 track and
+a jumper between two pins one row apart. It takes the instances that need
+padding from their masters, as the placement does, and counts those whose
+left or right neighbour in the row, fill aside, stands closer than one
+site. The counts of the routed layout are given in the following table.
+
+=====================================================  ========
+Count                                                  Value
+=====================================================  ========
+Block segments on reserved M7 tracks                   0
+Clock-trunk segments below M6 outside pin access       0
+Instances without padding (of 7,901 listed)            0
+=====================================================  ========
+
+11 Routing
+----------
+
+Signals are routed globally on M2 to M7, and the detailed router also
+uses M1 next to the cells' pins (about 1% of the wire). M8 and M9 carry
+the grid alone. Global routing takes a quarter of every layer's
+capacity off for detailed routing, and is judged before detailed routing
+starts: it must end with no overflow. After global routing the design is
+repaired once more for slew, setup at SS and hold at FF, against the routes'
+parasitics, and the changed nets are routed again. Detailed routing is
+followed by fill in every row gap (filler cells of all three Vt flavours,
+no decap), and the timing of the routed design is read with parasitics
+extracted by the platform's rules at both corners. The routed layout is
+given in the following table.
+
+=====================================  ================================
+Figure                                 Value
+=====================================  ================================
+Global routing usage                   19.5% of the derated capacity
+Global routing overflow                0 tracks (16 gcell edges over
+                                       the derated capacity)
+Wire length                            468,578 um
+Vias                                   493,614
+Router violations                      0
+Cell area, fill aside                  7,587 um2 (54.7% with SRAMs)
+=====================================  ================================
+
+The routed database and its DEF are written before extraction. The GDS is
+merged by KLayout from the DEF and the cells' layouts, with the block's
+own pin shapes copied from the pin datatype to the drawn metal, so that
+wires of the next level meet metal at the edge. The kit's SRAM views have
+no layout, so each SRAM is an empty cell in the GDS.
+
+12 Scan
 -------
 
 Plain flops are swapped for SDFH flops after the floorplan. SDFH has the

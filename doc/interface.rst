@@ -88,8 +88,9 @@ for any time. The block never drops or repeats a row or record.
 Accesses follow APB3: ``apb_psel`` with ``apb_penable`` low for the setup
 cycle, then ``apb_penable`` high until ``apb_pready``. A ``pclk`` register
 completes in the first access cycle. A ``clk`` register or remap entry
-crosses to the ``clk`` domain and back, and completes after 5 ``pclk``
-cycles while ``clk`` runs at 1.1 GHz, or in 2 when it is refused. ``apb_prdata`` is valid in
+crosses to the ``clk`` domain and back, and completes after 5 to 7
+``pclk`` cycles while ``clk`` runs at 1.1 GHz, or in 2 when it is
+refused. ``apb_prdata`` is valid in
 the cycle with ``apb_pready`` of a read. ``apb_pslverr`` is high in that
 cycle when the access was refused, and a refused write changes nothing.
 
@@ -170,8 +171,10 @@ correct and a checker must accept each.
        normally, because the ``pclk`` domain's view of ``CLK_STATE.INIT``
        passes a two-flop synchronizer again.
    * - A ``RELOC_BASE`` write while a chunk drains
-     - The order is free. That chunk's record carries the old or the new
-       pointer, and the next record follows the one it carries.
+     - The order is free. That chunk's record carries the old pointer or
+       the new base. When it carries the old pointer, the next record
+       carries the new base. When it carries the new base, the next record
+       carries the base plus one.
    * - A counter read while it counts
      - The value in the ``clk`` cycle in which the access is performed.
    * - Two slots finish in the same cycle

@@ -339,8 +339,10 @@ count of the slot that a port waits for keeps running, because a lost
 member of that slot would otherwise hold the port for ever. When the count reaches
 ``WATCHDOG`` the slot is failed and drains at once. Its chunk leaves with
 ``eg_crc_ok`` at 0 and its record has ``failed`` set. Later beats of its
-members are discarded as older generations. A ``WATCHDOG`` of 0 turns the
-watchdog off.
+members are discarded as older generations. A ``WATCHDOG`` of 0 turns the watchdog off. The freeze does not cover
+the time in which finished slots wait for their turn to drain, so
+``WATCHDOG`` must exceed the flash read latency plus ``SLOTS`` drains of
+512 cycles each.
 
 6.4 Drain
 ---------
@@ -362,8 +364,7 @@ addresses of 32-bit registers. Registers marked ``pclk`` are always
 accessible. Every access to a ``clk`` register or to the remap table
 completes with ``apb_pslverr`` while the ``pclk`` domain does not see the
 ``clk`` domain initialized (``CLK_STATE.INIT`` is 0). Such an access
-crosses to the ``clk`` domain and back, and takes five ``pclk`` cycles with
-``clk`` at 1.1 GHz. An access to an unmapped or unaligned address completes with
+crosses to the ``clk`` domain and back, and takes five to seven ``pclk`` cycles with ``clk`` at 1.1 GHz. An access to an unmapped or unaligned address completes with
 ``apb_pslverr`` and changes nothing. Bits not listed read 0 and ignore writes.
 
 ============= ================ ====== ====== =================================================
