@@ -23,8 +23,8 @@ step() {
     fi
 }
 
-# Function: lock, design, bench and mutants
-step function signoff run signoff/xre.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,mutants} --out build/ci/signoff_function
+# Function: lock, design, bench, coverage and mutants
+step function signoff run signoff/xre.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} --out build/ci/signoff_function
 
 # Flow through global placement, with its floorplan and constraint checks
 step flow make ci-flow
