@@ -12,6 +12,13 @@ LAYOUT_RUN      = $(RUN) $(LAYOUT) -threads $(FLOW_THREADS) -exit
 
 export FLOW_THREADS
 
+# Options of the layout tool's own, passed to the stages that use them. The
+# tree builder spends skew on timing unless it is bounded.
+export FLOW_CTS_ARGS := -max_skew 50
+
+# The router's own command that gives each clock trunk net its layer range.
+export FLOW_TRUNK_LAYERS := tools/hooks/trunk_layers.tcl
+
 # A stage runs again only when the content of its inputs changes: each
 # stage depends on a hash file that is rewritten only when the hash moves.
 define content_hash
@@ -65,9 +72,60 @@ $(eval $(call layout_stage,power_grid,$(FLOW)/floorplan/xre.def,flow/power_grid.
 $(eval $(call layout_stage,scan_swap,$(FLOW)/power_grid/xre.def,flow/scan_swap.tcl flow/scan.tcl))
 $(eval $(call layout_stage,place_global,$(FLOW)/scan_swap/xre.def,flow/place_global.tcl flow/scan.tcl flow/padding.tcl))
 $(eval $(call layout_stage,place_detail,$(FLOW)/place_global/xre.def,flow/place_detail.tcl flow/padding.tcl))
+$(eval $(call layout_stage,cts,$(FLOW)/place_detail/xre.def,flow/cts.tcl flow/padding.tcl))
+$(eval $(call layout_stage,route_global,$(FLOW)/cts/xre.def,flow/route_global.tcl flow/padding.tcl flow/clock_trunks.tcl $(FLOW_TRUNK_LAYERS)))
+$(eval $(call layout_stage,route_detail,$(FLOW)/route_global/xre.def,flow/route_detail.tcl flow/clock_trunks.tcl $(FLOW_TRUNK_LAYERS)))
 
-.PHONY: place
+.PHONY: place route
 place: place_detail
+route: route_detail
+
+# ------------------------------------------------------------------------------
+# Final layout: the routed database and DEF, and the GDS merged by KLayout
+# ------------------------------------------------------------------------------
+
+PLATFORM   := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_256x32 fakeram_256x64,$(PLATFORM)/lef/$(macro).lef)
+GDS_CELLS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW)/final/xre.gds: $(FLOW)/route_detail/xre.def scripts/gds_merge.py
+	@mkdir -p $(@D) $(FLOW)/logs
+	cp $(FLOW)/route_detail/xre.def $(FLOW)/route_detail/xre.odb $(FLOW)/route_detail/xre.v $(@D)/
+	$(RUN) klayout -b -rd def_file=$(@D)/xre.def -rd gds_file=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	    -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)" -rd top=xre -rd 'allow_empty=fakeram.*' \
+	    -r scripts/gds_merge.py > $(FLOW)/logs/gds.log 2>&1 || (tail -20 $(FLOW)/logs/gds.log; rm -f $@; exit 1)
+	grep -E 'copied|wrote' $(FLOW)/logs/gds.log
+
+.PHONY: final gds
+final gds: $(FLOW)/final/xre.gds
+
+# ------------------------------------------------------------------------------
+# Hand-off views, one layout session a corner
+# ------------------------------------------------------------------------------
+
+VIEWS := $(FLOW)/views
+
+$(VIEWS)/xre_%.lib: $(FLOW)/final/xre.gds flow/views.tcl flow/config.tcl $(SDC_ALL)
+	@mkdir -p $(@D) $(FLOW)/logs
+	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) FLOW_IN=$(FLOW)/final/xre FLOW_SDC=$(SDC) \
+	    $(LAYOUT_RUN) flow/views.tcl > $(FLOW)/logs/views_$*.log 2>&1 \
+	    || (tail -20 $(FLOW)/logs/views_$*.log; exit 1)
+
+.PHONY: views
+views: $(VIEWS)/xre_slow.lib $(VIEWS)/xre_fast.lib
+	cp $(FLOW)/final/xre.gds $(VIEWS)/xre.gds
+	ls $(VIEWS)
+
+# ------------------------------------------------------------------------------
+# Manufacturability rules on the routed layout
+# ------------------------------------------------------------------------------
+
+.PHONY: check-rules
+check-rules: $(FLOW)/final/xre.gds
+	$(call run_check,check_rules,,scripts/check_rules.tcl,CHECK_DEF=$(FLOW)/final/xre.def CHECK_REPORT=$(FLOW)/final/rules.rpt)
+	cat $(FLOW)/final/rules.rpt
 
 # ------------------------------------------------------------------------------
 # Pictures
@@ -77,8 +135,12 @@ $(FLOW)/place_detail/xre.png: $(FLOW)/place_detail/xre.def scripts/layout_image.
 	IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_image.tcl \
 	    > $(FLOW)/logs/image.log 2>&1
 
+$(FLOW)/final/xre_routed.png: $(FLOW)/final/xre.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py $< $@ 800 > $(FLOW)/logs/image_routed.log 2>&1 \
+	    || (tail -20 $(FLOW)/logs/image_routed.log; exit 1)
+
 .PHONY: image
-image: $(FLOW)/place_detail/xre.png
+image: $(FLOW)/place_detail/xre.png $(FLOW)/final/xre_routed.png
 
 # ------------------------------------------------------------------------------
 # Checks of the placed design
@@ -105,7 +167,7 @@ check-constraints: $(FLOW)/place_global/xre.def
 CHECK_CASES := constraints_unmatched constraints_unconstrained
 
 .PHONY: check-cases
-check-cases: $(FLOW)/place_global/xre.def
+check-cases: $(FLOW)/place_global/xre.def $(FLOW)/route_detail/xre.def
 	@mkdir -p $(FLOW)/logs
 	@for case in $(CHECK_CASES); do \
 	    if CHECK_DB=$(FLOW)/place_global/xre.odb CHECK_SDC=tests/cases/$$case.sdc \
@@ -117,6 +179,10 @@ check-cases: $(FLOW)/place_global/xre.def
 	    $(RUN) $(LAYOUT) -exit scripts/check_floorplan.tcl > $(FLOW)/logs/case_floorplan_unmirrored.log 2>&1; \
 	then echo "floorplan_unmirrored: check passed a bad input"; exit 1; \
 	else grep MISS $(FLOW)/logs/case_floorplan_unmirrored.log; echo "floorplan_unmirrored: fails as it must"; fi
+	@if CHECK_DEF=$(FLOW)/route_detail/xre.def CHECK_EDIT=tests/cases/rules_broken.tcl \
+	    $(RUN) $(LAYOUT) -exit scripts/check_rules.tcl > $(FLOW)/logs/case_rules_broken.log 2>&1; \
+	then echo "rules_broken: check passed a bad input"; exit 1; \
+	else grep MISS $(FLOW)/logs/case_rules_broken.log; echo "rules_broken: fails as it must"; fi
 
 # ------------------------------------------------------------------------------
 # Continuous integration: through global placement, then equivalence
@@ -179,3 +245,18 @@ signoff-early: $(FLOW)/place_detail/xre.def
 	signoff run signoff/xre.toml --early $< > $(FLOW)/logs/signoff_early.log 2>&1 \
 	    || (tail -40 $(FLOW)/logs/signoff_early.log; exit 1)
 	tail -3 $(FLOW)/logs/signoff_early.log
+
+# ------------------------------------------------------------------------------
+# Whole sign-off: a clean build to GDS, the sign-off command, the own checks
+# ------------------------------------------------------------------------------
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+signoff:
+	rm -rf $(FLOW)
+	$(MAKE) final views image
+	@mkdir -p $(FLOW)/logs
+	signoff run signoff/xre.toml $(SIGNOFF_ARGS) > $(FLOW)/logs/signoff.log 2>&1; status=$$?; tail -40 $(FLOW)/logs/signoff.log; \
+	    $(MAKE) -k check-rules check-floorplan check-targets sim-xcheck || status=1; exit $$status
