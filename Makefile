@@ -12,9 +12,10 @@ SDC_ALL  := $(wildcard constraints/*.sdc)
 
 include tools/flow.mk
 -include tools/sim.mk
+include scripts/checks.mk
 
 .PHONY: all
-all: place
+all: final views image
 
 .PHONY: clean
 clean:

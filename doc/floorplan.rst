@@ -27,16 +27,18 @@ Quantity                               Rule                Value
 SRAM area                              8 x 1,404.48 +      12,650 um2
                                        361.15 + 351.12 +
                                        702.24 um2
-Cell area of the synthesized netlist   LEF sizes           5,888 um2
-Core area                              (cells + SRAMs)     37,076 um2
+Cell area of the synthesized netlist   LEF sizes           6,026 um2
+Core area                              (cells + SRAMs)     37,352 um2
                                        / 0.50
-Core width                             sqrt(1.5 x area)    235.8 um
-Core height                            width / 1.5         157.1 um
+Core width                             sqrt(1.5 x area)    236.7 um
+Core height                            width / 1.5, in     157.7 um
+                                       whole rows
 Die margin                             each side           1.08 um
 =====================================  ==================  ================
 
-The placed design holds 6,947 um2 of cells, so utilization rises from 50%
-to 52.9% through scan, repair and buffering.
+The placed design holds 7,182 um2 of cells, so utilization rises from 50%
+to 53.1% through scan, port buffers and repair. The routed design holds
+7,587 um2 (54.7%), with the clock trees and 3,934 hold buffers.
 
 2 Macro Row
 -----------
@@ -49,8 +51,8 @@ the row at the west end with its pins toward the west edge, and the map
 queue closes it at the east end, mirrored, with its pins toward the east
 edge. Every macro is placed on the M4 track grid, because the router can
 reach the SRAM pins only from their own tracks. This moves a macro by less
-than one track from its derived place, and each shared channel is 11.95 um
-wide. The row width is derived in the following table.
+than one track from its derived place, and the shared channels are 11.95
+and 12.01 um wide. The row width is derived in the following table.
 
 =====================================  ==================  ================
 Part                                   Count x width       Width
@@ -64,7 +66,7 @@ Halos between pairs                    3 x 2.0 um          6.00 um
 Row                                                        228.84 um
 =====================================  ==================  ================
 
-The row is centred in the 235.8 um core, so each end channel is 9.5 um wide
+The row is centred in the 236.7 um core, so each end channel is 9.9 um wide
 on the placed design. Above eight slots the row no longer fits beside the
 end macros, and the script moves the remap table and the map queue to the
 two ends of the north band.
@@ -99,10 +101,10 @@ in the following table.
 ======  ========
 Pair    Density
 ======  ========
-0       33.9%
-1       35.6%
-2       34.7%
-3       36.6%
+0       33.3%
+1       35.9%
+2       35.2%
+3       36.8%
 ======  ========
 
 The check fails above 70%, which leaves room for the hold buffers and the
@@ -229,24 +231,25 @@ range on each trunk net, because the router otherwise leaves the range
 between two trunk pins that stand close together. The leaf nets, which
 reach the registers, take the signal layers.
 
-The routed tree is given in the following table, measured on the routed
-layout with extracted parasitics, registers and SRAMs together. Insertion
-delay is the latest late arrival with the 5% derate. Skew is given both
-with the derates (latest late against earliest early arrival) and without
-them.
+The routed tree is given in the following table, as the project's clock
+check measures it on the routed layout with its own extraction, registers
+and SRAMs together. Insertion delay is the latest late arrival with the 5%
+derate. Skew is given both with the derates (latest late against earliest
+early arrival) and without them.
 
 =======  ======  ======  ===============  ==============  ==============
 Clock    Corner  Pins    Insertion delay  Skew, derated   Skew, nominal
 =======  ======  ======  ===============  ==============  ==============
-clk      SS      10,692  252.2 ps         55.8 ps         21.8 ps
-pclk     SS      112     81.8 ps          15.8 ps         5.0 ps
-clk      FF      10,692  157.1 ps         39.9 ps         21.1 ps
-pclk     FF      112     50.4 ps          9.4 ps          3.2 ps
+clk      SS      10,692  244.2 ps         54.5 ps         21.5 ps
+pclk     SS      112     79.5 ps          14.8 ps         4.6 ps
+clk      FF      10,692  149.6 ps         38.0 ps         20.4 ps
+pclk     FF      112     47.8 ps          9.1 ps          2.9 ps
 =======  ======  ======  ===============  ==============  ==============
 
-The eleven SRAM clock pins arrive at 222.5 to 229.5 ps at SS without
-derates, inside the flops' 218.4 to 240.2 ps. The mean arrival of ``clk``
-at the registers, which the port budgets count from, is 223 ps at SS.
+The eleven SRAM clock pins arrive at 214.2 to 224.5 ps at SS without
+derates, inside the flops' 211.0 to 232.6 ps. Sign-off reads a mean arrival
+of ``clk`` at the registers, which the port budgets count from, of 223 ps
+at SS, and a skew of 22.8 ps.
 
 9 Power Grid
 ------------
@@ -328,10 +331,11 @@ Instances without padding (of 7,901 listed)            0
 Signals are routed globally on M2 to M7, and the detailed router also
 uses M1 next to the cells' pins (about 1% of the wire). M8 and M9 carry
 the grid alone. Global routing takes a quarter of every layer's
-capacity off for detailed routing, and is judged before detailed routing
-starts: it must end with no overflow. After global routing the design is
+capacity off for detailed routing. After global routing the design is
 repaired once more for slew, setup at SS and hold at FF, against the routes'
-parasitics, and the changed nets are routed again. Detailed routing is
+parasitics, and the changed nets are routed again. The stage stops before
+detailed routing unless global routing ends with no overflow and setup is
+within 5% of the period. Detailed routing is
 followed by fill in every row gap (filler cells of all three Vt flavours,
 no decap), and the timing of the routed design is read with parasitics
 extracted by the platform's rules at both corners. The routed layout is

@@ -19,16 +19,25 @@ foreach macro $macros {
     read_lef $lef_dir/$macro.lef
 }
 
-# slow corner; LVT first so that it sets the units
-foreach vt {L R SL} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] {
-            read_liberty $lib
+# The slow corner alone, unless the stage has set its corners first. LVT
+# comes first so that it sets the units. The SRAMs have one typical view,
+# which every corner reads.
+if {![info exists corners]} { set corners slow }
+set corner_tags {slow SS fast FF}
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+    set tag [dict get $corner_tags $corner]
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {L R SL} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            # one RVT FF view has a second, later release: the first is taken
+            set lib [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*]] 0]
+            read_liberty {*}$corner_option $lib
         }
     }
-}
-foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
+    foreach macro $macros {
+        read_liberty {*}$corner_option $lib_dir/$macro.lib
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -47,5 +56,7 @@ set dont_use_cells {*DFFHQx4* *DFFLQx4* *DFFLQN* *DFF*_ASAP7_75t_R *DFF*_ASAP7_7
 # ------------------------------------------------------------------------------
 
 set signal_layers  M2-M7
-set clock_layers   M2-M7
+# Clock nets above the leaf buffers (the trunks); leaf nets take the signal
+# layers.
+set clock_layers   M6-M7
 

@@ -95,9 +95,10 @@ proc snap_y {y} { return [expr {$::core_y + round(($y - $::core_y) / $::row_heig
 # Macro row
 # ------------------------------------------------------------------------------
 
-proc place_macro {inst x y orient} {
-    $inst setOrient $orient
-    $inst setLocation [dbu [snap_x $x]] [dbu [snap_y $y]]
+# The SRAM pins lie on M4 and are reached only from its tracks, so each
+# macro goes on the track grid (place_macro snaps it there).
+proc put_macro {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list [snap_x $x] [snap_y $y]] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 
@@ -111,7 +112,7 @@ set row_x  [expr {$core_x + ($core_width - $row_width) / 2}]
 if {$closed_row} {
     set remap_x [expr {$row_x + $pin_channel}]
     set remap_y [expr {$row_y + ($acc_height - [um [[$remap_table getMaster] getHeight]]) / 2}]
-    place_macro $remap_table $remap_x $remap_y R0
+    put_macro $remap_table $remap_x $remap_y R0
     set bank_x [expr {$remap_x + $remap_width + $halo}]
 } else {
     set bank_x $row_x
@@ -125,9 +126,9 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     lappend pair_bounds [list $pair_x [expr {$pair_x + $pair_width}]]
     set left  [lindex $accumulators [expr {2 * $pair}]]
     set right [lindex $accumulators [expr {2 * $pair + 1}]]
-    place_macro $left $pair_x $row_y MY
+    put_macro $left $pair_x $row_y MY
     if {$right ne ""} {
-        place_macro $right [expr {$pair_x + $acc_width + $bank_channel}] $row_y R0
+        put_macro $right [expr {$pair_x + $acc_width + $bank_channel}] $row_y R0
     }
 }
 set bank_end [expr {$bank_x + $pairs * $pair_width + ($pairs - 1) * $halo}]
@@ -135,15 +136,15 @@ set bank_end [expr {$bank_x + $pairs * $pair_width + ($pairs - 1) * $halo}]
 set map_height [um [[$map_queue getMaster] getHeight]]
 if {$closed_row} {
     set map_x [expr {$bank_end + $halo}]
-    place_macro $map_queue $map_x [expr {$row_y + ($acc_height - $map_height) / 2}] MY
+    put_macro $map_queue $map_x [expr {$row_y + ($acc_height - $map_height) / 2}] MY
 } else {
     set north_y [expr {$core_y + $core_height - $map_height}]
-    place_macro $remap_table [expr {$core_x + $pin_channel}] $north_y R0
-    place_macro $map_queue [expr {$core_x + $core_width - $pin_channel - $map_width}] $north_y MY
+    put_macro $remap_table [expr {$core_x + $pin_channel}] $north_y R0
+    put_macro $map_queue [expr {$core_x + $core_width - $pin_channel - $map_width}] $north_y MY
 }
 
 # host queue in the south-west corner, pins toward the west edge
-place_macro $host_queue [expr {$core_x + $pin_channel}] $core_y R0
+put_macro $host_queue [expr {$core_x + $pin_channel}] $core_y R0
 
 # ------------------------------------------------------------------------------
 # Rows and taps

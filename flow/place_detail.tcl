@@ -7,6 +7,9 @@ source flow/padding.tcl
 
 read_db $::env(FLOW_IN).odb
 read_sdc $::env(FLOW_SDC)
+# The layout leaves scan_en free, so that its buffer tree is repaired for
+# slew and the shift paths for hold; the modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -15,9 +18,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repair
 # ------------------------------------------------------------------------------
 
-# repair_design also builds the buffer trees of scan_en and the ready inputs.
+# Every port that switches gets a buffer of its own, so the port sees one
+# known load and its wire to the logic is driven. repair_design also builds
+# the buffer trees of scan_en and the ready inputs.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10
 
 # ------------------------------------------------------------------------------

@@ -39,17 +39,26 @@ its layer range as a net of its own, before global routing and before
 detailed routing. A trial detailed route with that range gave zero
 trunk segments below M6 and no router violation.
 
-Record. The check wants a row of figures in ``runs/signoff.csv``, which
-only a run with ``--record`` writes; the next whole run is made with it.
+Record. The check wants a row of figures in the sign-off record of the
+runs, which only a run with ``--record`` writes; the next whole run was
+made with it (``make signoff SIGNOFF_ARGS=--record``).
+
+The next whole run, from a clean build with both fixes, gave SIGNOFF PASS
+with 28 checks passed, and the rules report, the floorplan check and the
+four-state check passed after it.
 
 =====================================  =============  =============
 Figure                                 This run       Next run
 =====================================  =============  =============
-Setup slack (worst mode and corner)    +83.4 ps       NEXT_SETUP
-Hold slack (worst mode and corner)     +10.9 ps       NEXT_HOLD
-IR drop, VDD                           2.11%          NEXT_VDD
-IR drop, VSS                           4.04%          NEXT_VSS
-Trunk segments below M6                1              NEXT_TRUNK
-Router violations                      0              NEXT_DRT
-DRC beyond the stock rules             0              NEXT_DRC
+Setup slack (worst mode and corner)    +83.4 ps       +82.6 ps
+Hold slack (worst mode and corner)     +10.9 ps       +10.3 ps
+IR drop, VDD                           2.11%          1.40%
+IR drop, VSS                           4.04%          1.80%
+Trunk segments below M6                1              0
+Router violations                      0              0
+DRC beyond the stock rules             0              0
 =====================================  =============  =============
+
+The drop rests on the SRAMs' typical-only power and on feed points that
+stand for the top level's connections, so it is an estimate. The DRC deck
+ran on 77 of the die's 384 windows, as sign-off draws them.

@@ -11,7 +11,10 @@ table, with its record where it has one. Timing is at SS in ``func`` with
 ideal clocks until the clock tree is built, so hold figures before the
 tree are not meaningful. Overflow is that of global placement until the
 design is routed, and area is the cell and SRAM area from the placement
-report.
+report. Run 04 gives the flow's figures at global routing, setup at SS and
+hold at FF. From run 05 on, WNS and hold are sign-off's worst setup and
+hold slack over both modes and all corners, overflow is that of global
+routing and DRC is the router's violation count.
 
 ====  ===================================  ==================  ========  =======  ========  ========  =====  ============
 Run   Record                               Stage reached       WNS       TNS      Hold      Overflow  DRC    Area
@@ -20,8 +23,26 @@ Run   Record                               Stage reached       WNS       TNS    
                                                                estimate)
 02    ``02_first_placement.rst``           Detailed placement  +59 ps    0        -7.9 ps   0.099     n/a    19,720 um2
 03    ``03_equivalence_check.rst``         Detailed placement  +44 ps    0        -8.0 ps   0.100     n/a    19,770 um2
+04    ``04_sram_pin_access.rst``           Global routing      +96.8 ps  0        +15.0 ps  0         n/a    20,487 um2
+05    ``05_first_routed_timing.rst``       Routed, GDS         +50.9 ps  0        +6.4 ps   0         0      20,375 um2
+06    ``05_first_routed_timing.rst``       Routed, GDS         +72.9 ps  0        +8.3 ps   0         0      20,362 um2
+07    ``05_first_routed_timing.rst``       Routed, GDS         +83.4 ps  0        +10.9 ps  0         0      20,407 um2
+08    ``06_first_signoff.rst``             Whole sign-off,     +83.4 ps  0        +10.9 ps  0         0      20,407 um2
+                                           FAIL (IR drop)
+09    ``06_first_signoff.rst``             Whole sign-off,     +82.6 ps  0        +10.3 ps  0         0      20,407 um2
+                                           PASS
 ====  ===================================  ==================  ========  =======  ========  ========  =====  ============
 
 Run 03 holds 41,907 placed cells (taps and SRAMs aside), of which 2.5%
 are SLVT, and 10,451 scan flops in nine chains. Its netlist after global
 placement was proved equal to the RTL with ``scan_en`` held at 0.
+
+Run 09 is the build that ``make signoff`` makes from a clean state: 46,116
+placed cells (taps and fill aside), 3,934 hold buffers among them,
+a static IR drop of 1.40% on VDD and 1.80% on VSS, and a power of 66.7 mW
+in sign-off's workload, of which the SRAMs take 40.3 mW.
+
+A second ``make signoff`` from a clean state, with the project's own target
+checks added to it, rebuilt the same layout and gave SIGNOFF PASS again
+(29 checks, the record among them), with the rules report, floorplan,
+scan shift, clock tree, utilization and four-state checks passing.

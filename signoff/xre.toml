@@ -61,6 +61,38 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 3.0
 
+# Supply feeds: the top joins the block's M9 supply pins at points 20 um
+# apart across the block, at three heights, on every second pin of each net.
+[power]
+sources.VDD = [
+    ["M9",   8.08,  27.7], ["M9",   8.08,  80.0], ["M9",   8.08, 132.2],
+    ["M9",  28.08,  27.7], ["M9",  28.08,  80.0], ["M9",  28.08, 132.2],
+    ["M9",  48.08,  27.7], ["M9",  48.08,  80.0], ["M9",  48.08, 132.2],
+    ["M9",  68.08,  27.7], ["M9",  68.08,  80.0], ["M9",  68.08, 132.2],
+    ["M9",  88.08,  27.7], ["M9",  88.08,  80.0], ["M9",  88.08, 132.2],
+    ["M9", 108.08,  27.7], ["M9", 108.08,  80.0], ["M9", 108.08, 132.2],
+    ["M9", 128.08,  27.7], ["M9", 128.08,  80.0], ["M9", 128.08, 132.2],
+    ["M9", 148.08,  27.7], ["M9", 148.08,  80.0], ["M9", 148.08, 132.2],
+    ["M9", 168.08,  27.7], ["M9", 168.08,  80.0], ["M9", 168.08, 132.2],
+    ["M9", 188.08,  27.7], ["M9", 188.08,  80.0], ["M9", 188.08, 132.2],
+    ["M9", 208.08,  27.7], ["M9", 208.08,  80.0], ["M9", 208.08, 132.2],
+    ["M9", 228.08,  27.7], ["M9", 228.08,  80.0], ["M9", 228.08, 132.2],
+]
+sources.VSS = [
+    ["M9",   3.08,  27.7], ["M9",   3.08,  80.0], ["M9",   3.08, 132.2],
+    ["M9",  23.08,  27.7], ["M9",  23.08,  80.0], ["M9",  23.08, 132.2],
+    ["M9",  43.08,  27.7], ["M9",  43.08,  80.0], ["M9",  43.08, 132.2],
+    ["M9",  63.08,  27.7], ["M9",  63.08,  80.0], ["M9",  63.08, 132.2],
+    ["M9",  83.08,  27.7], ["M9",  83.08,  80.0], ["M9",  83.08, 132.2],
+    ["M9", 103.08,  27.7], ["M9", 103.08,  80.0], ["M9", 103.08, 132.2],
+    ["M9", 123.08,  27.7], ["M9", 123.08,  80.0], ["M9", 123.08, 132.2],
+    ["M9", 143.08,  27.7], ["M9", 143.08,  80.0], ["M9", 143.08, 132.2],
+    ["M9", 163.08,  27.7], ["M9", 163.08,  80.0], ["M9", 163.08, 132.2],
+    ["M9", 183.08,  27.7], ["M9", 183.08,  80.0], ["M9", 183.08, 132.2],
+    ["M9", 203.08,  27.7], ["M9", 203.08,  80.0], ["M9", 203.08, 132.2],
+    ["M9", 223.08,  27.7], ["M9", 223.08,  80.0], ["M9", 223.08, 132.2],
+]
+
 # Crossings between clk and pclk
 [[crossing]]
 scheme = "reset"
@@ -107,10 +139,21 @@ reason = "read data held stable by clk from before the acknowledge rises until t
 # Structure
 [[allow]]
 what   = "unread_input"
-names  = ["hrq_data"]
+names  = [
+          "hrq_data[24]", "hrq_data[25]", "hrq_data[26]", "hrq_data[27]", "hrq_data[28]", "hrq_data[29]", "hrq_data[30]", "hrq_data[31]",
+          "hrq_data[32]", "hrq_data[33]", "hrq_data[34]", "hrq_data[35]", "hrq_data[36]", "hrq_data[37]", "hrq_data[38]", "hrq_data[39]",
+          "hrq_data[40]", "hrq_data[41]", "hrq_data[42]", "hrq_data[43]", "hrq_data[44]", "hrq_data[45]", "hrq_data[46]", "hrq_data[47]",
+          "hrq_data[48]", "hrq_data[49]", "hrq_data[50]", "hrq_data[51]", "hrq_data[52]", "hrq_data[53]", "hrq_data[54]", "hrq_data[55]",
+          "hrq_data[56]", "hrq_data[57]", "hrq_data[58]", "hrq_data[59]", "hrq_data[60]", "hrq_data[61]", "hrq_data[62]", "hrq_data[63]",
+]
 reason = "the specification ignores host request bits 63:24"
 
 [[allow]]
 what   = "constant_output"
-names  = ["cmd_data"]
+names  = [
+          "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]",
+          "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]",
+          "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]",
+          "cmd_data[62]", "cmd_data[63]",
+]
 reason = "command bits 15:13 and 63:41 are zero by the specification"

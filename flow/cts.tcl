@@ -1,0 +1,134 @@
+# ==============================================================================
+# cts.tcl    Clock trees, then setup and hold repair
+# ==============================================================================
+
+set corners {slow fast}
+source flow/config.tcl
+source flow/padding.tcl
+
+read_db $::env(FLOW_IN).odb
+read_sdc $::env(FLOW_SDC)
+# The layout leaves scan_en free, so that its buffer tree is repaired for
+# slew and the shift paths for hold; the modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform prices clock wire at 51 ohm/um; the tree's wires lie on M5
+# and above, where it is 12 to 19.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set macros_placed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros_placed $inst }
+}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Every SRAM clock pin is a sink of the register tree of its clock, next to
+# the flops of its bank, so no separate macro tree is built.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+apply_placement_padding
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L {*}$::env(FLOW_CTS_ARGS)
+
+# ------------------------------------------------------------------------------
+# Constraints behind the tree
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+set reports [file dirname $::env(FLOW_OUT)]/reports
+file mkdir $reports
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_latency > $reports/cts_latency.rpt
+
+# ------------------------------------------------------------------------------
+# Insertion delay and skew, SRAMs included
+# ------------------------------------------------------------------------------
+
+set register_arrivals {}
+set macro_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set clock [get_name [get_property $pin clocks]]
+    if {[get_property [get_property $pin instance] is_memory]} {
+        dict lappend macro_pins $clock $pin
+    } else {
+        dict lappend register_arrivals $clock [get_property $pin arrival_max_rise]
+    }
+}
+set insertion_limit 350.0
+set skew_limit      80.0
+set misses 0
+set arrival_report [open $reports/cts_macros.rpt w]
+dict for {clock arrivals} $register_arrivals {
+    set macro_arrivals {}
+    if {[dict exists $macro_pins $clock]} {
+        foreach pin [dict get $macro_pins $clock] { lappend macro_arrivals [get_property $pin arrival_max_rise] }
+    }
+    set every   [concat $arrivals $macro_arrivals]
+    set earliest [tcl::mathfunc::min {*}$every]
+    set latest   [tcl::mathfunc::max {*}$every]
+    puts $arrival_report [format "%s registers %.1f to %.1f ps, with SRAMs %.1f to %.1f ps" $clock \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $earliest $latest]
+    if {$latest > $insertion_limit || $latest - $earliest > $skew_limit} { incr misses }
+    if {![dict exists $macro_pins $clock]} continue
+    foreach pin [dict get $macro_pins $clock] {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set driver_cell [get_property [get_property $driver instance] ref_name]
+        puts $arrival_report [format "  %-45s %7.1f ps  %s" [get_full_name $pin] [get_property $pin arrival_max_rise] $driver_cell]
+    }
+}
+close $arrival_report
+set found [llength [concat {*}[dict values $macro_pins]]]
+if {$found != [llength $macros_placed]} {
+    error "SRAM clock pins found on the trees: $found of [llength $macros_placed]"
+}
+if {$misses} { error "insertion delay or skew over its limit in $misses clocks" }
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Extraction reads slower edges than the estimates, so slew keeps a margin.
+repair_design -slew_margin 15 -cap_margin 10
+
+# Setup at the slow corner and hold at both. The SRAMs need 50 ps of hold on
+# every input, which the repair meets with buffers beside their pins.
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 15
+
+apply_placement_padding
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+foreach corner $corners {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} > $reports/cts_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
+        > $reports/cts_hold_$corner.rpt
+    puts "corner $corner"
+    report_checks -corner $corner -path_delay min_max -format slack_only
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_clock_skew
+report_tns
+report_design_area
+
+write_db  $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def

@@ -1,0 +1,90 @@
+# ==============================================================================
+# route_global.tcl    Global routing and repair on routed estimates
+# ==============================================================================
+
+set corners {slow fast}
+source flow/config.tcl
+source flow/clock_trunks.tcl
+source flow/padding.tcl
+
+read_db $::env(FLOW_IN).odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+# The layout leaves scan_en free, so that its buffer tree is repaired for
+# slew and the shift paths for hold; the modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+set reports [file dirname $::env(FLOW_OUT)]/reports
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+# Signals on M2 to M7 and clock trunks on M6 and M7. M8 and M9 hold only the
+# grid, and the reserved M7 tracks carry routing blockages from the floorplan.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The trunk nets also get the clock layers as a range of their own, which
+# the router keeps between two pins that stand close together.
+set trunk_nets [clock_trunk_nets {clk pclk}]
+source $::env(FLOW_TRUNK_LAYERS)
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+
+# global_route stops on any overflow, so detailed routing only ever starts
+# from a clean global route.
+global_route -congestion_report_file $reports/congestion.rpt -critical_nets_percentage 10 -verbose
+
+estimate_parasitics -global_routing
+foreach corner $corners {
+    puts "before repair, corner $corner"
+    report_checks -corner $corner -path_delay min_max -format slack_only
+}
+
+# ------------------------------------------------------------------------------
+# Repair on the routes
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+# Extraction reads slower edges than the estimates, so slew keeps a margin.
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+apply_placement_padding
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# Detailed routing also waits for setup within 5% of the period.
+estimate_parasitics -global_routing
+set period [get_property [get_clocks clk] period]
+set worst_setup [sta::worst_slack -max]
+if {$worst_setup < -0.05 * $period} {
+    error "setup misses by [expr {-$worst_setup}] ps at global routing, over 5% of the period"
+}
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+foreach corner $corners {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} > $reports/route_global_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 > $reports/route_global_hold_$corner.rpt
+    puts "corner $corner"
+    report_checks -corner $corner -path_delay min_max -format slack_only
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_global_electrical.rpt
+report_tns
+report_design_area
+
+global_connect
+write_guides $::env(FLOW_OUT).guide
+write_db  $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def
