@@ -35,9 +35,26 @@ SDC                  Constraints of both modes (``func``, ``shift``)
 
 ``clk`` enters at the middle of the south edge, ``pclk`` on the west edge.
 The top must balance its own clock tree against the block's insertion
-delay, which is given for each corner by ``make clock-report`` and in the
-README's results table. The block's limit is 350 ps at every flop and
-SRAM clock pin, with at most 80 ps of skew.
+delay, which ``make check-clock-tree`` reports for each corner and mode.
+The figures of the signed-off build (run 09) are given in the following
+table, in ps from the clock port, with the constraints' 5% derates. They
+include the delay of the constraints' driving cell on the clock port
+(20.8 ps for ``clk`` and 8.7 ps for ``pclk`` at SS), which the top replaces
+with its own tree. The SRAM arrivals rest on typical-only views and are
+estimates.
+
+====== ====== ========= ========= ========= =============== ===========
+Clock  Corner Earliest  Mean      Latest    Skew (nominal)  SRAM pins
+====== ====== ========= ========= ========= =============== ===========
+clk    SS     189.7     233.4     244.2     21.5            214 to 225
+clk    TT     140.5     172.6     183.1     20.0            159 to 165
+clk    FF     111.6     138.2     149.6     20.4            127 to 134
+pclk   SS     64.7      78.8      79.5      4.6
+pclk   FF     38.8      47.0      47.8      2.9
+====== ====== ========= ========= ========= =============== ===========
+
+The block's limit is 350 ps at every flop and SRAM clock pin, with at most
+80 ps of skew. Shift mode has the same tree and the same figures.
 
 ``rst_n`` and ``presetn`` are asynchronous, active low, and must be held low
 for the minimum lengths of the specification, section 3.2 (24 ``clk``
