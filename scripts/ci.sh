@@ -41,6 +41,9 @@ step early make signoff-early
 # Placed design against the floorplan and scan targets
 step floorplan make check-floorplan
 
+# Bounded proof of the bank forwarding, and its failing copy
+step bank_proof make formal
+
 # No control output unknown after reset
 step xcheck make sim-xcheck
 
