@@ -46,3 +46,7 @@ A second ``make signoff`` from a clean state, with the project's own target
 checks added to it, rebuilt the same layout and gave SIGNOFF PASS again
 (29 checks, the record among them), with the rules report, floorplan,
 scan shift, clock tree, utilization and four-state checks passing.
+
+Run 09 was repeated from a fresh clone of commit ``a3aa3b7`` with an empty
+build folder (``07_clean_checkout_signoff.rst``), with the same figures
+and the same verdict.
