@@ -486,8 +486,15 @@ SRAM clock-to-output is 218 ps, 240 ps with the 10% derate on the typical
 view, and SRAM setup 55 ps. The read stage from SRAM output to the read
 register therefore has about 600 ps for wire and flop setup. The XOR stage
 is a 2:1 mux and one XOR2 level. The CRC update is a 128-bit XOR tree of at
-most 7 XOR2 levels. The crossbar and gather spans of about 200 um are
-registered at both ends.
+most 7 XOR2 levels. The crossbar and gather spans of about 200 um are registered at both ends.
+
+A paired 128-bit word reaches its accumulator write 6 cycles after it is
+formed, which is the limit of the requirements. The crossbar's grant is
+registered one cycle ahead of its output register, so the tag check and
+the arbitration stay off the queue's pop path, and the read, XOR and write
+then follow on edges 1 to 5 after the output register. A word whose row
+equals the row of the word written next takes the result register in place
+of the read data, in the same cycle as the XOR.
 
 8.5 Port budgets
 ----------------
