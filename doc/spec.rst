@@ -492,9 +492,9 @@ A paired 128-bit word reaches its accumulator write 6 cycles after it is
 formed, which is the limit of the requirements. The crossbar's grant is
 registered one cycle ahead of its output register, so the tag check and
 the arbitration stay off the queue's pop path, and the read, XOR and write
-then follow on edges 1 to 5 after the output register. A word whose row
-equals the row of the word written next takes the result register in place
-of the read data, in the same cycle as the XOR.
+then follow on edges 1 to 5 after the output register. When a word has the row of the word ahead of it, whose write comes one
+edge after this word's read, the XOR takes that word's result register in
+place of the read data, in the same cycle.
 
 8.5 Port budgets
 ----------------
