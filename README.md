@@ -10,6 +10,9 @@ hardened on ASAP7 at 1.1 GHz with 11 SRAM macros and 46,116 placed cells.
 
 ![Routed xre](doc/xre_routed.png)
 
+The picture is generated: `make image` draws it from the GDS with
+`scripts/gds_picture.py`, and `doc/xre_routed.png` is a copy.
+
 ## Targets and results
 
 The block is signed off: `make signoff` from a clean checkout of commit
