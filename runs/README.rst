@@ -50,3 +50,7 @@ scan shift, clock tree, utilization and four-state checks passing.
 Run 09 was repeated from a fresh clone of commit ``a3aa3b7`` with an empty
 build folder (``07_clean_checkout_signoff.rst``), with the same figures
 and the same verdict.
+
+``signoff.csv`` is generated, not written by hand: the sign-off run writes
+it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and
+its record check holds later runs within 2% of it.
