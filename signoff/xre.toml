@@ -157,3 +157,12 @@ names  = [
           "cmd_data[62]", "cmd_data[63]",
 ]
 reason = "command bits 15:13 and 63:41 are zero by the specification"
+
+# Faults of this design that the bench must catch
+[[fault]]
+patch = "tests/cases/fault_egress_load.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_ready_reset.patch"
+fails = "bench"
