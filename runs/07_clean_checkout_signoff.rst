@@ -35,3 +35,13 @@ The project's own checks that followed printed these lines.
 The figures equal those of run 09 in the table, so the build repeats from
 committed files. The checks ``antenna`` (ASAP7 has no antenna rules),
 ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge.
+
+The same was done again on commit ``5d9c205``, which adds the two planted
+design faults to the configuration. It gave the same figures and
+
+::
+
+   PASS  faults       2 of 2 items passed
+   SIGNOFF PASS xre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with every own check passing after it.

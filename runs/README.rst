@@ -47,9 +47,9 @@ checks added to it, rebuilt the same layout and gave SIGNOFF PASS again
 (29 checks, the record among them), with the rules report, floorplan,
 scan shift, clock tree, utilization and four-state checks passing.
 
-Run 09 was repeated from a fresh clone of commit ``a3aa3b7`` with an empty
-build folder (``07_clean_checkout_signoff.rst``), with the same figures
-and the same verdict.
+Run 09 was repeated from fresh clones of commits ``a3aa3b7`` and
+``5d9c205`` with an empty build folder (``07_clean_checkout_signoff.rst``),
+with the same figures and the same verdict.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and

@@ -16,8 +16,8 @@ The picture is generated: `make image` draws it from the GDS with
 ## Targets and results
 
 The block is signed off: `make signoff` from a clean checkout of commit
-`a3aa3b7` rebuilt it from synthesis to GDS and views and gave
-SIGNOFF PASS, and the project's own checks passed after it (run 09 in
+`5d9c205` rebuilt it from synthesis to GDS and views and gave
+SIGNOFF PASS with 30 checks, and the project's own checks passed after it (run 09 in
 `runs/README.rst`, repeated from a fresh clone in
 `runs/07_clean_checkout_signoff.rst`). Every figure below comes from that build unless the
 last column names another run.
@@ -44,6 +44,7 @@ last column names another run.
 | Rate, 4 active slots, dead die in the last group, unequal latencies | at most 4,200 | 4,099 | bench `four_last` |
 | Coverage, lines and branches | at least 90% | 100% and 100% | sign-off coverage |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
+| Planted design faults | each caught | 2 of 2 | sign-off faults |
 | Placed cells | about 50,000 | 46,116 | sign-off placement |
 | DRC, LVS, router violations | none beyond stock | 0, pass, 0 | sign-off drc, lvs, routing |
 | Scan shift through all nine chains | every chain | 9 of 9 | `make check-scan-shift` |
