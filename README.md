@@ -36,7 +36,7 @@ last column names another run.
 | Pin sides | as specified | held | `make check-floorplan` |
 | Signal layers M1 to M7, power on M8 and M9 | as specified | held | sign-off routing |
 | Static IR drop, per rail | at most 2% | 1.40% VDD, 1.80% VSS (estimate, typical SRAM power) | sign-off ir |
-| Reserved M7 tracks | zero block segments | 0 of 933 reserved tracks used | `make check-rules` |
+| Reserved M7 tracks | zero block segments | 0 segments on the 933 reserved tracks | `make check-rules` |
 | Clock trunk below M6 outside pin access | zero | 0 | `make check-rules` |
 | Padding on clock gates and cells with six or more signal pins | every listed instance | 7,901 of 7,901 | `make check-rules` |
 | Sustained rate, 8 slots | at most 4,200 cycles per chunk | 4,097 | bench `workload` |
@@ -60,6 +60,10 @@ twelve runs, constraints of both modes, layout to GDS with the
 manufacturability rules held, hand-off views, and a whole sign-off that
 passes. The RTL is frozen at commit `fcf0929`; a later RTL change needs a
 reason from a report, a review or a failing test.
+
+`signoff/pending` holds one row of the project's own: the locked limit
+plans 100,000 cells where the requirements plan about 50,000, which
+doubles the size bar. The design meets the bar at 50,000 as well.
 
 Open weaknesses are listed in `runs/06_first_signoff.rst` and the run
 records: hold at FF has 10.3 ps of margin, and the VSS drop leaves 0.2% of
