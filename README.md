@@ -61,9 +61,8 @@ manufacturability rules held, hand-off views, and a whole sign-off that
 passes. The RTL is frozen at commit `fcf0929`; a later RTL change needs a
 reason from a report, a review or a failing test.
 
-`signoff/pending` holds one row of the project's own: the locked limit
-plans 100,000 cells where the requirements plan about 50,000, which
-doubles the size bar. The design meets the bar at 50,000 as well.
+`signoff/pending` is empty: the locked limits now plan 50,000 cells, as
+the requirements do.
 
 Open weaknesses are listed in `runs/06_first_signoff.rst` and the run
 records: hold at FF has 10.3 ps of margin, and the VSS drop leaves 0.2% of
