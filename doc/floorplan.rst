@@ -16,10 +16,11 @@ typical-only timing views are estimates.
 1 Outline
 ---------
 
-The core is a 3:2 rectangle sized for 50% utilization of cells and macros.
-The floorplan script sums the cell and macro areas of the netlist as it
-reads it, so the outline follows the netlist. The derivation at
-``SLOTS`` = 8 is given in the following table.
+The core is a 3:2 rectangle sized for 50% utilization of cells and SRAMs
+in the frozen netlist. The size was derived once, from the synthesized
+netlist at ``SLOTS`` = 8, and is fixed in the floorplan script, so that the
+pins and the reserved M7 tracks stay where the top level plans them. The
+derivation is given in the following table.
 
 =====================================  ==================  ================
 Quantity                               Rule                Value
@@ -30,11 +31,20 @@ SRAM area                              8 x 1,404.48 +      12,650 um2
 Cell area of the synthesized netlist   LEF sizes           6,026 um2
 Core area                              (cells + SRAMs)     37,352 um2
                                        / 0.50
-Core width                             sqrt(1.5 x area)    236.7 um
-Core height                            width / 1.5, in     157.7 um
-                                       whole rows
+Core width                             sqrt(1.5 x area),   236.682 um
+                                       in whole sites      (4,383 sites)
+Core height                            width / 1.5, in     157.680 um
+                                       whole rows          (584 rows)
 Die margin                             each side           1.08 um
+Die                                    core + margins      238.842 x
+                                                           159.840 um
+                                                           (38,176.5 um2)
 =====================================  ==================  ================
+
+The fixed core holds the netlist's cells and SRAMs at a starting
+utilization of 50.0%, which ``make check-utilization`` reports against the
+50% target and fails if the netlist moves it by more than one point. The
+floorplan script stops if the macro row no longer fits the core.
 
 The placed design holds 7,182 um2 of cells, so utilization rises from 50%
 to 53.1% through scan, port buffers and repair. The routed design holds
@@ -66,7 +76,7 @@ Halos between pairs                    3 x 2.0 um          6.00 um
 Row                                                        228.84 um
 =====================================  ==================  ================
 
-The row is centred in the 236.7 um core, so each end channel is 9.9 um wide
+The row is centred in the 236.68 um core, so each end channel is 9.9 um wide
 on the placed design. Above eight slots the row no longer fits beside the
 end macros, and the script moves the remap table and the map queue to the
 two ends of the north band.

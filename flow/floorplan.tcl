@@ -42,8 +42,11 @@ set slots [llength $accumulators]
 # Outline
 # ------------------------------------------------------------------------------
 
-set utilization   0.50
-set aspect        1.5
+# The outline is fixed at the size derived from the frozen netlist (3:2 at
+# 50% of cells and SRAMs), so that pins and reserved tracks stay where the
+# top level plans them whatever the netlist does.
+set core_width    236.682
+set core_height   157.680
 set bank_channel  12.0
 set pin_channel   6.0
 set halo          2.0
@@ -74,9 +77,10 @@ if {$closed_row} {
     set row_width $bank_row
 }
 
-set core_width  [expr {sqrt($aspect * $placed_area / $utilization)}]
-set core_width  [expr {max($core_width, $row_width + 2 * $site_width)}]
-set core_height [expr {$core_width / $aspect}]
+if {$row_width + 2 * $site_width > $core_width} {
+    puts "ERROR: the macro row ($row_width um) does not fit the fixed core"
+    exit 1
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 [expr {$core_width + 2 * $edge_margin}] [expr {$core_height + 2 * $edge_margin}]] \
@@ -220,7 +224,7 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -mi
 # Results
 # ------------------------------------------------------------------------------
 
-puts [format "core %.2f x %.2f um, row %.2f um, macros and cells %.0f um2, %d slots" \
-    $core_width $core_height $row_width $placed_area $slots]
+puts [format "core %.3f x %.3f um, row %.2f um, macros and cells %.0f um2 (%.1f%%), %d slots" \
+    $core_width $core_height $row_width $placed_area [expr {100 * $placed_area / ($core_width * $core_height)}] $slots]
 write_db  $::env(FLOW_OUT).odb
 write_def $::env(FLOW_OUT).def
