@@ -39,7 +39,10 @@ report_checks -path_delay min_max -format slack_only
 # ------------------------------------------------------------------------------
 
 if {$::env(VIEW_CORNER) eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out.lef
+    # Every layer in use is closed over the whole die here, M7 and M9
+    # included. scripts/abstract_lef.py then opens the reserved M7 tracks
+    # and takes the cover off the M9 supply pins, which the tool cannot do.
+    write_abstract_lef -bloat_occupied_layers ${out}_closed.lef
     write_verilog -remove_cells {FILLER* TAPCELL*} $out.v
     write_sdc -no_timestamp $out.sdc
 }

@@ -48,7 +48,33 @@ check-utilization: $(FLOW)/floorplan/xre.def $(FINAL).gds
 	$(call target_check,utilization_final,scripts/utilization_vt.tcl,CHECK_DEF=$(FINAL).def CHECK_STAGE=final)
 
 .PHONY: check-targets
-check-targets: check-scan-shift check-clock-tree check-utilization
+check-targets: check-scan-shift check-clock-tree check-utilization check-abstract
+
+# ------------------------------------------------------------------------------
+# Hand-off views and the pin table
+# ------------------------------------------------------------------------------
+
+ABSTRACT_CHECK := taskset -c $(CHECK_CPUS) python3 scripts/check_abstract.py --def $(FINAL).def
+ABSTRACT_CASES := track_blocked pin_moved obstruction_spacing layer_open
+PIN_CASES      := pins_off_edge pins_unknown_name
+
+.PHONY: check-abstract
+check-abstract: $(FLOW)/views/xre.lef
+	$(ABSTRACT_CHECK) --lef $<
+
+$(FLOW)/final/pins.rst: $(FINAL).gds scripts/pin_table.py
+	python3 scripts/pin_table.py $(FINAL).def $@ || (rm -f $@; exit 1)
+
+# doc/pins.rst is the committed copy that the integration notes include.
+.PHONY: pin-table
+pin-table: $(FLOW)/final/pins.rst
+	cp $< doc/pins.rst
+
+# Committed copies of the views, which sign-off holds equal to the rebuilt ones
+.PHONY: views-copy
+views-copy: views
+	@mkdir -p views
+	cp $(FLOW)/views/xre.lef $(FLOW)/views/xre_slow.lib $(FLOW)/views/xre_fast.lib views/
 
 # ------------------------------------------------------------------------------
 # Bad inputs
@@ -66,7 +92,7 @@ define failing_case
 endef
 
 .PHONY: check-targets-cases
-check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds
+check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(FLOW)/views/xre.lef
 	$(call failing_case,scan_skipped_flop,scripts/scan_shift.tcl, \
 	    CHECK_NETLIST=$(FINAL).v CHECK_WORK=$(CHECKS)/cases/scan CHECK_EDIT=tests/cases/scan_skipped_flop.tcl)
 	$(call failing_case,scan_inverted_stage,scripts/scan_shift.tcl, \
@@ -84,3 +110,18 @@ check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds
 	    CHECK_DEF=$(FLOW)/floorplan/xre.def CHECK_STAGE=floorplan CHECK_EDIT=tests/cases/utilization_sram_removed.tcl)
 	$(call failing_case,vt_slvt_heavy,scripts/utilization_vt.tcl, \
 	    CHECK_DEF=$(FINAL).def CHECK_STAGE=final CHECK_EDIT=tests/cases/vt_slvt_heavy.tcl)
+	@for case in $(ABSTRACT_CASES); do \
+	    bad=$(CHECKS)/cases/abstract_$$case; \
+	    python3 tests/cases/abstract_$$case.py $(FLOW)/views/xre.lef $$bad.lef || exit 1; \
+	    if $(ABSTRACT_CHECK) --lef $$bad.lef > $$bad.log 2>&1; then \
+	        echo "abstract_$$case: check passed a bad input"; exit 1; \
+	    elif ! grep -q '^MISS' $$bad.log; then \
+	        tail -5 $$bad.log; echo "abstract_$$case: check stopped without a finding"; exit 1; \
+	    else grep '^MISS' $$bad.log | head -3; echo "abstract_$$case: fails as it must"; fi; \
+	done
+	@for case in $(PIN_CASES); do \
+	    if python3 scripts/pin_table.py tests/cases/$$case.def > $(CHECKS)/cases/$$case.log 2>&1; \
+	    then echo "$$case: check passed a bad input"; exit 1; fi; \
+	    grep MISS $(CHECKS)/cases/$$case.log || { tail -5 $(CHECKS)/cases/$$case.log; exit 1; }; \
+	    echo "$$case: fails as it must"; \
+	done
