@@ -286,13 +286,49 @@ spacing. M9 reads 0.4 ohm a square, so the M8 and M9 straps are close to
 the layers' 2 um width limit, at twice the density of a first grid whose
 1.6 um straps at a 20 um pitch dropped 4% (run 06 of the run records).
 
+The host queue has a grid of its own over its outline, because it lies in
+the south-west corner, below the lowest row of supply feeds. Its M5 and M6
+straps are at half the core's pitch (2.7 um), and it has an M7 strap of
+each net in alternate free groups (0.512 um pitch for one net), joined to
+M6 and M8. No strap lies on a reserved M7 track.
+
 Static IR drop must stay within 2% per rail, with 2.0 mW on each
-accumulator SRAM and 1.0 mW on each other SRAM. Sign-off feeds the grid at
-points on the M9 supply pins, 20 um apart across the block and at three
-heights (27.7, 80.0 and 132.2 um), which stand for the top level's
-connections to the block. Sign-off adds the SRAMs' own Liberty power to the
-assumed figures, so the SRAMs draw about 40 mW in its analysis and the
-drop is an estimate on the safe side.
+accumulator SRAM and 1.0 mW on each other SRAM. Sign-off adds the SRAMs'
+own Liberty power to these figures, so the SRAMs draw about 40 mW in its
+analysis and the drop is an estimate on the safe side.
+
+The drop depends on where the top level feeds the block. Sign-off feeds
+the grid at 36 points of each net on the M9 supply pins, on every second
+strap of the net (x = 8.08 + 20n um for VDD and 3.08 + 20n um for VSS) and
+at three heights (27.7, 80.0 and 132.2 um). These points stand for the top
+level's bump or strap connections at a 20 um pitch across the block and
+are an assumption of these figures. The south 27 um and the north 27 um of
+the block are fed only through the M9 and M8 mesh from the nearest row.
+
+The SRAM current enters the grid through M4 and M5 and reaches M8 only
+where an M7 strap of the net crosses an M6 strap close to an M8 strap.
+The core's M7 straps are one track wide and 4.1 um apart, so over the host
+queue, which draws about 5.8 mA in sign-off's analysis, a few such
+crossings carried its whole current. The host queue's own grid added
+those crossings. The worst locations before and after the change are given
+in the following table, from two sign-off runs of the IR check on the
+fixed outline (runs 10 and 11 of the run records).
+
+=====  =========================  ==========================================
+Net    Before                     After
+=====  =========================  ==========================================
+VDD    1.40% (9.8 mV), host       1.42% (9.9 mV), root clock buffer
+       queue SRAM (15.4, 11.9)    clkbuf_1_0__f_clk (47.3, 58.6)
+VSS    1.79% (12.6 mV), host      1.33% (9.3 mV), leaf clock buffer in the
+       queue SRAM (15.4, 11.5)    south band (138.1, 3.8)
+=====  =========================  ==========================================
+
+The remaining worst points lie in the south band, below the lowest feed
+row, and at a clock buffer beside the remap table. The VDD drop rose by
+0.02 points because the change moved the placement and the clock tree,
+not because of the grid. A further cut would need feeds below 27.7 um or
+denser M7 straps across the whole south band, which take M7 tracks from
+the signals that cross it.
 
 10 Manufacturability Rules
 --------------------------
@@ -338,8 +374,10 @@ Instances without padding (of 7,901 listed)            0
 11 Routing
 ----------
 
-Signals are routed globally on M2 to M7, and the detailed router also
-uses M1 next to the cells' pins (about 1% of the wire). M8 and M9 carry
+Signals are routed on M2 to M7. The detailed router reaches the cells' M1
+pins through vias but lays no M1 wire, because an M1 jog on a cell pin
+broke the kit's rule V0.M1.AUX.3 (V0 as wide as the M1 over it) in one
+sign-off run (run 11 of the run records). M8 and M9 carry
 the grid alone. Global routing takes a quarter of every layer's
 capacity off for detailed routing. After global routing the design is
 repaired once more for slew, setup at SS and hold at FF, against the routes'

@@ -68,11 +68,36 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The SRAM rails are on M4; the core's M5 straps cross them.
 set sram_masters {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend sram_masters [[$inst getMaster] getName] }
+    set master [$inst getMaster]
+    if {![$master isBlock]} { continue }
+    lappend sram_masters [$master getName]
+    if {[$master getName] eq "fakeram7_128x64"} { set host_queue $inst }
 }
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
+set host_master  [[$host_queue getMaster] getName]
+set sram_masters [lsearch -all -inline -not -exact [lsort -unique $sram_masters] $host_master]
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_masters \
     -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid srams -layers {M4 M5}
+
+# The host queue draws its current in the south-west corner, furthest from
+# the supply feeds, and the core's sparse M7 straps carried it from M6 to M8
+# at too few places. Its own grid doubles M5 and M6 over it and puts an M7
+# strap in every free group, VDD in the groups of the core's VDD parity.
+set host_x      [expr {[[$host_queue getBBox] xMin] / double($dbu)}]
+set host_group  [expr {int(ceil(($host_x - $first_free) / $group))}]
+if {($host_group - $first_group) % 2} { incr host_group }
+set host_offset [expr {$first_free + $host_group * $group - $host_x}]
+
+define_pdn_grid -name host_queue -voltage_domains CORE -macro -cells $host_master \
+    -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid host_queue -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
+add_pdn_stripe -grid host_queue -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid host_queue -layer M7 -width $m7_width -spacing [expr {$group - $m7_width}] \
+    -pitch [expr {2 * $group}] -offset $host_offset
+add_pdn_connect -grid host_queue -layers {M4 M5}
+add_pdn_connect -grid host_queue -layers {M5 M6}
+add_pdn_connect -grid host_queue -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid host_queue -layers {M7 M8}
 
 pdngen
 

@@ -29,7 +29,7 @@ file mkdir $reports
 # Route
 # ------------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # ------------------------------------------------------------------------------
 # Fill
