@@ -166,3 +166,16 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fault_ready_reset.patch"
 fails = "bench"
+
+# Committed hand-off views, written by make views and copied by make views-copy
+[[rebuilt]]
+committed = "views/xre.lef"
+built     = "build/flow/views/xre.lef"
+
+[[rebuilt]]
+committed = "views/xre_slow.lib"
+built     = "build/flow/views/xre_slow.lib"
+
+[[rebuilt]]
+committed = "views/xre_fast.lib"
+built     = "build/flow/views/xre_fast.lib"
