@@ -48,7 +48,7 @@ check-utilization: $(FLOW)/floorplan/xre.def $(FINAL).gds
 	$(call target_check,utilization_final,scripts/utilization_vt.tcl,CHECK_DEF=$(FINAL).def CHECK_STAGE=final)
 
 .PHONY: check-targets
-check-targets: check-scan-shift check-clock-tree check-utilization check-abstract
+check-targets: check-scan-shift check-clock-tree check-utilization check-abstract check-models
 
 # ------------------------------------------------------------------------------
 # Hand-off views and the pin table
@@ -77,6 +77,19 @@ views-copy: views
 	cp $(FLOW)/views/xre.lef $(FLOW)/views/xre_slow.lib $(FLOW)/views/xre_fast.lib views/
 
 # ------------------------------------------------------------------------------
+# Timing models against the flat block
+# ------------------------------------------------------------------------------
+
+MODEL_VIEWS := $(FLOW)/views/xre_slow.lib $(FLOW)/views/xre_fast.lib
+MODEL_ENV   := MODEL_DEF=$(FINAL).def \
+               MODEL_SLOW_LIB=$(FLOW)/views/xre_slow.lib MODEL_FAST_LIB=$(FLOW)/views/xre_fast.lib \
+               MODEL_SLOW_SPEF=$(FLOW)/views/xre_slow.spef MODEL_FAST_SPEF=$(FLOW)/views/xre_fast.spef
+
+.PHONY: check-models
+check-models: $(MODEL_VIEWS)
+	$(call target_check,models,scripts/check_models.tcl,$(MODEL_ENV) MODEL_WORK=$(CHECKS)/models)
+
+# ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
 
@@ -92,7 +105,7 @@ define failing_case
 endef
 
 .PHONY: check-targets-cases
-check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(FLOW)/views/xre.lef
+check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(FLOW)/views/xre.lef $(MODEL_VIEWS)
 	$(call failing_case,scan_skipped_flop,scripts/scan_shift.tcl, \
 	    CHECK_NETLIST=$(FINAL).v CHECK_WORK=$(CHECKS)/cases/scan CHECK_EDIT=tests/cases/scan_skipped_flop.tcl)
 	$(call failing_case,scan_inverted_stage,scripts/scan_shift.tcl, \
@@ -119,6 +132,10 @@ check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(FLOW)/views/xre.le
 	        tail -5 $$bad.log; echo "abstract_$$case: check stopped without a finding"; exit 1; \
 	    else grep '^MISS' $$bad.log | head -3; echo "abstract_$$case: fails as it must"; fi; \
 	done
+	$(call failing_case,models_shifted_arc,scripts/check_models.tcl, \
+	    $(MODEL_ENV) MODEL_WORK=$(CHECKS)/cases/models_shifted_arc MODEL_EDIT=tests/cases/models_shifted_arc.tcl)
+	$(call failing_case,models_slow_as_fast,scripts/check_models.tcl, \
+	    $(MODEL_ENV) MODEL_WORK=$(CHECKS)/cases/models_slow_as_fast MODEL_EDIT=tests/cases/models_slow_as_fast.tcl)
 	@for case in $(PIN_CASES); do \
 	    if python3 scripts/pin_table.py tests/cases/$$case.def > $(CHECKS)/cases/$$case.log 2>&1; \
 	    then echo "$$case: check passed a bad input"; exit 1; fi; \
