@@ -6,85 +6,209 @@ XRE die-failure rebuild engine: integration notes
 =======
 
 XRE is delivered as one hardened block, ``xre``, for the controller's top
-level on ASAP7. It is timed flat, because it holds no hardened partition of
-its own. The hand-off views are built by ``make views`` from a clean
-checkout and are listed in section 2. Figures in these notes come from the
-runs named in ``runs/`` and are estimates where they rest on the SRAMs'
-typical-only timing views.
+level on ASAP7. Its die is 238.842 x 159.840 um, with the core 1.08 um
+inside each edge, and its outline is fixed. The block is integrated from
+the views of section 2 and these notes. Figures come from the sign-off
+build named in the release note, and are estimates where they rest on the
+SRAMs' typical-only timing views.
 
 2 Views
 =======
 
-The views are given in the following table. All are written under
-``build/flow/views/`` and none is committed.
+The views are given in the following table. ``make views`` writes all of
+them under ``build/flow/views/``. The abstract and the two timing models
+are also committed under ``views/``, and sign-off holds the committed
+copies equal to the rebuilt ones.
 
 ==================== ==========================================================
 View                 Contents
 ==================== ==========================================================
-GDS                  Routed and filled layout, kit cells and SRAMs merged
-LEF                  Abstract with pins, obstructions and the M9 supply pins
-Liberty, slow        Timing model at SS, 0.63 V, 100 C, written in its own run
-Liberty, fast        Timing model at FF, written in its own run
-Netlist              Final Verilog netlist with scan stitched
-SPEF                 Parasitics at each corner
-SDC                  Constraints of both modes (``func``, ``shift``)
+``xre.lef``          Abstract: signal pins, M9 supply pins, obstructions of M1
+                     to M8 with the reserved M7 tracks open (committed)
+``xre_slow.lib``     Timing model at SS, 0.63 V, 100 C, mode ``func``
+                     (committed)
+``xre_fast.lib``     Timing model at FF, mode ``func`` (committed)
+``xre.gds``          Routed and filled layout with the kit's cells; the
+                     SRAMs are empty cells, since the kit has no layout
+``xre.v``            Final netlist with scan stitched, fill and taps removed
+``xre_*.spef``       Parasitics at each corner
+``xre.sdc``          Constraints of mode ``func``
 ==================== ==========================================================
 
-3 Clocks and resets
-===================
+Each timing model is written in a run of its own, so that the fast model
+carries the FF clock-to-output. The models are written from the
+constraints without their ``set_driving_cell`` lines, so no driving cell
+is counted into their arcs. Their delay tables carry no derate: the top
+must apply the block's 5% early and late derates on cells and nets to the
+``xre`` instance, or its clock-to-output reads up to 26 ps optimistic at
+SS.
 
-``clk`` enters at the middle of the south edge, ``pclk`` on the west edge.
-The top must balance its own clock tree against the block's insertion
-delay, which ``make check-clock-tree`` reports for each corner and mode.
-The figures of the signed-off build (run 09) are given in the following
-table, in ps from the clock port, with the constraints' 5% derates. They
-include the delay of the constraints' driving cell on the clock port
-(20.8 ps for ``clk`` and 8.7 ps for ``pclk`` at SS), which the top replaces
-with its own tree. The SRAM arrivals rest on typical-only views and are
-estimates.
+``make check-models`` times each model in a one-instance harness and the
+flat routed block at the same corner, with the same constraints, and
+compares each input's setup and hold requirement and each output's
+clock-to-output port by port. The models agree with the flat block within
+20 ps per port, the bound of the check. Most ports agree within 1 ps. The
+APB, command and egress control inputs differ by up to 12.7 ps at SS and
+6.2 ps at FF, always with the model the more pessimistic, because the
+model carries the router's own cell delays, which differ from the open
+timer's on a few complex gates. The egress clock-to-output at FF is given
+in the following table, in ps from the clock edge at the ``clk`` pin.
 
-====== ====== ========= ========= ========= =============== ===========
-Clock  Corner Earliest  Mean      Latest    Skew (nominal)  SRAM pins
-====== ====== ========= ========= ========= =============== ===========
-clk    SS     189.7     233.4     244.2     21.5            214 to 225
-clk    TT     140.5     172.6     183.1     20.0            159 to 165
-clk    FF     111.6     138.2     149.6     20.4            127 to 134
-pclk   SS     64.7      78.8      79.5      4.6
-pclk   FF     38.8      47.0      47.8      2.9
-====== ====== ========= ========= ========= =============== ===========
+==============  ===========  ==========  ===========  ==========
+Output          Model min    Flat min    Model max    Flat max
+==============  ===========  ==========  ===========  ==========
+``eg_valid``    177.6        177.6       282.3        282.2
+``eg_last``     176.1        176.1       205.9        205.7
+``eg_crc_ok``   177.3        177.3       206.0        205.7
+``eg_data``     170.3        170.3       223.2        222.9
+==============  ===========  ==========  ===========  ==========
 
-The block's limit is 350 ps at every flop and SRAM clock pin, with at most
-80 ps of skew. Shift mode has the same tree and the same figures.
+The models give ``rst_n`` and ``presetn`` setup arcs only. The top must
+treat both as asynchronous and bound their wires to one ``clk`` period,
+as the block does. Ports held constant (``cmd_data[15:13]``,
+``cmd_data[63:41]``, ``scan_en`` in ``func``) and the unread
+``hrq_data[63:24]`` have no arcs.
 
-``rst_n`` and ``presetn`` are asynchronous, active low, and must be held low
-for the minimum lengths of the specification, section 3.2 (24 ``clk``
+3 Pins
+======
+
+Signal pins lie on the die edge, by interface, on M5 on the south and
+north edges and on M4 on the west and east edges. Positions are pin
+centres along the edge in um from the die's lower-left corner. The table
+is generated from the routed layout by ``make pin-table``.
+
+.. include:: pins.rst
+
+The supply pins are the M9 straps, 1.8 um wide over the whole height of
+the die, every 10 um for each net. VDD straps are centred at x = 8.08 +
+10n um and VSS straps at x = 3.08 + 10n um.
+
+4 Port budgets
+==============
+
+Port delays count from the block's mean clock arrival at its registers.
+The input delay is the time left to the top level to deliver an input
+after the clock edge, and the output delay is the time the top level has
+from the block's pin to its capturing register. The budgets of the
+specification, section 8.5, are given in the following table with the
+part of the period left inside the block.
+
+=================  ========  ======  =====================================
+Interface          Budget    Clock   Left inside the block (period -
+                                     budget - setup uncertainty)
+=================  ========  ======  =====================================
+Ingress            365 ps    clk     517 ps
+Host request       455 ps    clk     427 ps
+Command            410 ps    clk     472 ps
+Egress             410 ps    clk     472 ps
+Map update         500 ps    clk     382 ps
+APB, ``irq``       2,500 ps  pclk    2,350 ps
+Scan               30% of    clk,    the rest, in ``shift`` at 10 ns
+                   period    pclk
+=================  ========  ======  =====================================
+
+Every input is budgeted with a BUFx4 LVT driver and every output with a
+3 fF load and a 150 ps transition limit. The top level must keep its
+drivers at least as strong and its loads no heavier.
+
+5 Clocks
+========
+
+``clk`` enters at the middle of the south edge and ``pclk`` on the west
+edge. The block's tree reaches every flop and all eleven SRAM clock pins.
+The arrivals of the signed-off build are given in the following table, in
+ps from the clock pin, as ``make check-clock-tree`` measures them with the
+block's own extraction. Earliest and latest carry the 5% derates, and mean
+and skew are nominal. They include the constraints' driving cell on the
+clock pin (27.8 ps to the pin's loads for ``clk`` and 8.1 ps for ``pclk`` at
+SS), which the top replaces with its own tree. The
+SRAM arrivals rest on typical-only views and are estimates.
+
+======  ======  ========  ======  ========  ========  ========  ============
+Clock   Corner  Earliest  Mean    Latest    Skew      Skew      SRAM pins
+                                            derated   nominal   (nominal)
+======  ======  ========  ======  ========  ========  ========  ============
+clk     SS      196.2     226.7   252.4     56.2      23.6      221.9-237.8
+clk     TT      143.8     167.5   186.9     43.1      19.3      162.8-175.6
+clk     FF      113.5     134.2   150.7     37.2      17.6      129.3-141.3
+pclk    SS      63.3      72.7    77.6      14.2      4.1
+pclk    TT      47.2      53.7    57.9      10.6      2.7
+pclk    FF      37.7      42.8    46.6      8.9       2.6
+======  ======  ========  ======  ========  ========  ========  ============
+
+Mode ``shift`` has the same tree and the same figures. The block's limit
+is 350 ps at every flop and SRAM clock pin, with at most 80 ps of skew.
+
+The models carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, and the top's clock
+tree builder should balance the block's clock pins with them. Where the
+top annotates a latency by hand, it must use the mean arrival of the
+corner (sign-off reads 227.8 ps at SS, 170.1 ps at TT and 138.1 ps at FF for
+``clk`` at its registers), because the port budgets count from it.
+
+6 Resets
+========
+
+``rst_n`` and ``presetn`` are asynchronous, active low, and must be held
+low for the minimum lengths of the specification, section 3.2 (24 ``clk``
 cycles and 4 ``pclk`` cycles for ``rst_n``, 4 ``pclk`` cycles for
-``presetn``), with both clocks running.
+``presetn``), with both clocks running. Each reaches only its reset
+synchronizers.
 
-4 Ports and budgets
-===================
+7 Reserved M7 tracks
+====================
 
-Pins are placed by side: ingress and command on the south edge, egress and
-map update on the north edge, host request, APB and the interrupt on the
-west edge, and scan on the east edge. The port budgets of the
-specification, section 8.5, are the block's share of each path. The top
-must deliver every ``clk`` input within the remaining part of the 909 ps
-period less 27 ps of uncertainty, counted from the block's mean clock
-arrival.
+Every fourth M7 track across the block is reserved for the top level. The
+M7 tracks are vertical, at x = 0.016 + 0.064n um in the block's
+coordinates, and the reserved ones are those with n a multiple of four, at
+x = 0.016 + 0.256k um for k = 0 to 932, over the whole height of the die.
+The block has no metal of its own within 0.048 um of a reserved track's
+centre. The abstract leaves a 0.096 um opening centred on each reserved
+track, which holds a wire of the default 0.032 um width with the minimum
+spacing on both sides. The M7 obstructions carry a design rule width of
+0.032 um, which is true of the block's M7 metal, so that a router takes
+the minimum spacing to them and not the wide-metal spacing. The block's
+M7 clock trunks keep a double spacing of their own, which the abstract
+does not carry. M9 is open between the supply straps.
 
-5 Power
+8 Power
 =======
 
-The block's supply pins are on M9. M8 and M9 carry power only, and every
-fourth M7 track across the block is left free for top-level routing. The
-static IR drop limit of 2% per rail is shared between the block and the top,
-since their drops add. The block's own share is reported by the sign-off run.
+The supply nets are VDD and VSS on the M9 straps of section 3. The
+block's own static IR drop in the signed-off build is 1.43% (10.0 mV) on VDD and
+1.34% (9.35 mV) on VSS, against a limit of 2% per rail. The drop of the block and
+the drop of the top add, so the top level has 0.57% of the 2% left
+under the block. These figures assume that the top feeds each net at 36
+points on the M9 straps, on every second strap of the net (x = 8.08 + 20n
+um for VDD and 3.08 + 20n um for VSS) and at the heights 27.7, 80.0 and
+132.2 um. Fewer or more distant feeds raise the block's drop, and the
+south 27 um of the block, fed only from the row at 27.7 um, is the first
+to show it. The SRAM power rests on the kit's typical-only views and on
+assumed figures of 2.0 mW for each accumulator SRAM and 1.0 mW for each
+other SRAM, so the drop is an estimate. Sign-off reads 66.6 mW for the
+block on its workload, of which the SRAMs take 40.3 mW.
 
-6 Firmware contract
-===================
+9 Manufacturability rules
+=========================
+
+``make check-rules`` reports the block's three rule counts from the
+routed layout and fails unless each is zero. The counts of the signed-off
+build are given in the following table.
+
+=====================================================  ========
+Count                                                  Value
+=====================================================  ========
+Block segments on reserved M7 tracks                   0
+Clock-trunk segments below M6 outside pin access       0
+Instances without padding (of 7,929 listed)           0
+=====================================================  ========
+
+10 Firmware contract
+====================
 
 After a ``clk``-domain reset, firmware must not set ``CTRL.ENABLE`` until
 the flash fabric has returned or cancelled every command issued before the
 reset and the remap table has been reloaded (specification, section 3.5).
 The watchdog limit must exceed the longest time a slot can wait for a
-member from the flash fabric.
+member from the flash fabric, plus ``SLOTS`` drains, because the
+watchdogs do not freeze while a drain waits in the queue behind another.
