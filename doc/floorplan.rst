@@ -46,9 +46,9 @@ utilization of 50.0%, which ``make check-utilization`` reports against the
 50% target and fails if the netlist moves it by more than one point. The
 floorplan script stops if the macro row no longer fits the core.
 
-The placed design holds 7,182 um2 of cells, so utilization rises from 50%
-to 53.1% through scan, port buffers and repair. The routed design holds
-7,587 um2 (54.7%), with the clock trees and 3,934 hold buffers.
+The placed design holds 7,316 um2 of cells, so utilization rises from 50%
+to 53.5% through scan, port buffers and repair. The routed design holds
+7,554 um2 (54.6%), with the clock trees and 4,100 hold buffers.
 
 2 Macro Row
 -----------
@@ -111,10 +111,10 @@ in the following table.
 ======  ========
 Pair    Density
 ======  ========
-0       33.3%
-1       35.9%
-2       35.2%
-3       36.8%
+0       33.7%
+1       35.1%
+2       35.3%
+3       36.6%
 ======  ========
 
 The check fails above 70%, which leaves room for the hold buffers and the
@@ -250,16 +250,16 @@ early arrival) and without them.
 =======  ======  ======  ===============  ==============  ==============
 Clock    Corner  Pins    Insertion delay  Skew, derated   Skew, nominal
 =======  ======  ======  ===============  ==============  ==============
-clk      SS      10,692  244.2 ps         54.5 ps         21.5 ps
-pclk     SS      112     79.5 ps          14.8 ps         4.6 ps
-clk      FF      10,692  149.6 ps         38.0 ps         20.4 ps
-pclk     FF      112     47.8 ps          9.1 ps          2.9 ps
+clk      SS      10,692  252.4 ps         56.2 ps         23.6 ps
+pclk     SS      112     77.6 ps          14.2 ps         4.1 ps
+clk      FF      10,692  150.7 ps         37.2 ps         17.6 ps
+pclk     FF      112     46.6 ps          8.9 ps          2.6 ps
 =======  ======  ======  ===============  ==============  ==============
 
-The eleven SRAM clock pins arrive at 214.2 to 224.5 ps at SS without
-derates, inside the flops' 211.0 to 232.6 ps. Sign-off reads a mean arrival
-of ``clk`` at the registers, which the port budgets count from, of 223 ps
-at SS, and a skew of 22.8 ps.
+The eleven SRAM clock pins arrive at 221.9 to 237.8 ps at SS without
+derates, inside the span of all sinks, 216.7 to 240.3 ps. Sign-off reads a
+mean arrival of ``clk`` at the registers, which the port budgets count
+from, of 227.8 ps at SS, and a skew of 20.3 ps.
 
 9 Power Grid
 ------------
@@ -368,7 +368,7 @@ Count                                                  Value
 =====================================================  ========
 Block segments on reserved M7 tracks                   0
 Clock-trunk segments below M6 outside pin access       0
-Instances without padding (of 7,901 listed)            0
+Instances without padding (of 7,929 listed)            0
 =====================================================  ========
 
 11 Routing
@@ -392,13 +392,13 @@ given in the following table.
 =====================================  ================================
 Figure                                 Value
 =====================================  ================================
-Global routing usage                   19.5% of the derated capacity
-Global routing overflow                0 tracks (16 gcell edges over
+Global routing usage                   19.1% of the derated capacity
+Global routing overflow                0 tracks (3 gcell edges over
                                        the derated capacity)
-Wire length                            468,578 um
-Vias                                   493,614
+Wire length                            459,307 um
+Vias                                   493,209
 Router violations                      0
-Cell area, fill aside                  7,587 um2 (54.7% with SRAMs)
+Cell area, fill aside                  7,554 um2 (54.6% with SRAMs)
 =====================================  ================================
 
 The routed database and its DEF are written before extraction. The GDS is
@@ -423,14 +423,14 @@ equal count from north to south, one chain each. A chain enters at the
 east edge, runs west through the upper half of its band and back east
 through the lower half. The chains are given in the following table.
 
-===========  ======  ==============  =========================
-Chains       Clock   Ports           Flops each
-===========  ======  ==============  =========================
-0 to 7       clk     ``scan_in[i]``  1,294 to 1,295
+===========  ======  ===============  =========================
+Chains       Clock   Ports            Flops each
+===========  ======  ===============  =========================
+0 to 7       clk     ``scan_in[i]``   1,334 to 1,335
                      ``scan_out[i]``
-8            pclk    ``scan_in[8]``  98
+8            pclk    ``scan_in[8]``   98
                      ``scan_out[8]``
-===========  ======  ==============  =========================
+===========  ======  ===============  =========================
 
 ``scan_en`` drives every SE pin and the test enable of every clock gate
 through a buffer tree built by the placement repair.

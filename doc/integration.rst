@@ -200,7 +200,7 @@ Count                                                  Value
 =====================================================  ========
 Block segments on reserved M7 tracks                   0
 Clock-trunk segments below M6 outside pin access       0
-Instances without padding (of 7,929 listed)           0
+Instances without padding (of 7,929 listed)            0
 =====================================================  ========
 
 10 Firmware contract
