@@ -90,6 +90,32 @@ check-models: $(MODEL_VIEWS)
 	$(call target_check,models,scripts/check_models.tcl,$(MODEL_ENV) MODEL_WORK=$(CHECKS)/models)
 
 # ------------------------------------------------------------------------------
+# Worst paths and hold buffers of a routed build
+# ------------------------------------------------------------------------------
+
+PATHS         := build/paths
+PATHS_BUILD   ?= $(FLOW)
+PATHS_SIGNOFF ?= build/signoff/xre
+PATHS_CPUS    ?= 12 13
+PATHS_TRIALS  ?= 12
+
+# One timer session per mode and corner, on one CPU each: setup in func at SS
+# with cell trials on one CPU, hold at FF in both modes after it on the other.
+.PHONY: paths
+paths:
+	@mkdir -p $(PATHS)
+	@session() { \
+	    PATHS_BUILD=$(PATHS_BUILD) PATHS_SIGNOFF=$(PATHS_SIGNOFF) PATHS_MODE=$$1 PATHS_CORNER=$$2 \
+	        PATHS_TRIALS=$$3 PATHS_OUT=$(PATHS) taskset -c $$4 openroad -threads 1 -no_init -exit \
+	        scripts/timing_paths.tcl > $(PATHS)/$$1_$$2.log 2>&1 || { tail -5 $(PATHS)/$$1_$$2.log; return 1; }; \
+	    grep -E '^(max|min) paths' $(PATHS)/$$1_$$2.log | sed "s/^/$$1 $$2: /"; \
+	}; \
+	session func SS $(PATHS_TRIALS) $(word 1,$(PATHS_CPUS)) & setup=$$!; \
+	session func FF 0 $(word 2,$(PATHS_CPUS)) && session shift FF 0 $(word 2,$(PATHS_CPUS)); hold=$$?; \
+	wait $$setup && [ $$hold -eq 0 ]
+	python3 scripts/timing_paths.py $(PATHS_SIGNOFF) $(PATHS)
+
+# ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
 
@@ -136,6 +162,12 @@ check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(FLOW)/views/xre.le
 	    $(MODEL_ENV) MODEL_WORK=$(CHECKS)/cases/models_shifted_arc MODEL_EDIT=tests/cases/models_shifted_arc.tcl)
 	$(call failing_case,models_slow_as_fast,scripts/check_models.tcl, \
 	    $(MODEL_ENV) MODEL_WORK=$(CHECKS)/cases/models_slow_as_fast MODEL_EDIT=tests/cases/models_slow_as_fast.tcl)
+	@rm -rf $(CHECKS)/cases/paths && cp -r $(PATHS) $(CHECKS)/cases/paths
+	@python3 tests/cases/paths_shifted_signoff.py $(PATHS_SIGNOFF) $(CHECKS)/cases/paths_signoff
+	@if python3 scripts/timing_paths.py $(CHECKS)/cases/paths_signoff $(CHECKS)/cases/paths \
+	    > $(CHECKS)/cases/paths_shifted_signoff.log 2>&1; then \
+	    echo "paths_shifted_signoff: check passed a bad input"; exit 1; fi
+	@grep MISS $(CHECKS)/cases/paths_shifted_signoff.log && echo "paths_shifted_signoff: fails as it must"
 	@for case in $(PIN_CASES); do \
 	    if python3 scripts/pin_table.py tests/cases/$$case.def > $(CHECKS)/cases/$$case.log 2>&1; \
 	    then echo "$$case: check passed a bad input"; exit 1; fi; \
