@@ -16,22 +16,30 @@ hold at FF. From run 05 on, WNS and hold are sign-off's worst setup and
 hold slack over both modes and all corners, overflow is that of global
 routing and DRC is the router's violation count.
 
-====  ===================================  ==================  ========  =======  ========  ========  =====  ============
-Run   Record                               Stage reached       WNS       TNS      Hold      Overflow  DRC    Area
-====  ===================================  ==================  ========  =======  ========  ========  =====  ============
-01    ``01_first_synthesis.rst``           Synthesis           (-9 ps    n/a      n/a       n/a       n/a    18,254 um2
-                                                               estimate)
-02    ``02_first_placement.rst``           Detailed placement  +59 ps    0        -7.9 ps   0.099     n/a    19,720 um2
-03    ``03_equivalence_check.rst``         Detailed placement  +44 ps    0        -8.0 ps   0.100     n/a    19,770 um2
-04    ``04_sram_pin_access.rst``           Global routing      +96.8 ps  0        +15.0 ps  0         n/a    20,487 um2
-05    ``05_first_routed_timing.rst``       Routed, GDS         +50.9 ps  0        +6.4 ps   0         0      20,375 um2
-06    ``05_first_routed_timing.rst``       Routed, GDS         +72.9 ps  0        +8.3 ps   0         0      20,362 um2
-07    ``05_first_routed_timing.rst``       Routed, GDS         +83.4 ps  0        +10.9 ps  0         0      20,407 um2
-08    ``06_first_signoff.rst``             Whole sign-off,     +83.4 ps  0        +10.9 ps  0         0      20,407 um2
-                                           FAIL (IR drop)
-09    ``06_first_signoff.rst``             Whole sign-off,     +82.6 ps  0        +10.3 ps  0         0      20,407 um2
-                                           PASS
-====  ===================================  ==================  ========  =======  ========  ========  =====  ============
+====  ================================  ===================  ========  ====  ========  ========  ===  ==========
+Run   Record                            Stage reached        WNS       TNS   Hold      Overflow  DRC  Area (um2)
+====  ================================  ===================  ========  ====  ========  ========  ===  ==========
+01    ``01_first_synthesis.rst``        Synthesis            -9 ps     n/a   n/a       n/a       n/a  18,254
+02    ``02_first_placement.rst``        Detailed placement   +59 ps    0     -7.9 ps   0.099     n/a  19,720
+03    ``03_equivalence_check.rst``      Detailed placement   +44 ps    0     -8.0 ps   0.100     n/a  19,770
+04    ``04_sram_pin_access.rst``        Global routing       +96.8 ps  0     +15.0 ps  0         n/a  20,487
+05    ``05_first_routed_timing.rst``    Routed, GDS          +50.9 ps  0     +6.4 ps   0         0    20,375
+06    ``05_first_routed_timing.rst``    Routed, GDS          +72.9 ps  0     +8.3 ps   0         0    20,362
+07    ``05_first_routed_timing.rst``    Routed, GDS          +83.4 ps  0     +10.9 ps  0         0    20,407
+08    ``06_first_signoff.rst``          Sign-off, FAIL (IR)  +83.4 ps  0     +10.9 ps  0         0    20,407
+09    ``06_first_signoff.rst``          Sign-off, PASS       +82.6 ps  0     +10.3 ps  0         0    20,407
+10    ``09_release_closure.rst``        Partial sign-off     +116.4    0     +10.0 ps  0         n/a  20,216
+                                                             ps
+11    ``09_release_closure.rst``        Partial sign-off,    +56.6 ps  0     +8.8 ps   0         1    20,205
+                                        FAIL (DRC)
+12    ``09_release_closure.rst``        Partial sign-off     +59.1 ps  0     +11.8 ps  0         0    20,205
+13    ``09_release_closure.rst``        Sign-off, PASS,      +59.1 ps  0     +11.8 ps  0         0    20,205
+                                        record
+====  ================================  ===================  ========  ====  ========  ========  ===  ==========
+
+Run 01's slack is an estimate of the synthesis. Runs 10 to 12 ran only
+some groups of the sign-off (``--only``), and the area of runs 10 to 13 is
+the cell and SRAM area that sign-off reads, taps and fill aside.
 
 Run 03 holds 41,907 placed cells (taps and SRAMs aside), of which 2.5%
 are SLVT, and 10,451 scan flops in nine chains. Its netlist after global

@@ -6,67 +6,83 @@ surviving members through four 64-bit ingress ports, XORs them into eight
 256 x 128 SRAM accumulator slots, drains each rebuilt 4 KiB chunk through a
 CRC-32C check onto a 128-bit egress port and sends a relocation record to
 the FTL. Host rebuilds are interleaved with the sweep. The block `xre` is
-hardened on ASAP7 at 1.1 GHz with 11 SRAM macros and 46,116 placed cells.
+hardened on ASAP7 at 1.1 GHz with 11 SRAM macros and 45,679 placed cells.
 
 ![Routed xre](doc/xre_routed.png)
 
-The picture is generated: `make image` draws it from the GDS with
-`scripts/gds_picture.py`, and `doc/xre_routed.png` is a copy.
+The picture shows the routed block: the eleven SRAMs in yellow (the eight
+accumulator slots in a row of pairs, the remap table and map queue at the
+row's ends, the host queue in the south-west corner), the cell rows in
+grey as drawn by their M1 rails, the macro halos in black and the clock
+trunk nets on M6 and M7 in green. The grey strip between the two slots of
+each pair is their shared channel, and the grey areas above and below the
+row are the north and south bands. Signal wiring and the M8 and M9 power
+mesh are left out. `make image` draws it from the routed DEF with
+`scripts/layout_picture.tcl`, and `doc/xre_routed.png` is a copy.
+
+## Release
+
+Release 1.0 is built and judged by `make signoff SIGNOFF_ARGS=--release`
+from a fresh clone, with `signoff/pending` empty. The release run and its
+commit are recorded in `runs/09_release_closure.rst`. The views
+are the abstract `views/xre.lef` and the timing models
+`views/xre_slow.lib` (SS) and `views/xre_fast.lib` (FF), committed and held
+equal to the rebuilt ones by sign-off; `make views` builds them with the
+GDS, netlist, SPEF and SDC under `build/flow/views/`. `doc/release.rst` is
+the release note and `doc/integration.rst` the integration notes.
 
 ## Targets and results
 
-The block is signed off: `make signoff` from a clean checkout of commit
-`5d9c205` rebuilt it from synthesis to GDS and views and gave
-SIGNOFF PASS with 30 checks, and the project's own checks passed after it (run 09 in
-`runs/README.rst`, repeated from a fresh clone in
-`runs/07_clean_checkout_signoff.rst`). Every figure below comes from that build unless the
-last column names another run.
+Every figure below comes from the whole sign-off of run 13 (commit
+`da32dfd`, `runs/README.rst`) and the project's own checks after it,
+unless the last column names another source.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| clk setup, SS 0.63 V 100 C, 909 ps, 5% OCV, 27 ps uncertainty | slack >= 0 | +82.6 ps (func), +6.37 ns (shift) | sign-off slack |
-| Hold at FF (and SS, TT), 8 ps uncertainty | slack >= 0 | +10.3 ps FF, +25.4 ps SS | sign-off slack |
+| clk setup, SS 0.63 V 100 C, 909 ps, 5% OCV, 27 ps uncertainty | slack >= 0 | +59.1 ps (func), +6.39 ns (shift) | sign-off slack |
+| Hold at FF (and SS, TT), 8 ps uncertainty | slack >= 0 | +11.8 ps FF, +32.3 ps SS | sign-off slack |
 | pclk 200 MHz, 3% setup uncertainty | slack >= 0 | met in both modes | sign-off slack |
 | Modes func and shift (shift at 100 MHz) | both timed | both pass at SS, TT, FF | sign-off slack |
 | Port budgets (ingress 365, host 455, command 410, egress 410, map 500 ps, APB 2.5 ns) | as specified | constrained and met | sign-off sdc, slack |
-| Clock insertion delay, every flop and all 11 SRAM clock pins | at most 350 ps | 244.2 ps SS, 149.6 ps FF (latest, derated) | `make check-clock-tree` |
-| Clock skew | at most 80 ps | 54.5 ps SS derated, 21.5 ps nominal; sign-off 22.8 ps | `make check-clock-tree`, sign-off clocks |
-| SLVT share | at most 35% of cells | 1.1% | `make check-utilization` |
-| Outline and starting utilization | 3:2 at 50% | 236.68 x 157.68 um core (1.501), 50.0% | `make check-utilization` |
-| Pin sides | as specified | held | `make check-floorplan` |
-| Signal layers M1 to M7, power on M8 and M9 | as specified | held | sign-off routing |
-| Static IR drop, per rail | at most 2% | 1.40% VDD, 1.80% VSS (estimate, typical SRAM power) | sign-off ir |
+| Clock insertion delay, every flop and all 11 SRAM clock pins | at most 350 ps | 252.4 ps SS, 150.7 ps FF (latest, derated) | `make check-clock-tree` |
+| Clock skew | at most 80 ps | 56.2 ps SS derated, 23.6 ps nominal; sign-off 20.3 ps | `make check-clock-tree`, sign-off clocks |
+| SLVT share | at most 35% of cells | 1.4% | `make check-utilization` |
+| Outline and starting utilization | 3:2 at 50%, die at most 38,300 um2 | fixed 236.682 x 157.680 um core (1.501), 50.0%; die 38,176.5 um2 | `make check-utilization`, sign-off goals |
+| Pin sides | as specified | held | `make check-floorplan`, `doc/pins.rst` |
+| Signal layers M1 to M7, power on M8 and M9 | as specified | signals on M2 to M7 | sign-off routing |
+| Static IR drop, per rail | at most 2% | 1.43% VDD, 1.34% VSS (estimate, typical SRAM power) | sign-off ir |
 | Reserved M7 tracks | zero block segments | 0 segments on the 933 reserved tracks | `make check-rules` |
 | Clock trunk below M6 outside pin access | zero | 0 | `make check-rules` |
-| Padding on clock gates and cells with six or more signal pins | every listed instance | 7,901 of 7,901 | `make check-rules` |
+| Padding on clock gates and cells with six or more signal pins | every listed instance | 7,929 of 7,929 | `make check-rules` |
+| Abstract true of the layout, reserved M7 tracks open | every track, pin and shape | 933 of 933 open, 737 of 737 pins | `make check-abstract` |
+| Timing models against the flat block | within 20 ps per port | within 12.7 ps SS, 6.2 ps FF | `make check-models` |
 | Sustained rate, 8 slots | at most 4,200 cycles per chunk | 4,097 | bench `workload` |
 | Rate, 4 active slots, dead die in the first group | at most 4,200 | 4,099 | bench `four_first` |
 | Rate, 4 active slots, dead die in the last group, unequal latencies | at most 4,200 | 4,099 | bench `four_last` |
 | Coverage, lines and branches | at least 90% | 100% and 100% | sign-off coverage |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
 | Planted design faults | each caught | 2 of 2 | sign-off faults |
-| Placed cells | about 50,000 | 46,116 | sign-off placement |
+| Placed cells | about 50,000 | 45,679 (37,163 synthesized) | sign-off placement, size |
 | DRC, LVS, router violations | none beyond stock | 0, pass, 0 | sign-off drc, lvs, routing |
 | Scan shift through all nine chains | every chain | 9 of 9 | `make check-scan-shift` |
 
 The IR drop and the SRAM timing rest on the SRAMs' typical-only views and
-the assumed macro power, so they are estimates. Placed cells stay 3,900
-short of the planned 50,000 at the planned 8 slots (`runs/slot_count.rst`).
+the assumed macro power, so they are estimates.
 
 ## Status
 
 Closed: specification and interface, RTL at full size, testbench with
-twelve runs, constraints of both modes, layout to GDS with the
-manufacturability rules held, hand-off views, and a whole sign-off that
-passes. The RTL is frozen at commit `fcf0929`; a later RTL change needs a
-reason from a report, a review or a failing test.
+twelve runs, constraints of both modes, a fixed outline, layout to GDS
+with the manufacturability rules held, hand-off views checked against the
+layout and committed, integration notes, and a release sign-off that
+passes with `signoff/pending` empty. The RTL is frozen at commit
+`fcf0929`.
 
-`signoff/pending` is empty: the locked limits now plan 50,000 cells, as
-the requirements do.
-
-Open weaknesses are listed in `runs/06_first_signoff.rst` and the run
-records: hold at FF has 10.3 ps of margin, and the VSS drop leaves 0.2% of
-the 2% limit for the top level.
+Open: the known limitations of `doc/release.rst`, section 4. Hold at FF
+has 11.8 ps of margin, the IR drop is an estimate on assumed feeds and
+SRAM power, the placed design is 4,300 cells short of the planned 50,000,
+and sign-off's DRC deck reads a sample of the die at each run. The worst
+paths and the hold buffers are analysed in `runs/08_worst_paths.rst`.
 
 ## Use
 
@@ -75,6 +91,9 @@ the 2% limit for the top level.
 | `make ci` | landing checks, also run by `.ci/run` (the test command) |
 | `make sim` | every bench run in both simulators, random-start and four-state runs |
 | `make` | synthesis to GDS and hand-off views under `build/flow/` |
+| `make views-copy` | the views rebuilt and copied to `views/` |
+| `make check-abstract check-models` | the abstract and the timing models against the routed block |
+| `make paths` | the worst paths and hold buffers of the signed-off build |
 | `make signoff` | clean rebuild, the whole sign-off and the project's own checks |
 | `make check-targets-cases` | the own checks on their bad inputs |
 
@@ -82,13 +101,14 @@ the 2% limit for the top level.
 
 The project needs the `signoff` command (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
-`tools/README.rst`, and OpenROAD, Yosys, SymbiYosys, Verilator, Icarus
-Verilog and KLayout.
+`tools/README.rst`, and OpenROAD with OpenSTA, Yosys, SymbiYosys,
+Verilator, Icarus Verilog, KLayout and Python 3.
 
 ## Documents
 
 `doc/spec.rst` is the specification, `doc/interface.rst` the port and
 register behaviour, `doc/floorplan.rst` the floorplan, constraints and
-layout targets, `doc/integration.rst` the notes for chip integration, and
+layout targets, `doc/integration.rst` the notes for chip integration,
+`doc/release.rst` the release note, and
 `doc/design_review.rst` the review of the plan. Runs that decided
 something are recorded in `runs/`.
