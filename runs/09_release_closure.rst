@@ -6,7 +6,7 @@
 09 Closure at the Release Bars
 ==============================
 
-Runs 10 to 13 took the block from the signed-off run 09 to the release.
+Runs 10 to 14 took the block from the signed-off run 09 to the release.
 The locked limits now plan 50,000 cells and add goals on the rate with
 four active slots (at most 4,200 cycles per chunk each) and on the die
 area (at most 38,300 um2), so the pending list is empty.
@@ -92,3 +92,44 @@ and model checks included.
             synth_cells=37163 die_area_um2=38177 cell_area_um2=7554.5 power_mw=66.583
             setup_slack_ns=0.059078 hold_slack_ns=0.011784
    SIGNOFF PASS xre: 30 passed; not applicable: frozen, antenna, levels, record
+
+Release sign-off (run 14). ``make signoff SIGNOFF_ARGS=--release`` on a
+fresh clone of commit ``d2739b0``, with an empty build folder and an empty
+``signoff/pending``, rebuilt the block from synthesis to GDS and views. The
+routed DEF and the clock tree report equal those of run 13, and the record
+check held every figure to ``signoff.csv``. The sign-off closed as
+follows.
+
+::
+
+   PASS  rebuilt      3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  faults       2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   figures: bench_chunk_cycles=4097 bench_chunk_cycles_four_first=4099 bench_chunk_cycles_four_last=4099
+            synth_cells=37163 die_area_um2=38177 cell_area_um2=7554.5 power_mw=66.583
+            setup_slack_ns=0.059078 hold_slack_ns=0.011784
+   SIGNOFF PASS xre: 31 passed; not applicable: frozen, antenna, levels
+
+The project's own checks that followed printed these lines, and the make
+exited 0.
+
+::
+
+   RULES CHECK PASSED
+   block segments on reserved M7 tracks                        0
+   clock-trunk segments below M6 outside pin access            0
+   instances without padding                                   0
+   FLOORPLAN CHECK PASSED
+   SCAN CHECK PASSED
+   CLOCK TREE CHECK PASSED: slow func  (and slow shift, fast, typical)
+   ok    starting utilization 50.0%, target 50%
+   ok    SLVT 1.4% of 45679 cells, limit 35%
+   reserved M7 tracks  933 of 933 open (wire 0.032 um, narrowest opening 0.096 um)
+   ABSTRACT CHECK PASSED
+   MODEL CHECK PASSED
+   PASS four-state check
+
+The checks ``antenna`` (ASAP7 has no antenna rules), ``frozen`` and
+``levels`` had nothing to judge. Sign-off's DRC deck read its default
+draw of a fifth of the die's windows in this run.

@@ -35,10 +35,12 @@ Run   Record                            Stage reached        WNS       TNS   Hol
 12    ``09_release_closure.rst``        Partial sign-off     +59.1 ps  0     +11.8 ps  0         0    20,205
 13    ``09_release_closure.rst``        Sign-off, PASS,      +59.1 ps  0     +11.8 ps  0         0    20,205
                                         record
+14    ``09_release_closure.rst``        Release sign-off,    +59.1 ps  0     +11.8 ps  0         0    20,205
+                                        PASS
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12 ran only
-some groups of the sign-off (``--only``), and the area of runs 10 to 13 is
+some groups of the sign-off (``--only``), and the area of runs 10 to 14 is
 the cell and SRAM area that sign-off reads, taps and fill aside.
 
 Run 03 holds 41,907 placed cells (taps and SRAMs aside), of which 2.5%
@@ -58,6 +60,11 @@ scan shift, clock tree, utilization and four-state checks passing.
 Run 09 was repeated from fresh clones of commits ``a3aa3b7`` and
 ``5d9c205`` with an empty build folder (``07_clean_checkout_signoff.rst``),
 with the same figures and the same verdict.
+
+Run 14 is the release: ``make signoff SIGNOFF_ARGS=--release`` on a fresh
+clone of commit ``d2739b0`` with an empty build folder gave SIGNOFF PASS
+with 31 checks and the same layout and figures as run 13, and the
+project's own checks passed after it.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and

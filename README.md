@@ -22,9 +22,12 @@ mesh are left out. `make image` draws it from the routed DEF with
 
 ## Release
 
-Release 1.0 is built and judged by `make signoff SIGNOFF_ARGS=--release`
-from a fresh clone, with `signoff/pending` empty. The release run and its
-commit are recorded in `runs/09_release_closure.rst`. The views
+Release 1.0 is commit `d2739b0`. `make signoff SIGNOFF_ARGS=--release`
+on a fresh clone of it rebuilt the block from synthesis to GDS and views
+and gave SIGNOFF PASS with 31 checks at the release bars, with
+`signoff/pending` empty, and the project's own checks passed after it
+(run 14 in `runs/README.rst`, recorded in `runs/09_release_closure.rst`).
+The commits after it change only the README and run records. The views
 are the abstract `views/xre.lef` and the timing models
 `views/xre_slow.lib` (SS) and `views/xre_fast.lib` (FF), committed and held
 equal to the rebuilt ones by sign-off; `make views` builds them with the
@@ -33,9 +36,9 @@ the release note and `doc/integration.rst` the integration notes.
 
 ## Targets and results
 
-Every figure below comes from the whole sign-off of run 13 (commit
-`da32dfd`, `runs/README.rst`) and the project's own checks after it,
-unless the last column names another source.
+Every figure below comes from run 14, the release sign-off of commit
+`d2739b0`, and the project's own checks after it, unless the last column
+names another source. Run 13 gave the same figures.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
