@@ -54,8 +54,10 @@ foreach corner $corners {
 global_route -start_incremental
 # Extraction reads slower edges than the estimates, so slew keeps a margin.
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+# Estimates on the global routes read setup about 30 ps worse and hold a few
+# ps better than extraction, so setup is repaired to 50 ps and hold to 20.
+repair_timing -setup -setup_margin 50
+repair_timing -hold -hold_margin 20
 apply_placement_padding
 detailed_placement
 check_placement -verbose
