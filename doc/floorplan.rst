@@ -48,7 +48,7 @@ floorplan script stops if the macro row no longer fits the core.
 
 The placed design holds 7,316 um2 of cells, so utilization rises from 50%
 to 53.5% through scan, port buffers and repair. The routed design holds
-7,554 um2 (54.6%), with the clock trees and 4,100 hold buffers.
+7,860 um2 (55.4%), with the clock trees and 8,104 hold buffers.
 
 2 Macro Row
 -----------
@@ -250,16 +250,16 @@ early arrival) and without them.
 =======  ======  ======  ===============  ==============  ==============
 Clock    Corner  Pins    Insertion delay  Skew, derated   Skew, nominal
 =======  ======  ======  ===============  ==============  ==============
-clk      SS      10,692  252.4 ps         56.2 ps         23.6 ps
-pclk     SS      112     77.6 ps          14.2 ps         4.1 ps
-clk      FF      10,692  150.7 ps         37.2 ps         17.6 ps
-pclk     FF      112     46.6 ps          8.9 ps          2.6 ps
+clk      SS      10,692  252.0 ps         55.5 ps         23.4 ps
+pclk     SS      112     78.0 ps          14.4 ps         4.1 ps
+clk      FF      10,692  150.5 ps         36.8 ps         17.5 ps
+pclk     FF      112     46.7 ps          8.8 ps          2.5 ps
 =======  ======  ======  ===============  ==============  ==============
 
-The eleven SRAM clock pins arrive at 221.9 to 237.8 ps at SS without
-derates, inside the span of all sinks, 216.7 to 240.3 ps. Sign-off reads a
+The eleven SRAM clock pins arrive at 221.8 to 237.5 ps at SS without
+derates, inside the span of all sinks, 216.6 to 240.0 ps. Sign-off reads a
 mean arrival of ``clk`` at the registers, which the port budgets count
-from, of 227.8 ps at SS, and a skew of 20.3 ps.
+from, of 227.7 ps at SS, and a skew of 19.6 ps.
 
 9 Power Grid
 ------------
@@ -381,7 +381,10 @@ sign-off run (run 11 of the run records). M8 and M9 carry
 the grid alone. Global routing takes a quarter of every layer's
 capacity off for detailed routing. After global routing the design is
 repaired once more for slew, setup at SS and hold at FF, against the routes'
-parasitics, and the changed nets are routed again. The stage stops before
+parasitics, and the changed nets are routed again. The routes' estimates
+read setup about 30 ps worse and hold a few picoseconds better than the
+extracted layout, so setup is repaired to a margin of 50 ps and hold to
+20 ps (runs 15 and 16 of the run records). The stage stops before
 detailed routing unless global routing ends with no overflow and setup is
 within 5% of the period. Detailed routing is
 followed by fill in every row gap (filler cells of all three Vt flavours,
@@ -395,10 +398,10 @@ Figure                                 Value
 Global routing usage                   19.1% of the derated capacity
 Global routing overflow                0 tracks (3 gcell edges over
                                        the derated capacity)
-Wire length                            459,307 um
-Vias                                   493,209
+Wire length                            461,427 um
+Vias                                   511,298
 Router violations                      0
-Cell area, fill aside                  7,554 um2 (54.6% with SRAMs)
+Cell area, fill aside                  7,860 um2 (55.4% with SRAMs)
 =====================================  ================================
 
 The routed database and its DEF are written before extraction. The GDS is

@@ -40,16 +40,15 @@ carries the FF clock-to-output. The models are written from the
 constraints without their ``set_driving_cell`` lines, so no driving cell
 is counted into their arcs. Their delay tables carry no derate: the top
 must apply the block's 5% early and late derates on cells and nets to the
-``xre`` instance, or its clock-to-output reads up to 26 ps optimistic at
-SS.
+``xre`` instance, or its clock-to-output reads about 5% optimistic.
 
 ``make check-models`` times each model in a one-instance harness and the
 flat routed block at the same corner, with the same constraints, and
 compares each input's setup and hold requirement and each output's
 clock-to-output port by port. The models agree with the flat block within
 20 ps per port, the bound of the check. Most ports agree within 1 ps. The
-APB, command and egress control inputs differ by up to 12.7 ps at SS and
-6.2 ps at FF, always with the model the more pessimistic, because the
+APB, command, host request and egress control inputs differ by up to
+16.9 ps at SS and 9.5 ps at FF, always with the model the more pessimistic, because the
 model carries the router's own cell delays, which differ from the open
 timer's on a few complex gates. The egress clock-to-output at FF is given
 in the following table, in ps from the clock edge at the ``clk`` pin.
@@ -57,10 +56,10 @@ in the following table, in ps from the clock edge at the ``clk`` pin.
 ==============  ===========  ==========  ===========  ==========
 Output          Model min    Flat min    Model max    Flat max
 ==============  ===========  ==========  ===========  ==========
-``eg_valid``    177.6        177.6       282.3        282.2
-``eg_last``     176.1        176.1       205.9        205.7
-``eg_crc_ok``   177.3        177.3       206.0        205.7
-``eg_data``     170.3        170.3       223.2        222.9
+``eg_valid``    176.0        176.0       278.0        278.0
+``eg_last``     175.5        175.5       205.3        205.0
+``eg_crc_ok``   177.8        177.8       206.4        206.2
+``eg_data``     169.9        169.9       222.8        222.5
 ==============  ===========  ==========  ===========  ==========
 
 The models give ``rst_n`` and ``presetn`` setup arcs only. The top must
@@ -120,7 +119,7 @@ The arrivals of the signed-off build are given in the following table, in
 ps from the clock pin, as ``make check-clock-tree`` measures them with the
 block's own extraction. Earliest and latest carry the 5% derates, and mean
 and skew are nominal. They include the constraints' driving cell on the
-clock pin (27.8 ps to the pin's loads for ``clk`` and 8.1 ps for ``pclk`` at
+clock pin (27.9 ps to the pin's loads for ``clk`` and 8.5 ps for ``pclk`` at
 SS), which the top replaces with its own tree. The
 SRAM arrivals rest on typical-only views and are estimates.
 
@@ -128,12 +127,12 @@ SRAM arrivals rest on typical-only views and are estimates.
 Clock   Corner  Earliest  Mean    Latest    Skew      Skew      SRAM pins
                                             derated   nominal   (nominal)
 ======  ======  ========  ======  ========  ========  ========  ============
-clk     SS      196.2     226.7   252.4     56.2      23.6      221.9-237.8
-clk     TT      143.8     167.5   186.9     43.1      19.3      162.8-175.6
-clk     FF      113.5     134.2   150.7     37.2      17.6      129.3-141.3
-pclk    SS      63.3      72.7    77.6      14.2      4.1
-pclk    TT      47.2      53.7    57.9      10.6      2.7
-pclk    FF      37.7      42.8    46.6      8.9       2.6
+clk     SS      196.5     226.6   252.0     55.5      23.4      221.8-237.5
+clk     TT      144.2     167.5   186.6     42.4      19.1      162.7-175.4
+clk     FF      113.7     134.2   150.5     36.8      17.5      129.2-141.4
+pclk    SS      63.6      73.2    78.0      14.4      4.1
+pclk    TT      47.6      54.0    58.1      10.6      2.7
+pclk    FF      37.9      43.0    46.7      8.8       2.5
 ======  ======  ========  ======  ========  ========  ========  ============
 
 Mode ``shift`` has the same tree and the same figures. The block's limit
@@ -143,7 +142,7 @@ The models carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, and the top's clock
 tree builder should balance the block's clock pins with them. Where the
 top annotates a latency by hand, it must use the mean arrival of the
-corner (sign-off reads 227.8 ps at SS, 170.1 ps at TT and 138.1 ps at FF for
+corner (sign-off reads 227.7 ps at SS, 170.0 ps at TT and 138.0 ps at FF for
 ``clk`` at its registers), because the port budgets count from it.
 
 6 Resets
@@ -175,9 +174,9 @@ does not carry. M9 is open between the supply straps.
 =======
 
 The supply nets are VDD and VSS on the M9 straps of section 3. The
-block's own static IR drop in the signed-off build is 1.43% (10.0 mV) on VDD and
-1.34% (9.35 mV) on VSS, against a limit of 2% per rail. The drop of the block and
-the drop of the top add, so the top level has 0.57% of the 2% left
+block's own static IR drop in the signed-off build is 1.41% (9.86 mV) on VDD and
+1.35% (9.45 mV) on VSS, against a limit of 2% per rail. The drop of the block and
+the drop of the top add, so the top level has 0.59% of the 2% left
 under the block. These figures assume that the top feeds each net at 36
 points on the M9 straps, on every second strap of the net (x = 8.08 + 20n
 um for VDD and 3.08 + 20n um for VSS) and at the heights 27.7, 80.0 and
@@ -185,7 +184,7 @@ um for VDD and 3.08 + 20n um for VSS) and at the heights 27.7, 80.0 and
 south 27 um of the block, fed only from the row at 27.7 um, is the first
 to show it. The SRAM power rests on the kit's typical-only views and on
 assumed figures of 2.0 mW for each accumulator SRAM and 1.0 mW for each
-other SRAM, so the drop is an estimate. Sign-off reads 66.6 mW for the
+other SRAM, so the drop is an estimate. Sign-off reads 66.9 mW for the
 block on its workload, of which the SRAMs take 40.3 mW.
 
 9 Manufacturability rules

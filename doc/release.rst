@@ -40,7 +40,7 @@ block within 20 ps per port.
 ====================
 
 The figures of the release build are given in the following table. They
-come from the whole sign-off with ``--record`` (run 13 of the run
+come from the whole sign-off with ``--record`` (run 17 of the run
 records) and from the project's own checks that followed it. The release
 sign-off of a fresh clone of the release commit is recorded with the
 runs.
@@ -48,16 +48,16 @@ runs.
 ========================================  ==================  ===============
 Figure                                    Value               Source
 ========================================  ==================  ===============
-Setup slack, SS, func (909 ps, 5% OCV,    +59.1 ps            sign-off slack
+Setup slack, SS, func (909 ps, 5% OCV,    +134.0 ps           sign-off slack
 27 ps uncertainty)
-Setup slack, SS, shift (10 ns)            +6.39 ns            sign-off slack
-Hold slack, FF (8 ps uncertainty)         +11.8 ps            sign-off slack
-Hold slack, SS                            +32.3 ps            sign-off slack
-Clock insertion delay, latest, derated    252.4 ps SS,        own clock check
-                                          150.7 ps FF
-Clock skew, derated and nominal, SS       56.2 ps, 23.6 ps    own clock check
-Static IR drop, VDD and VSS               1.43%, 1.34%        sign-off ir
-Power on the workload, TT                 66.6 mW             sign-off power
+Setup slack, SS, shift (10 ns)            +6.38 ns            sign-off slack
+Hold slack, FF (8 ps uncertainty)         +13.5 ps            sign-off slack
+Hold slack, SS                            +39.7 ps            sign-off slack
+Clock insertion delay, latest, derated    252.0 ps SS,        own clock check
+                                          150.5 ps FF
+Clock skew, derated and nominal, SS       55.5 ps, 23.4 ps    own clock check
+Static IR drop, VDD and VSS               1.41%, 1.35%        sign-off ir
+Power on the workload, TT                 66.9 mW             sign-off power
 Rate, 8 slots                             4,097 cycles per    bench
                                           chunk
 Rate, 4 slots, dead die first and last    4,099 and 4,099     bench
@@ -65,8 +65,8 @@ Coverage, lines and branches              100%, 100%          sign-off
 Mutants caught, all and control           29 of 30, 18 of 20  sign-off
 Planted design faults caught              2 of 2              sign-off
 Synthesized cells                         37,163              sign-off size
-Placed cells, taps and fill aside         45,679              sign-off
-SLVT share                                1.4%                own check
+Placed cells, taps and fill aside         49,683              sign-off
+SLVT share                                1.9%                own check
 Die                                       238.842 x 159.840   sign-off
                                           um (38,176.5 um2)
 Starting utilization                      50.0%               own check
@@ -81,23 +81,23 @@ segments, unpadded instances                                  check
 
 The following limitations are open in this release.
 
-* Hold at FF has 11.8 ps of margin, and flat timing at the top level can
+* Hold at FF has 13.5 ps of margin, and flat timing at the top level can
   read a few picoseconds worse than the block alone.
 * The IR drop is an estimate. It rests on typical-only SRAM power with
   assumed figures, and on the feed points of the integration notes,
-  section 8. VDD leaves 0.57% of the 2% limit for the top level.
+  section 8. VDD leaves 0.59% of the 2% limit for the top level.
 * The SRAM timing rests on the kit's typical-only views, derated by 10%,
   and the SRAMs are empty cells in the GDS.
-* The placed design holds 45,679 cells, 4,300 short of the planned 50,000.
-  Eight slots were kept for the required eleven macros.
-* The timing models carry the router's own cell delays, up to 12.7 ps more
+* The timing models carry the router's own cell delays, up to 16.9 ps more
   pessimistic than the open timer on a few control inputs, and no derate.
   The top must apply the block's 5% derates to them.
 * The abstract does not carry the double spacing of the block's M7 clock
   trunks, and the M4 and M5 signal pins lie inside the obstruction of
   their layer.
 * Sign-off's DRC deck reads a fifth of the die's windows at each run. Four
-  draws were run on this layout (run 12), each clean.
+  draws were run on the layout of run 12, each clean. The release layout
+  differs from it only after global routing, and was read with the
+  default draw.
 * Keeping the clock trunks on M6 and M7 relies on a hook of the router,
   and the project's rules check confirms it on each build.
 * The bank forwarding proof is bounded (depth 24) and leaves out drain and

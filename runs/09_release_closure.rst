@@ -6,7 +6,7 @@
 09 Closure at the Release Bars
 ==============================
 
-Runs 10 to 14 took the block from the signed-off run 09 to the release.
+Runs 10 to 18 took the block from the signed-off run 09 to the release.
 The locked limits now plan 50,000 cells and add goals on the rate with
 four active slots (at most 4,200 cycles per chunk each) and on the die
 area (at most 38,300 um2), so the pending list is empty.
@@ -93,8 +93,8 @@ and model checks included.
             setup_slack_ns=0.059078 hold_slack_ns=0.011784
    SIGNOFF PASS xre: 30 passed; not applicable: frozen, antenna, levels, record
 
-Release sign-off (run 14). ``make signoff SIGNOFF_ARGS=--release`` on a
-fresh clone of commit ``d2739b0``, with an empty build folder and an empty
+Release sign-off of the first candidate (run 14). ``make signoff
+SIGNOFF_ARGS=--release`` on a fresh clone of commit ``d2739b0``, with an empty build folder and an empty
 ``signoff/pending``, rebuilt the block from synthesis to GDS and views. The
 routed DEF and the clock tree report equal those of run 13, and the record
 check held every figure to ``signoff.csv``. The sign-off closed as
@@ -133,3 +133,38 @@ exited 0.
 The checks ``antenna`` (ASAP7 has no antenna rules), ``frozen`` and
 ``levels`` had nothing to judge. Sign-off's DRC deck read its default
 draw of a fifth of the die's windows in this run.
+
+Repair margins (runs 15 to 17). The analysis of the worst paths
+(``08_worst_paths.rst``, on the build of run 13) found a single CRC path
+at +59.1 ps, 32 ps below the next, and the hold margin of +11.8 ps at the
+map queue's write data and on scan connections. The repair on the global
+routes had worked to a setup margin of 10 ps and a hold margin of 15 ps
+on the routes' estimates, which read the worst setup slack as +28.6 ps
+where sign-off read +59.1 ps, and hold a few picoseconds better than
+sign-off. With the setup margin at 50 ps the repair resized 771 cells (495
+of them to another Vt) and lifted setup to +134.0 ps. The hold margin was
+tried at 20 ps (run 15) and left at 15 ps (run 16, stopped after the
+slack check).
+
+=========================  ===============  ===============  ===============
+Figure                     Run 13 (10, 15)  Run 15 (50, 20)  Run 16 (50, 15)
+=========================  ===============  ===============  ===============
+Setup slack, SS            +59.1 ps         +134.0 ps        +134.1 ps
+Hold slack, FF             +11.8 ps         +13.5 ps         +10.4 ps
+Hold buffers               4,100            8,104            n/a
+Placed cells               45,679           49,683           n/a
+IR drop, VDD and VSS       1.43%, 1.34%     1.41%, 1.35%     n/a
+=========================  ===============  ===============  ===============
+
+The margins of run 15 were kept. They cost 4,004 more hold buffers and
+305 um2 of cell area, close to the estimate of the worst-path analysis
+for a hold goal of +20 ps (4,854 buffers, no loss of setup), and gain 1.7
+ps of hold at FF. The whole sign-off of this
+build with ``--record`` (run 17, commit ``56194af``) gave SIGNOFF PASS
+with 30 checks and renewed ``signoff.csv``.
+
+::
+
+   figures: synth_cells=37163 die_area_um2=38177 cell_area_um2=7859.8 power_mw=66.869
+            setup_slack_ns=0.13403 hold_slack_ns=0.013452
+   SIGNOFF PASS xre: 30 passed; not applicable: frozen, antenna, levels, record

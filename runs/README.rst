@@ -37,10 +37,16 @@ Run   Record                            Stage reached        WNS       TNS   Hol
                                         record
 14    ``09_release_closure.rst``        Release sign-off,    +59.1 ps  0     +11.8 ps  0         0    20,205
                                         PASS
+15    ``09_release_closure.rst``        Partial sign-off     +134.0    0     +13.5 ps  0         0    20,510
+                                                             ps
+16    ``09_release_closure.rst``        Partial sign-off,    +134.1    0     +10.4 ps  0         n/a  n/a
+                                        stopped              ps
+17    ``09_release_closure.rst``        Sign-off, PASS,      +134.0    0     +13.5 ps  0         0    20,510
+                                        record               ps
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
-Run 01's slack is an estimate of the synthesis. Runs 10 to 12 ran only
-some groups of the sign-off (``--only``), and the area of runs 10 to 14 is
+Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
+some groups of the sign-off (``--only``), and the area of runs 10 to 17 is
 the cell and SRAM area that sign-off reads, taps and fill aside.
 
 Run 03 holds 41,907 placed cells (taps and SRAMs aside), of which 2.5%
@@ -61,10 +67,10 @@ Run 09 was repeated from fresh clones of commits ``a3aa3b7`` and
 ``5d9c205`` with an empty build folder (``07_clean_checkout_signoff.rst``),
 with the same figures and the same verdict.
 
-Run 14 is the release: ``make signoff SIGNOFF_ARGS=--release`` on a fresh
-clone of commit ``d2739b0`` with an empty build folder gave SIGNOFF PASS
-with 31 checks and the same layout and figures as run 13, and the
-project's own checks passed after it.
+Run 14 was a release sign-off of a first candidate, commit ``d2739b0``:
+from a fresh clone with an empty build folder it gave SIGNOFF PASS with 31
+checks and the same layout and figures as run 13. Runs 15 to 17 then
+raised the repair margins on the global routes.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and

@@ -6,7 +6,7 @@ surviving members through four 64-bit ingress ports, XORs them into eight
 256 x 128 SRAM accumulator slots, drains each rebuilt 4 KiB chunk through a
 CRC-32C check onto a 128-bit egress port and sends a relocation record to
 the FTL. Host rebuilds are interleaved with the sweep. The block `xre` is
-hardened on ASAP7 at 1.1 GHz with 11 SRAM macros and 45,679 placed cells.
+hardened on ASAP7 at 1.1 GHz with 11 SRAM macros and 49,683 placed cells.
 
 ![Routed xre](doc/xre_routed.png)
 
@@ -22,12 +22,9 @@ mesh are left out. `make image` draws it from the routed DEF with
 
 ## Release
 
-Release 1.0 is commit `d2739b0`. `make signoff SIGNOFF_ARGS=--release`
-on a fresh clone of it rebuilt the block from synthesis to GDS and views
-and gave SIGNOFF PASS with 31 checks at the release bars, with
-`signoff/pending` empty, and the project's own checks passed after it
-(run 14 in `runs/README.rst`, recorded in `runs/09_release_closure.rst`).
-The commits after it change only the README and run records. The views
+Release 1.0 is built and judged by `make signoff SIGNOFF_ARGS=--release`
+from a fresh clone, with `signoff/pending` empty. The release run and its
+commit are recorded in `runs/09_release_closure.rst`. The views
 are the abstract `views/xre.lef` and the timing models
 `views/xre_slow.lib` (SS) and `views/xre_fast.lib` (FF), committed and held
 equal to the rebuilt ones by sign-off; `make views` builds them with the
@@ -36,36 +33,36 @@ the release note and `doc/integration.rst` the integration notes.
 
 ## Targets and results
 
-Every figure below comes from run 14, the release sign-off of commit
-`d2739b0`, and the project's own checks after it, unless the last column
-names another source. Run 13 gave the same figures.
+Every figure below comes from the whole sign-off of run 17 (commit
+`56194af`, `runs/README.rst`) and the project's own checks after it,
+unless the last column names another source.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| clk setup, SS 0.63 V 100 C, 909 ps, 5% OCV, 27 ps uncertainty | slack >= 0 | +59.1 ps (func), +6.39 ns (shift) | sign-off slack |
-| Hold at FF (and SS, TT), 8 ps uncertainty | slack >= 0 | +11.8 ps FF, +32.3 ps SS | sign-off slack |
+| clk setup, SS 0.63 V 100 C, 909 ps, 5% OCV, 27 ps uncertainty | slack >= 0 | +134.0 ps (func), +6.38 ns (shift) | sign-off slack |
+| Hold at FF (and SS, TT), 8 ps uncertainty | slack >= 0 | +13.5 ps FF, +39.7 ps SS | sign-off slack |
 | pclk 200 MHz, 3% setup uncertainty | slack >= 0 | met in both modes | sign-off slack |
 | Modes func and shift (shift at 100 MHz) | both timed | both pass at SS, TT, FF | sign-off slack |
 | Port budgets (ingress 365, host 455, command 410, egress 410, map 500 ps, APB 2.5 ns) | as specified | constrained and met | sign-off sdc, slack |
-| Clock insertion delay, every flop and all 11 SRAM clock pins | at most 350 ps | 252.4 ps SS, 150.7 ps FF (latest, derated) | `make check-clock-tree` |
-| Clock skew | at most 80 ps | 56.2 ps SS derated, 23.6 ps nominal; sign-off 20.3 ps | `make check-clock-tree`, sign-off clocks |
-| SLVT share | at most 35% of cells | 1.4% | `make check-utilization` |
+| Clock insertion delay, every flop and all 11 SRAM clock pins | at most 350 ps | 252.0 ps SS, 150.5 ps FF (latest, derated) | `make check-clock-tree` |
+| Clock skew | at most 80 ps | 55.5 ps SS derated, 23.4 ps nominal; sign-off 19.6 ps | `make check-clock-tree`, sign-off clocks |
+| SLVT share | at most 35% of cells | 1.9% | `make check-utilization` |
 | Outline and starting utilization | 3:2 at 50%, die at most 38,300 um2 | fixed 236.682 x 157.680 um core (1.501), 50.0%; die 38,176.5 um2 | `make check-utilization`, sign-off goals |
 | Pin sides | as specified | held | `make check-floorplan`, `doc/pins.rst` |
 | Signal layers M1 to M7, power on M8 and M9 | as specified | signals on M2 to M7 | sign-off routing |
-| Static IR drop, per rail | at most 2% | 1.43% VDD, 1.34% VSS (estimate, typical SRAM power) | sign-off ir |
+| Static IR drop, per rail | at most 2% | 1.41% VDD, 1.35% VSS (estimate, typical SRAM power) | sign-off ir |
 | Reserved M7 tracks | zero block segments | 0 segments on the 933 reserved tracks | `make check-rules` |
 | Clock trunk below M6 outside pin access | zero | 0 | `make check-rules` |
 | Padding on clock gates and cells with six or more signal pins | every listed instance | 7,929 of 7,929 | `make check-rules` |
 | Abstract true of the layout, reserved M7 tracks open | every track, pin and shape | 933 of 933 open, 737 of 737 pins | `make check-abstract` |
-| Timing models against the flat block | within 20 ps per port | within 12.7 ps SS, 6.2 ps FF | `make check-models` |
+| Timing models against the flat block | within 20 ps per port | within 16.9 ps SS, 9.5 ps FF | `make check-models` |
 | Sustained rate, 8 slots | at most 4,200 cycles per chunk | 4,097 | bench `workload` |
 | Rate, 4 active slots, dead die in the first group | at most 4,200 | 4,099 | bench `four_first` |
 | Rate, 4 active slots, dead die in the last group, unequal latencies | at most 4,200 | 4,099 | bench `four_last` |
 | Coverage, lines and branches | at least 90% | 100% and 100% | sign-off coverage |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
 | Planted design faults | each caught | 2 of 2 | sign-off faults |
-| Placed cells | about 50,000 | 45,679 (37,163 synthesized) | sign-off placement, size |
+| Placed cells | about 50,000 | 49,683 (37,163 synthesized) | sign-off placement, size |
 | DRC, LVS, router violations | none beyond stock | 0, pass, 0 | sign-off drc, lvs, routing |
 | Scan shift through all nine chains | every chain | 9 of 9 | `make check-scan-shift` |
 
@@ -82,9 +79,9 @@ passes with `signoff/pending` empty. The RTL is frozen at commit
 `fcf0929`.
 
 Open: the known limitations of `doc/release.rst`, section 4. Hold at FF
-has 11.8 ps of margin, the IR drop is an estimate on assumed feeds and
-SRAM power, the placed design is 4,300 cells short of the planned 50,000,
-and sign-off's DRC deck reads a sample of the die at each run. The worst
+has 13.5 ps of margin, the IR drop is an estimate on assumed feeds and
+SRAM power, and sign-off's DRC deck reads a sample of the die at each
+run. The worst
 paths and the hold buffers are analysed in `runs/08_worst_paths.rst`.
 
 ## Use
