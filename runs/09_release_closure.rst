@@ -168,3 +168,44 @@ with 30 checks and renewed ``signoff.csv``.
    figures: synth_cells=37163 die_area_um2=38177 cell_area_um2=7859.8 power_mw=66.869
             setup_slack_ns=0.13403 hold_slack_ns=0.013452
    SIGNOFF PASS xre: 30 passed; not applicable: frozen, antenna, levels, record
+
+Release sign-off (run 18). ``make signoff SIGNOFF_ARGS=--release`` on a
+fresh clone of commit ``74d6ddb``, with an empty build folder and an empty
+``signoff/pending``, rebuilt the block from synthesis to GDS and views.
+The routed DEF equals that of run 17, and the record check held every
+figure to ``signoff.csv``. The sign-off closed as follows.
+
+::
+
+   PASS  rebuilt      3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  faults       2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   figures: bench_chunk_cycles=4097 bench_chunk_cycles_four_first=4099 bench_chunk_cycles_four_last=4099
+            synth_cells=37163 die_area_um2=38177 cell_area_um2=7859.8 power_mw=66.869
+            setup_slack_ns=0.13403 hold_slack_ns=0.013452
+   SIGNOFF PASS xre: 31 passed; not applicable: frozen, antenna, levels
+
+The project's own checks that followed printed these lines, and the make
+exited 0.
+
+::
+
+   RULES CHECK PASSED
+   block segments on reserved M7 tracks                        0
+   clock-trunk segments below M6 outside pin access            0
+   instances without padding                                   0
+   FLOORPLAN CHECK PASSED
+   SCAN CHECK PASSED
+   CLOCK TREE CHECK PASSED: slow func  (and slow shift, fast, typical)
+   ok    starting utilization 50.0%, target 50%
+   ok    SLVT 1.9% of 49683 cells, limit 35%
+   reserved M7 tracks  933 of 933 open (wire 0.032 um, narrowest opening 0.096 um)
+   ABSTRACT CHECK PASSED
+   MODEL CHECK PASSED
+   PASS four-state check
+
+The checks ``antenna`` (ASAP7 has no antenna rules), ``frozen`` and
+``levels`` had nothing to judge. Sign-off's DRC deck read its default
+draw of a fifth of the die's windows in this run, and sign-off noted that
+one set of RC rules serves the slow and the fast corner.

@@ -43,10 +43,12 @@ Run   Record                            Stage reached        WNS       TNS   Hol
                                         stopped              ps
 17    ``09_release_closure.rst``        Sign-off, PASS,      +134.0    0     +13.5 ps  0         0    20,510
                                         record               ps
+18    ``09_release_closure.rst``        Release sign-off,    +134.0    0     +13.5 ps  0         0    20,510
+                                        PASS                 ps
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
-some groups of the sign-off (``--only``), and the area of runs 10 to 17 is
+some groups of the sign-off (``--only``), and the area of runs 10 to 18 is
 the cell and SRAM area that sign-off reads, taps and fill aside.
 
 Run 03 holds 41,907 placed cells (taps and SRAMs aside), of which 2.5%
@@ -71,6 +73,11 @@ Run 14 was a release sign-off of a first candidate, commit ``d2739b0``:
 from a fresh clone with an empty build folder it gave SIGNOFF PASS with 31
 checks and the same layout and figures as run 13. Runs 15 to 17 then
 raised the repair margins on the global routes.
+
+Run 18 is the release: ``make signoff SIGNOFF_ARGS=--release`` on a fresh
+clone of commit ``74d6ddb`` with an empty build folder gave SIGNOFF PASS
+with 31 checks and the same layout and figures as run 17, and the
+project's own checks passed after it.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and

@@ -22,9 +22,12 @@ mesh are left out. `make image` draws it from the routed DEF with
 
 ## Release
 
-Release 1.0 is built and judged by `make signoff SIGNOFF_ARGS=--release`
-from a fresh clone, with `signoff/pending` empty. The release run and its
-commit are recorded in `runs/09_release_closure.rst`. The views
+Release 1.0 is commit `74d6ddb`. `make signoff SIGNOFF_ARGS=--release`
+on a fresh clone of it rebuilt the block from synthesis to GDS and views
+and gave SIGNOFF PASS with 31 checks at the release bars, with
+`signoff/pending` empty, and the project's own checks passed after it
+(run 18 in `runs/README.rst`, recorded in `runs/09_release_closure.rst`).
+The commits after it change only the README and run records. The views
 are the abstract `views/xre.lef` and the timing models
 `views/xre_slow.lib` (SS) and `views/xre_fast.lib` (FF), committed and held
 equal to the rebuilt ones by sign-off; `make views` builds them with the
@@ -33,9 +36,9 @@ the release note and `doc/integration.rst` the integration notes.
 
 ## Targets and results
 
-Every figure below comes from the whole sign-off of run 17 (commit
-`56194af`, `runs/README.rst`) and the project's own checks after it,
-unless the last column names another source.
+Every figure below comes from run 18, the release sign-off of commit
+`74d6ddb`, and the project's own checks after it, unless the last column
+names another source. Run 17 gave the same figures.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -81,8 +84,9 @@ passes with `signoff/pending` empty. The RTL is frozen at commit
 Open: the known limitations of `doc/release.rst`, section 4. Hold at FF
 has 13.5 ps of margin, the IR drop is an estimate on assumed feeds and
 SRAM power, and sign-off's DRC deck reads a sample of the die at each
-run. The worst
-paths and the hold buffers are analysed in `runs/08_worst_paths.rst`.
+run. ASAP7 has one set of RC rules, so the slow and the fast corner share
+their wire parasitics, as sign-off notes. The worst paths and the hold
+buffers are analysed in `runs/08_worst_paths.rst`.
 
 ## Use
 
