@@ -31,3 +31,42 @@ proc clock_trunk_nets {clock_ports} {
     }
     return $trunks
 }
+
+# ------------------------------------------------------------------------------
+# Trunk spacing rule
+# ------------------------------------------------------------------------------
+
+# Double spacing at the default width on the layers of the range keeps
+# every trunk off the M7 tracks beside a reserved track. There a wire stands
+# one spacing from the track's blockage, and on the track midway between
+# two reserved tracks it stands three. A wider M7 wire would not serve,
+# because the width table allows 0.032 um and then 0.16 um, which does not
+# fit the midway track. The rule replaces the tree builder's on the root
+# nets, which has the same spacing.
+proc assign_trunk_spacing {trunk_nets layer_range} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set dbu   [$tech getDbUnitsPerMicron]
+    set rule  trunk_spacing
+
+    if {[$block findNonDefaultRule $rule] eq "NULL"} {
+        lassign [split $layer_range -] bottom top
+        set bottom [[$tech findLayer $bottom] getRoutingLevel]
+        set top    [[$tech findLayer $top] getRoutingLevel]
+        set widths   {}
+        set spacings {}
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] ne "ROUTING"} continue
+            set level  [$layer getRoutingLevel]
+            set factor [expr {$level >= $bottom && $level <= $top ? 2 : 1}]
+            lappend widths   [$layer getName] [expr {[$layer getWidth] / double($dbu)}]
+            lappend spacings [$layer getName] [expr {$factor * [$layer getSpacing] / double($dbu)}]
+        }
+        create_ndr -name $rule -width $widths -spacing $spacings
+    }
+
+    foreach name $trunk_nets {
+        assign_ndr -ndr $rule -net $name
+    }
+    puts "rule $rule on [llength $trunk_nets] clock trunk nets"
+}

@@ -203,6 +203,36 @@ foreach net $trunks {
 }
 
 # ------------------------------------------------------------------------------
+# Clock trunks beside reserved tracks
+# ------------------------------------------------------------------------------
+
+# Trunk metal, vias included, on the M7 tracks one pitch either side of a
+# reserved track.
+proc beside_reserved_track {x_min x_max} {
+    set period [expr {$::m7_pitch * $::reserved_every}]
+    foreach offset [list [expr {-$::m7_pitch}] $::m7_pitch] {
+        set origin [expr {$::m7_first + $offset}]
+        set first [expr {int(ceil(double($x_min - $::m7_half - $origin) / $period))}]
+        set x [expr {$origin + $first * $period}]
+        if {$x - $::m7_half < $x_max && $x + $::m7_half > $x_min} { return 1 }
+    }
+    return 0
+}
+
+set beside_reserved 0
+set beside_reserved_length 0
+set beside_reserved_nets {}
+foreach net $trunks {
+    foreach box [wire_boxes $net] {
+        lassign $box layer x0 y0 x1 y1
+        if {$layer ne $reserved_layer || ![beside_reserved_track $x0 $x1]} continue
+        incr beside_reserved
+        set beside_reserved_length [expr {$beside_reserved_length + max($x1 - $x0, $y1 - $y0)}]
+        dict incr beside_reserved_nets [$net getName]
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Padding
 # ------------------------------------------------------------------------------
 
@@ -256,6 +286,8 @@ lappend lines [format "%-52s %8d" "block segments on reserved $reserved_layer tr
 lappend lines [format "%-52s %8d" "clock-trunk segments below $trunk_bottom outside pin access" $low_trunk]
 lappend lines [format "%-52s %8.2f" "  their length (um)" [um $low_trunk_length]]
 lappend lines [format "%-52s %8.2f" "  trunk wire below $trunk_bottom, pin access included (um)" [um $low_trunk_all]]
+lappend lines [format "%-52s %8d" "clock-trunk segments beside reserved $reserved_layer tracks" $beside_reserved]
+lappend lines [format "%-52s %8.2f" "  their length (um)" [um $beside_reserved_length]]
 lappend lines [format "%-52s %8d" "instances without padding" $unpadded]
 lappend lines [format "%-52s %8d" "  of listed instances" $listed]
 lappend lines [format "%-52s %8d" "  reserved $reserved_layer tracks" [llength $reserved]]
@@ -274,6 +306,10 @@ if {$on_reserved} {
 }
 if {$low_trunk} {
     puts "MISS  trunk wire below $trunk_bottom on: [lrange [dict keys $low_trunk_nets] 0 9]"
+    incr failures
+}
+if {$beside_reserved} {
+    puts "MISS  trunk wire beside reserved tracks on: [lrange [dict keys $beside_reserved_nets] 0 9]"
     incr failures
 }
 if {$unpadded} {

@@ -58,9 +58,16 @@ ABSTRACT_CHECK := taskset -c $(CHECK_CPUS) python3 scripts/check_abstract.py --d
 ABSTRACT_CASES := track_blocked pin_moved obstruction_spacing layer_open
 PIN_CASES      := pins_off_edge pins_unknown_name
 
+# The abstract of release 1.0, which every later release must match in
+# outline, pins and M7 openings so that it drops into the same top level
+RELEASE_LEF    := views/reference/xre_1.0.lef
+RELEASE_CHECK  := taskset -c $(CHECK_CPUS) python3 -B scripts/compare_abstract.py --reference $(RELEASE_LEF)
+RELEASE_CASES  := pin_moved track_blocked obstruction_spacing supply_moved
+
 .PHONY: check-abstract
 check-abstract: $(FLOW)/views/xre.lef
 	$(ABSTRACT_CHECK) --lef $<
+	$(RELEASE_CHECK) --lef $<
 
 $(FLOW)/final/pins.rst: $(FINAL).gds scripts/pin_table.py
 	python3 scripts/pin_table.py $(FINAL).def $@ || (rm -f $@; exit 1)
@@ -157,6 +164,15 @@ check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(FLOW)/views/xre.le
 	    elif ! grep -q '^MISS' $$bad.log; then \
 	        tail -5 $$bad.log; echo "abstract_$$case: check stopped without a finding"; exit 1; \
 	    else grep '^MISS' $$bad.log | head -3; echo "abstract_$$case: fails as it must"; fi; \
+	done
+	@for case in $(RELEASE_CASES); do \
+	    bad=$(CHECKS)/cases/release_$$case; \
+	    python3 tests/cases/abstract_$$case.py $(RELEASE_LEF) $$bad.lef || exit 1; \
+	    if $(RELEASE_CHECK) --lef $$bad.lef > $$bad.log 2>&1; then \
+	        echo "release_$$case: comparison passed a bad input"; exit 1; \
+	    elif ! grep -q '^MISS' $$bad.log; then \
+	        tail -5 $$bad.log; echo "release_$$case: comparison stopped without a finding"; exit 1; \
+	    else grep '^MISS' $$bad.log | head -3; echo "release_$$case: fails as it must"; fi; \
 	done
 	$(call failing_case,models_shifted_arc,scripts/check_models.tcl, \
 	    $(MODEL_ENV) MODEL_WORK=$(CHECKS)/cases/models_shifted_arc MODEL_EDIT=tests/cases/models_shifted_arc.tcl)

@@ -22,6 +22,11 @@ set clock_wire [odb::dbSWire_create $clock ROUTED]
 set y [expr {([$die yMin] + [$die yMax]) / 2}]
 odb::dbSBox_create $clock_wire $m4 [expr {[$die xMin] + 20000}] $y [expr {[$die xMin] + 40000}] [expr {$y + 24}] STRIPE
 
+# M7 run on the root clock net, on the track east of the first reserved track
+set beside_x [lindex [[$block findTrackGrid $m7] getGridX] 1]
+set beside_wire [odb::dbSWire_create $clock ROUTED]
+odb::dbSBox_create $beside_wire $m7 [expr {$beside_x - $half}] $y [expr {$beside_x + $half}] [expr {$y + 20000}] STRIPE
+
 # buffer abutting the east edge of the first clock gate
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
