@@ -194,6 +194,10 @@ check-cases: $(FLOW)/place_global/xre.def $(FLOW)/route_detail/xre.def
 	    $(RUN) $(LAYOUT) -exit scripts/check_rules.tcl > $(FLOW)/logs/case_rules_broken.log 2>&1; \
 	then echo "rules_broken: check passed a bad input"; exit 1; \
 	else grep MISS $(FLOW)/logs/case_rules_broken.log; echo "rules_broken: fails as it must"; fi
+	@if CHECK_DEF=$(FLOW)/route_detail/xre.def CHECK_EDIT=tests/cases/rules_trunk_beside_reserved.tcl \
+	    $(RUN) $(LAYOUT) -exit scripts/check_rules.tcl > $(FLOW)/logs/case_rules_trunk_beside_reserved.log 2>&1; \
+	then echo "rules_trunk_beside_reserved: check passed a bad input"; exit 1; \
+	else grep MISS $(FLOW)/logs/case_rules_trunk_beside_reserved.log; echo "rules_trunk_beside_reserved: fails as it must"; fi
 
 # ------------------------------------------------------------------------------
 # Continuous integration: through global placement, then equivalence
