@@ -36,6 +36,9 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 apply_placement_padding
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L {*}$::env(FLOW_CTS_ARGS)
 
+# Scan chains follow the leaves and gate domains of the built tree
+source flow/scan_restitch.tcl
+
 # ------------------------------------------------------------------------------
 # Constraints behind the tree
 # ------------------------------------------------------------------------------
