@@ -16,6 +16,9 @@ export FLOW_THREADS
 # tree builder spends skew on timing unless it is bounded.
 export FLOW_CTS_ARGS := -max_skew 50
 
+# Hold repair keeps nothing in hand at ends that already meet its margin.
+export FLOW_HOLD_ARGS := -hold_missed_only
+
 # The router's own command that gives each clock trunk net its layer range.
 export FLOW_TRUNK_LAYERS := tools/hooks/trunk_layers.tcl
 
@@ -72,11 +75,29 @@ $(eval $(call layout_stage,power_grid,$(FLOW)/floorplan/xre.def,flow/power_grid.
 $(eval $(call layout_stage,scan_swap,$(FLOW)/power_grid/xre.def,flow/scan_swap.tcl flow/scan.tcl))
 $(eval $(call layout_stage,place_global,$(FLOW)/scan_swap/xre.def,flow/place_global.tcl flow/scan.tcl flow/padding.tcl))
 $(eval $(call layout_stage,place_detail,$(FLOW)/place_global/xre.def,flow/place_detail.tcl flow/padding.tcl))
-$(eval $(call layout_stage,cts,$(FLOW)/place_detail/xre.def,flow/cts.tcl flow/padding.tcl))
+$(eval $(call layout_stage,cts,$(FLOW)/place_detail/xre.def,flow/cts.tcl flow/scan_restitch.tcl flow/padding.tcl))
 $(eval $(call layout_stage,route_global,$(FLOW)/cts/xre.def,flow/route_global.tcl flow/padding.tcl flow/clock_trunks.tcl $(FLOW_TRUNK_LAYERS)))
 $(eval $(call layout_stage,route_detail,$(FLOW)/route_global/xre.def,flow/route_detail.tcl flow/clock_trunks.tcl $(FLOW_TRUNK_LAYERS)))
 
-.PHONY: place route
+# The ECO reads and leaves parasitics from the extraction that sign-off uses.
+EXTRACT_RUN = $(RUN) openroad -threads $(FLOW_THREADS) -no_init -exit flow/extract.tcl
+
+$(FLOW)/hash/eco.sha: $(FLOW)/route_detail/xre.def flow/eco.tcl flow/extract.tcl flow/clock_trunks.tcl \
+    flow/padding.tcl flow/config.tcl $(FLOW_TRUNK_LAYERS) $(SDC_ALL) FORCE
+	$(content_hash)
+
+$(FLOW)/eco/xre.def: $(FLOW)/hash/eco.sha
+	@mkdir -p $(@D) $(FLOW)/logs
+	FLOW_IN=$(FLOW)/route_detail/xre FLOW_OUT=$(FLOW)/eco/routed FLOW_SDC=$(SDC) \
+	    $(EXTRACT_RUN) > $(FLOW)/logs/eco_extract.log 2>&1 || (tail -20 $(FLOW)/logs/eco_extract.log; exit 1)
+	FLOW_IN=$(FLOW)/route_detail/xre FLOW_SPEF=$(FLOW)/eco/routed.spef FLOW_SDC=$(SDC) FLOW_OUT=$(FLOW)/eco/xre \
+	    $(LAYOUT_RUN) flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1 || (tail -20 $(FLOW)/logs/eco.log; exit 1)
+	FLOW_IN=$(FLOW)/eco/xre FLOW_OUT=$(FLOW)/eco/xre FLOW_SDC=$(SDC) \
+	    $(EXTRACT_RUN) > $(FLOW)/logs/eco_result.log 2>&1 || (tail -20 $(FLOW)/logs/eco_result.log; exit 1)
+	cat $(FLOW)/eco/routed.slack $(FLOW)/eco/xre.slack
+
+.PHONY: eco place route
+eco: $(FLOW)/eco/xre.def
 place: place_detail
 route: route_detail
 
@@ -90,9 +111,9 @@ GDS_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
               $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_256x32 fakeram_256x64,$(PLATFORM)/lef/$(macro).lef)
 GDS_CELLS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW)/final/xre.gds: $(FLOW)/route_detail/xre.def scripts/gds_merge.py
+$(FLOW)/final/xre.gds: $(FLOW)/eco/xre.def scripts/gds_merge.py
 	@mkdir -p $(@D) $(FLOW)/logs
-	cp $(FLOW)/route_detail/xre.def $(FLOW)/route_detail/xre.odb $(FLOW)/route_detail/xre.v $(@D)/
+	cp $(FLOW)/eco/xre.def $(FLOW)/eco/xre.odb $(FLOW)/eco/xre.v $(@D)/
 	$(RUN) klayout -b -rd def_file=$(@D)/xre.def -rd gds_file=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
 	    -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)" -rd top=xre -rd 'allow_empty=fakeram.*' \
 	    -r scripts/gds_merge.py > $(FLOW)/logs/gds.log 2>&1 || (tail -20 $(FLOW)/logs/gds.log; rm -f $@; exit 1)
@@ -274,4 +295,4 @@ signoff:
 	$(MAKE) final views image
 	@mkdir -p $(FLOW)/logs
 	signoff run signoff/xre.toml $(SIGNOFF_ARGS) > $(FLOW)/logs/signoff.log 2>&1; status=$$?; tail -40 $(FLOW)/logs/signoff.log; \
-	    $(MAKE) -k check-rules check-floorplan check-targets sim-xcheck || status=1; exit $$status
+	    $(MAKE) -k check-rules check-floorplan check-targets sim-xcheck check-hold-buffers || status=1; exit $$status
