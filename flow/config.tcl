@@ -46,10 +46,14 @@ foreach corner $corners {
 
 set tap_master  TAPCELL_ASAP7_75t_L
 
-# DFFHQx4 has no scan twin, flops are LVT only, and the smallest cells
-# crowd their pins.
+# DFFHQx4 has no scan twin, plain flops are LVT and scan flops LVT or RVT,
+# and the smallest cells crowd their pins.
 set dont_use_cells {*DFFHQx4* *DFFLQx4* *DFFLQN* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL
-                    *SDF*_ASAP7_75t_R *SDF*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7*}
+                    *SDF*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Hold repair alone may use the kit's delay cells, in RVT: at FF they give
+# one and a half to two times the delay of a buffer of the same area.
+set hold_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 
 # ------------------------------------------------------------------------------
 # Layers

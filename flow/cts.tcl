@@ -39,6 +39,21 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L {*}$::
 # Scan chains follow the leaves and gate domains of the built tree
 source flow/scan_restitch.tcl
 
+# Scan flops in RVT
+# An LVT flop's clock-to-output leaves a scan connection within its leaf
+# about 20 ps of hold at FF, so half of them took a hold buffer. The RVT
+# flop is 6 to 7 ps later there and has the same footprint. Setup repair
+# below returns the flops of late paths to LVT.
+set db [ord::get_db]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(SDFHx\d)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
+        $inst swapMaster [$db findMaster ${base}_ASAP7_75t_R]
+        incr swapped
+    }
+}
+puts "scan flops in RVT: $swapped"
+
 # ------------------------------------------------------------------------------
 # Constraints behind the tree
 # ------------------------------------------------------------------------------
@@ -104,10 +119,15 @@ if {$misses} { error "insertion delay or skew over its limit in $misses clocks" 
 # Extraction reads slower edges than the estimates, so slew keeps a margin.
 repair_design -slew_margin 15 -cap_margin 10
 
-# Setup at the slow corner and hold at both. The SRAMs need 50 ps of hold on
-# every input, which the repair meets with buffers beside their pins.
-repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 15
+# Setup at the slow corner and hold at both, each aimed at its release goal
+# (setup 100 ps, hold 20 ps) corrected by the median difference between
+# placement estimates and sign-off's extraction on the final netlist of
+# release 1.0. Near-critical setup ends read 8 ps pessimistic, and scan and
+# register hold ends 0.6 ps optimistic; the global route and the ECO take
+# the rest of the spread. The SRAMs need 50 ps of hold on every input.
+repair_timing -setup -setup_margin 92
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin 21 -setup_margin 92 {*}$::env(FLOW_HOLD_ARGS)
 
 apply_placement_padding
 detailed_placement

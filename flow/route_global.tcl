@@ -55,10 +55,14 @@ foreach corner $corners {
 global_route -start_incremental
 # Extraction reads slower edges than the estimates, so slew keeps a margin.
 repair_design -slew_margin 15 -cap_margin 10
-# Estimates on the global routes read setup about 30 ps worse and hold a few
-# ps better than extraction, so setup is repaired to 50 ps and hold to 20.
-repair_timing -setup -setup_margin 50
-repair_timing -hold -hold_margin 20
+# Each aimed at its release goal corrected by the median difference between
+# global-route estimates and sign-off's extraction on the final netlist of
+# release 1.0: near-critical setup ends read 16 ps pessimistic, scan and
+# register hold ends 0.7 ps optimistic. The ECO takes the rest.
+repair_timing -setup -setup_margin 84
+
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin 21 -setup_margin 84 {*}$::env(FLOW_HOLD_ARGS)
 apply_placement_padding
 detailed_placement
 check_placement -verbose
