@@ -100,7 +100,7 @@ check-models: $(MODEL_VIEWS)
 # Worst paths and hold buffers of a routed build
 # ------------------------------------------------------------------------------
 
-PATHS         := build/paths
+PATHS         ?= build/paths
 PATHS_BUILD   ?= $(FLOW)
 PATHS_SIGNOFF ?= build/signoff/xre
 PATHS_CPUS    ?= 12 13
@@ -121,6 +121,53 @@ paths:
 	session func FF 0 $(word 2,$(PATHS_CPUS)) && session shift FF 0 $(word 2,$(PATHS_CPUS)); hold=$$?; \
 	wait $$setup && [ $$hold -eq 0 ]
 	python3 scripts/timing_paths.py $(PATHS_SIGNOFF) $(PATHS)
+	$(MAKE) --no-print-directory check-hold-buffers PATHS_BUILD=$(PATHS_BUILD) CHECK_CPUS=$(firstword $(PATHS_CPUS))
+
+# Every hold buffer of the final netlist, whichever stage added it
+.PHONY: check-hold-buffers
+check-hold-buffers:
+	$(call target_check,hold_buffers,scripts/check_hold_buffers.tcl,CHECK_DEF=$(PATHS_BUILD)/final/xre.def)
+
+# ------------------------------------------------------------------------------
+# Estimated against extracted parasitics on the final netlist
+# ------------------------------------------------------------------------------
+
+MARGINS     := $(PATHS)/margins
+# The extraction of the last layout stage, the ECO where there is one
+MARGIN_SPEF ?= $(firstword $(wildcard $(PATHS_BUILD)/eco/xre.spef) $(PATHS_BUILD)/route_detail/xre.spef)
+
+# The estimates come from the layout tool, whose global route is the flow's.
+# Each timer session then reads one set of parasitics: the two estimates,
+# the flow's extraction and sign-off's.
+.PHONY: margins
+margins:
+	@mkdir -p $(MARGINS)
+	@MARGIN_DEF=$(PATHS_BUILD)/final/xre.def MARGIN_OUT=$(MARGINS) taskset -c $(word 1,$(PATHS_CPUS)) \
+	    $(LAYOUT) -threads 1 -exit scripts/margin_parasitics.tcl > $(MARGINS)/parasitics.log 2>&1 \
+	    || { tail -5 $(MARGINS)/parasitics.log; exit 1; }
+	@grep -E '^(global|placement) estimate' $(MARGINS)/parasitics.log
+	@session() { \
+	    case $$3 in \
+	        placement|global) spef=$(MARGINS)/$$3.spef ;; \
+	        flow) spef=$(MARGIN_SPEF) ;; \
+	        signoff) spef=$(PATHS_SIGNOFF)/parasitics/$$2.spef ;; \
+	    esac; \
+	    MARGIN_DEF=$(PATHS_BUILD)/final/xre.def MARGIN_SIGNOFF=$(PATHS_SIGNOFF) MARGIN_MODE=$$1 MARGIN_CORNER=$$2 \
+	        MARGIN_SPEF=$$spef MARGIN_TABLE=$(MARGINS)/$$1_$$2_$$3.tsv taskset -c $$4 \
+	        openroad -threads 1 -no_init -exit scripts/margin_diff.tcl > $(MARGINS)/$$1_$$2_$$3.log 2>&1 \
+	        || { tail -5 $(MARGINS)/$$1_$$2_$$3.log; return 1; }; \
+	    grep -E '^(max|min) endpoints' $(MARGINS)/$$1_$$2_$$3.log | sed "s/^/$$1 $$2 $$3: /"; \
+	}; \
+	sessions() { \
+	    cpu=$$1; shift; \
+	    for job in "$$@"; do session $$(echo $$job | tr : ' ') $$cpu || return 1; done; \
+	}; \
+	sessions $(word 1,$(PATHS_CPUS)) func:SS:signoff func:SS:flow func:SS:global func:SS:placement \
+	    shift:FF:signoff shift:FF:flow & first=$$!; \
+	sessions $(word 2,$(PATHS_CPUS)) func:FF:signoff func:FF:flow func:FF:global func:FF:placement \
+	    shift:FF:global shift:FF:placement; second=$$?; \
+	wait $$first && [ $$second -eq 0 ]
+	python3 scripts/margin_diff.py $(MARGINS) $(PATHS)/margins.txt
 
 # ------------------------------------------------------------------------------
 # Bad inputs
@@ -174,6 +221,8 @@ check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(FLOW)/views/xre.le
 	        tail -5 $$bad.log; echo "release_$$case: comparison stopped without a finding"; exit 1; \
 	    else grep '^MISS' $$bad.log | head -3; echo "release_$$case: fails as it must"; fi; \
 	done
+	$(call failing_case,hold_buffers_added,scripts/check_hold_buffers.tcl, \
+	    CHECK_DEF=$(FINAL).def CHECK_EDIT=tests/cases/hold_buffers_added.tcl)
 	$(call failing_case,models_shifted_arc,scripts/check_models.tcl, \
 	    $(MODEL_ENV) MODEL_WORK=$(CHECKS)/cases/models_shifted_arc MODEL_EDIT=tests/cases/models_shifted_arc.tcl)
 	$(call failing_case,models_slow_as_fast,scripts/check_models.tcl, \
@@ -183,7 +232,7 @@ check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(FLOW)/views/xre.le
 	@if python3 scripts/timing_paths.py $(CHECKS)/cases/paths_signoff $(CHECKS)/cases/paths \
 	    > $(CHECKS)/cases/paths_shifted_signoff.log 2>&1; then \
 	    echo "paths_shifted_signoff: check passed a bad input"; exit 1; fi
-	@grep MISS $(CHECKS)/cases/paths_shifted_signoff.log && echo "paths_shifted_signoff: fails as it must"
+	@grep '^MISS  worst slack differs' $(CHECKS)/cases/paths_shifted_signoff.log && echo "paths_shifted_signoff: fails as it must"
 	@for case in $(PIN_CASES); do \
 	    if python3 scripts/pin_table.py tests/cases/$$case.def > $(CHECKS)/cases/$$case.log 2>&1; \
 	    then echo "$$case: check passed a bad input"; exit 1; fi; \

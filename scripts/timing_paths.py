@@ -147,7 +147,7 @@ def read_worst(folder):
 def read_buffers(folder):
     buffers = {}
     for number, fields in read_rows(os.path.join(folder, "buffers.tsv")):
-        if len(fields) < 7:
+        if len(fields) < 6:
             raise Unreadable(f"{folder}/buffers.tsv line {number}")
         name, master, area, late, early, source = fields[:6]
         ends = [tuple(text.rsplit(";", 1)) for text in fields[6:]]
@@ -156,6 +156,20 @@ def read_buffers(folder):
     if not buffers:
         raise Unreadable(f"{folder}/buffers.tsv holds no buffer")
     return buffers
+
+
+def read_scan(folder):
+    rows = []
+    for number, fields in read_rows(os.path.join(folder, "scan.tsv")):
+        if len(fields) != 8 or fields[0] == "-":
+            raise Unreadable(f"{folder}/scan.tsv line {number}")
+        driver, load, driver_leaf, load_leaf, driver_domain, load_domain, buffers, held = fields
+        rows.append({"driver": driver, "load": load, "driver_leaf": driver_leaf, "load_leaf": load_leaf,
+                     "driver_domain": driver_domain, "load_domain": load_domain, "buffers": int(buffers),
+                     "held": int(held)})
+    if not rows:
+        raise Unreadable(f"{folder}/scan.tsv holds no scan connection")
+    return rows
 
 
 def read_trials(folder):
@@ -504,7 +518,9 @@ def report_buffers(out, sessions):
                                     for master in masters] +
                 [number(total_area), "100%", len(set().union(*(row["ends"] for row in counts.values()))),
                  sum(row["mixed"] for row in counts.values()), "", ""])
-    intro = ("Buffers named hold<n> by the hold repair in the netlist, by the class of what they delay. Each\n"
+    unnamed = sum(1 for name in fast if not name.startswith("hold"))
+    intro = ("Buffers named hold<n> by the hold repair in the netlist, and any other buffer off the clock\n"
+             f"network under no other step's name ({unnamed} here), by the class of what they delay. Each\n"
              "buffer is followed forward through further hold buffers and logic to the register pins, SRAM\n"
              "pins and output ports that it reaches, and back through buffers and inverters to its source.\n"
              "A buffer that reaches an SRAM pin counts there, then one that reaches an SI pin; one fed from an\n"
@@ -642,6 +658,92 @@ def report_hold_margin(out, sessions, clocks, ratio, smallest):
     write_report(out, "hold_margin.txt", "Where the hold margin sits at FF", sections)
 
 
+def scan_class(row):
+    if row["driver_leaf"] == row["load_leaf"]:
+        return "same leaf"
+    if row["driver_domain"] == row["load_domain"]:
+        return "other leaf, same gate domain"
+    return "other gate domain"
+
+
+def report_scan(out, sessions):
+    rows = sessions[("shift", "FF")]["scan"]
+    hold = {}
+    for path in sessions[("shift", "FF")]["paths"]["min"]:
+        hold[path.end] = min(path.slack, hold.get(path.end, path.slack))
+
+    # Chains run from a scan input through SI pins to a scan output.
+    def flop(pin):
+        return pin.rsplit("/", 1)[0]
+    following = {}
+    starts = {}
+    for row in rows:
+        if "/" not in row["driver"]:
+            starts[row["driver"]] = row
+        elif flop(row["driver"]) in following:
+            raise Unreadable(f"{row['driver']} drives two scan connections")
+        else:
+            following[flop(row["driver"])] = row
+    chains = []
+    reached = 0
+    for port in sorted(starts, key=lambda name: [int(part) if part.isdigit() else part
+                                                for part in re.split(r"(\d+)", name)]):
+        row = starts[port]
+        steps = [row]
+        while "/" in row["load"]:
+            current = flop(row["load"])
+            if current not in following or len(steps) > len(rows):
+                raise Unreadable(f"scan chain from {port} ends at {current}")
+            row = following[current]
+            steps.append(row)
+        chains.append((port, steps))
+        reached += len(steps)
+    if reached != len(rows):
+        raise Unreadable(f"{len(rows) - reached} scan connections lie on no chain from a scan input")
+
+    order = ["same leaf", "other leaf, same gate domain", "other gate domain"]
+    groups = defaultdict(list)
+    for row in rows:
+        if "/" in row["driver"] and "/" in row["load"]:
+            groups[scan_class(row)].append(row)
+    table_rows = []
+    for name in order + ["all"]:
+        found = [row for group in order for row in groups[group]] if name == "all" else groups[name]
+        slacks = sorted(hold[row["load"]] for row in found if row["load"] in hold)
+        if len(slacks) != len(found):
+            raise Unreadable(f"{len(found) - len(slacks)} SI pins without a hold path in shift at FF")
+        if not found:
+            table_rows.append([name, 0, 0, 0, "n/a", "n/a", "n/a"])
+            continue
+        table_rows.append([name, len(found), sum(row["held"] for row in found),
+                           sum(1 for row in found if row["held"]), number(slacks[0], sign=True),
+                           number(slacks[max(0, math.ceil(0.01 * len(slacks)) - 1)], sign=True),
+                           number(slacks[(len(slacks) - 1) // 2], sign=True)])
+    ports = [row for row in rows if "/" not in row["driver"] or "/" not in row["load"]]
+    intro = ("Every scan connection from a flop's QN pin to the next flop's SI pin, traced back through\n"
+             "buffers and inverters, by where the two flops are clocked. A flop's leaf is the driver of its\n"
+             "clock pin, and its gate domain is the first clock gate above the leaf (or ungated). Hold slack is\n"
+             f"that of the SI pin in shift at FF, in ps. The {len(ports)} connections from a scan input or to a\n"
+             "scan output are left out.\n\n")
+    text = intro + table(["Class", "Connections", "Hold buffers", "With hold buffers", "Worst", "1st percentile",
+                          "Median"], table_rows)
+
+    chain_rows = []
+    for port, steps in chains:
+        flops = [row for row in steps if "/" in row["load"]]
+        inner = [row for row in steps if "/" in row["driver"] and "/" in row["load"]]
+        slacks = [hold[row["load"]] for row in steps if row["load"] in hold]
+        chain_rows.append([port, steps[-1]["load"], len(flops),
+                           sum(1 for row in inner if row["driver_leaf"] != row["load_leaf"]),
+                           sum(1 for row in inner if row["driver_domain"] != row["load_domain"]),
+                           sum(row["held"] for row in steps), number(min(slacks), sign=True) if slacks else "n/a"])
+    chain_text = ("Each chain, with its changes of leaf and of gate domain between consecutive flops, the hold\n"
+                  "buffers on it, and its worst hold slack in shift at FF in ps.\n\n")
+    chain_text += table(["Scan input", "Scan output", "Flops", "Leaf changes", "Gate domain changes",
+                         "Hold buffers", "Worst hold"], chain_rows)
+    write_report(out, "scan_hold.txt", "Scan connections by clocking, shift at FF", [text, chain_text])
+
+
 def report_setup_margin(out, sessions, clocks, summaries):
     periods, uncertainty = clocks[("func", "SS")]
     data = sessions[("func", "SS")]
@@ -755,18 +857,20 @@ def main():
             clocks[(mode, corner)] = read_clocks(signoff, mode, corner)
         sessions[("func", "SS")]["trials"] = read_trials(os.path.join(out, "func_SS"))
         sessions[("func", "SS")]["cells"] = read_cells(os.path.join(out, "func_SS"))
+        sessions[("shift", "FF")]["scan"] = read_scan(os.path.join(out, "shift_FF"))
 
         failed = report_signoff(out, signoff, sessions)
         summaries = report_paths(out, sessions, clocks)
         ratio, smallest = report_buffers(out, sessions)
         report_hold_margin(out, sessions, clocks, ratio, smallest)
         report_setup_margin(out, sessions, clocks, summaries)
+        report_scan(out, sessions)
     except Unreadable as error:
         print(f"MISS  {error}")
         sys.exit(1)
 
     for name in ("signoff_match.txt", "setup_func_SS.txt", "hold_func_FF.txt", "hold_shift_FF.txt",
-                 "hold_buffers.txt", "hold_margin.txt", "setup_margin.txt"):
+                 "hold_buffers.txt", "hold_margin.txt", "setup_margin.txt", "scan_hold.txt"):
         print(f"wrote {os.path.join(out, name)}")
     if failed:
         print(f"MISS  worst slack differs from sign-off by more than {TOLERANCE} ps, see signoff_match.txt")

@@ -23,31 +23,8 @@ file mkdir $out
 # Views, layout, constraints and parasitics
 # ------------------------------------------------------------------------------
 
-# Sign-off drops the condition of the clock gates' falling clock arc, which
-# with scan_en held at 1 stops the clock at every gate in the timer, so the
-# sequential views are read from a copy without it.
-file mkdir $out/liberty
-foreach vt {L R SL} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        set lib [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]] 0]
-        if {$group eq "SEQ"} {
-            set view [open $lib]
-            set text [read $view]
-            close $view
-            set dropped [regsub -all {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} \
-                $text {\1} text]
-            if {!$dropped} { error "no clock gate arc condition found in $lib" }
-            set lib $out/liberty/[file tail $lib]
-            set view [open $lib w]
-            puts -nonewline $view $text
-            close $view
-        }
-        read_liberty $lib
-    }
-}
-foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
-}
+source scripts/timing_views.tcl
+read_timing_views $corner $out/liberty
 read_def $build/final/xre.def
 
 # The constraints as sign-off applied them, written by it in nanoseconds.
@@ -192,63 +169,9 @@ close $paths
 # Hold buffers
 # ------------------------------------------------------------------------------
 
-# The hold repair names its buffers hold<n>. Each is followed forward through
-# further hold buffers and logic to the registers, SRAM pins and ports that
-# it delays, and back through buffers and inverters to what drives its chain.
+source scripts/hold_buffers.tcl
 set registers [dict create]
 foreach inst [all_registers -cells] { dict set registers [get_full_name $inst] 1 }
-
-proc is_hold_buffer {inst} { string match hold* [get_full_name $inst] }
-
-proc chain_ends {inst} {
-    set ends {}
-    set seen [dict create]
-    set front [get_pins -of_objects $inst -filter "direction == output"]
-    for {set level 0} {$level < 8 && [llength $front]} {incr level} {
-        set next {}
-        foreach driver $front {
-            set net [get_nets -quiet -of_objects $driver]
-            if {$net eq ""} continue
-            foreach port [get_ports -quiet -of_objects $net] {
-                if {[get_property $port direction] eq "output"} { lappend ends "[get_full_name $port];port" }
-            }
-            foreach load [get_pins -of_objects $net -filter "direction == input"] {
-                set cell [$load instance]
-                set name [get_full_name $cell]
-                if {[dict exists $seen $name]} continue
-                dict set seen $name 1
-                set master [get_property $cell ref_name]
-                if {[get_property $cell is_memory]} {
-                    lappend ends "[get_full_name $load];macro"
-                } elseif {[dict exists $::registers $name] || [string match ICG* $master]} {
-                    lappend ends "[get_full_name $load];[get_property $load lib_pin_name]"
-                } else {
-                    lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
-                }
-            }
-        }
-        set front $next
-    }
-    return $ends
-}
-
-proc chain_source {inst} {
-    for {set level 0} {$level < 8} {incr level} {
-        set input [get_pins -of_objects $inst -filter "direction == input"]
-        set net [get_nets -quiet -of_objects [lindex $input 0]]
-        if {$net eq ""} { return - }
-        set port [get_ports -quiet -of_objects $net -filter "direction == input"]
-        if {$port ne ""} { return "[get_full_name $port];port" }
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {$driver eq ""} { return - }
-        set inst [$driver instance]
-        set cell [$inst liberty_cell]
-        if {$cell eq "NULL" || !([is_hold_buffer $inst] || [$cell is_buffer] || [$cell is_inverter])} {
-            return "[get_full_name $driver];cell"
-        }
-    }
-    return -
-}
 
 # A buffer on a net held constant by case analysis has no arrival.
 proc pin_delay {input output side} {
@@ -278,7 +201,9 @@ close $cells
 
 set buffers [open $out/buffers.tsv w]
 puts $buffers "# scripts/timing_paths.tcl, $mode at $corner: buffer master area late_delay early_delay source ends"
-foreach inst [get_cells hold*] {
+set hold_list [hold_buffers]
+foreach entry $hold_list {
+    set inst [lindex $entry 0]
     set name [get_full_name $inst]
     set master [[$block findInst $name] getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($microns * $microns)}]
@@ -290,6 +215,89 @@ foreach inst [get_cells hold*] {
         [chain_source $inst] {*}[chain_ends $inst]] \t]
 }
 close $buffers
+
+# ------------------------------------------------------------------------------
+# Scan connections and their clocks
+# ------------------------------------------------------------------------------
+
+# Each SI pin and scan output is traced back through buffers and inverters
+# to the QN pin or scan input that drives it. A flop's leaf is the driver of
+# its clock pin, and its gate domain the first clock gate above that leaf.
+set hold_names [dict create]
+foreach entry $hold_list { dict set hold_names [get_full_name [lindex $entry 0]] 1 }
+
+# The driver is the name of the pin or input port found and the driving
+# instance, if any, with the buffers passed.
+proc scan_driver {net} {
+    set buffers 0
+    set held 0
+    for {set level 0} {$level < 64 && $net ne ""} {incr level} {
+        set port [get_ports -quiet -of_objects $net -filter "direction == input"]
+        if {$port ne ""} { return [list [get_full_name $port] "" $buffers $held] }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} break
+        set inst [$driver instance]
+        set cell [$inst liberty_cell]
+        if {$cell eq "NULL" || !([$cell is_buffer] || [$cell is_inverter])} {
+            return [list [get_full_name $driver] $inst $buffers $held]
+        }
+        incr buffers
+        if {[dict exists $::hold_names [get_full_name $inst]]} { incr held }
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+    }
+    return [list - "" $buffers $held]
+}
+
+# Leaf and gate domain of a flop, by name
+set domains [dict create]
+proc flop_clocking {flop} {
+    set net [get_nets -quiet -of_objects [launch_pin $flop]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} { return {- ungated} }
+    set leaf [get_full_name [$driver instance]]
+    if {![dict exists $::domains $leaf]} {
+        set domain ungated
+        for {set level 0} {$level < 64 && $driver ne ""} {incr level} {
+            set inst [$driver instance]
+            if {[string match ICG* [get_property $inst ref_name]]} { set domain [get_full_name $inst]; break }
+            set inputs [get_pins -of_objects $inst -filter "direction == input"]
+            set clock_input [lindex $inputs 0]
+            foreach pin $inputs {
+                if {[llength [get_property $pin clocks]]} { set clock_input $pin }
+            }
+            set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_input] -filter "direction == output"]
+        }
+        dict set ::domains $leaf $domain
+    }
+    return [list $leaf [dict get $::domains $leaf]]
+}
+
+proc scan_row {file load load_flop driver} {
+    lassign $driver from from_flop buffers held
+    set from_clocking {- -}
+    if {$from_flop ne ""} { set from_clocking [flop_clocking $from_flop] }
+    set to_clocking {- -}
+    if {$load_flop ne ""} { set to_clocking [flop_clocking $load_flop] }
+    puts $file [join [list $from $load [lindex $from_clocking 0] [lindex $to_clocking 0] \
+        [lindex $from_clocking 1] [lindex $to_clocking 1] $buffers $held] \t]
+}
+
+if {$mode eq "shift"} {
+    set scan [open $out/scan.tsv w]
+    puts $scan "# scripts/timing_paths.tcl, $mode: driver load driver_leaf load_leaf driver_domain load_domain\
+        buffers hold_buffers"
+    foreach inst [all_registers -cells] {
+        foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] ne "SI"} continue
+            scan_row $scan [get_full_name $pin] $inst [scan_driver [get_nets -quiet -of_objects $pin]]
+        }
+    }
+    foreach port [get_ports scan_out*] {
+        # A port net carries the port's name.
+        scan_row $scan [get_full_name $port] "" [scan_driver [get_nets [get_full_name $port]]]
+    }
+    close $scan
+}
 
 # ------------------------------------------------------------------------------
 # Cell trials on the worst setup paths
