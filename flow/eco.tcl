@@ -40,7 +40,7 @@ proc note {text} {
 # The parasitics come from sign-off's extraction tool and rules on the
 # routed DEF, and the timer reads sign-off's slack to 0.1 ps. The margins are the
 # release goals (hold 20 ps, setup 100 ps) plus what the incremental route
-# may move the ends that it does not touch.
+# moves the ends that it does not touch (up to 0.5 ps of hold seen).
 set hold_margin   21
 set setup_margin  102
 

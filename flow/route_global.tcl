@@ -61,6 +61,42 @@ repair_design -slew_margin 15 -cap_margin 10
 # register hold ends 0.7 ps optimistic. The ECO takes the rest.
 repair_timing -setup -setup_margin 84
 
+# Leakage comes back on slack: a logic cell whose paths all keep over 250 ps
+# at SS goes one Vt slower (SLVT to LVT, LVT to RVT), which costs such a path
+# far less than it has. repair_timing -recover_power gave nothing back here
+# while it kept the setup margin. The swaps are taken back if the worst
+# setup slack falls.
+set recover_slack 250
+set setup_before [sta::worst_slack -max]
+report_power -corner slow > $reports/route_global_power_before.rpt
+set db [ord::get_db]
+set swaps {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt]} continue
+    if {[regexp {^(DFF|SDF|ICG|TAP|TIE)} $master] || [string match clk* [$inst getName]]} continue
+    set slower [$db findMaster ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
+    if {$slower eq "NULL"} continue
+    set worst ""
+    foreach pin [get_pins -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq "" || $worst <= $recover_slack || $worst > 1e6} continue
+    lappend swaps [list $inst [$inst getMaster] $slower]
+}
+foreach swap $swaps { [lindex $swap 0] swapMaster [lindex $swap 2] }
+estimate_parasitics -global_routing
+set setup_after [sta::worst_slack -max]
+if {$setup_after < $setup_before} {
+    foreach swap $swaps { [lindex $swap 0] swapMaster [lindex $swap 1] }
+    estimate_parasitics -global_routing
+    puts "Vt recovery taken back: worst setup $setup_before to $setup_after ps"
+} else {
+    puts "Vt recovery: [llength $swaps] cells one Vt slower, worst setup $setup_before to $setup_after ps"
+}
+report_power -corner slow > $reports/route_global_power_after.rpt
+
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 21 -setup_margin 84 {*}$::env(FLOW_HOLD_ARGS)
 apply_placement_padding
