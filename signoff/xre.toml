@@ -19,6 +19,23 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# Release 1.1 targets: hold and setup margin, cell area and power
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.020
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.100
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 7500
+
+[[goal]]
+figure = "power_mw"
+max    = 66.3
+
 # Macro models
 [[macro]]
 name  = "fakeram_256x128"
