@@ -20,7 +20,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the router keeps between two pins that stand close together.
 set trunk_nets [clock_trunk_nets {clk pclk}]
 source $::env(FLOW_TRUNK_LAYERS)
-assign_trunk_spacing $trunk_nets $signal_layers
+assign_trunk_spacing $trunk_nets $clock_layers
 read_guides $::env(FLOW_IN).guide
 
 set reports [file dirname $::env(FLOW_OUT)]/reports

@@ -31,7 +31,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the router keeps between two pins that stand close together.
 set trunk_nets [clock_trunk_nets {clk pclk}]
 source $::env(FLOW_TRUNK_LAYERS)
-assign_trunk_spacing $trunk_nets $signal_layers
+assign_trunk_spacing $trunk_nets $clock_layers
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # ------------------------------------------------------------------------------
