@@ -2,16 +2,16 @@ name,figure,value
 xre,bench_chunk_cycles,4097
 xre,bench_chunk_cycles_four_first,4099
 xre,bench_chunk_cycles_four_last,4099
-xre,cell_area_um2,7859.77
+xre,cell_area_um2,7372.65
 xre,core_area_um2,37320
 xre,die_area_um2,38176.5
 xre,excepted_endpoints,360
 xre,exceptions,10
-xre,hold_slack_ns,0.013452
+xre,hold_slack_ns,0.021021
 xre,max_delays_ns,10.909
 xre,period_ns,0.909
-xre,power_mw,66.8691
-xre,setup_slack_ns,0.134029
+xre,power_mw,65.3946
+xre,setup_slack_ns,0.111641
 xre,synth_cells,37163
 xre,timed_endpoints,46224
-xre,wire_length_um,461427
+xre,wire_length_um,444184
