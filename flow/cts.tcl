@@ -42,8 +42,9 @@ source flow/scan_restitch.tcl
 # Scan flops in RVT
 # An LVT flop's clock-to-output leaves a scan connection within its leaf
 # about 20 ps of hold at FF, so half of them took a hold buffer. The RVT
-# flop is 6 to 7 ps later there and has the same footprint. Setup repair
-# below returns the flops of late paths to LVT.
+# flop is 6 to 7 ps later there and has the same footprint. Placement's
+# repair already picks RVT for most of them; the rest go RVT here, and
+# setup repair below returns the flops of late paths to LVT.
 set db [ord::get_db]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
