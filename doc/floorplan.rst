@@ -46,9 +46,11 @@ utilization of 50.0%, which ``make check-utilization`` reports against the
 50% target and fails if the netlist moves it by more than one point. The
 floorplan script stops if the macro row no longer fits the core.
 
-The placed design holds 7,316 um2 of cells, so utilization rises from 50%
+The placed design holds 7,334 um2 of cells, so utilization rises from 50%
 to 53.5% through scan, port buffers and repair. The routed design holds
-7,860 um2 (55.4%), with the clock trees and 8,104 hold buffers.
+7,373 um2 (54.1%), with the clock trees and 1,442 hold buffers. It
+contains 43,467 cells, taps and fill aside, where the plan estimated about
+50,000 (49,683 in release 1.0, with 8,104 hold buffers).
 
 2 Macro Row
 -----------
@@ -111,10 +113,10 @@ in the following table.
 ======  ========
 Pair    Density
 ======  ========
-0       33.7%
-1       35.1%
+0       34.6%
+1       35.5%
 2       35.3%
-3       36.6%
+3       36.5%
 ======  ========
 
 The check fails above 70%, which leaves room for the hold buffers and the
@@ -250,16 +252,17 @@ early arrival) and without them.
 =======  ======  ======  ===============  ==============  ==============
 Clock    Corner  Pins    Insertion delay  Skew, derated   Skew, nominal
 =======  ======  ======  ===============  ==============  ==============
-clk      SS      10,692  252.0 ps         55.5 ps         23.4 ps
-pclk     SS      112     78.0 ps          14.4 ps         4.1 ps
-clk      FF      10,692  150.5 ps         36.8 ps         17.5 ps
-pclk     FF      112     46.7 ps          8.8 ps          2.5 ps
+clk      SS      10,692  237.6 ps         53.8 ps         25.0 ps
+pclk     SS      112     66.4 ps          12.9 ps         2.9 ps
+clk      FF      10,692  143.7 ps         37.4 ps         18.1 ps
+pclk     FF      112     40.7 ps          8.4 ps          2.8 ps
 =======  ======  ======  ===============  ==============  ==============
 
-The eleven SRAM clock pins arrive at 221.8 to 237.5 ps at SS without
-derates, inside the span of all sinks, 216.6 to 240.0 ps. Sign-off reads a
+The eleven SRAM clock pins arrive at 211.7 to 223.4 ps at SS without
+derates, inside the span of all sinks, 201.4 to 226.3 ps. Sign-off reads a
 mean arrival of ``clk`` at the registers, which the port budgets count
-from, of 227.7 ps at SS, and a skew of 19.6 ps.
+from, of 216.0 ps at SS, and a skew of 21.7 ps. The worst slew in the tree
+is 67.9 ps at SS.
 
 9 Power Grid
 ------------
@@ -323,12 +326,13 @@ VSS    1.79% (12.6 mV), host      1.33% (9.3 mV), leaf clock buffer in the
        queue SRAM (15.4, 11.5)    south band (138.1, 3.8)
 =====  =========================  ==========================================
 
-The remaining worst points lie in the south band, below the lowest feed
-row, and at a clock buffer beside the remap table. The VDD drop rose by
-0.02 points because the change moved the placement and the clock tree,
-not because of the grid. A further cut would need feeds below 27.7 um or
-denser M7 straps across the whole south band, which take M7 tracks from
-the signals that cross it.
+The VDD drop rose by 0.02 points because the change moved the placement
+and the clock tree, not because of the grid. In the build of release 1.1
+(run 27 of the run records) the worst drop is 1.31% (9.15 mV) on VDD at
+the remap table (15.2, 83.8) and 1.34% (9.36 mV) on VSS at a leaf clock
+buffer in the south band (4.3, 21.6), below the lowest feed row. A
+further cut would need feeds below 27.7 um or denser M7 straps across the
+whole south band, which take M7 tracks from the signals that cross it.
 
 10 Manufacturability Rules
 --------------------------
@@ -349,6 +353,11 @@ or more signal pins             clock gate, found from the libraries (180
 Clock above the leaf buffers    Clock layer range M6 to M7 for every clock net
 on M6 and M7                    that drives tree buffers only, also set on each
                                 such net before both routing steps
+No clock trunk beside a         Double spacing on M6 and M7 for every trunk
+reserved track (the block's     net, which keeps it off the M7 tracks on either
+own rule)                       side of a reserved track, so that a top-level
+                                wire on the reserved track never runs at the
+                                minimum spacing next to a trunk
 ==============================  ==================================================
 
 ``scripts/check_rules.tcl`` reports the rules from the routed layout
@@ -358,17 +367,20 @@ reserved M7 track. It finds the trunk nets by tracing the clock network
 from the clock pins, and counts their wire below M6 that is not pin access,
 that is, wire with a point more than 1 um from every pin of its net. That
 reach covers the via stack from an M1 pin to the nearest free M6 track and
-a jumper between two pins one row apart. It takes the instances that need
-padding from their masters, as the placement does, and counts those whose
-left or right neighbour in the row, fill aside, stands closer than one
-site. The counts of the routed layout are given in the following table.
+a jumper between two pins one row apart. It counts the trunk metal, vias
+included, on the M7 tracks one pitch either side of a reserved track. It
+takes the instances that need padding from their masters, as the placement
+does, and counts those whose left or right neighbour in the row, fill
+aside, stands closer than one site. The counts of the routed layout are
+given in the following table.
 
 =====================================================  ========
 Count                                                  Value
 =====================================================  ========
 Block segments on reserved M7 tracks                   0
 Clock-trunk segments below M6 outside pin access       0
-Instances without padding (of 7,929 listed)            0
+Clock-trunk segments beside reserved M7 tracks         0
+Instances without padding (of 7,807 listed)            0
 =====================================================  ========
 
 11 Routing
@@ -381,27 +393,24 @@ sign-off run (run 11 of the run records). M8 and M9 carry
 the grid alone. Global routing takes a quarter of every layer's
 capacity off for detailed routing. After global routing the design is
 repaired once more for slew, setup at SS and hold at FF, against the routes'
-parasitics, and the changed nets are routed again. The routes' estimates
-read setup about 30 ps worse and hold a few picoseconds better than the
-extracted layout, so setup is repaired to a margin of 50 ps and hold to
-20 ps (runs 15 and 16 of the run records). The stage stops before
-detailed routing unless global routing ends with no overflow and setup is
-within 5% of the period. Detailed routing is
-followed by fill in every row gap (filler cells of all three Vt flavours,
-no decap), and the timing of the routed design is read with parasitics
-extracted by the platform's rules at both corners. The routed layout is
-given in the following table.
+parasitics, with the margins of section 13, and the changed nets are
+routed again. The stage stops before detailed routing unless global
+routing ends with no overflow and setup is within 5% of the period.
+Detailed routing is followed by fill in every row gap (filler cells of all
+three Vt flavours, no decap) and by the ECO stage of section 13, which
+works on extracted parasitics and fills the row gaps again. The routed
+layout is given in the following table.
 
 =====================================  ================================
 Figure                                 Value
 =====================================  ================================
-Global routing usage                   19.1% of the derated capacity
-Global routing overflow                0 tracks (3 gcell edges over
+Global routing usage                   18.7% of the derated capacity
+Global routing overflow                0 tracks (4 gcell edges over
                                        the derated capacity)
-Wire length                            461,427 um
-Vias                                   511,298
+Wire length                            444,184 um
+Vias                                   482,515
 Router violations                      0
-Cell area, fill aside                  7,860 um2 (55.4% with SRAMs)
+Cell area, fill aside                  7,373 um2 (54.1% with SRAMs)
 =====================================  ================================
 
 The routed database and its DEF are written before extraction. The GDS is
@@ -437,3 +446,101 @@ Chains       Clock   Ports            Flops each
 
 ``scan_en`` drives every SE pin and the test enable of every clock gate
 through a buffer tree built by the placement repair.
+
+The chains are restitched once the clock tree is built, because a scan
+connection between flops on different leaf buffers, or under different
+clock gates, can see a later capture edge than launch edge and then needs
+hold buffers. Each clock's flops are ordered from its first scan input.
+Every step takes the cheapest leaf of the current gate domain, and moves
+to another domain only once this one is used up, so that the flops of a
+leaf and the leaves of a domain stay together. A step towards a later
+clock arrival at FF is priced at 5 um of wire per ps. The order is then cut
+into the same nine chains of the same lengths, on the same ports, and
+repeaters left driving nothing are removed. The chains before and after
+the restitch, summed over all nine, are given in the following table, from
+the clock tree stage's report of the release 1.1 build. Before is the
+order as stitched after global placement.
+
+====================================  ==========  ==========
+Figure                                Before      After
+====================================  ==========  ==========
+Consecutive flops on different        4,225       305
+leaves
+Consecutive flops in different gate   883         8
+domains
+Scan wire (Manhattan length)          39.1 mm     21.3 mm
+====================================  ==========  ==========
+
+13 Hold and Repair Margins
+--------------------------
+
+Hold at FF is first met at its cause. With LVT scan flops, a scan
+connection inside one leaf kept about 20 ps of hold at FF, and half of the
+scan connections took a hold buffer in release 1.0. Scan flops are
+therefore RVT, whose clock-to-QN is 6 to 7 ps later at FF with the same
+footprint. Placement's repair picks RVT for most scan flops once they are
+allowed, the clock tree stage swaps the rest, and setup repair returns the
+flops of late paths to LVT. The routed design holds 10,451 RVT and 320 LVT
+scan flops. LVT stays the base flavour of flops and clock buffers, and
+scan flops are the one exception to it, for the reason above.
+
+Hold repair may also use the kit's RVT delay cells, HB1xp67 to HB4xp67,
+which give 1.5 to 2 times the delay of a buffer of the same area at FF.
+No other repair may use them. The router reaches their pins with no
+violation. The hold buffers of the routed design are given in the
+following table by what they delay. ``make check-hold-buffers`` fails
+above 3,500.
+
+=====================  ========  ========
+Class                  1.0       1.1
+=====================  ========  ========
+SRAM input pins        1,199     708
+Scan paths (SI pins)   5,962     294
+Port inputs            867       399
+Other                  76        41
+Total                  8,104     1,442
+=====================  ========  ========
+
+The 1,442 buffers of release 1.1 are 937 HB1xp67, 156 HB2xp67, 132
+HB3xp67, 192 HB4xp67, 23 BUFx2 and 2 BUFx4 cells.
+
+Each repair aims at the release goals of the sign-off configuration
+(setup slack 100 ps at SS, hold slack 20 ps at FF), corrected by the
+median difference between its stage's parasitic estimate and sign-off's
+extraction, measured by ``make margins`` on the final netlist of release
+1.0. Hold repair pads only the ends under its margin and keeps the
+stage's setup margin, so that it does not spend setup slack. The margins
+are derived in the following table.
+
+=================  ======================  ===================  ========  ======
+Stage              Parasitics              Estimate against     Setup     Hold
+                                           sign-off (median)    margin    margin
+=================  ======================  ===================  ========  ======
+Clock tree         Placement estimate      Setup 8 ps           92 ps     21 ps
+                                           pessimistic, hold
+                                           0.6 ps optimistic
+Global routing     Global-route estimate   Setup 16 ps          84 ps     21 ps
+                                           pessimistic, hold
+                                           0.7 ps optimistic
+ECO                Extraction equal to     Up to 0.5 ps of      102 ps    21 ps
+                   sign-off's              hold moved by the
+                                           incremental route
+=================  ======================  ===================  ========  ======
+
+The ECO stage follows detailed routing. It extracts the routed layout with
+the kit's rules, which give the same parasitics as sign-off's extraction,
+and repairs slew, setup at SS and hold at both corners on the ends inside
+its margins. Cells that the repair leaves as they were are locked, so that
+only new and resized cells are legalized, and the changed nets are routed
+again and extracted once more. In the release 1.1 build it added 167
+buffers (88 on SRAM inputs, 69 on scan paths, 10 elsewhere), resized 62
+cells and rerouted 458 nets, with no routing violation, in 7 s.
+
+After setup repair at global routing, leakage is recovered on slack. Every
+logic cell whose paths all keep more than 250 ps of setup slack at SS goes
+one Vt slower (SLVT to LVT, LVT to RVT), 1,300 cells in the release 1.1
+build, and the swaps are taken back if the worst setup slack falls. The
+timer's own power recovery gave nothing back while it kept the setup
+margin, and without a margin it gave back 17 um2 for a setup slack of
+11.7 ps, so it is not used.
+

@@ -18,7 +18,11 @@ SRAMs' typical-only timing views.
 The views are given in the following table. ``make views`` writes all of
 them under ``build/flow/views/``. The abstract and the two timing models
 are also committed under ``views/``, and sign-off holds the committed
-copies equal to the rebuilt ones.
+copies equal to the rebuilt ones. Release 1.1 drops in for release 1.0
+unchanged. ``make check-abstract`` compares its abstract with that of
+release 1.0 (``views/reference/xre_1.0.lef``), and the outline, the 735
+signal pins, the 2 supply pins and the 933 M7 openings are the same. Only
+the timing models change.
 
 ==================== ==========================================================
 View                 Contents
@@ -48,18 +52,18 @@ compares each input's setup and hold requirement and each output's
 clock-to-output port by port. The models agree with the flat block within
 20 ps per port, the bound of the check. Most ports agree within 1 ps. The
 APB, command, host request and egress control inputs differ by up to
-16.9 ps at SS and 9.5 ps at FF, always with the model the more pessimistic, because the
-model carries the router's own cell delays, which differ from the open
+12.5 ps at SS and 6.3 ps at FF, always with the model the more
+pessimistic, because the model carries the router's own cell delays, which differ from the open
 timer's on a few complex gates. The egress clock-to-output at FF is given
 in the following table, in ps from the clock edge at the ``clk`` pin.
 
 ==============  ===========  ==========  ===========  ==========
 Output          Model min    Flat min    Model max    Flat max
 ==============  ===========  ==========  ===========  ==========
-``eg_valid``    176.0        176.0       278.0        278.0
-``eg_last``     175.5        175.5       205.3        205.0
-``eg_crc_ok``   177.8        177.8       206.4        206.2
-``eg_data``     169.9        169.9       222.8        222.5
+``eg_valid``    184.1        184.2       270.0        269.8
+``eg_last``     179.7        179.7       211.1        210.8
+``eg_crc_ok``   181.3        181.3       212.8        212.5
+``eg_data``     174.0        174.1       236.3        236.1
 ==============  ===========  ==========  ===========  ==========
 
 The models give ``rst_n`` and ``presetn`` setup arcs only. The top must
@@ -119,20 +123,20 @@ The arrivals of the signed-off build are given in the following table, in
 ps from the clock pin, as ``make check-clock-tree`` measures them with the
 block's own extraction. Earliest and latest carry the 5% derates, and mean
 and skew are nominal. They include the constraints' driving cell on the
-clock pin (27.9 ps to the pin's loads for ``clk`` and 8.5 ps for ``pclk`` at
-SS), which the top replaces with its own tree. The
+clock pin (21.4 ps to the pin's loads for ``clk`` and 4.4 ps for ``pclk``
+at SS), which the top replaces with its own tree. The
 SRAM arrivals rest on typical-only views and are estimates.
 
 ======  ======  ========  ======  ========  ========  ========  ============
 Clock   Corner  Earliest  Mean    Latest    Skew      Skew      SRAM pins
                                             derated   nominal   (nominal)
 ======  ======  ========  ======  ========  ========  ========  ============
-clk     SS      196.5     226.6   252.0     55.5      23.4      221.8-237.5
-clk     TT      144.2     167.5   186.6     42.4      19.1      162.7-175.4
-clk     FF      113.7     134.2   150.5     36.8      17.5      129.2-141.4
-pclk    SS      63.6      73.2    78.0      14.4      4.1
-pclk    TT      47.6      54.0    58.1      10.6      2.7
-pclk    FF      37.9      43.0    46.7      8.8       2.5
+clk     SS      183.8     215.0   237.6     53.8      25.0      211.7-223.4
+clk     TT      134.2     159.0   177.1     42.8      19.4      156.5-166.7
+clk     FF      106.3     127.6   143.7     37.4      18.1      125.1-135.5
+pclk    SS      53.5      62.4    66.4      12.9      2.9
+pclk    TT      39.9      46.7    49.9      10.0      2.8
+pclk    FF      32.3      37.9    40.7      8.4       2.8
 ======  ======  ========  ======  ========  ========  ========  ============
 
 Mode ``shift`` has the same tree and the same figures. The block's limit
@@ -142,8 +146,8 @@ The models carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, and the top's clock
 tree builder should balance the block's clock pins with them. Where the
 top annotates a latency by hand, it must use the mean arrival of the
-corner (sign-off reads 227.7 ps at SS, 170.0 ps at TT and 138.0 ps at FF for
-``clk`` at its registers), because the port budgets count from it.
+corner (sign-off reads 216.0 ps at SS, 161.6 ps at TT and 131.4 ps at FF
+for ``clk`` at its registers, and 62.2, 47.2 and 39.0 ps for ``pclk``), because the port budgets count from it.
 
 6 Resets
 ========
@@ -167,39 +171,44 @@ track, which holds a wire of the default 0.032 um width with the minimum
 spacing on both sides. The M7 obstructions carry a design rule width of
 0.032 um, which is true of the block's M7 metal, so that a router takes
 the minimum spacing to them and not the wide-metal spacing. The block's
-M7 clock trunks keep a double spacing of their own, which the abstract
-does not carry. M9 is open between the supply straps.
+clock trunks keep double spacing on M6 and M7, which the abstract does not
+carry. It keeps them off the M7 tracks on either side of every reserved
+track, so a top-level wire on a reserved track never runs at the minimum
+spacing next to a trunk. M9 is open between the supply straps.
 
 8 Power
 =======
 
 The supply nets are VDD and VSS on the M9 straps of section 3. The
-block's own static IR drop in the signed-off build is 1.41% (9.86 mV) on VDD and
-1.35% (9.45 mV) on VSS, against a limit of 2% per rail. The drop of the block and
-the drop of the top add, so the top level has 0.59% of the 2% left
-under the block. These figures assume that the top feeds each net at 36
+block's own static IR drop in the signed-off build is 1.31% (9.15 mV) on
+VDD and 1.34% (9.36 mV) on VSS, against a limit of 2% per rail. The drop
+of the block and the drop of the top add, so the top level has 0.66% of
+the 2% left under the block. These figures assume that the top feeds each net at 36
 points on the M9 straps, on every second strap of the net (x = 8.08 + 20n
 um for VDD and 3.08 + 20n um for VSS) and at the heights 27.7, 80.0 and
 132.2 um. Fewer or more distant feeds raise the block's drop, and the
 south 27 um of the block, fed only from the row at 27.7 um, is the first
 to show it. The SRAM power rests on the kit's typical-only views and on
 assumed figures of 2.0 mW for each accumulator SRAM and 1.0 mW for each
-other SRAM, so the drop is an estimate. Sign-off reads 66.9 mW for the
+other SRAM, so the drop is an estimate. Sign-off reads 65.4 mW for the
 block on its workload, of which the SRAMs take 40.3 mW.
 
 9 Manufacturability rules
 =========================
 
-``make check-rules`` reports the block's three rule counts from the
-routed layout and fails unless each is zero. The counts of the signed-off
-build are given in the following table.
+``make check-rules`` reports the block's four rule counts from the
+routed layout and fails unless each is zero. The fourth counts trunk metal
+on the M7 tracks one pitch either side of a reserved track, which the
+trunks' double spacing keeps free (section 7). The counts of the
+signed-off build are given in the following table.
 
 =====================================================  ========
 Count                                                  Value
 =====================================================  ========
 Block segments on reserved M7 tracks                   0
 Clock-trunk segments below M6 outside pin access       0
-Instances without padding (of 7,929 listed)            0
+Clock-trunk segments beside reserved M7 tracks         0
+Instances without padding (of 7,807 listed)            0
 =====================================================  ========
 
 10 Firmware contract

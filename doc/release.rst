@@ -1,5 +1,5 @@
 ================================================================
-XRE die-failure rebuild engine: release 1.0
+XRE die-failure rebuild engine: releases 1.0 and 1.1
 ================================================================
 
 1 Release
@@ -105,3 +105,163 @@ The following limitations are open in this release.
 * Two slots finishing in the same cycle cannot be driven from the ports
   and are untested, and three mutants survive that change nothing that the
   specification defines.
+
+5 Release 1.1
+=============
+
+Release 1.1 of ``xre`` keeps the RTL, outline, pins and reserved M7 tracks
+of release 1.0 and is laid out again. It removes most hold buffers at
+their cause, meets the hold goal of 20 ps at FF set in the sign-off
+configuration, and keeps the clock trunks off the M7 tracks beside the
+reserved ones. Its abstract equals that of release 1.0, so the block
+drops into the same top level unchanged. The timing models are rebuilt
+from the new layout. The views are those of section 2.
+
+5.1 Changes
+-----------
+
+The changes of release 1.1 are the following.
+
+* The scan chains are restitched after clock tree synthesis. The flops of
+  each leaf buffer, and the leaves of each gate domain, are kept together
+  in one run of a chain. The nine chains keep their ports and lengths
+  (eight on ``clk``, balanced within one flop, and one on ``pclk``).
+  Consecutive flops on different leaves fell from 4,225 to 305, those in
+  different gate domains from 883 to 8, and the scan wiring from 39.1 to
+  21.3 mm, against the chains as stitched after global placement.
+* Scan flops are RVT. The RVT flop's clock-to-QN is 6 to 7 ps later at FF
+  than the LVT flop's, with the same footprint, which covers the hold of
+  a scan connection inside one leaf. Setup repair returns the flops of
+  late paths to LVT, and the final netlist holds 10,451 RVT and 320 LVT
+  scan flops. Synchronizer flops and clock buffers stay LVT.
+* Hold repair may use the kit's RVT delay cells HB1xp67 to HB4xp67, which
+  give 1.5 to 2 times the delay of a buffer of the same area at FF. The
+  router reaches their pins with no violation, and DRC is clean.
+* The repair margins are set from the measured difference between each
+  stage's parasitic estimate and sign-off's extraction on the final
+  netlist of release 1.0. Hold repair pads only the ends under its margin
+  and keeps the stage's setup margin. The margins are given in the
+  following table.
+
+  ==================  ==============  ===============
+  Stage               Setup margin    Hold margin
+  ==================  ==============  ===============
+  Clock tree          92 ps           21 ps
+  Global routing      84 ps           21 ps
+  ECO                 102 ps          21 ps
+  ==================  ==============  ===============
+
+* An ECO stage follows detailed routing. It times the routed layout on
+  OpenROAD's extraction, which equals sign-off's, repairs the ends inside
+  its margins, routes the changed nets again and extracts once more. In
+  the release build it added 167 buffers (88 on SRAM inputs, 69 on scan
+  paths, 10 elsewhere), resized 62 cells and rerouted 458 nets, with no
+  routing violation, in 7 s.
+* After setup repair at global routing, 1,300 logic cells whose paths all
+  keep more than 250 ps of setup slack at SS are moved one Vt slower to
+  recover leakage. The timer's own power recovery is not used, because it
+  gave nothing back while it kept the setup margin, and without a margin
+  it gave back 17 um2 for a setup slack of 11.7 ps.
+* The clock trunk nets carry double spacing on M6 and M7, which keeps them
+  off the M7 tracks on either side of every reserved track. Release 1.0
+  had 393 trunk segments (970 um) there. The rules check counts them as
+  its fourth count.
+* ``make check-abstract`` also compares the abstract with that of release
+  1.0 (``views/reference/xre_1.0.lef``). The outline, the 735 signal
+  pins, the 2 supply pins and the 933 M7 openings are unchanged.
+* ``make check-hold-buffers`` fails above 3,500 hold buffers in the final
+  netlist and runs in ``make signoff``. ``make margins`` measures the
+  estimate differences, and ``make paths`` also reports the scan
+  connections by leaf and gate domain.
+* The sign-off configuration carries the goals of release 1.1: hold slack
+  at least 20 ps, setup slack at least 100 ps, cell area at most
+  7,500 um2 and power at most 66.3 mW.
+
+5.2 Signed-off figures
+----------------------
+
+The figures of both releases are given in the following table. Those of
+release 1.1 come from the whole sign-off with ``--record`` (run 27 of the
+run records), which gave SIGNOFF PASS, and from the project's own checks
+that followed it. The sources are those of section 3. The release
+sign-off of a fresh clone of the release commit is recorded in the run
+record of release 1.1.
+
+==========================================  ==============  ==============  ============
+Figure                                      1.0             1.1             Goal of 1.1
+==========================================  ==============  ==============  ============
+Setup slack, SS, func                       +134.0 ps       +111.6 ps       >= 100 ps
+Setup slack, SS, shift                      +6.38 ns        +6.34 ns
+Hold slack, FF, both modes                  +13.5 ps        +21.0 ps        >= 20 ps
+Hold slack, SS                              +39.7 ps        +47.2 ps
+Hold slack, TT                              +24.3 ps        +29.1 ps
+Cell area                                   7,859.8 um2     7,372.7 um2     <= 7,500 um2
+Utilization with SRAMs, routed              55.4%           54.1%
+Placed cells, taps and fill aside           49,683          43,467
+Hold buffers                                8,104           1,442           <= 3,500
+Hold buffers on SRAM inputs                 1,199           708
+Hold buffers on scan paths                  5,962           294
+Hold buffers on port inputs                 867             399
+Other hold buffers                          76              41
+Power on the workload, TT                   66.869 mW       65.395 mW       <= 66.3 mW
+Insertion delay, latest, derated, SS        252.0 ps        237.6 ps
+Insertion delay, latest, derated, FF        150.5 ps        143.7 ps
+Clock skew, derated and nominal, SS         55.5, 23.4 ps   53.8, 25.0 ps
+Mean clock arrival and skew, sign-off, SS   227.7, 19.6 ps  216.0, 21.7 ps
+Static IR drop, VDD and VSS                 1.41%, 1.35%    1.31%, 1.34%
+SLVT share                                  1.9%            1.9%
+Wire length                                 461,427 um      444,184 um
+Trunk segments beside reserved M7 tracks    393             0
+DRC beyond stock, LVS, router violations    0, pass, 0      0, pass, 0
+==========================================  ==============  ==============  ============
+
+The rates, coverage, mutants and planted faults are unchanged from
+section 3. The power of release 1.1 divides into 34.89 mW internal,
+10.06 mW switching and 1.45 mW leakage, and the SRAMs take 40.26 mW of
+it, assumed figures included.
+
+5.3 Known limitations
+---------------------
+
+The following limitations are open in release 1.1.
+
+* Hold at FF has 21.0 ps of slack against the goal of 20 ps, which is
+  thin, and flat timing at the top level can read a few picoseconds worse
+  than the block alone.
+* ASAP7 has one set of RC rules, so the slow and the fast corner share
+  their wire parasitics.
+* The IR drop is an estimate. It rests on typical-only SRAM power with
+  assumed figures, and on the feed points of the integration notes,
+  section 8. VSS leaves 0.66% of the 2% limit for the top level.
+* The SRAM timing rests on the kit's typical-only views, derated by 10%,
+  and the SRAMs are empty cells in the GDS.
+* The timing models carry no derate, and the top must apply the block's 5%
+  derates to them. They read up to 12.5 ps more pessimistic than the flat
+  block at SS and 6.3 ps at FF, on a few control inputs.
+* The abstract does not carry the double spacing of the clock trunks.
+  The trunks are kept off the M7 tracks beside the reserved ones, which
+  the rules check counts, so a top-level wire on a reserved track never
+  runs at the minimum spacing next to a trunk.
+* Sign-off's DRC deck reads 77 of the die's 384 windows at each run. The
+  layout of release 1.1 was read with the default draw and five others
+  (``--seed`` 1 to 5), all clean, but the draws are not known to cover
+  the whole die.
+* The pclk scan chain takes 96 hold buffers on 98 flops, because setup
+  repair sized the APB registers to LVT SDFHx4, the fastest scan flop.
+* Keeping the clock trunks on M6 and M7 relies on a hook of the router,
+  and the project's rules check confirms it on each build.
+* The bank forwarding proof is bounded (depth 24) and leaves out drain and
+  fill.
+* Two slots finishing in the same cycle cannot be driven from the ports
+  and are untested, and three mutants survive that change nothing that the
+  specification defines.
+* The buffers on the SRAM write-data inputs remain the largest class of
+  hold buffers (708 of 1,442). An earlier SRAM clock was tried twice and
+  taken back. A latency target for the SRAMs was taken by the tree builder
+  as skew to balance, which made the whole tree 30 to 40 ps later with
+  twice the clock buffers. Moving an SRAM's leaf buffer one level up gains
+  about 40 ps at SS, which breaks the 80 ps skew limit, and for six of the
+  eight accumulators the level above is the bank's clock gate.
+* Scan flops in RVT depart from the plan, which takes LVT as the base
+  flavour of flops and clock buffers. The departure fixes hold at its
+  cause, because the RVT flop's clock-to-QN is 6 to 7 ps later at FF.

@@ -45,6 +45,25 @@ Run   Record                            Stage reached        WNS       TNS   Hol
                                         record               ps
 18    ``09_release_closure.rst``        Release sign-off,    +134.0    0     +13.5 ps  0         0    20,510
                                         PASS                 ps
+19    ``10_release_1_1.rst``            Routed, ECO          +94.0 ps  0     +17.8 ps  0         0    n/a
+20    ``10_release_1_1.rst``            Routed, ECO          +115.3    0     +20.8 ps  0         0    n/a
+                                                             ps
+21    ``10_release_1_1.rst``            Routed, ECO          +132.6    0     +21.0 ps  0         0    n/a
+                                                             ps
+22    ``10_release_1_1.rst``            Routed, ECO          +132.2    0     +21.0 ps  0         0    n/a
+                                                             ps
+23    ``10_release_1_1.rst``            Routed, ECO          +95.6 ps  0     +20.7 ps  0         0    n/a
+24    ``10_release_1_1.rst``            Partial sign-off     +116.0    0     +21.1 ps  0         0    20,024
+                                                             ps
+25    ``10_release_1_1.rst``            Routed, ECO          +116.4    0     +20.5 ps  0         0    n/a
+                                                             ps
+26    ``10_release_1_1.rst``            Routed, ECO          +112.5    0     +21.0 ps  0         0    n/a
+                                                             ps
+27    ``10_release_1_1.rst``            Sign-off, PASS,      +111.6    0     +21.0 ps  0         0    20,023
+                                        record               ps
+28    ``10_release_1_1.rst``            DRC, five draws,     n/a       n/a   n/a       n/a       0    n/a
+                                        PASS
+29    ``10_release_1_1.rst``            Release sign-off     RELEASE   0     RELEASE   0         0    RELEASE
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
@@ -78,6 +97,14 @@ Run 18 is the release: ``make signoff SIGNOFF_ARGS=--release`` on a fresh
 clone of commit ``74d6ddb`` with an empty build folder gave SIGNOFF PASS
 with 31 checks and the same layout and figures as run 17, and the
 project's own checks passed after it.
+
+Runs 19 to 26 are flow runs of release 1.1. Their WNS and hold are those
+of the ECO stage's own timing on the extraction that sign-off uses, which
+agrees with sign-off to about 0.1 ps, and their DRC is the router's count.
+Run 24 was timed by a partial sign-off (placement, slack, power). Run 27
+is the whole sign-off of commit ``ebfbe4b``, with 43,467 placed cells,
+1,442 hold buffers and a power of 65.4 mW, and run 28 read its layout with
+five more draws of the DRC windows.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and

@@ -6,7 +6,7 @@ surviving members through four 64-bit ingress ports, XORs them into eight
 256 x 128 SRAM accumulator slots, drains each rebuilt 4 KiB chunk through a
 CRC-32C check onto a 128-bit egress port and sends a relocation record to
 the FTL. Host rebuilds are interleaved with the sweep. The block `xre` is
-hardened on ASAP7 at 1.1 GHz with 11 SRAM macros and 49,683 placed cells.
+hardened on ASAP7 at 1.1 GHz with 11 SRAM macros and 43,467 placed cells.
 
 ![Routed xre](doc/xre_routed.png)
 
@@ -22,13 +22,26 @@ mesh are left out. `make image` draws it from the routed DEF with
 
 ## Release
 
-Release 1.0 is commit `74d6ddb`. `make signoff SIGNOFF_ARGS=--release`
-on a fresh clone of it rebuilt the block from synthesis to GDS and views
-and gave SIGNOFF PASS with 31 checks at the release bars, with
-`signoff/pending` empty, and the project's own checks passed after it
-(run 18 in `runs/README.rst`, recorded in `runs/09_release_closure.rst`).
-The commits after it change only the README and run records. The views
-are the abstract `views/xre.lef` and the timing models
+Release 1.1 is the release candidate of this commit's history, and release 1.0 is
+commit `74d6ddb`.
+Release 1.1 keeps the RTL, outline, pins and abstract of 1.0, so it drops
+into the same top level unchanged. It cuts the hold buffers from 8,104 to
+1,442 at their cause (scan chains restitched on the clock tree, RVT scan
+flops, delay cells for hold repair), sets the repair margins from measured
+estimate errors, adds an ECO stage after detailed routing, and keeps the
+clock trunks off the M7 tracks beside the reserved ones. It meets the
+goals of release 1.1 in `signoff/xre.toml`: hold slack at least 20 ps,
+setup slack at least 100 ps, cell area at most 7,500 um2 and power at most
+66.3 mW. `make signoff SIGNOFF_ARGS=--record` on commit `ebfbe4b` gave
+SIGNOFF PASS, and the project's own checks
+passed after it (run 27, recorded in `runs/10_release_1_1.rst`).
+
+Release 1.0 was signed off by `make signoff SIGNOFF_ARGS=--release` on a
+fresh clone of `74d6ddb`, with 31 checks at the release bars and
+`signoff/pending` empty (run 18 in `runs/README.rst`, recorded in
+`runs/09_release_closure.rst`).
+
+The views are the abstract `views/xre.lef` and the timing models
 `views/xre_slow.lib` (SS) and `views/xre_fast.lib` (FF), committed and held
 equal to the rebuilt ones by sign-off; `make views` builds them with the
 GDS, netlist, SPEF and SDC under `build/flow/views/`. `doc/release.rst` is
@@ -36,36 +49,41 @@ the release note and `doc/integration.rst` the integration notes.
 
 ## Targets and results
 
-Every figure below comes from run 18, the release sign-off of commit
-`74d6ddb`, and the project's own checks after it, unless the last column
-names another source. Run 17 gave the same figures.
+Every figure below is of release 1.1 and comes from run 27, the whole
+sign-off of commit `ebfbe4b`, and the project's own checks after it,
+unless the last column names another source. `doc/release.rst`, section
+5.2, compares them with release 1.0.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| clk setup, SS 0.63 V 100 C, 909 ps, 5% OCV, 27 ps uncertainty | slack >= 0 | +134.0 ps (func), +6.38 ns (shift) | sign-off slack |
-| Hold at FF (and SS, TT), 8 ps uncertainty | slack >= 0 | +13.5 ps FF, +39.7 ps SS | sign-off slack |
+| clk setup, SS 0.63 V 100 C, 909 ps, 5% OCV, 27 ps uncertainty | slack >= 0 | +111.6 ps (func), +6.34 ns (shift) | sign-off slack |
+| Hold at FF (and SS, TT), 8 ps uncertainty | slack >= 0 | +21.0 ps FF, +47.2 ps SS, +29.1 ps TT | sign-off slack |
 | pclk 200 MHz, 3% setup uncertainty | slack >= 0 | met in both modes | sign-off slack |
 | Modes func and shift (shift at 100 MHz) | both timed | both pass at SS, TT, FF | sign-off slack |
 | Port budgets (ingress 365, host 455, command 410, egress 410, map 500 ps, APB 2.5 ns) | as specified | constrained and met | sign-off sdc, slack |
-| Clock insertion delay, every flop and all 11 SRAM clock pins | at most 350 ps | 252.0 ps SS, 150.5 ps FF (latest, derated) | `make check-clock-tree` |
-| Clock skew | at most 80 ps | 55.5 ps SS derated, 23.4 ps nominal; sign-off 19.6 ps | `make check-clock-tree`, sign-off clocks |
+| Clock insertion delay, every flop and all 11 SRAM clock pins | at most 350 ps | 237.6 ps SS, 143.7 ps FF (latest, derated) | `make check-clock-tree` |
+| Clock skew | at most 80 ps | 53.8 ps SS derated, 25.0 ps nominal; sign-off 21.7 ps | `make check-clock-tree`, sign-off clocks |
 | SLVT share | at most 35% of cells | 1.9% | `make check-utilization` |
 | Outline and starting utilization | 3:2 at 50%, die at most 38,300 um2 | fixed 236.682 x 157.680 um core (1.501), 50.0%; die 38,176.5 um2 | `make check-utilization`, sign-off goals |
 | Pin sides | as specified | held | `make check-floorplan`, `doc/pins.rst` |
 | Signal layers M1 to M7, power on M8 and M9 | as specified | signals on M2 to M7 | sign-off routing |
-| Static IR drop, per rail | at most 2% | 1.41% VDD, 1.35% VSS (estimate, typical SRAM power) | sign-off ir |
+| Static IR drop, per rail | at most 2% | 1.31% VDD, 1.34% VSS (estimate, typical SRAM power) | sign-off ir |
 | Reserved M7 tracks | zero block segments | 0 segments on the 933 reserved tracks | `make check-rules` |
 | Clock trunk below M6 outside pin access | zero | 0 | `make check-rules` |
-| Padding on clock gates and cells with six or more signal pins | every listed instance | 7,929 of 7,929 | `make check-rules` |
+| Padding on clock gates and cells with six or more signal pins | every listed instance | 7,807 of 7,807 | `make check-rules` |
+| Clock trunks beside reserved M7 tracks (the block's own rule) | zero | 0 | `make check-rules` |
 | Abstract true of the layout, reserved M7 tracks open | every track, pin and shape | 933 of 933 open, 737 of 737 pins | `make check-abstract` |
-| Timing models against the flat block | within 20 ps per port | within 16.9 ps SS, 9.5 ps FF | `make check-models` |
+| Abstract against release 1.0 | same outline, pins, openings | 735 signal and 2 supply pins, 933 openings as in 1.0 | `make check-abstract` |
+| Timing models against the flat block | within 20 ps per port | within 12.5 ps SS, 6.3 ps FF | `make check-models` |
 | Sustained rate, 8 slots | at most 4,200 cycles per chunk | 4,097 | bench `workload` |
 | Rate, 4 active slots, dead die in the first group | at most 4,200 | 4,099 | bench `four_first` |
 | Rate, 4 active slots, dead die in the last group, unequal latencies | at most 4,200 | 4,099 | bench `four_last` |
 | Coverage, lines and branches | at least 90% | 100% and 100% | sign-off coverage |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
 | Planted design faults | each caught | 2 of 2 | sign-off faults |
-| Placed cells | about 50,000 | 49,683 (37,163 synthesized) | sign-off placement, size |
+| Placed cells | about 50,000 (an estimate) | 43,467 (37,163 synthesized) | sign-off placement, size |
+| Release 1.1 goals: setup, hold, cell area, power | 100 ps, 20 ps, 7,500 um2, 66.3 mW | +111.6 ps, +21.0 ps, 7,372.7 um2, 65.395 mW | sign-off goals |
+| Hold buffers in the final netlist | at most 3,500 | 1,442 | `make check-hold-buffers` |
 | DRC, LVS, router violations | none beyond stock | 0, pass, 0 | sign-off drc, lvs, routing |
 | Scan shift through all nine chains | every chain | 9 of 9 | `make check-scan-shift` |
 
@@ -77,16 +95,20 @@ the assumed macro power, so they are estimates.
 Closed: specification and interface, RTL at full size, testbench with
 twelve runs, constraints of both modes, a fixed outline, layout to GDS
 with the manufacturability rules held, hand-off views checked against the
-layout and committed, integration notes, and a release sign-off that
-passes with `signoff/pending` empty. The RTL is frozen at commit
-`fcf0929`.
+layout and committed, integration notes, the release 1.0 sign-off with
+`signoff/pending` empty, and in release 1.1 hold at FF at its goal with
+1,442 hold buffers, an abstract unchanged from 1.0 and clock trunks clear
+of the reserved tracks' neighbours. The RTL is frozen at commit `fcf0929`.
 
-Open: the known limitations of `doc/release.rst`, section 4. Hold at FF
-has 13.5 ps of margin, the IR drop is an estimate on assumed feeds and
-SRAM power, and sign-off's DRC deck reads a sample of the die at each
-run. ASAP7 has one set of RC rules, so the slow and the fast corner share
-their wire parasitics, as sign-off notes. The worst paths and the hold
-buffers are analysed in `runs/08_worst_paths.rst`.
+Open: the known limitations of `doc/release.rst`, section 5.3. Hold at FF
+has 21.0 ps of slack against its goal of 20 ps, the IR drop is an
+estimate on assumed feeds and SRAM power, and sign-off's DRC deck reads a
+sample of the die at each run. ASAP7 has one set of RC rules, so the slow
+and the fast corner share their wire parasitics, as sign-off notes. The
+buffers on the SRAM write-data inputs (708) remain the largest class of
+hold buffers, and scan flops are RVT where the plan has LVT flops. The
+worst paths and the hold buffers of release 1.0 are analysed in
+`runs/08_worst_paths.rst`.
 
 ## Use
 
@@ -97,7 +119,10 @@ buffers are analysed in `runs/08_worst_paths.rst`.
 | `make` | synthesis to GDS and hand-off views under `build/flow/` |
 | `make views-copy` | the views rebuilt and copied to `views/` |
 | `make check-abstract check-models` | the abstract and the timing models against the routed block |
-| `make paths` | the worst paths and hold buffers of the signed-off build |
+| `make eco` | the layout through the ECO stage after detailed routing |
+| `make paths` | the worst paths, hold buffers and scan connections of the signed-off build |
+| `make check-hold-buffers` | the hold buffers of the final netlist against 3,500 (also run by `make signoff`) |
+| `make margins` | parasitic estimates of each stage against sign-off's extraction, by endpoint class |
 | `make signoff` | clean rebuild, the whole sign-off and the project's own checks |
 | `make check-targets-cases` | the own checks on their bad inputs |
 
