@@ -184,8 +184,9 @@ The figures of both releases are given in the following table. Those of
 release 1.1 come from the whole sign-off with ``--record`` (run 27 of the
 run records), which gave SIGNOFF PASS, and from the project's own checks
 that followed it. The sources are those of section 3. The release
-sign-off of a fresh clone of the release commit is recorded in the run
-record of release 1.1.
+sign-off of a fresh clone of the release commit (run 29) gave SIGNOFF
+PASS with 31 checks at the release bars, the same figures and passing own
+checks.
 
 ==========================================  ==============  ==============  ============
 Figure                                      1.0             1.1             Goal of 1.1

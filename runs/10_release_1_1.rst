@@ -160,7 +160,24 @@ Seed   Verdict   Markers in stock rules        Time
 5      PASS      41,790                        743 s
 =====  ========  ============================  ================
 
-Release sign-off (run 29). RELEASE_RUN
+Release sign-off (run 29). ``make signoff SIGNOFF_ARGS=--release`` on a
+fresh clone of commit ``87ad3e3`` with an empty build folder and
+``signoff/pending`` empty rebuilt the same layout and figures as run 27,
+and the project's own checks passed after it.
+
+::
+
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=7372.7 wire_length_um=4.4418e+05 power_mw=65.395 period_ns=0.909
+            setup_slack_ns=0.11164 hold_slack_ns=0.021021
+   SIGNOFF PASS xre: 31 passed; not applicable: frozen, antenna, levels
+   RULES CHECK PASSED
+   FLOORPLAN CHECK PASSED
+   SCAN CHECK PASSED
+   ABSTRACT COMPARISON PASSED
+   MODEL CHECK PASSED
+   HOLD BUFFER CHECK PASSED: build/flow/final/xre.def
 
 4 Before and after
 ------------------

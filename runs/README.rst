@@ -63,7 +63,8 @@ Run   Record                            Stage reached        WNS       TNS   Hol
                                         record               ps
 28    ``10_release_1_1.rst``            DRC, five draws,     n/a       n/a   n/a       n/a       0    n/a
                                         PASS
-29    ``10_release_1_1.rst``            Release sign-off     RELEASE   0     RELEASE   0         0    RELEASE
+29    ``10_release_1_1.rst``            Release sign-off,    +111.6    0     +21.0 ps  0         0    20,023
+                                        PASS                 ps
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
@@ -104,7 +105,10 @@ agrees with sign-off to about 0.1 ps, and their DRC is the router's count.
 Run 24 was timed by a partial sign-off (placement, slack, power). Run 27
 is the whole sign-off of commit ``ebfbe4b``, with 43,467 placed cells,
 1,442 hold buffers and a power of 65.4 mW, and run 28 read its layout with
-five more draws of the DRC windows.
+five more draws of the DRC windows. Run 29 is the release: ``make signoff
+SIGNOFF_ARGS=--release`` on a fresh clone of commit ``87ad3e3`` with an
+empty build folder gave SIGNOFF PASS with 31 checks and the same layout
+and figures as run 27, and the project's own checks passed after it.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and

@@ -22,8 +22,7 @@ mesh are left out. `make image` draws it from the routed DEF with
 
 ## Release
 
-Release 1.1 is the release candidate of this commit's history, and release 1.0 is
-commit `74d6ddb`.
+Release 1.1 is commit `87ad3e3`, and release 1.0 is commit `74d6ddb`.
 Release 1.1 keeps the RTL, outline, pins and abstract of 1.0, so it drops
 into the same top level unchanged. It cuts the hold buffers from 8,104 to
 1,442 at their cause (scan chains restitched on the clock tree, RVT scan
@@ -32,9 +31,13 @@ estimate errors, adds an ECO stage after detailed routing, and keeps the
 clock trunks off the M7 tracks beside the reserved ones. It meets the
 goals of release 1.1 in `signoff/xre.toml`: hold slack at least 20 ps,
 setup slack at least 100 ps, cell area at most 7,500 um2 and power at most
-66.3 mW. `make signoff SIGNOFF_ARGS=--record` on commit `ebfbe4b` gave
-SIGNOFF PASS, and the project's own checks
-passed after it (run 27, recorded in `runs/10_release_1_1.rst`).
+66.3 mW. `make signoff SIGNOFF_ARGS=--release` on a fresh clone of
+`87ad3e3`, with an empty build folder and `signoff/pending` empty, gave
+SIGNOFF PASS with 31 checks at the release bars, and the project's own
+checks passed after it (run 29, recorded in `runs/10_release_1_1.rst`). Its
+figures equal those of run 27, the whole sign-off with `--record` on
+`ebfbe4b`. The commits after `87ad3e3` change only the README and the run
+records.
 
 Release 1.0 was signed off by `make signoff SIGNOFF_ARGS=--release` on a
 fresh clone of `74d6ddb`, with 31 checks at the release bars and
@@ -49,8 +52,9 @@ the release note and `doc/integration.rst` the integration notes.
 
 ## Targets and results
 
-Every figure below is of release 1.1 and comes from run 27, the whole
-sign-off of commit `ebfbe4b`, and the project's own checks after it,
+Every figure below is of release 1.1 and comes from run 29, the release
+sign-off of a fresh clone of `87ad3e3` (equal to run 27, the whole
+sign-off of `ebfbe4b`), and the project's own checks after it,
 unless the last column names another source. `doc/release.rst`, section
 5.2, compares them with release 1.0.
 
@@ -96,14 +100,16 @@ Closed: specification and interface, RTL at full size, testbench with
 twelve runs, constraints of both modes, a fixed outline, layout to GDS
 with the manufacturability rules held, hand-off views checked against the
 layout and committed, integration notes, the release 1.0 sign-off with
-`signoff/pending` empty, and in release 1.1 hold at FF at its goal with
+`signoff/pending` empty, and the release 1.1 sign-off at the release bars
+with its four goals met, hold at FF at its goal with
 1,442 hold buffers, an abstract unchanged from 1.0 and clock trunks clear
 of the reserved tracks' neighbours. The RTL is frozen at commit `fcf0929`.
 
 Open: the known limitations of `doc/release.rst`, section 5.3. Hold at FF
 has 21.0 ps of slack against its goal of 20 ps, the IR drop is an
 estimate on assumed feeds and SRAM power, and sign-off's DRC deck reads a
-sample of the die at each run. ASAP7 has one set of RC rules, so the slow
+sample of the die at each run (the 1.1 layout was read with six draws,
+all clean). ASAP7 has one set of RC rules, so the slow
 and the fast corner share their wire parasitics, as sign-off notes. The
 buffers on the SRAM write-data inputs (708) remain the largest class of
 hold buffers, and scan flops are RVT where the plan has LVT flops. The
