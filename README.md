@@ -36,7 +36,7 @@ setup slack at least 100 ps, cell area at most 7,500 um2 and power at most
 SIGNOFF PASS with 31 checks at the release bars, and the project's own
 checks passed after it (run 29, recorded in `runs/10_release_1_1.rst`). Its
 figures equal those of run 27, the whole sign-off with `--record` on
-`ebfbe4b`. The commits after `87ad3e3` change only the README and the run
+`ebfbe4b`. The commits after `87ad3e3` change only documents and run
 records.
 
 Release 1.0 was signed off by `make signoff SIGNOFF_ARGS=--release` on a
