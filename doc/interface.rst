@@ -152,12 +152,41 @@ correct and a checker must accept each.
        its own host bit, in the order in which the stripes started.
    * - ``CTRL.START`` while ``STATUS.SWEEP_BUSY`` is 1 or ``ENABLE`` is 0
      - Ignored.
+   * - ``CTRL.STOP`` while ``STATUS.SWEEP_BUSY`` is 1 (release 1.2)
+     - The order is free during the access: a sweep stripe may or may not
+       start. After it, the sweep's stripes are ``SWEEP_FIRST`` to k in
+       order, where k is the highest sweep stripe named by a command
+       before the access's setup cycle or the next one. Each gives its
+       commands, chunk and record. ``SWEEP_BUSY`` falls and ``SWEEP_DONE``
+       is set once all their records are sent, within 4 ``clk`` cycles of
+       the write when none is left (spec section 2.2).
+   * - ``CTRL.STOP`` written with ``ENABLE`` 0 (0x4) while a sweep is busy
+     - The sweep stops as above. No stripe starts until ``ENABLE`` is set
+       again, and the sweep's started stripes finish.
+   * - ``CTRL.START`` and ``CTRL.STOP`` in one write
+     - No sweep starts, and ``SWEEP_DONE`` is not set by the write, even
+       with ``SWEEP_FIRST`` greater than ``SWEEP_LAST``. A busy sweep
+       stops.
+   * - ``CTRL.STOP`` while no sweep is busy, or after the sweep's last
+       stripe has started
+     - Nothing changes but ``ENABLE``.
+   * - ``CTRL.STOP`` while host requests are queued
+     - Host requests are not affected. From the next stripe start on,
+       they are taken as when no sweep runs, whatever ``HOST_RATIO``.
+   * - ``CTRL.START`` or a second ``CTRL.STOP`` while a stopped sweep
+       drains
+     - Ignored. ``START`` needs ``SWEEP_BUSY`` at 0.
+   * - ``CTRL.START`` after a stopped sweep has ended
+     - A new sweep begins at ``SWEEP_FIRST``, which may have been written
+       after the end.
+   * - A ``clk`` reset while a stopped sweep drains
+     - As any ``clk`` reset (spec section 3.3).
    * - ``SWEEP_FIRST`` greater than ``SWEEP_LAST`` at ``START``
      - The sweep has no stripe. It ends at once and sets ``SWEEP_DONE``.
    * - ``CTRL.ENABLE`` cleared while stripes are in progress
      - Stripes already started finish. No new stripe starts until
-       ``ENABLE`` is set again, and a sweep then goes on where it
-       stopped.
+       ``ENABLE`` is set again, and a paused sweep then goes on where it
+       paused.
    * - The first stripe after a ``clk`` reset or a change of
        ``ACTIVE_SLOTS``
      - The order is free. It may take any active slot, and the rotation

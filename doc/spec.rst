@@ -52,6 +52,36 @@ last host stripe. Otherwise it takes the next sweep stripe. A ratio of 0
 gives host requests priority. The sweep ends when its last stripe has been
 drained, which sets ``IRQ_STATUS.SWEEP_DONE``.
 
+A write of 1 to ``CTRL.STOP`` ends a busy sweep early, for example when a
+second die of the same stripes fails or the dead-die declaration is
+withdrawn. ``STOP`` is new in release 1.2. A stripe starts when it is
+allocated a slot at an epoch end, and is seen at the ports by its first
+command. No sweep stripe starts after the access has completed, while one
+may or may not start during it. The access begins with its APB setup
+cycle. Seen at the ports, the sweep's stripes are ``SWEEP_FIRST`` to k in
+order, where k is either the highest sweep stripe named by a command
+before the access began or the next one. The first command of k may come
+after the access, for example while ``cmd_ready`` is low. Each of these
+stripes gives its commands, chunk and record as usual, and the sweep then
+ends as at its normal end. ``SWEEP_BUSY`` falls and ``SWEEP_DONE`` is set
+once the records of all of them have been sent, which may be in another
+order when a watchdog fails a stripe. When the sweep has no stripe undrained at
+the write and starts none during the access, for example when it had not
+started a stripe yet, ``SWEEP_BUSY`` falls within 4 ``clk`` cycles of the
+write.
+
+``STOP`` leaves ``SWEEP_FIRST``, ``SWEEP_LAST`` and the count of sweep
+stripes since the last host stripe unchanged. Host requests are not
+affected. The sweep competes for a stripe start only while it has a stripe
+left to start, after a ``STOP`` as at a normal end, so host requests are
+then taken as when no sweep runs. A ``START`` during the drain of a stopped
+sweep is ignored, as during any busy sweep, and a second ``STOP`` changes
+nothing. A ``START`` after the sweep has ended begins a new sweep at
+``SWEEP_FIRST``. Firmware that resumes a stopped sweep later writes
+``SWEEP_FIRST`` (section 7.2) and then ``START``. Only the records show
+which stripes a stopped sweep rebuilt (the highest stripe with the host bit
+at 0).
+
 2.3 One stripe
 --------------
 
@@ -375,7 +405,8 @@ Address       Name             Domain Access Contents
                                              [3] CHUNK_FAILED, [4] SWEEP_DONE
 0x008         IRQ_ENABLE       pclk   RW     [4:0] one enable per IRQ_STATUS bit
 0x00C         CLK_STATE        pclk   RO     [0] INIT, [1] IN_RESET
-0x100         CTRL             clk    RW     [0] ENABLE, [1] START (write 1; reads 0)
+0x100         CTRL             clk    RW     [0] ENABLE, [1] START (write 1; reads 0),
+                                             [2] STOP (write 1; reads 0; release 1.2)
 0x104         STATUS           clk    RO     [0] SWEEP_BUSY, [1] IDLE, [2] ENABLE
 0x108         DEAD_DIE         clk    RW     [4:0] dead die
 0x10C         SWEEP_FIRST      clk    RW     [23:0] first stripe of the sweep
@@ -398,11 +429,18 @@ set.
 
 The reset values are 0, except ``ACTIVE_SLOTS`` (``SLOTS``) and
 ``WATCHDOG`` (65,536). A write of ``ACTIVE_SLOTS`` outside 4 to ``SLOTS``
-stores the nearer bound. ``DEAD_DIE``, ``SWEEP_FIRST``, ``SWEEP_LAST``,
-``ACTIVE_SLOTS``, ``HOST_RATIO`` and ``WATCHDOG`` must be written only
-while ``STATUS.IDLE`` is 1. ``START`` while ``SWEEP_BUSY`` is 1, or while
+stores the nearer bound. ``DEAD_DIE``, ``ACTIVE_SLOTS``, ``HOST_RATIO`` and ``WATCHDOG`` must be
+written only while ``STATUS.IDLE`` is 1. ``SWEEP_FIRST`` and ``SWEEP_LAST``
+must be written only while ``SWEEP_BUSY`` is 0. ``START`` while ``SWEEP_BUSY`` is 1, or while
 ``ENABLE`` is 0, is ignored. A write of ``CTRL`` with both ``ENABLE`` and
-``START`` set starts a sweep. ``STATUS.IDLE`` is 1 when no sweep is busy,
+``START`` set starts a sweep. A write of ``CTRL`` with ``STOP`` set while
+``SWEEP_BUSY`` is 1 stops the sweep (section 2.2). Every ``CTRL`` write sets
+``ENABLE``, so 0x5 stops the sweep and keeps host rebuilds going, and 0x4
+stops both. A write with both ``START`` and ``STOP`` set starts no sweep,
+stops a busy one and never sets ``SWEEP_DONE`` by itself, whatever the
+sweep range. Firmware written for release 1.1 must therefore write 0 to
+bit 2 with ``START``. ``STOP`` while no sweep is busy, or after the sweep's
+last stripe has started, changes nothing but ``ENABLE``. ``STATUS.IDLE`` is 1 when no sweep is busy,
 every slot is FREE with no reservation, no command is waiting and the host
 queue is empty. ``HOST_RATIO`` counts the sweep stripes started since the
 last host stripe, across sweeps, so a host request queued at the end of a
