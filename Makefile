@@ -10,7 +10,13 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SDC      := constraints/func.sdc
 SDC_ALL  := $(wildcard constraints/*.sdc)
 
+# The layout that the own checks read: the block's, or the ECO's
+FINAL_DIR     ?= $(FLOW)/final
+FLOORPLAN_DEF ?= $(FLOW)/place_detail/xre.def
+CHECK_LOGS    ?= $(FLOW)/logs
+
 include tools/flow.mk
+include tools/eco.mk
 -include tools/sim.mk
 include scripts/checks.mk
 
@@ -30,9 +36,9 @@ ci:
 	scripts/ci.sh
 
 # ------------------------------------------------------------------------------
-# Bank forwarding proof
+# Bank forwarding and sweep-stop proofs, each with its failing copy
 # ------------------------------------------------------------------------------
 
 .PHONY: formal
 formal:
-	$(MAKE) -C formal prove broken
+	$(MAKE) -C formal prove broken stop stop-broken

@@ -1,11 +1,11 @@
 # =============================================================================
 # Makefile
-# Bank forwarding proof and its failing check
+# Bank forwarding and sweep-stop proofs with their failing checks
 # =============================================================================
 
 WORK := ../build/formal
 
-.PHONY: prove broken
+.PHONY: prove broken stop stop-broken stop-copy
 
 prove:
 	mkdir -p $(WORK)
@@ -17,3 +17,28 @@ broken:
 	sed 's/(forward_q ? result_q : read_data_q)/read_data_q/' ../rtl/xre_bank.sv > $(WORK)/xre_bank_broken.sv
 	! cmp -s ../rtl/xre_bank.sv $(WORK)/xre_bank_broken.sv
 	sby -f -d $(WORK)/bank_forward_broken bank_forward.sby broken
+
+# -----------------------------------------------------------------------------
+# Sweep stop on the patched walker
+# -----------------------------------------------------------------------------
+
+STOP_WORK := $(WORK)/sweep_stop
+
+# The patch also changes the top and the register file, so both are copied
+# with the walker for it to apply.
+stop-copy:
+	rm -rf $(STOP_WORK)/rtl
+	mkdir -p $(STOP_WORK)/rtl
+	cp ../rtl/xre.sv ../rtl/xre_cdc.sv ../rtl/xre_walker.sv $(STOP_WORK)/rtl/
+	patch -p1 -s -d $(STOP_WORK) < ../eco/sweep_stop/rtl.patch
+	grep -q 'sweep_stop' $(STOP_WORK)/rtl/xre_walker.sv
+
+stop: stop-copy
+	sby -f -d $(STOP_WORK)/prove sweep_stop.sby prove
+	sby -f -d $(STOP_WORK)/cover sweep_stop.sby cover
+
+# A STOP that only clears the pending sweep must give a counterexample.
+stop-broken: stop-copy
+	sed 's/sweep_left = sweep_pending & ~sweep_stop;/sweep_left = sweep_pending;/' $(STOP_WORK)/rtl/xre_walker.sv > $(STOP_WORK)/xre_walker_broken.sv
+	! cmp -s $(STOP_WORK)/rtl/xre_walker.sv $(STOP_WORK)/xre_walker_broken.sv
+	sby -f -d $(STOP_WORK)/broken sweep_stop.sby broken

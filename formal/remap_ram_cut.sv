@@ -1,0 +1,19 @@
+// =============================================================================
+// remap_ram_cut.sv
+// Remap table macro cut for the sweep-stop proof
+// =============================================================================
+
+// Read data is unknown, which setundef turns into a free value in every
+// cycle. The stop property does not depend on the remap table.
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  assign rd_out = 'x;
+
+endmodule
