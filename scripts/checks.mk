@@ -2,10 +2,10 @@
 # checks.mk    Targets that the sign-off command does not measure
 # ==============================================================================
 
-CHECKS      := build/checks
+CHECKS      ?= build/checks
 CHECK_CPUS  ?= 12-14
 CHECK_TOOL  := taskset -c $(CHECK_CPUS) openroad -threads 2 -no_init -exit
-FINAL       := $(FLOW)/final/xre
+FINAL       := $(FINAL_DIR)/xre
 CORNERS     := slow fast typical
 MODES       := func shift
 
@@ -65,32 +65,33 @@ RELEASE_CHECK  := taskset -c $(CHECK_CPUS) python3 -B scripts/compare_abstract.p
 RELEASE_CASES  := pin_moved track_blocked obstruction_spacing supply_moved
 
 .PHONY: check-abstract
-check-abstract: $(FLOW)/views/xre.lef
+check-abstract: $(VIEWS)/xre.lef
 	$(ABSTRACT_CHECK) --lef $<
 	$(RELEASE_CHECK) --lef $<
 
-$(FLOW)/final/pins.rst: $(FINAL).gds scripts/pin_table.py
-	python3 scripts/pin_table.py $(FINAL).def $@ || (rm -f $@; exit 1)
+# The hand-off is the layout of the sweep-stop ECO.
+$(STOP)/final/pins.rst: $(STOP)/final/xre.gds scripts/pin_table.py
+	python3 scripts/pin_table.py $(STOP)/final/xre.def $@ || (rm -f $@; exit 1)
 
 # doc/pins.rst is the committed copy that the integration notes include.
 .PHONY: pin-table
-pin-table: $(FLOW)/final/pins.rst
+pin-table: $(STOP)/final/pins.rst
 	cp $< doc/pins.rst
 
 # Committed copies of the views, which sign-off holds equal to the rebuilt ones
 .PHONY: views-copy
-views-copy: views
+views-copy: stop-views
 	@mkdir -p views
-	cp $(FLOW)/views/xre.lef $(FLOW)/views/xre_slow.lib $(FLOW)/views/xre_fast.lib views/
+	cp $(STOP)/views/xre.lef $(STOP)/views/xre_slow.lib $(STOP)/views/xre_fast.lib views/
 
 # ------------------------------------------------------------------------------
 # Timing models against the flat block
 # ------------------------------------------------------------------------------
 
-MODEL_VIEWS := $(FLOW)/views/xre_slow.lib $(FLOW)/views/xre_fast.lib
+MODEL_VIEWS := $(VIEWS)/xre_slow.lib $(VIEWS)/xre_fast.lib
 MODEL_ENV   := MODEL_DEF=$(FINAL).def \
-               MODEL_SLOW_LIB=$(FLOW)/views/xre_slow.lib MODEL_FAST_LIB=$(FLOW)/views/xre_fast.lib \
-               MODEL_SLOW_SPEF=$(FLOW)/views/xre_slow.spef MODEL_FAST_SPEF=$(FLOW)/views/xre_fast.spef
+               MODEL_SLOW_LIB=$(VIEWS)/xre_slow.lib MODEL_FAST_LIB=$(VIEWS)/xre_fast.lib \
+               MODEL_SLOW_SPEF=$(VIEWS)/xre_slow.spef MODEL_FAST_SPEF=$(VIEWS)/xre_fast.spef
 
 .PHONY: check-models
 check-models: $(MODEL_VIEWS)
@@ -122,6 +123,10 @@ paths:
 	wait $$setup && [ $$hold -eq 0 ]
 	python3 scripts/timing_paths.py $(PATHS_SIGNOFF) $(PATHS)
 	$(MAKE) --no-print-directory check-hold-buffers PATHS_BUILD=$(PATHS_BUILD) CHECK_CPUS=$(firstword $(PATHS_CPUS))
+
+# The bad case of the paths comparison starts from the paths of a build.
+$(PATHS)/signoff_match.txt:
+	$(MAKE) --no-print-directory paths
 
 # Every hold buffer of the final netlist, whichever stage added it
 .PHONY: check-hold-buffers
@@ -185,7 +190,7 @@ define failing_case
 endef
 
 .PHONY: check-targets-cases
-check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(FLOW)/views/xre.lef $(MODEL_VIEWS)
+check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(VIEWS)/xre.lef $(MODEL_VIEWS) $(PATHS)/signoff_match.txt
 	$(call failing_case,scan_skipped_flop,scripts/scan_shift.tcl, \
 	    CHECK_NETLIST=$(FINAL).v CHECK_WORK=$(CHECKS)/cases/scan CHECK_EDIT=tests/cases/scan_skipped_flop.tcl)
 	$(call failing_case,scan_inverted_stage,scripts/scan_shift.tcl, \
@@ -205,7 +210,7 @@ check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(FLOW)/views/xre.le
 	    CHECK_DEF=$(FINAL).def CHECK_STAGE=final CHECK_EDIT=tests/cases/vt_slvt_heavy.tcl)
 	@for case in $(ABSTRACT_CASES); do \
 	    bad=$(CHECKS)/cases/abstract_$$case; \
-	    python3 tests/cases/abstract_$$case.py $(FLOW)/views/xre.lef $$bad.lef || exit 1; \
+	    python3 tests/cases/abstract_$$case.py $(VIEWS)/xre.lef $$bad.lef || exit 1; \
 	    if $(ABSTRACT_CHECK) --lef $$bad.lef > $$bad.log 2>&1; then \
 	        echo "abstract_$$case: check passed a bad input"; exit 1; \
 	    elif ! grep -q '^MISS' $$bad.log; then \

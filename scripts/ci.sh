@@ -26,6 +26,9 @@ step() {
 # Function: lock, design, bench, coverage and mutants
 step function signoff run signoff/xre.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} --out build/ci/signoff_function
 
+# Function of the sweep-stop ECO on its patched copy
+step stop_function make stop-src-function
+
 # Flow through global placement, with its floorplan and constraint checks
 step flow make ci-flow
 
@@ -41,8 +44,8 @@ step early make signoff-early
 # Placed design against the floorplan and scan targets
 step floorplan make check-floorplan
 
-# Bounded proof of the bank forwarding, and its failing copy
-step bank_proof make formal
+# Bank forwarding and sweep-stop proofs, each with its failing copy
+step proofs make formal
 
 # No control output unknown after reset
 step xcheck make sim-xcheck

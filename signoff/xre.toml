@@ -2,22 +2,13 @@
 # xre.toml : sign-off configuration of the xre block
 # ----------------------------------------------------------------
 
-include = "signoff/xre.limits.toml"
+include = ["signoff/xre.limits.toml", "signoff/xre_block.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/flow/synth/xre.v"
 def   = "build/flow/final/xre.def"
 gds   = "build/flow/final/xre.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # Release 1.1 targets: hold and setup margin, cell area and power
 [[goal]]
@@ -36,145 +27,6 @@ max    = 7500
 figure = "power_mw"
 max    = 66.3
 
-# Macro models
-[[macro]]
-name  = "fakeram_256x128"
-model = ["sim/macros/fakeram_256x128.v"]
-
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["sim/macros/fakeram7_128x64.v"]
-
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["sim/macros/fakeram7_256x32.v"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["sim/macros/fakeram_256x64.v"]
-
-# Scan
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# Port drivers, loads and the budgets that the specification leaves open
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.27]
-output_ns = [0.0, 0.27]
-
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.365]
-output_ns = [0.0, 0.365]
-
-[[timing.port]]
-name    = "*"
-driver  = "BUFx4_ASAP7_75t_L"
-load_ff = 3.0
-
-# Supply feeds: the top joins the block's M9 supply pins at points 20 um
-# apart across the block, at three heights, on every second pin of each net.
-[power]
-sources.VDD = [
-    ["M9",   8.08,  27.7], ["M9",   8.08,  80.0], ["M9",   8.08, 132.2],
-    ["M9",  28.08,  27.7], ["M9",  28.08,  80.0], ["M9",  28.08, 132.2],
-    ["M9",  48.08,  27.7], ["M9",  48.08,  80.0], ["M9",  48.08, 132.2],
-    ["M9",  68.08,  27.7], ["M9",  68.08,  80.0], ["M9",  68.08, 132.2],
-    ["M9",  88.08,  27.7], ["M9",  88.08,  80.0], ["M9",  88.08, 132.2],
-    ["M9", 108.08,  27.7], ["M9", 108.08,  80.0], ["M9", 108.08, 132.2],
-    ["M9", 128.08,  27.7], ["M9", 128.08,  80.0], ["M9", 128.08, 132.2],
-    ["M9", 148.08,  27.7], ["M9", 148.08,  80.0], ["M9", 148.08, 132.2],
-    ["M9", 168.08,  27.7], ["M9", 168.08,  80.0], ["M9", 168.08, 132.2],
-    ["M9", 188.08,  27.7], ["M9", 188.08,  80.0], ["M9", 188.08, 132.2],
-    ["M9", 208.08,  27.7], ["M9", 208.08,  80.0], ["M9", 208.08, 132.2],
-    ["M9", 228.08,  27.7], ["M9", 228.08,  80.0], ["M9", 228.08, 132.2],
-]
-sources.VSS = [
-    ["M9",   3.08,  27.7], ["M9",   3.08,  80.0], ["M9",   3.08, 132.2],
-    ["M9",  23.08,  27.7], ["M9",  23.08,  80.0], ["M9",  23.08, 132.2],
-    ["M9",  43.08,  27.7], ["M9",  43.08,  80.0], ["M9",  43.08, 132.2],
-    ["M9",  63.08,  27.7], ["M9",  63.08,  80.0], ["M9",  63.08, 132.2],
-    ["M9",  83.08,  27.7], ["M9",  83.08,  80.0], ["M9",  83.08, 132.2],
-    ["M9", 103.08,  27.7], ["M9", 103.08,  80.0], ["M9", 103.08, 132.2],
-    ["M9", 123.08,  27.7], ["M9", 123.08,  80.0], ["M9", 123.08, 132.2],
-    ["M9", 143.08,  27.7], ["M9", 143.08,  80.0], ["M9", 143.08, 132.2],
-    ["M9", 163.08,  27.7], ["M9", 163.08,  80.0], ["M9", 163.08, 132.2],
-    ["M9", 183.08,  27.7], ["M9", 183.08,  80.0], ["M9", 183.08, 132.2],
-    ["M9", 203.08,  27.7], ["M9", 203.08,  80.0], ["M9", 203.08, 132.2],
-    ["M9", 223.08,  27.7], ["M9", 223.08,  80.0], ["M9", 223.08, 132.2],
-]
-
-# Crossings between clk and pclk
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_clk_reset.capture_q", "u_clk_reset.stable_q", "u_clk_port_reset.capture_q", "u_clk_port_reset.stable_q"]
-reason = "rst_n asserts asynchronously and is released through the clk reset synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from   = ["presetn"]
-to     = ["u_pclk_reset.capture_q", "u_pclk_reset.stable_q"]
-reason = "presetn asserts asynchronously and is released through the pclk reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_clk_reset.stable_q", "u_pclk_reset.stable_q"]
-reason = "each domain sees the other's reset state as a level through two flops"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_regs.request_q", "u_cdc.ack_q"]
-reason = "four-phase request and acknowledge levels of the register access"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_slots.initialized_q"]
-reason = "initialized level of the clk domain, read by the APB side"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cdc.event_toggle"]
-reason = "toggles of the discard, chunk-failed and sweep-done events, edge-detected in pclk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.tunnel_write", "u_regs.tunnel_address", "u_regs.tunnel_write_data"]
-reason = "access held stable by pclk from before the request rises until the acknowledge is seen"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_cdc.read_data_q"]
-reason = "read data held stable by clk from before the acknowledge rises until the request falls"
-
-# Structure
-[[allow]]
-what   = "unread_input"
-names  = [
-          "hrq_data[24]", "hrq_data[25]", "hrq_data[26]", "hrq_data[27]", "hrq_data[28]", "hrq_data[29]", "hrq_data[30]", "hrq_data[31]",
-          "hrq_data[32]", "hrq_data[33]", "hrq_data[34]", "hrq_data[35]", "hrq_data[36]", "hrq_data[37]", "hrq_data[38]", "hrq_data[39]",
-          "hrq_data[40]", "hrq_data[41]", "hrq_data[42]", "hrq_data[43]", "hrq_data[44]", "hrq_data[45]", "hrq_data[46]", "hrq_data[47]",
-          "hrq_data[48]", "hrq_data[49]", "hrq_data[50]", "hrq_data[51]", "hrq_data[52]", "hrq_data[53]", "hrq_data[54]", "hrq_data[55]",
-          "hrq_data[56]", "hrq_data[57]", "hrq_data[58]", "hrq_data[59]", "hrq_data[60]", "hrq_data[61]", "hrq_data[62]", "hrq_data[63]",
-]
-reason = "the specification ignores host request bits 63:24"
-
-[[allow]]
-what   = "constant_output"
-names  = [
-          "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]",
-          "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]",
-          "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]",
-          "cmd_data[62]", "cmd_data[63]",
-]
-reason = "command bits 15:13 and 63:41 are zero by the specification"
-
 # Faults of this design that the bench must catch
 [[fault]]
 patch = "tests/cases/fault_egress_load.patch"
@@ -183,16 +35,3 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fault_ready_reset.patch"
 fails = "bench"
-
-# Committed hand-off views, written by make views and copied by make views-copy
-[[rebuilt]]
-committed = "views/xre.lef"
-built     = "build/flow/views/xre.lef"
-
-[[rebuilt]]
-committed = "views/xre_slow.lib"
-built     = "build/flow/views/xre_slow.lib"
-
-[[rebuilt]]
-committed = "views/xre_fast.lib"
-built     = "build/flow/views/xre_fast.lib"

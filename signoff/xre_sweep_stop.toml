@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------
+# xre_sweep_stop.toml : sign-off configuration of the sweep-stop ECO
+# ----------------------------------------------------------------
+
+include = ["signoff/xre_sweep_stop.limits.toml", "signoff/xre_block.toml"]
+design  = "build/sweep_stop/src/design.json"
+
+[files]
+synth = "build/sweep_stop/synth/xre.v"
+def   = "build/sweep_stop/final/xre.def"
+gds   = "build/sweep_stop/final/xre.gds"
+
+# The ECO starts from the final layout of release 1.1 and keeps its
+# ports, pins, outline, clock tree and placement.
+[frozen]
+start  = "build/flow/final/xre.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.2 is a functional ECO on the routed and signed-off release 1.1"
+
+# ECO targets, and the release 1.1 targets kept
+[[goal]]
+figure = "cells_added"
+max    = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 200
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.020
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.100
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 7500
+
+[[goal]]
+figure = "power_mw"
+max    = 66.3
+
+# Faults of this design that the bench must catch, planted in the block's
+# RTL and carried into the patched copy
+[[fault]]
+patch = "tests/cases/fault_egress_load.patch"
+build = "make stop-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_ready_reset.patch"
+build = "make stop-src"
+fails = "bench"
+
+# Committed hand-off views, written by make stop-views and copied by make views-copy
+[[rebuilt]]
+committed = "views/xre.lef"
+built     = "build/sweep_stop/views/xre.lef"
+
+[[rebuilt]]
+committed = "views/xre_slow.lib"
+built     = "build/sweep_stop/views/xre_slow.lib"
+
+[[rebuilt]]
+committed = "views/xre_fast.lib"
+built     = "build/sweep_stop/views/xre_fast.lib"
