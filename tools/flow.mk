@@ -310,6 +310,12 @@ signoff:
 STOP_CHECKS := FINAL_DIR=$(STOP)/final FLOORPLAN_DEF=$(STOP)/final/xre.def CHECK_LOGS=$(STOP)/logs \
                CHECKS=build/checks_stop VIEWS=$(STOP)/views PATHS_BUILD=$(STOP)
 
+# The bench runs of the patched copy, on its RTL and on the ECO netlist,
+# and its four-state run
 .PHONY: stop-checks
 stop-checks: stop
-	$(MAKE) -k check-rules check-floorplan check-targets check-hold-buffers $(STOP_CHECKS)
+	status=0; \
+	    $(MAKE) -k check-rules check-floorplan check-targets check-hold-buffers $(STOP_CHECKS) || status=1; \
+	    $(MAKE) -k sim-stop sim-stop-gates || status=1; \
+	    $(MAKE) sim-xcheck SIM_ROOT=$(STOP_SRC) SIM_BUILD=$(STOP)/tb || status=1; \
+	    exit $$status
