@@ -1,6 +1,7 @@
-Sweep stop of release 1.2: the model's CTRL.STOP, which accepts either end
-of a stopped sweep, and the runs stop_cases, stop_reset, stop_epoch_first and
-stop_epoch_inflight. The twelve runs of release 1.1 keep their checks.
+Sweep stop of release 1.2: the model's CTRL.STOP, which takes k from the
+command log and accepts either end of a stopped sweep, and the runs
+stop_cases, stop_reset, stop_epoch_first, stop_epoch_inflight, stop_bounds
+and stop_limits. The twelve runs of release 1.1 keep their checks.
 --- a/model/xre_model_pkg.sv
 +++ b/model/xre_model_pkg.sv
 @@ -57,6 +57,10 @@
@@ -14,22 +15,22 @@ stop_epoch_inflight. The twelve runs of release 1.1 keep their checks.
    // Readable bits of each register, for write patterns
    function automatic logic [31:0] register_mask(logic [11:0] address);
      case (address)
-@@ -399,6 +403,67 @@
-     endfunction
+@@ -400,6 +404,110 @@
    endclass
  
-+  // ==============================================================
+   // ==============================================================
 +  // Sweep stop
 +  // ==============================================================
 +
 +  // Sweep stripes that may still start once CTRL.STOP has been written.
 +  // The write's clk cycle falls somewhere inside the access, so the last
-+  // stripe of the stopped sweep is either the last one commanded before the
-+  // access began or the next one, and both outcomes are accepted. Stripes
-+  // are counted by their first command, so next is the sweep stripe not yet
-+  // commanded.
++  // stripe of the stopped sweep, k, is either the highest sweep stripe named
++  // by a command before the access began or the next one, and both outcomes
++  // are accepted. A turn names its oldest stripe last, so k is taken as the
++  // highest stripe named, never as the stripe of the last command.
 +  class stop_model;
 +    bit stopped;
++    int highest;
 +    int named;
 +    int limit;
 +    bit ended;
@@ -40,18 +41,25 @@ stop_epoch_inflight. The twelve runs of release 1.1 keep their checks.
 +
 +    function void clear();
 +      stopped = 0;
++      highest = -1;
 +      named   = -1;
 +      limit   = -1;
 +      ended   = 0;
 +    endfunction
 +
++    // Every command of a sweep stripe, before and after the stop
++    function void command(int stripe);
++      if (stripe > highest)
++        highest = stripe;
++    endfunction
++
 +    // A later STOP of the same sweep changes nothing
-+    function void stop(int next, int first);
++    function void stop(int first);
 +      if (stopped || ended)
 +        return;
 +      stopped = 1;
-+      named   = next > first ? next - 1 : -1;
-+      limit   = next;
++      named   = highest;
++      limit   = highest >= first ? highest + 1 : first;
 +    endfunction
 +
 +    function bit allows(int stripe, int last);
@@ -79,9 +87,45 @@ stop_epoch_inflight. The twelve runs of release 1.1 keep their checks.
 +    endfunction
 +  endclass
 +
-   // ==============================================================
++  // Known answers of the stop limit. Stripes 100 to 104 are in the schedule
++  // and a turn names them newest first, so the last command names 101 and k
++  // is 104 or 105. A design that stops at k + 2 (106) must be refused, and
++  // so must a sweep that stopped before its first stripe and then starts a
++  // second one.
++  function automatic int stop_self_test();
++    stop_model model;
++    int        faults;
++    faults = 0;
++    model  = new;
++    for (int stripe = 'h100; stripe <= 'h104; stripe++)
++      model.command(stripe);
++    for (int stripe = 'h104; stripe >= 'h101; stripe--)
++      model.command(stripe);
++    model.stop('h100);
++    if (model.named != 'h104 || !model.allows('h104, 'h1FF) || !model.allows('h105, 'h1FF))
++      faults++;
++    if (model.allows('h106, 'h1FF) || model.allows('h107, 'h1FF))
++      faults++;
++    model.command('h105);
++    model.stop('h100);
++    if (model.allows('h106, 'h1FF))
++      faults++;
++    if (model.may_end('h106, 'h1FF, 1) || !model.may_end('h106, 'h1FF, 0))
++      faults++;
++    model.clear();
++    model.stop('h200);
++    if (!model.allows('h200, 'h2FF) || model.allows('h201, 'h2FF))
++      faults++;
++    model.clear();
++    if (!model.allows('h2FF, 'h2FF) || model.allows('h300, 'h2FF) || model.may_end('h200, 'h2FF, 0))
++      faults++;
++    return faults;
++  endfunction
++
++  // ==============================================================
    // Self test
    // ==============================================================
+ 
 --- a/tb/xre_tb.sv
 +++ b/tb/xre_tb.sv
 @@ -284,12 +284,15 @@
@@ -121,7 +165,17 @@ stop_epoch_inflight. The twelve runs of release 1.1 keep their checks.
        end else begin
          entry.stripe = sweep_next;
          sweep_next++;
-@@ -1520,11 +1528,13 @@
+@@ -751,6 +759,9 @@
+           fail($sformatf("stripe %06h die %0d read at %06h, expected %06h", entry.stripe, die, address, expected));
+       end
+     end
++    if (entry != null && !entry.host && entry.stripe >= 0 && sweep_armed)
++      stop_state.command(entry.stripe);
++
+     // Members of silent stripes never return, so their slots fail by the watchdog
+     if (entry != null && !entry.host && entry.stripe >= 0 && entry.stripe < silent_below) begin
+       entry.expect_failed = 1;
+@@ -1520,11 +1531,13 @@
      if (!enable_view)
        set_enable(1);
      sweep_armed    = 1;
@@ -135,7 +189,7 @@ stop_epoch_inflight. The twelve runs of release 1.1 keep their checks.
      reg_write(REG_CTRL, 32'h3);
    endtask
  
-@@ -2705,6 +2715,564 @@
+@@ -2705,6 +2718,992 @@
    endtask
  
    // ==============================================================
@@ -202,6 +256,8 @@ stop_epoch_inflight. The twelve runs of release 1.1 keep their checks.
 +      @(apb_served_event);
 +  endtask
 +
++  longint access_done_cycle = 0;
++
 +  // CTRL write whose setup cycle bounds a stop: the stripes commanded
 +  // before it are known to have started
 +  task automatic ctrl_write(input logic [31:0] value, input string what);
@@ -210,14 +266,19 @@ stop_epoch_inflight. The twelve runs of release 1.1 keep their checks.
 +    wait_apb_idle();
 +    ticket = apb_post(1, REG_CTRL, value, APB_OK, '0, what);
 +    @(apb_setup_event);
-+    if (value[CTRL_STOP] && sweep_armed) begin
-+      stop_state.stop(sweep_next, sweep_first);
-+      if (sweep_next > sweep_first)
-+        note($sformatf("STOP access began with sweep stripes %06h to %06h commanded", sweep_first, sweep_next - 1));
++    if (value[CTRL_STOP] && sweep_armed && !stop_state.stopped) begin
++      stop_state.stop(sweep_first);
++      if (stop_state.named != (sweep_next > sweep_first ? sweep_next - 1 : -1))
++        fail($sformatf("command log names stripe %06h as the highest, %0d sweep stripes have started",
++                       stop_state.named, sweep_next - sweep_first));
++      if (stop_state.named >= 0)
++        note($sformatf("STOP access began with sweep stripes %06h to %06h commanded", sweep_first,
++                       stop_state.named));
 +      else
 +        note("STOP access began with no sweep stripe commanded");
 +    end
 +    apb_wait(ticket, result);
++    access_done_cycle = cycle;
 +    if (value[CTRL_ENABLE]) begin
 +      enable_view = 1;
 +      no_commands = 0;
@@ -697,20 +758,442 @@ stop_epoch_inflight. The twelve runs of release 1.1 keep their checks.
 +  endtask
 +
 +  // ==============================================================
++  // Stop bounds and limits
++  // ==============================================================
++
++  localparam int COMMAND_SLACK = 64;
++
++  bit host_stream_on = 0;
++
++  // CTRL write with a STATUS read chained to it. The read samples the clk
++  // domain about 35 clk cycles after the write, the closest that the ports
++  // can come to the bound of 4 cycles.
++  task automatic ctrl_write_status(input logic [31:0] value, input string what, output logic [31:0] status);
++    longint      ticket;
++    apb_result_t result;
++    wait_apb_idle();
++    apb_chain = 1;
++    fork
++      ctrl_write(value, what);
++      begin
++        @(apb_setup_event);
++        ticket = apb_post(0, REG_STATUS, '0, APB_OK, '0, what);
++      end
++    join
++    apb_wait(ticket, result);
++    apb_chain = 0;
++    status = result.rdata;
++  endtask
++
++  // A sweep with no stripe undrained at the write and none started during
++  // the access ends within 4 clk cycles of the write
++  task automatic stop_ends_at_once(input logic [31:0] value, input string what);
++    logic [31:0] status;
++    ctrl_write_status(value, what, status);
++    if (status[STATUS_SWEEP_BUSY])
++      fail($sformatf("%s: STATUS.SWEEP_BUSY still 1 at the read chained to the write", what));
++    reg_read(REG_IRQ_STATUS, status);
++    if (!status[IRQ_SWEEP_DONE])
++      fail($sformatf("%s: IRQ_STATUS.SWEEP_DONE not set at the read after it", what));
++    watch_sweep_end(STOP_POLL);
++    pclk_cycles(2);
++    if (irq !== 1'b1)
++      fail($sformatf("%s: irq low with SWEEP_DONE set and enabled", what));
++  endtask
++
++  // Neither SWEEP_DONE nor any other interrupt bit, and irq low
++  task automatic expect_no_irq(input string what);
++    logic [31:0] value;
++    reg_read(REG_IRQ_STATUS, value);
++    if (value[4:0] != 0)
++      fail($sformatf("%s: IRQ_STATUS %02h, nothing expected", what, value));
++    pclk_cycles(2);
++    if (irq !== 1'b0)
++      fail($sformatf("%s: irq is %0b", what, irq));
++  endtask
++
++  task automatic wait_drained(input int limit);
++    longint start;
++    start = cycle;
++    while ((open_entries() != 0 || chunks.size() != 0 || cycle - enable_off_cycle < 200) && cycle - start < limit)
++      @(posedge clk);
++    if (open_entries() != 0 || chunks.size() != 0)
++      fail($sformatf("%0d stripes still open after %0d cycles", open_entries(), limit));
++  endtask
++
++  // A host stripe must start within an epoch of the given cycle, plus the
++  // time that its commands take to leave
++  task automatic host_within_epoch(input longint after, input string what);
++    int found;
++    found = -1;
++    while (found < 0 && cycle <= after + EPOCH_CYCLES + COMMAND_SLACK) begin
++      foreach (entries[i])
++        if (found < 0 && entries[i].host && entries[i].start_cycle > after)
++          found = i;
++      if (found < 0)
++        @(posedge clk);
++    end
++    if (found < 0)
++      fail($sformatf("%s: no host stripe within %0d cycles, with %0d host requests queued", what,
++                     EPOCH_CYCLES + COMMAND_SLACK, host_queue.size()));
++    else
++      note($sformatf("%s: host stripe %06h %0d cycles later", what, entries[found].stripe,
++                     entries[found].start_cycle - after));
++  endtask
++
++  // Keeps three host requests waiting
++  task automatic host_stream(input int base);
++    int count;
++    count = 0;
++    while (host_stream_on) begin
++      if (host_pending.size() + host_queue.size() < 3) begin
++        send_host(base + count);
++        count++;
++      end
++      @(posedge clk);
++    end
++  endtask
++
++  // START then STOP while host stripes at HOST_RATIO 0 keep the sweep from
++  // its first stripe. No sweep stripe may start, neither after ENABLE is
++  // written again nor before the next START, which runs from SWEEP_FIRST.
++  task automatic stop_behind_hosts();
++    int first;
++    int hosts;
++    case_begin("before_first_quick_end");
++    first = 24'h003000;
++    configure(9, 6, 0, WATCHDOG_RESET, 32'h00F0_0000);
++    clear_irq();
++    set_enable(1);
++    hosts = host_stripes();
++    for (int i = 0; i < 5; i++)
++      send_host(24'h003080 + i);
++    wait_host_stripes(hosts + 1);
++    start_sweep(first, first + 5);
++    clk_cycles(300);
++    if (host_queue.size() < 3)
++      fail("fewer than three host requests queued at the STOP; the case is not exercised");
++    stop_ends_at_once(32'h5, "STOP behind host stripes");
++    if (host_queue.size() < 2)
++      fail("the host queue ran low during the STOP access; the case is not exercised");
++    if (sweep_next != first)
++      fail($sformatf("sweep stripe %06h started with host requests waiting at HOST_RATIO 0", first));
++    case_end();
++
++    case_begin("enable_after_quick_end");
++    set_enable(1);
++    clk_cycles(2 * EPOCH_CYCLES);
++    reg_expect(REG_STATUS, 32'h4, "STATUS with host stripes after ENABLE");
++    wait_quiet(200000);
++    case_end();
++
++    case_begin("start_after_quick_end");
++    restart_sweep();
++    wait_quiet(300000);
++    if (sweep_next != first + 6)
++      fail($sformatf("the new sweep ended at %06h", sweep_next - 1));
++    case_end();
++  endtask
++
++  // Paused with ENABLE 0 and drained, so nothing is left undrained, then
++  // stopped with 0x4 or 0x5. No stripe of the sweep starts when ENABLE is
++  // 1 again.
++  task automatic stop_paused(input logic [31:0] value);
++    int          first;
++    logic [31:0] status;
++    case_begin($sformatf("paused_drained_stop_%0h", value));
++    first = value == 32'h4 ? 24'h003100 : 24'h003140;
++    configure(22, 8, 0, WATCHDOG_RESET, 32'h00F1_0000 + value * 16);
++    clear_irq();
++    start_sweep(first, first + 9);
++    wait_sweep_stripes(3);
++    set_enable(0);
++    wait_drained(8 * EPOCH_CYCLES);
++    reg_read(REG_STATUS, status);
++    if (status != 32'h1)
++      fail($sformatf("STATUS %02h with the sweep paused and drained, 01 expected; the case is not exercised", status));
++    stop_ends_at_once(value, $sformatf("STOP with %0h, paused and drained", value));
++    if (value == 32'h4) begin
++      expect_quiet(EPOCH_CYCLES, 32'h2, "STATUS after the stop with ENABLE 0");
++      set_enable(1);
++    end
++    expect_quiet(2 * EPOCH_CYCLES, 32'h6, "STATUS with ENABLE 1 after the stop");
++    case_end();
++  endtask
++
++  // START and STOP in one write on an idle engine, with the range in order
++  // and reversed: nothing starts and no interrupt is raised. A plain START
++  // of the reversed range then sets SWEEP_DONE, which shows the check.
++  task automatic start_stop_no_effect();
++    int first;
++    first = 24'h003200;
++    configure(3, 8, 0, WATCHDOG_RESET, 32'h00F2_0000);
++
++    case_begin("start_and_stop_idle_no_irq");
++    clear_irq();
++    reg_write(REG_SWEEP_FIRST, first);
++    reg_write(REG_SWEEP_LAST, first + 2);
++    ctrl_write(32'h7, "START and STOP, idle");
++    expect_quiet(2 * EPOCH_CYCLES, 32'h6, "STATUS after START and STOP, idle");
++    expect_no_irq("START and STOP, idle");
++    case_end();
++
++    case_begin("start_and_stop_reversed_range");
++    reg_write(REG_SWEEP_FIRST, first + 5);
++    reg_write(REG_SWEEP_LAST, first);
++    ctrl_write(32'h7, "START and STOP, SWEEP_FIRST above SWEEP_LAST");
++    expect_quiet(2 * EPOCH_CYCLES, 32'h6, "STATUS after START and STOP, range reversed");
++    expect_no_irq("START and STOP, SWEEP_FIRST above SWEEP_LAST");
++    case_end();
++
++    case_begin("start_reversed_range_done");
++    start_sweep(first + 5, first);
++    watch_sweep_end(4 * STOP_POLL);
++    pclk_cycles(2);
++    if (irq !== 1'b1)
++      fail("irq low after a START of a reversed range");
++    expect_quiet(EPOCH_CYCLES, 32'h6, "STATUS after a START of a reversed range");
++    case_end();
++  endtask
++
++  // START, a second STOP and both together while a stopped sweep drains
++  task automatic stop_drain_writes();
++    int          first;
++    logic [31:0] value;
++    case_begin("start_and_stop_in_stopped_drain");
++    first = 24'h003300;
++    configure(13, 4, 0, WATCHDOG_RESET, 32'h00F3_0000);
++    clear_irq();
++    start_sweep(first, first + 9);
++    wait_sweep_stripes(4);
++    clk_cycles(600);
++    ctrl_write(32'h5, "STOP with stripes in flight");
++    ctrl_write(32'h3, "START during the drain of a stopped sweep");
++    ctrl_write(32'h5, "second STOP during the drain");
++    ctrl_write(32'h7, "START and STOP during the drain");
++    reg_read(REG_STATUS, value);
++    if (!value[STATUS_SWEEP_BUSY] || open_sweep_stripes() == 0)
++      fail("the stopped sweep had drained before the writes; the case is not exercised");
++    watch_sweep_end(8 * EPOCH_CYCLES);
++    wait_quiet(200000);
++    expect_quiet(2 * EPOCH_CYCLES, 32'h6, "STATUS after the stopped sweep ended");
++    case_end();
++  endtask
++
++  task automatic test_stop_bounds();
++    set_ports(64, 64, 64, 64, 0, 0);
++    power_up();
++    reg_write(REG_IRQ_ENABLE, 32'h1F);
++    stop_behind_hosts();
++    stop_paused(32'h4);
++    stop_paused(32'h5);
++    start_stop_no_effect();
++    stop_drain_writes();
++    final_checks(1);
++  endtask
++
++  // The held command is the first of a new sweep stripe, which started
++  // before the access, so the sweep must end at the stripe after the
++  // highest one commanded
++  task automatic stop_command_held();
++    int          first;
++    longint      due;
++    logic [63:0] held;
++    bit          fresh;
++    case_begin("command_held_across_access");
++    first = 24'h003500;
++    configure(19, 8, 0, WATCHDOG_RESET, 32'h00F5_0000);
++    clear_irq();
++    start_sweep(first, first + 9);
++    wait_sweep_stripes(3);
++    due = entries[entries.size() - 1].start_cycle + EPOCH_CYCLES;
++    while (cycle < due - 300)
++      @(posedge clk);
++    cmd_mode = READY_OFF;
++    while (cmd_valid !== 1'b1 && cycle < due + 300)
++      @(posedge clk);
++    held  = cmd_data;
++    fresh = cmd_valid === 1'b1 && !held[40] && die_position(dead_die, int'(held[12:8])) == 0 &&
++            die_turn(dead_die, int'(held[12:8])) == 0;
++    if (!fresh)
++      fail("no first command of a new sweep stripe held at the port; the case is not exercised");
++    clk_cycles(100);
++    ctrl_write(32'h5, "STOP with cmd_ready low");
++    clk_cycles(100);
++    if (cmd_valid !== 1'b1 || cmd_data !== held)
++      fail("the held command left the port while cmd_ready was low");
++    cmd_mode = READY_ON;
++    watch_sweep_end(8 * EPOCH_CYCLES);
++    if (fresh && sweep_next != stop_state.named + 2)
++      fail($sformatf("the sweep ended at %06h, the held stripe is %06h", sweep_next - 1, stop_state.named + 1));
++    wait_quiet(200000);
++    case_end();
++  endtask
++
++  // Four active slots and egress held: every slot waits to drain, the
++  // newest stripe holds a reservation with its first commands out, and the
++  // schedule stops. k is that stripe or the next.
++  task automatic stop_reservation_held();
++    int     first;
++    int     commands;
++    int     newest;
++    int     older;
++    longint quiet_from;
++    longint start;
++    case_begin("reservation_held_egress_low");
++    first = 24'h003600;
++    configure(6, 4, 0, WATCHDOG_RESET, 32'h00F6_0000);
++    clear_irq();
++    start_sweep(first, first + 11);
++    start = cycle;
++    while (!(eg_valid === 1'b1 && egress_count == 0) && cycle - start < 20 * EPOCH_CYCLES)
++      @(posedge clk);
++    eg_mode    = READY_OFF;
++    commands   = commands_total;
++    quiet_from = cycle;
++    while (cycle - quiet_from < 2 * EPOCH_CYCLES && cycle - start < 40 * EPOCH_CYCLES) begin
++      @(posedge clk);
++      if (commands_total != commands) begin
++        commands   = commands_total;
++        quiet_from = cycle;
++      end
++    end
++    newest = -1;
++    foreach (entries[i])
++      if (!entries[i].host && !entries[i].done && !entries[i].cancelled && entries[i].stripe == sweep_next - 1)
++        newest = i;
++    older = 0;
++    if (newest >= 0)
++      foreach (entries[i])
++        if (i < newest && !entries[i].done && !entries[i].cancelled && entries[i].tag[3:0] == entries[newest].tag[3:0])
++          older++;
++    if (newest < 0 || older == 0)
++      fail("the newest stripe holds no reservation; the case is not exercised");
++    else
++      note($sformatf("stripe %06h holds a reservation of slot %0d with %0d commands out, schedule held",
++                     entries[newest].stripe, entries[newest].tag[3:0], $countones(entries[newest].dies)));
++    ctrl_write(32'h5, "STOP with the schedule held by a reservation");
++    clk_cycles(1000);
++    eg_mode = READY_ON;
++    watch_sweep_end(16 * EPOCH_CYCLES);
++    wait_quiet(300000);
++    case_end();
++  endtask
++
++  // HOST_RATIO 4 and the ratio count just reset by a host stripe. With no
++  // sweep stripe left to start, a queued host request is taken at the next
++  // epoch, after a STOP and at the normal end.
++  task automatic stop_host_ratio();
++    int first;
++    int hosts;
++    case_begin("host_after_stop_ratio_reset");
++    first = 24'h003700;
++    configure(21, 6, 4, WATCHDOG_RESET, 32'h00F7_0000);
++    clear_irq();
++    start_sweep(first, first + 15);
++    wait_sweep_stripes(2);
++    hosts = host_stripes();
++    for (int i = 0; i < 4; i++)
++      send_host(24'h003780 + i);
++    wait_host_stripes(hosts + 1);
++    ctrl_write(32'h5, "STOP just after a host stripe started");
++    if (!entries[entries.size() - 1].host || host_queue.size() < 2)
++      fail("no host stripe just started with requests queued; the case is not exercised");
++    host_within_epoch(access_done_cycle, "after the STOP");
++    watch_sweep_end(8 * EPOCH_CYCLES);
++    wait_quiet(300000);
++    case_end();
++
++    case_begin("host_after_normal_end_ratio_reset");
++    first = 24'h003740;
++    configure(21, 6, 4, WATCHDOG_RESET, 32'h00F8_0000);
++    set_enable(1);
++    hosts = host_stripes();
++    send_host(24'h0037C0);
++    wait_host_stripes(hosts + 1);
++    start_sweep(first, first + 1);
++    wait_sweep_stripes(1);
++    for (int i = 1; i < 4; i++)
++      send_host(24'h0037C0 + i);
++    wait_sweep_stripes(2);
++    if (entries[entries.size() - 1].host || host_queue.size() < 2)
++      fail("the last sweep stripe did not start with host requests queued; the case is not exercised");
++    host_within_epoch(entries[entries.size() - 1].start_cycle, "after the last sweep stripe");
++    wait_quiet(300000);
++    case_end();
++  endtask
++
++  // Stopped under a steady host stream. SWEEP_FIRST is written after the
++  // end while host stripes still run, and the next START resumes there.
++  task automatic stop_resume();
++    int          first;
++    int          resume;
++    logic [31:0] value;
++    case_begin("resume_at_new_first_host_stream");
++    first = 24'h003800;
++    configure(26, 6, 1, WATCHDOG_RESET, 32'h00F9_0000);
++    clear_irq();
++    host_stream_on = 1;
++    fork
++      host_stream(24'h003880);
++    join_none
++    start_sweep(first, first + 11);
++    wait_sweep_stripes(3);
++    ctrl_write(32'h5, "STOP under a host stream");
++    watch_sweep_end(8 * EPOCH_CYCLES);
++    resume = sweep_next;
++    reg_read(REG_STATUS, value);
++    if (value[STATUS_IDLE])
++      fail("STATUS.IDLE set under a host stream; the case is not exercised");
++    reg_write(REG_SWEEP_FIRST, resume);
++    reg_expect(REG_SWEEP_FIRST, resume, "SWEEP_FIRST written after the stopped sweep");
++    reg_read(REG_STATUS, value);
++    if (value[STATUS_IDLE])
++      fail("STATUS.IDLE set at the SWEEP_FIRST write; the case is not exercised");
++    note($sformatf("resuming at %06h", resume));
++    sweep_first = resume;
++    restart_sweep();
++    wait_sweep_stripes(2);
++    host_stream_on = 0;
++    wait_quiet(400000);
++    if (sweep_next != first + 12)
++      fail($sformatf("the resumed sweep ended at %06h", sweep_next - 1));
++    case_end();
++  endtask
++
++  task automatic test_stop_limits();
++    int faults;
++    set_ports(64, 64, 64, 64, 0, 0);
++    power_up();
++    reg_write(REG_IRQ_ENABLE, 32'h1F);
++    case_begin("limit_self_test");
++    faults = stop_self_test();
++    if (faults != 0)
++      fail($sformatf("stop model self test: %0d faults", faults));
++    case_end();
++    stop_command_held();
++    stop_reservation_held();
++    stop_host_ratio();
++    stop_resume();
++    final_checks(1);
++  endtask
++
++  // ==============================================================
    // Run
    // ==============================================================
  
-@@ -2737,7 +3305,8 @@
+@@ -2737,7 +3736,9 @@
      if (!$value$plusargs("period_ns=%f", period_shown))
        period_shown = 0.909;
      $display("RUN test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_shown);
 -    if (!(test_name inside {"workload", "four_first", "four_last", "collide", "host", "backpressure", "errors", "remap", "apb", "reset_clk", "reset_pclk", "reset_both"})) begin
 +    if (!(test_name inside {"workload", "four_first", "four_last", "collide", "host", "backpressure", "errors", "remap", "apb", "reset_clk", "reset_pclk", "reset_both",
-+                            "stop_cases", "stop_reset", "stop_epoch_first", "stop_epoch_inflight"})) begin
++                            "stop_cases", "stop_reset", "stop_epoch_first", "stop_epoch_inflight", "stop_bounds",
++                            "stop_limits"})) begin
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
-@@ -2840,5 +3409,37 @@
+@@ -2840,5 +3841,53 @@
        finish_run();
      end
    end
@@ -743,6 +1226,22 @@ stop_epoch_inflight. The twelve runs of release 1.1 keep their checks.
 +    wait (run_ready);
 +    if (test_name == "stop_epoch_inflight") begin
 +      test_stop_epoch(1);
++      finish_run();
++    end
++  end
++
++  initial begin
++    wait (run_ready);
++    if (test_name == "stop_bounds") begin
++      test_stop_bounds();
++      finish_run();
++    end
++  end
++
++  initial begin
++    wait (run_ready);
++    if (test_name == "stop_limits") begin
++      test_stop_limits();
 +      finish_run();
 +    end
 +  end
