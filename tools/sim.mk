@@ -17,7 +17,7 @@ SIM_RUNS := workload four_first four_last collide host backpressure errors remap
             reset_clk reset_pclk reset_both
 
 # Runs of the sweep-stop bench, which only the ECO's patched copy holds
-SIM_STOP_RUNS := stop_cases stop_reset stop_epoch_first stop_epoch_inflight
+SIM_STOP_RUNS := stop_cases stop_reset stop_epoch_first stop_epoch_inflight stop_bounds stop_limits
 SIM_STOP_ROOT := build/sweep_stop/src
 SIM_STOP_GATES ?= build/sweep_stop/final/xre.v
 
@@ -145,7 +145,14 @@ module ICG_CELL (GCLK, ENA, SE, CLK);
 endmodule
 endef
 
-$(SIM_GATE_BUILD)/netlist.v: $(SIM_NETLIST)
+# The path of the netlist is kept too, so that naming another netlist, even
+# an older file, rebuilds the bench
+.PHONY: sim-netlist-name
+$(SIM_GATE_BUILD)/netlist.name: sim-netlist-name
+	@mkdir -p $(@D)
+	@echo '$(abspath $(SIM_NETLIST))' | cmp -s - $@ || echo '$(abspath $(SIM_NETLIST))' > $@
+
+$(SIM_GATE_BUILD)/netlist.v: $(SIM_NETLIST) $(SIM_GATE_BUILD)/netlist.name
 	mkdir -p $(SIM_GATE_BUILD)
 	grep -v -E '^ *(FILLER|FILLERxp5|TAPCELL|DECAPx[0-9]+)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$' $< > $@
 
