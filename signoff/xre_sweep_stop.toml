@@ -54,6 +54,20 @@ patch = "tests/cases/fault_ready_reset.patch"
 build = "make stop-src"
 fails = "bench"
 
+# Faults of the change, each planted as the RTL patch of the copy; the
+# sweep-stop runs must catch them
+[[fault]]
+name    = "stop_choose_registered"
+build   = "cp tests/cases/fault_stop_choose_registered.patch eco/sweep_stop/rtl.patch"
+command = "make sim-stop SIM_RUNS= SIM_STOP_RUNS=stop_epoch_first"
+says    = "FAIL stop_epoch_first"
+
+[[fault]]
+name    = "stop_two_late"
+build   = "cp tests/cases/fault_stop_two_late.patch eco/sweep_stop/rtl.patch"
+command = "make sim-stop SIM_RUNS= SIM_STOP_RUNS=stop_limits"
+says    = "FAIL stop_limits"
+
 # Committed hand-off views, written by make stop-views and copied by make views-copy
 [[rebuilt]]
 committed = "views/xre.lef"
