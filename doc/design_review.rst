@@ -128,3 +128,186 @@ The faults are given in the following table.
      - Fixed priority per bank for the earlier position of the schedule,
        so a skew costs time only once.
      - Run ``four_last`` with unequal port latencies.
+
+3 Release 1.2: CTRL.STOP as an ECO
+==================================
+
+The change that adds ``CTRL.STOP`` (specification, section 2.2) was
+reviewed before its patch was written, against the requirements, the
+specification and the change alone. The cases worked through were a STOP
+against stripe allocation at an epoch end, the host queue, ``START``,
+``ENABLE``, the register crossing and the resets, and the steps of the ECO
+on the routed layout. E1 to E5 were found first, R1 to R12 by the second
+reading. The faults are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The walker registers ``choose_sweep`` from ``sweep_pending``. A STOP
+       that only clears ``sweep_pending`` still lets a sweep stripe be
+       allocated at an epoch end in the next cycle. With ``HOST_RATIO`` 0,
+       a sweep started behind host stripes and the host queue just empty,
+       ``SWEEP_FIRST`` is allocated after the stop and ``SWEEP_DONE`` is
+       set about 16,000 cycles before that stripe's record.
+     - high
+     - STOP is decoded in the write cycle without a register. In that
+       cycle it clears ``sweep_pending``, forces the next ``choose_sweep``
+       to 0, removes the start from the next ``sweep_start``, and
+       ``host_first`` sees no sweep pending.
+     - Proof ``make -C formal stop`` (unbounded) and its failing copy
+       ``stop-broken``. Runs Runs ``stop_epoch_first`` and
+       ``stop_epoch_inflight``, which place the write on each of the
+       cycles before an epoch end. The fault
+       ``fault_stop_choose_registered.patch`` fails
+       ``stop_epoch_first``.
+   * - E2
+     - The write's ``clk`` cycle falls inside a 5 to 7 ``pclk`` access,
+       and a stripe start shows at the ports only as a later command. A
+       port-level check of no stripe after the stop either fails correct
+       RTL or accepts a window that also passes E1.
+     - high
+     - The outcome is stated in port terms (specification, section 2.2),
+       with k the highest sweep stripe commanded before the access or the
+       next one. The exact cycle is left to the proof of E1.
+     - Every STOP run checks the stripes against k.
+   * - E3
+     - The ECO configuration lacks entries of the block's configuration,
+       and structure fails on the unread ``hrq_data[63:24]`` and the
+       constant command bits.
+     - low
+     - Both configurations include one shared file with the modes,
+       macros, allowances, scan, port drivers and loads, power feeds and
+       crossings. The faults are planted in the block's RTL and carried
+       into the patched copy by its build.
+     - Sign-off of the ECO configuration (structure, crossings, faults).
+   * - E4
+     - The record of sign-off figures has rows for the block only.
+     - low
+     - The ECO configuration is recorded once it passes, before the
+       release run.
+     - ``runs/signoff.csv``, check ``record``.
+   * - E5
+     - A GDS merged before the timing repair lacks its cells, and a
+       repair counted from an earlier database charges release 1.1's own
+       repairs to this change.
+     - low
+     - The ECO starts from the final 1.1 database, after its own timing
+       repair, and runs the change, the timing repair with fill, and the
+       GDS merge, in that order.
+     - ``make stop``. Checks ``drc``, ``lvs`` and ``frozen``.
+   * - R1
+     - A sweep stopped before its first stripe, or paused with ``ENABLE``
+       0 until every record is out and then stopped, has no record left
+       to come. An end taken from that record never comes, ``SWEEP_BUSY``
+       stays 1 and every later ``START`` is ignored.
+     - high
+     - The end is a level, as at a normal end: no stripe left to start
+       and none outstanding. The specification says that such a sweep
+       ends within 4 ``clk`` cycles of the write.
+     - Run ``stop_bounds`` (cases ``before_first_quick_end``,
+       ``paused_drained_stop_4`` and ``paused_drained_stop_5``).
+   * - R2
+     - Commands of a turn leave oldest stripe last, so the last stripe
+       named by a command before the access is not the newest. A checker
+       written from that wording fails a correct design.
+     - high
+     - k is the highest sweep stripe named by a command before the
+       access's setup cycle, or the next one, whose first command may come
+       after the access.
+     - Run ``stop_limits`` (a self-test of the rule, a command held
+       across the access, a reservation held with egress low). A stop
+       two stripes late (``fault_stop_two_late.patch``) fails every
+       stop run but ``stop_reset``.
+   * - R3
+     - After a STOP the ratio count cannot rise, so a design that waits
+       for ``HOST_RATIO`` sweep stripes while ``SWEEP_BUSY`` is 1 holds
+       host requests for several epochs.
+     - low
+     - The sweep competes for a stripe start only while it has one left
+       to start, after a STOP as at a normal end.
+     - Run ``stop_limits`` (a host stripe within one epoch after a stop
+       and after a normal end, ``HOST_RATIO`` 4).
+   * - R4
+     - Firmware of release 1.1 that writes 0x7 to start a sweep starts
+       nothing in release 1.2. With ``SWEEP_FIRST`` above ``SWEEP_LAST``,
+       the empty-sweep rule and the START-with-STOP rule conflict.
+     - low
+     - START with STOP never sets ``SWEEP_DONE`` by itself, and the
+       release note tells firmware to write 0 to bit 2 with ``START``.
+     - Run ``stop_bounds`` (0x7 while idle and with a reversed range:
+       no command, no ``SWEEP_DONE``, no interrupt).
+   * - R5
+     - ``SWEEP_FIRST`` may be written only while ``STATUS.IDLE`` is 1,
+       which a steady host stream never allows, so a stopped sweep cannot
+       be resumed elsewhere.
+     - low
+     - ``SWEEP_FIRST`` and ``SWEEP_LAST`` may be written while
+       ``SWEEP_BUSY`` is 0. The walker reads them only while a sweep is
+       busy.
+     - Run ``stop_limits`` (a stop under a steady host stream, then a
+       new ``SWEEP_FIRST`` and ``START``).
+   * - R6
+     - The final database has fill in every free site, and the empty
+       sites before fill are the padding of clock gates and wide cells.
+       A new gate in a padding site breaks a manufacturability rule, and
+       refilling the whole layout changes thousands of cells.
+     - high
+     - Each new gate takes the nearest free or filled sites that keep the
+       padding of its neighbours. Only the fill under it is removed, every
+       other cell is locked while it is legalized, and the gaps are filled
+       again.
+     - Rules report and check ``frozen`` on the ECO layout.
+   * - R7
+     - Cells added by a timing repair after the incremental route are
+       never routed, and a repair on estimated parasitics resizes or
+       moves cells of release 1.1.
+     - high
+     - The timing repair stage of the block runs on the changed layout
+       between two extractions equal to sign-off's, and routes what it
+       adds before fill.
+     - Checks ``routing``, ``lvs`` and ``frozen`` on the ECO layout.
+   * - R8
+     - The incremental route may leave the reserved M7 tracks or move
+       clock trunks, which a count of changed nets does not show.
+     - low
+     - The change is routed with the flow's trunk layer rule, and the
+       frozen comparison counts every rerouted net.
+     - Rules report on the ECO layout, figure ``nets_rerouted``.
+   * - R9
+     - A second synthesis may encode registers differently from the
+       routed netlist, and only the twelve runs of release 1.1 reach the
+       ECO netlist, so a polarity slip on a QN output meets no
+       simulation.
+     - low
+     - Equivalence against the resynthesized patch and against the
+       patched RTL, register by register. The STOP runs are also run on
+       the ECO netlist. Every register query of the ECO must match once.
+     - Checks ``equiv`` and ``rtl``. ``make sim-stop-gates`` (all 18
+       runs on the ECO netlist).
+   * - R10
+     - A gate that takes all loads of a register output can enter a scan
+       chain.
+     - low
+     - The change only adds loads to register outputs and only moves D
+       pins, never a scan input.
+     - Scan shift simulation of every chain on the ECO layout.
+   * - R11
+     - STOP taken from the ``pclk`` side would add an untimed crossing.
+     - low
+     - STOP is decoded from the ``clk``-side copy of the access, where
+       ``START`` is taken.
+     - Check ``crossings`` on the ECO configuration.
+   * - R12
+     - The abstract is compared with release 1.0's, not 1.1's, and says
+       nothing of new wires below M7.
+     - low
+     - The abstract of release 1.1 equals 1.0's, and the abstract check
+       also holds it against the ECO layout's own shapes.
+     - ``make check-abstract`` on the ECO views.

@@ -158,11 +158,12 @@ correct and a checker must accept each.
        order, where k is the highest sweep stripe named by a command
        before the access's setup cycle or the next one. Each gives its
        commands, chunk and record. ``SWEEP_BUSY`` falls and ``SWEEP_DONE``
-       is set once all their records are sent, within 4 ``clk`` cycles of
-       the write when none is left (spec section 2.2).
+       is set once all their records have entered the map update queue,
+       within 4 ``clk`` cycles of the write when none is left (spec
+       section 2.2).
    * - ``CTRL.STOP`` written with ``ENABLE`` 0 (0x4) while a sweep is busy
-     - The sweep stops as above. No stripe starts until ``ENABLE`` is set
-       again, and the sweep's started stripes finish.
+     - The sweep stops as above. No stripe starts after the access until
+       ``ENABLE`` is set again, and the sweep's started stripes finish.
    * - ``CTRL.START`` and ``CTRL.STOP`` in one write
      - No sweep starts, and ``SWEEP_DONE`` is not set by the write, even
        with ``SWEEP_FIRST`` greater than ``SWEEP_LAST``. A busy sweep

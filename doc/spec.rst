@@ -64,8 +64,8 @@ before the access began or the next one. The first command of k may come
 after the access, for example while ``cmd_ready`` is low. Each of these
 stripes gives its commands, chunk and record as usual, and the sweep then
 ends as at its normal end. ``SWEEP_BUSY`` falls and ``SWEEP_DONE`` is set
-once the records of all of them have been sent, which may be in another
-order when a watchdog fails a stripe. When the sweep has no stripe undrained at
+once the records of all of them have entered the map update queue, which
+may be in another order when a watchdog fails a stripe. When the sweep has no stripe undrained at
 the write and starts none during the access, for example when it had not
 started a stripe yet, ``SWEEP_BUSY`` falls within 4 ``clk`` cycles of the
 write.
