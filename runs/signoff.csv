@@ -15,3 +15,19 @@ xre,setup_slack_ns,0.111641
 xre,synth_cells,37163
 xre,timed_endpoints,46224
 xre,wire_length_um,444184
+xre_sweep_stop,bench_chunk_cycles,4097
+xre_sweep_stop,bench_chunk_cycles_four_first,4099
+xre_sweep_stop,bench_chunk_cycles_four_last,4099
+xre_sweep_stop,cell_area_um2,7373.76
+xre_sweep_stop,core_area_um2,37320
+xre_sweep_stop,die_area_um2,38176.5
+xre_sweep_stop,excepted_endpoints,360
+xre_sweep_stop,exceptions,10
+xre_sweep_stop,hold_slack_ns,0.021021
+xre_sweep_stop,max_delays_ns,10.909
+xre_sweep_stop,period_ns,0.909
+xre_sweep_stop,power_mw,65.3947
+xre_sweep_stop,setup_slack_ns,0.111645
+xre_sweep_stop,synth_cells,37302
+xre_sweep_stop,timed_endpoints,46224
+xre_sweep_stop,wire_length_um,444460
