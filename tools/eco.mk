@@ -72,6 +72,9 @@ $(STOP)/change/xre.def: $(STOP)/hash/change.sha
 # Timing repair of the changed layout, as in the block's own ECO stage
 # ------------------------------------------------------------------------------
 
+# With nothing to repair, the stage copies its input with the input's
+# dates, so its result is touched to stand after the stage's hash.
+
 $(STOP)/hash/repair.sha: $(STOP)/change/xre.def flow/eco.tcl flow/extract.tcl flow/clock_trunks.tcl \
     flow/padding.tcl flow/config.tcl $(FLOW_TRUNK_LAYERS) $(SDC_ALL) FORCE
 	$(content_hash)
@@ -85,6 +88,7 @@ $(STOP)/repair/xre.def: $(STOP)/hash/repair.sha
 	FLOW_IN=$(STOP)/repair/xre FLOW_OUT=$(STOP)/repair/xre FLOW_SDC=$(SDC) \
 	    $(EXTRACT_RUN) > $(STOP)/logs/repair_result.log 2>&1 || (tail -20 $(STOP)/logs/repair_result.log; exit 1)
 	cat $(STOP)/repair/routed.slack $(STOP)/repair/xre.slack
+	touch $@
 
 # ------------------------------------------------------------------------------
 # Final layout, views and picture of the ECO

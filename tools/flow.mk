@@ -95,6 +95,7 @@ $(FLOW)/eco/xre.def: $(FLOW)/hash/eco.sha
 	FLOW_IN=$(FLOW)/eco/xre FLOW_OUT=$(FLOW)/eco/xre FLOW_SDC=$(SDC) \
 	    $(EXTRACT_RUN) > $(FLOW)/logs/eco_result.log 2>&1 || (tail -20 $(FLOW)/logs/eco_result.log; exit 1)
 	cat $(FLOW)/eco/routed.slack $(FLOW)/eco/xre.slack
+	touch $@
 
 .PHONY: eco place route
 eco: $(FLOW)/eco/xre.def
@@ -307,7 +308,7 @@ signoff:
 	    $(MAKE) -k stop-checks || status=1; exit $$status
 
 # The own checks on the layout of the sweep-stop ECO
-STOP_CHECKS := FINAL_DIR=$(STOP)/final FLOORPLAN_DEF=$(STOP)/final/xre.def CHECK_LOGS=$(STOP)/logs \
+STOP_CHECKS  = FINAL_DIR=$(STOP)/final FLOORPLAN_DEF=$(STOP)/final/xre.def CHECK_LOGS=$(STOP)/logs \
                CHECKS=build/checks_stop VIEWS=$(STOP)/views PATHS_BUILD=$(STOP)
 
 # The bench runs of the patched copy, on its RTL and on the ECO netlist,
@@ -315,7 +316,7 @@ STOP_CHECKS := FINAL_DIR=$(STOP)/final FLOORPLAN_DEF=$(STOP)/final/xre.def CHECK
 .PHONY: stop-checks
 stop-checks: stop
 	status=0; \
-	    $(MAKE) -k check-rules check-floorplan check-targets check-hold-buffers $(STOP_CHECKS) || status=1; \
+	    $(MAKE) -k check-rules check-floorplan check-targets check-hold-buffers stop-paths $(STOP_CHECKS) || status=1; \
 	    $(MAKE) -k sim-stop sim-stop-gates || status=1; \
 	    $(MAKE) sim-xcheck SIM_ROOT=$(STOP_SRC) SIM_BUILD=$(STOP)/tb || status=1; \
 	    exit $$status
