@@ -134,6 +134,23 @@ check-hold-buffers:
 	$(call target_check,hold_buffers,scripts/check_hold_buffers.tcl,CHECK_DEF=$(PATHS_BUILD)/final/xre.def)
 
 # ------------------------------------------------------------------------------
+# Slack through the cells of the sweep-stop ECO, at sign-off
+# ------------------------------------------------------------------------------
+
+STOP_SIGNOFF ?= build/signoff/xre_sweep_stop
+STOP_PATHS   := build/paths_stop
+
+.PHONY: stop-paths
+stop-paths:
+	@mkdir -p $(STOP_PATHS)
+	@for corner in SS FF; do \
+	    ECO_DEF=$(STOP)/final/xre.def ECO_SIGNOFF=$(STOP_SIGNOFF) ECO_CORNER=$$corner ECO_CELLS='sweep_stop_*' \
+	        ECO_REPORT=$(STOP_PATHS)/$$corner.rpt $(CHECK_TOOL) scripts/eco_paths.tcl > $(STOP_PATHS)/$$corner.log 2>&1 \
+	        || { grep -E '^MISS' $(STOP_PATHS)/$$corner.log; tail -3 $(STOP_PATHS)/$$corner.log; exit 1; }; \
+	    cat $(STOP_PATHS)/$$corner.rpt; \
+	done
+
+# ------------------------------------------------------------------------------
 # Estimated against extracted parasitics on the final netlist
 # ------------------------------------------------------------------------------
 
@@ -238,6 +255,9 @@ check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(VIEWS)/xre.lef $(M
 	    > $(CHECKS)/cases/paths_shifted_signoff.log 2>&1; then \
 	    echo "paths_shifted_signoff: check passed a bad input"; exit 1; fi
 	@grep '^MISS  worst slack differs' $(CHECKS)/cases/paths_shifted_signoff.log && echo "paths_shifted_signoff: fails as it must"
+	$(call failing_case,eco_paths_no_cell,scripts/eco_paths.tcl, \
+	    ECO_DEF=$(STOP)/final/xre.def ECO_SIGNOFF=$(STOP_SIGNOFF) ECO_CORNER=SS ECO_CELLS=no_such_cell_* \
+	    ECO_REPORT=$(CHECKS)/cases/eco_paths_no_cell.rpt)
 	@for case in $(PIN_CASES); do \
 	    if python3 scripts/pin_table.py tests/cases/$$case.def > $(CHECKS)/cases/$$case.log 2>&1; \
 	    then echo "$$case: check passed a bad input"; exit 1; fi; \
