@@ -15,14 +15,17 @@ SRAMs' typical-only timing views.
 2 Views
 =======
 
-The views are given in the following table. ``make views`` writes all of
-them under ``build/flow/views/``. The abstract and the two timing models
-are also committed under ``views/``, and sign-off holds the committed
-copies equal to the rebuilt ones. Release 1.1 drops in for release 1.0
+The views are given in the following table. They are those of release
+1.2, the layout of the sweep-stop ECO on the final layout of release 1.1,
+and ``make stop-views`` writes all of them under
+``build/sweep_stop/views/``. The abstract and the two timing models are
+also committed under ``views/``, and sign-off holds the committed copies
+equal to the rebuilt ones. Release 1.2 drops in for releases 1.1 and 1.0
 unchanged. ``make check-abstract`` compares its abstract with that of
-release 1.0 (``views/reference/xre_1.0.lef``), and the outline, the 735
-signal pins, the 2 supply pins and the 933 M7 openings are the same. Only
-the timing models change.
+release 1.0 (``views/reference/xre_1.0.lef``), which release 1.1 also
+matched, and the outline, the 735 signal pins, the 2 supply pins and the
+933 M7 openings are the same. The timing models move by under 0.1 ps, and
+the twelve gates of the ECO add 1.1 um2 of cell area.
 
 ==================== ==========================================================
 View                 Contents
@@ -220,3 +223,9 @@ reset and the remap table has been reloaded (specification, section 3.5).
 The watchdog limit must exceed the longest time a slot can wait for a
 member from the flash fabric, plus ``SLOTS`` drains, because the
 watchdogs do not freeze while a drain waits in the queue behind another.
+
+From release 1.2, ``CTRL`` bit 2 is ``STOP`` (specification, section 2.2).
+Firmware written for release 1.1 that writes ones to the unused bits of
+``CTRL`` must write 0 to bit 2 with ``START``, because a write with both
+bits set starts no sweep. A stopped sweep ends with ``SWEEP_DONE`` as at
+its normal end, and only the records show its last stripe.
