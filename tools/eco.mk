@@ -105,7 +105,14 @@ stop-views: $(STOP)/views/xre_slow.lib $(STOP)/views/xre_fast.lib $(STOP)/views/
 	cp $(STOP)/final/xre.gds $(STOP)/views/xre.gds
 	ls $(STOP)/views
 
-stop-image: $(STOP)/final/xre_routed.png
+# A close-up of the new cells and their nets
+$(STOP)/final/xre_eco.png: $(STOP)/final/xre.gds scripts/eco_picture.tcl
+	IMAGE_DEF=$(abspath $(STOP)/final/xre.def) IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    timeout 600 $(RUN) openroad -threads 1 -gui -no_init scripts/eco_picture.tcl \
+	    > $(STOP)/logs/image_eco.log 2>&1 || (tail -20 $(STOP)/logs/image_eco.log; exit 1)
+	grep wrote $(STOP)/logs/image_eco.log
+
+stop-image: $(STOP)/final/xre_routed.png $(STOP)/final/xre_eco.png
 
 stop: stop-final stop-views stop-image
 
