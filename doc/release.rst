@@ -1,5 +1,5 @@
 ================================================================
-XRE die-failure rebuild engine: releases 1.0 and 1.1
+XRE die-failure rebuild engine: releases 1.0 to 1.2
 ================================================================
 
 1 Release
@@ -266,3 +266,99 @@ The following limitations are open in release 1.1.
 * Scan flops in RVT depart from the plan, which takes LVT as the base
   flavour of flops and clock buffers. The departure fixes hold at its
   cause, because the RVT flop's clock-to-QN is 6 to 7 ps later at FF.
+
+6 Release 1.2
+=============
+
+Release 1.2 of ``xre`` adds ``CTRL.STOP``, which ends a busy sweep early
+(specification, section 2.2), as a functional ECO on the final layout of
+release 1.1. Twelve gates are added to the routed block, and no cell of
+1.1 is moved, resized or removed. The outline, pins, abstract, clock tree
+and scan chains are those of release 1.1, so the block drops into the
+same top level unchanged. The views are those of section 2, built from
+the ECO layout by ``make stop-views`` under ``build/sweep_stop/views/``,
+and the committed abstract and timing models are theirs.
+
+6.1 Register change for firmware
+--------------------------------
+
+``CTRL`` bit 2 is ``STOP`` (write 1; reads 0). A ``CTRL`` write with
+``STOP`` set while ``STATUS.SWEEP_BUSY`` is 1 stops the sweep. The
+stripes already started finish with their chunks and records, and
+``SWEEP_BUSY`` falls and ``IRQ_STATUS.SWEEP_DONE`` is set after the last
+of them, as at a normal end. The write sets ``ENABLE`` as any ``CTRL``
+write does, so 0x5 stops the sweep and keeps host rebuilds going, and 0x4
+stops both. Firmware written for release 1.1 that writes ones to the
+unused bits of ``CTRL`` must write 0 to bit 2 with ``START``, because a
+write with both bits set starts no sweep. ``SWEEP_FIRST`` and
+``SWEEP_LAST`` may now be written whenever ``SWEEP_BUSY`` is 0, so that a
+stopped sweep can be resumed at another stripe while host rebuilds run.
+The table of requests that meet in the interface description has a row
+for each case.
+
+6.2 Changes
+-----------
+
+The changes of release 1.2 are the following.
+
+* The RTL, bench and model changes are patches in ``eco/sweep_stop/``,
+  which ``make stop-src`` applies to a copy under ``build/``. The RTL in
+  ``rtl/`` and the flow of 1.1 are unchanged, and ``make`` rebuilds the
+  1.1 layout exactly.
+* ``eco/sweep_stop/eco.tcl`` runs on the final 1.1 database after its
+  timing repair. It finds the registers by the names that synthesis kept,
+  adds the gates in free sites next to their pins, removes only the fill
+  under them, legalizes the new cells alone and routes the changed nets
+  again. The block's timing repair stage, fill and the GDS merge follow.
+* ``signoff/xre_sweep_stop.toml`` signs off the ECO layout with the
+  locked limits of the block, a ``[frozen]`` table (ports, pins, pin
+  order, outline, clock tree and placement of the 1.1 layout), the goals
+  of the ECO and those of release 1.1. Both configurations share
+  ``signoff/xre_block.toml``.
+* The patched walker is proved to allocate no sweep stripe after a STOP
+  until the next START, and six bench runs check the function at the
+  ports on the patched RTL and on the ECO netlist.
+
+6.3 Signed-off figures
+----------------------
+
+The figures of the ECO against release 1.1 are given in the following
+table. Both come from the whole sign-off with ``--record`` of run 33 in
+the run records, which gave SIGNOFF PASS for both configurations.
+
+==========================================  ==============  ==============  ============
+Figure                                      1.1             1.2             Goal of 1.2
+==========================================  ==============  ==============  ============
+Cells added by the ECO                      n/a             12              <= 40
+Cells of 1.1 removed, resized, moved        n/a             0, 0, 0
+Nets rerouted by the ECO                    n/a             30              <= 200
+Setup slack, SS, func                       +111.6 ps       +111.6 ps       >= 100 ps
+Hold slack, FF, both modes                  +21.0 ps        +21.0 ps        >= 20 ps
+Cell area                                   7,372.7 um2     7,373.8 um2     <= 7,500 um2
+Power on the workload, TT                   65.395 mW       65.395 mW       <= 66.3 mW
+Placed cells, taps and fill aside           43,467          43,479
+Worst setup and hold through the new cells  n/a             +298.8 ps SS,
+                                                            +57.2 ps FF
+Static IR drop, worst rail                  1.34%           1.34%
+DRC beyond stock, LVS, router violations    0, pass, 0      0, pass, 0
+==========================================  ==============  ==============  ============
+
+The rates are 4,097, 4,099 and 4,099 cycles per chunk, as before.
+Coverage of the patched RTL is 100% of lines and branches, and 29 of 30
+and 19 of 20 mutants are caught. All four planted faults are caught.
+
+6.4 Known limitations
+---------------------
+
+The limitations of section 5.3 remain. Release 1.2 adds the following.
+
+* The sign-off command runs at most twelve runs of a bench, and those are
+  the runs of release 1.1. The six stop runs are run by the project's own
+  targets, on the patched RTL and on the ECO netlist from one random
+  start, and the sign-off command's mutants are drawn against the twelve
+  old runs.
+* The end of a stopped sweep within 4 ``clk`` cycles, when nothing is
+  left to drain, is not proved. The bench sees it through the APB, within
+  about 35 cycles.
+* Whether ``SWEEP_DONE`` is set when a ``clk`` reset ends a stopped sweep
+  is not specified.

@@ -65,6 +65,14 @@ Run   Record                            Stage reached        WNS       TNS   Hol
                                         PASS
 29    ``10_release_1_1.rst``            Release sign-off,    +111.6    0     +21.0 ps  0         0    20,023
                                         PASS                 ps
+30    ``11_release_1_2.rst``            ECO change and       +112.5    0     +21.0 ps  0         0    n/a
+                                        timing repair        ps
+31    ``11_release_1_2.rst``            Partial sign-off of  +111.6    0     +21.0 ps  0         0    20,024
+                                        the ECO              ps
+32    ``11_release_1_2.rst``            DRC, LVS, views of   n/a       n/a   n/a       n/a       0    n/a
+                                        the ECO
+33    ``11_release_1_2.rst``            Sign-off of both,    +111.6    0     +21.0 ps  0         0    20,024
+                                        PASS, record         ps
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
@@ -109,6 +117,13 @@ five more draws of the DRC windows. Run 29 is the release: ``make signoff
 SIGNOFF_ARGS=--release`` on a fresh clone of commit ``87ad3e3`` with an
 empty build folder gave SIGNOFF PASS with 31 checks and the same layout
 and figures as run 27, and the project's own checks passed after it.
+
+Runs 30 to 34 are the sweep-stop ECO of release 1.2 on the final layout
+of run 29's build. Run 30's WNS and hold are those of the extraction that
+the repair stage makes, and runs 31 to 34 give the ECO configuration's
+sign-off figures, with the area of the ECO layout. Run 33 is the whole
+sign-off with ``--record`` of commit ``e540cc5``, which gave SIGNOFF PASS
+for the block's configuration and the ECO's.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and

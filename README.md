@@ -18,45 +18,51 @@ trunk nets on M6 and M7 in green. The grey strip between the two slots of
 each pair is their shared channel, and the grey areas above and below the
 row are the north and south bands. Signal wiring and the M8 and M9 power
 mesh are left out. `make image` draws it from the routed DEF with
-`scripts/layout_picture.tcl`, and `doc/xre_routed.png` is a copy.
+`scripts/layout_picture.tcl`, and `doc/xre_routed.png` is a copy. The
+ECO of release 1.2 does not show at this scale: `doc/xre_eco.png` is a
+close-up of its twelve cells and their nets (`make stop-image`).
 
 ## Release
 
-Release 1.1 is commit `87ad3e3`, and release 1.0 is commit `74d6ddb`.
-Release 1.1 keeps the RTL, outline, pins and abstract of 1.0, so it drops
-into the same top level unchanged. It cuts the hold buffers from 8,104 to
-1,442 at their cause (scan chains restitched on the clock tree, RVT scan
-flops, delay cells for hold repair), sets the repair margins from measured
-estimate errors, adds an ECO stage after detailed routing, and keeps the
-clock trunks off the M7 tracks beside the reserved ones. It meets the
-goals of release 1.1 in `signoff/xre.toml`: hold slack at least 20 ps,
-setup slack at least 100 ps, cell area at most 7,500 um2 and power at most
-66.3 mW. `make signoff SIGNOFF_ARGS=--release` on a fresh clone of
-`87ad3e3`, with an empty build folder and `signoff/pending` empty, gave
-SIGNOFF PASS with 31 checks at the release bars, and the project's own
-checks passed after it (run 29, recorded in `runs/10_release_1_1.rst`). Its
-figures equal those of run 27, the whole sign-off with `--record` on
-`ebfbe4b`. The commits after `87ad3e3` change only documents and run
-records.
+Release 1.2 is the commit that carries this text, release 1.1 is commit
+`87ad3e3` and release 1.0 is commit `74d6ddb`. Release 1.2 adds `CTRL.STOP`, which ends
+a busy sweep early (`doc/spec.rst`, section 2.2), as a functional ECO on
+the final layout of release 1.1: twelve gates are added to the routed
+block and 30 nets are routed again, and no cell of 1.1 is moved, resized
+or removed. The RTL in `rtl/` and the flow of 1.1 are unchanged, so `make`
+still rebuilds the 1.1 layout exactly. The RTL, bench and model changes
+are patches in `eco/sweep_stop/`, which make applies to a copy under
+`build/sweep_stop/`, and `eco/sweep_stop/eco.tcl` is the change on the
+routed database. The outline, pins, abstract, clock tree and scan chains
+are those of 1.1, so the block drops into the same top level unchanged.
+Both sign-off configurations, `signoff/xre.toml` for the 1.1 layout and
+`signoff/xre_sweep_stop.toml` for the ECO layout, gave SIGNOFF PASS in
+the whole sign-off with `--record` of `e540cc5` (run 33,
+`runs/11_release_1_2.rst`), and the project's own checks passed on both
+layouts.
 
-Release 1.0 was signed off by `make signoff SIGNOFF_ARGS=--release` on a
-fresh clone of `74d6ddb`, with 31 checks at the release bars and
-`signoff/pending` empty (run 18 in `runs/README.rst`, recorded in
-`runs/09_release_closure.rst`).
+Release 1.1 keeps the RTL, outline, pins and abstract of 1.0. It cut the
+hold buffers from 8,104 to 1,442 at their cause and met its four goals
+(hold slack at least 20 ps, setup slack at least 100 ps, cell area at most
+7,500 um2 and power at most 66.3 mW), which release 1.2 keeps. It was
+signed off at the release bars from a fresh clone of `87ad3e3` (run 29,
+`runs/10_release_1_1.rst`), and release 1.0 from a fresh clone of
+`74d6ddb` (run 18, `runs/09_release_closure.rst`).
 
 The views are the abstract `views/xre.lef` and the timing models
-`views/xre_slow.lib` (SS) and `views/xre_fast.lib` (FF), committed and held
-equal to the rebuilt ones by sign-off; `make views` builds them with the
-GDS, netlist, SPEF and SDC under `build/flow/views/`. `doc/release.rst` is
+`views/xre_slow.lib` (SS) and `views/xre_fast.lib` (FF) of the ECO layout,
+committed and held equal to the rebuilt ones by sign-off; `make
+stop-views` builds them with the GDS, netlist, SPEF and SDC under
+`build/sweep_stop/views/`. `doc/release.rst` is
 the release note and `doc/integration.rst` the integration notes.
 
 ## Targets and results
 
-Every figure below is of release 1.1 and comes from run 29, the release
-sign-off of a fresh clone of `87ad3e3` (equal to run 27, the whole
-sign-off of `ebfbe4b`), and the project's own checks after it,
-unless the last column names another source. `doc/release.rst`, section
-5.2, compares them with release 1.0.
+Every figure below is of release 1.2, the ECO layout, and comes from
+run 33, the whole sign-off of `e540cc5` with both configurations, and the
+project's own checks on the ECO layout after it, unless the last column
+names another source. `doc/release.rst`, section 6.3,
+compares the ECO with release 1.1.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -71,7 +77,7 @@ unless the last column names another source. `doc/release.rst`, section
 | Outline and starting utilization | 3:2 at 50%, die at most 38,300 um2 | fixed 236.682 x 157.680 um core (1.501), 50.0%; die 38,176.5 um2 | `make check-utilization`, sign-off goals |
 | Pin sides | as specified | held | `make check-floorplan`, `doc/pins.rst` |
 | Signal layers M1 to M7, power on M8 and M9 | as specified | signals on M2 to M7 | sign-off routing |
-| Static IR drop, per rail | at most 2% | 1.31% VDD, 1.34% VSS (estimate, typical SRAM power) | sign-off ir |
+| Static IR drop, per rail | at most 2% | 1.34% worst rail (estimate, typical SRAM power) | sign-off ir |
 | Reserved M7 tracks | zero block segments | 0 segments on the 933 reserved tracks | `make check-rules` |
 | Clock trunk below M6 outside pin access | zero | 0 | `make check-rules` |
 | Padding on clock gates and cells with six or more signal pins | every listed instance | 7,807 of 7,807 | `make check-rules` |
@@ -83,10 +89,15 @@ unless the last column names another source. `doc/release.rst`, section
 | Rate, 4 active slots, dead die in the first group | at most 4,200 | 4,099 | bench `four_first` |
 | Rate, 4 active slots, dead die in the last group, unequal latencies | at most 4,200 | 4,099 | bench `four_last` |
 | Coverage, lines and branches | at least 90% | 100% and 100% | sign-off coverage |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
-| Planted design faults | each caught | 2 of 2 | sign-off faults |
-| Placed cells | about 50,000 (an estimate) | 43,467 (37,163 synthesized) | sign-off placement, size |
-| Release 1.1 goals: setup, hold, cell area, power | 100 ps, 20 ps, 7,500 um2, 66.3 mW | +111.6 ps, +21.0 ps, 7,372.7 um2, 65.395 mW | sign-off goals |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
+| Planted design faults | each caught | 4 of 4 (2 of the block, 2 of the stop) | sign-off faults |
+| Placed cells | about 50,000 (an estimate) | 43,479 (37,302 synthesized) | sign-off placement, size |
+| Release 1.1 goals, kept in 1.2: setup, hold, cell area, power | 100 ps, 20 ps, 7,500 um2, 66.3 mW | +111.6 ps, +21.0 ps, 7,373.8 um2, 65.395 mW | sign-off goals |
+| ECO: cells added, nets rerouted | at most 40, at most 200 | 12, 30 | sign-off frozen, goals |
+| ECO: 1.1 ports, pins, outline, clock tree, placement | unchanged | 0 changes; no cell moved, resized or removed | sign-off frozen |
+| ECO: slack through the new cells | slack >= 0 | +298.8 ps setup SS, +57.2 ps hold FF | `make stop-paths` |
+| Sweep-stop runs, patched RTL and ECO netlist | every run | 18 of 18 on each (12 of 1.1, 6 new) | `make sim-stop sim-stop-gates` |
+| No sweep stripe after a STOP until the next START | proved | unbounded proof, failing copy refuted | `make formal` |
 | Hold buffers in the final netlist | at most 3,500 | 1,442 | `make check-hold-buffers` |
 | DRC, LVS, router violations | none beyond stock | 0, pass, 0 | sign-off drc, lvs, routing |
 | Scan shift through all nine chains | every chain | 9 of 9 | `make check-scan-shift` |
@@ -99,22 +110,25 @@ the assumed macro power, so they are estimates.
 Closed: specification and interface, RTL at full size, testbench with
 twelve runs, constraints of both modes, a fixed outline, layout to GDS
 with the manufacturability rules held, hand-off views checked against the
-layout and committed, integration notes, the release 1.0 sign-off with
-`signoff/pending` empty, and the release 1.1 sign-off at the release bars
-with its four goals met, hold at FF at its goal with
-1,442 hold buffers, an abstract unchanged from 1.0 and clock trunks clear
-of the reserved tracks' neighbours. The RTL is frozen at commit `fcf0929`.
+layout and committed, integration notes, the release 1.0 and 1.1
+sign-offs, and release 1.2: `CTRL.STOP` as a functional ECO of twelve
+gates on the final 1.1 layout, reviewed (`doc/design_review.rst`,
+section 3), proved, tested at the ports on the patched RTL and the ECO
+netlist, and signed off with its goals and the four goals of 1.1 met. The
+RTL of `rtl/` is frozen at commit `fcf0929`, and its change for 1.2 is
+`eco/sweep_stop/rtl.patch`.
 
-Open: the known limitations of `doc/release.rst`, section 5.3. Hold at FF
-has 21.0 ps of slack against its goal of 20 ps, the IR drop is an
-estimate on assumed feeds and SRAM power, and sign-off's DRC deck reads a
-sample of the die at each run (the 1.1 layout was read with six draws,
-all clean). ASAP7 has one set of RC rules, so the slow
-and the fast corner share their wire parasitics, as sign-off notes. The
-buffers on the SRAM write-data inputs (708) remain the largest class of
-hold buffers, and scan flops are RVT where the plan has LVT flops. The
-worst paths and the hold buffers of release 1.0 are analysed in
-`runs/08_worst_paths.rst`.
+Open: the known limitations of `doc/release.rst`, sections 5.3 and 6.4.
+Hold at FF has 21.0 ps of slack against its goal of 20 ps, the IR drop is
+an estimate on assumed feeds and SRAM power, and sign-off's DRC deck reads
+a sample of the die at each run. ASAP7 has one set of RC rules, so the
+slow and the fast corner share their wire parasitics, as sign-off notes.
+The sign-off command runs at most twelve bench runs, which are those of
+1.1, so the six stop runs are judged by the project's own targets, and
+its mutants are drawn against the twelve old runs. The stop runs at gate
+level run from one random start. The buffers on the SRAM write-data
+inputs (708) remain the largest class of hold buffers, and scan flops are
+RVT where the plan has LVT flops.
 
 ## Use
 
@@ -129,8 +143,12 @@ worst paths and the hold buffers of release 1.0 are analysed in
 | `make paths` | the worst paths, hold buffers and scan connections of the signed-off build |
 | `make check-hold-buffers` | the hold buffers of the final netlist against 3,500 (also run by `make signoff`) |
 | `make margins` | parasitic estimates of each stage against sign-off's extraction, by endpoint class |
-| `make signoff` | clean rebuild, the whole sign-off and the project's own checks |
-| `make check-targets-cases` | the own checks on their bad inputs |
+| `make signoff` | clean rebuild of both layouts, both sign-off configurations and the project's own checks on both |
+| `make check-targets-cases` | the own checks on their bad inputs (runs `make paths` first if needed) |
+| `make stop` | the sweep-stop ECO: patched copy, its synthesis, the change on the final 1.1 layout, timing repair, GDS, views and pictures under `build/sweep_stop/` |
+| `make stop-checks` | the own checks on the ECO layout, the 18 runs on the patched RTL and the ECO netlist, and the four-state run |
+| `make stop-paths` | slack through the ECO's cells at SS and FF on sign-off's parasitics |
+| `make formal` | the bank forwarding and sweep-stop proofs, each with its failing copy |
 
 ## Tools
 
