@@ -324,7 +324,10 @@ The changes of release 1.2 are the following.
 
 The figures of the ECO against release 1.1 are given in the following
 table. Both come from the whole sign-off with ``--record`` of run 33 in
-the run records, which gave SIGNOFF PASS for both configurations.
+the run records, which gave SIGNOFF PASS for both configurations. The
+release sign-off of a fresh clone of the release commit, ``2fcb987`` (run
+34), gave SIGNOFF PASS for both at the release bars with the same
+figures, and the own checks passed.
 
 ==========================================  ==============  ==============  ============
 Figure                                      1.1             1.2             Goal of 1.2

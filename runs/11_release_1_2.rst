@@ -164,8 +164,21 @@ points as in 1.1 left to random cycles.
 6 Release sign-off
 ------------------
 
-The release sign-off of a fresh clone of the release commit follows
-run 33 as run 34.
+Run 34 is the release: ``make signoff SIGNOFF_ARGS=--release`` on a fresh
+clone of commit ``2fcb987``, with an empty build folder and an empty
+``signoff/pending``. Both configurations gave SIGNOFF PASS at the release
+bars, with the figures of run 33 and the record check passing::
+
+    SIGNOFF PASS xre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS xre_sweep_stop: 32 passed; not applicable: antenna, levels
+
+The project's own checks then passed on both layouts: rules, floorplan,
+scan shift, clock tree, utilization, abstract, models, hold buffers and
+the four-state run, and on the ECO the slack through its cells and the
+18 runs on the patched RTL and the ECO netlist. ``make
+check-targets-cases`` also passed on run 33's build, with every bad input
+failing, the new ``eco_paths_no_cell`` among them.
 
 7 Not checked
 -------------

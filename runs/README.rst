@@ -73,6 +73,8 @@ Run   Record                            Stage reached        WNS       TNS   Hol
                                         the ECO
 33    ``11_release_1_2.rst``            Sign-off of both,    +111.6    0     +21.0 ps  0         0    20,024
                                         PASS, record         ps
+34    ``11_release_1_2.rst``            Release sign-off of  +111.6    0     +21.0 ps  0         0    20,024
+                                        both, PASS           ps
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
@@ -123,7 +125,10 @@ of run 29's build. Run 30's WNS and hold are those of the extraction that
 the repair stage makes, and runs 31 to 34 give the ECO configuration's
 sign-off figures, with the area of the ECO layout. Run 33 is the whole
 sign-off with ``--record`` of commit ``e540cc5``, which gave SIGNOFF PASS
-for the block's configuration and the ECO's.
+for the block's configuration and the ECO's. Run 34 is the release: ``make signoff
+SIGNOFF_ARGS=--release`` on a fresh clone of commit ``2fcb987`` with an
+empty build folder gave SIGNOFF PASS for both at the release bars, with
+the figures of run 33, and the project's own checks passed after it.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and

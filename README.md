@@ -24,8 +24,8 @@ close-up of its twelve cells and their nets (`make stop-image`).
 
 ## Release
 
-Release 1.2 is the commit that carries this text, release 1.1 is commit
-`87ad3e3` and release 1.0 is commit `74d6ddb`. Release 1.2 adds `CTRL.STOP`, which ends
+Release 1.2 is commit `2fcb987`, release 1.1 is commit `87ad3e3` and
+release 1.0 is commit `74d6ddb`. Release 1.2 adds `CTRL.STOP`, which ends
 a busy sweep early (`doc/spec.rst`, section 2.2), as a functional ECO on
 the final layout of release 1.1: twelve gates are added to the routed
 block and 30 nets are routed again, and no cell of 1.1 is moved, resized
@@ -37,9 +37,13 @@ routed database. The outline, pins, abstract, clock tree and scan chains
 are those of 1.1, so the block drops into the same top level unchanged.
 Both sign-off configurations, `signoff/xre.toml` for the 1.1 layout and
 `signoff/xre_sweep_stop.toml` for the ECO layout, gave SIGNOFF PASS in
-the whole sign-off with `--record` of `e540cc5` (run 33,
-`runs/11_release_1_2.rst`), and the project's own checks passed on both
-layouts.
+the whole sign-off with `--record` of `e540cc5` (run 33), and
+`make signoff SIGNOFF_ARGS=--release` on a fresh clone of `2fcb987`, with
+an empty build folder and `signoff/pending` empty, gave SIGNOFF PASS for
+both at the release bars (30 checks for the block, 32 for the ECO) with
+the same figures, and the project's own checks passed on both layouts
+after it (run 34, `runs/11_release_1_2.rst`). The commits after `2fcb987`
+change only documents and run records.
 
 Release 1.1 keeps the RTL, outline, pins and abstract of 1.0. It cut the
 hold buffers from 8,104 to 1,442 at their cause and met its four goals
@@ -59,8 +63,9 @@ the release note and `doc/integration.rst` the integration notes.
 ## Targets and results
 
 Every figure below is of release 1.2, the ECO layout, and comes from
-run 33, the whole sign-off of `e540cc5` with both configurations, and the
-project's own checks on the ECO layout after it, unless the last column
+run 34, the release sign-off of a fresh clone of `2fcb987` (equal to run
+33, the whole sign-off of `e540cc5`), and the project's own checks on the
+ECO layout after it, unless the last column
 names another source. `doc/release.rst`, section 6.3,
 compares the ECO with release 1.1.
 
