@@ -86,8 +86,7 @@ set_input_delay  {*}$clk_edge -min 0   $map_in
 set_output_delay {*}$clk_edge -max 500 $map_out
 set_output_delay {*}$clk_edge -min 0   $map_out
 
-# scan chains 0 to 7
-set scan_budget [expr {0.3 * $clk_period}]
+# scan chains 0 to 7, on the budget of the mode
 set scan_clk_in  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_clk_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay  {*}$clk_edge -max $scan_budget $scan_clk_in

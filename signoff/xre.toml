@@ -5,6 +5,15 @@
 include = ["signoff/xre.limits.toml", "signoff/xre_block.toml"]
 design  = "design.json"
 
+# Modes, at 1.1 GHz
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/flow/synth/xre.v"
 def   = "build/flow/final/xre.def"

@@ -3,15 +3,6 @@
 #                  configuration of its layout shares
 # ----------------------------------------------------------------
 
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
 # Macro models
 [[macro]]
 name  = "fakeram_256x128"

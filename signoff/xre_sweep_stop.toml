@@ -5,6 +5,15 @@
 include = ["signoff/xre_sweep_stop.limits.toml", "signoff/xre_block.toml"]
 design  = "build/sweep_stop/src/design.json"
 
+# Modes, at 1.1 GHz
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/sweep_stop/synth/xre.v"
 def   = "build/sweep_stop/final/xre.def"
