@@ -17,6 +17,7 @@ CHECK_LOGS    ?= $(FLOW)/logs
 
 include tools/flow.mk
 include tools/eco.mk
+include tools/grade.mk
 -include tools/sim.mk
 include scripts/checks.mk
 

@@ -64,3 +64,12 @@ set signal_layers  M2-M7
 # layers.
 set clock_layers   M6-M7
 
+# ------------------------------------------------------------------------------
+# Stage settings
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source $::env(FLOW_GRADE)
+}
+

@@ -120,15 +120,11 @@ if {$misses} { error "insertion delay or skew over its limit in $misses clocks" 
 # Extraction reads slower edges than the estimates, so slew keeps a margin.
 repair_design -slew_margin 15 -cap_margin 10
 
-# Setup at the slow corner and hold at both, each aimed at its release goal
-# (setup 100 ps, hold 20 ps) corrected by the median difference between
-# placement estimates and sign-off's extraction on the final netlist of
-# release 1.0. Near-critical setup ends read 8 ps pessimistic, and scan and
-# register hold ends 0.6 ps optimistic; the global route and the ECO take
-# the rest of the spread. The SRAMs need 50 ps of hold on every input.
-repair_timing -setup -setup_margin 92
+# Setup at the slow corner and hold at both; the global route and the ECO
+# take the rest of the spread. The SRAMs need 50 ps of hold on every input.
+repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin 21 -setup_margin 92 {*}$::env(FLOW_HOLD_ARGS)
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin {*}$::env(FLOW_HOLD_ARGS)
 
 apply_placement_padding
 detailed_placement

@@ -38,11 +38,9 @@ proc note {text} {
 # ------------------------------------------------------------------------------
 
 # The parasitics come from sign-off's extraction tool and rules on the
-# routed DEF, and the timer reads sign-off's slack to 0.1 ps. The margins are the
-# release goals (hold 20 ps, setup 100 ps) plus what the incremental route
-# moves the ends that it does not touch (up to 0.5 ps of hold seen).
-set hold_margin   21
-set setup_margin  102
+# routed DEF, and the timer reads sign-off's slack to 0.1 ps.
+set hold_margin   $eco_hold_margin
+set setup_margin  $eco_setup_margin
 
 # Worst slack and ends inside the margins, by corner. Setup counts at the
 # slow corner only, where it is repaired.

@@ -24,7 +24,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $place_setup_margin
 
 # ------------------------------------------------------------------------------
 # Legal placement

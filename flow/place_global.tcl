@@ -20,7 +20,7 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 
 apply_placement_padding
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density $place_density
 
 # ------------------------------------------------------------------------------
 # Scan chains

@@ -55,18 +55,14 @@ foreach corner $corners {
 global_route -start_incremental
 # Extraction reads slower edges than the estimates, so slew keeps a margin.
 repair_design -slew_margin 15 -cap_margin 10
-# Each aimed at its release goal corrected by the median difference between
-# global-route estimates and sign-off's extraction on the final netlist of
-# release 1.0: near-critical setup ends read 16 ps pessimistic, scan and
-# register hold ends 0.7 ps optimistic. The ECO takes the rest.
-repair_timing -setup -setup_margin 84
+# The ECO takes the rest of the spread.
+repair_timing -setup -setup_margin $route_setup_margin
 
-# Leakage comes back on slack: a logic cell whose paths all keep over 250 ps
-# at SS goes one Vt slower (SLVT to LVT, LVT to RVT), which costs such a path
+# Leakage comes back on slack: a logic cell whose paths all keep over
+# recover_slack at SS goes one Vt slower (SLVT to LVT, LVT to RVT), which costs such a path
 # far less than it has. repair_timing -recover_power gave nothing back here
 # while it kept the setup margin. The swaps are taken back if the worst
 # setup slack falls.
-set recover_slack 250
 set setup_before [sta::worst_slack -max]
 report_power -corner slow > $reports/route_global_power_before.rpt
 set db [ord::get_db]
@@ -98,7 +94,7 @@ if {$setup_after < $setup_before} {
 report_power -corner slow > $reports/route_global_power_after.rpt
 
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin 21 -setup_margin 84 {*}$::env(FLOW_HOLD_ARGS)
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin {*}$::env(FLOW_HOLD_ARGS)
 apply_placement_padding
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,27 @@
+# ==============================================================================
+# grade_1300.tcl    Stage settings of the 1.3 GHz grade
+# ==============================================================================
+
+# Read after settings.tcl: only what differs from the 1.1 GHz block. The
+# period comes from the grade's own constraints.
+
+# ------------------------------------------------------------------------------
+# Clock tree repair
+# ------------------------------------------------------------------------------
+
+# Aimed at 25 ps of sign-off setup slack (goal 10 ps plus the estimate
+# spread), with placement estimates 8 ps pessimistic.
+set cts_setup_margin    17
+
+# ------------------------------------------------------------------------------
+# Global route repair
+# ------------------------------------------------------------------------------
+
+# Global-route estimates read 16 ps pessimistic.
+set route_setup_margin  9
+
+# ------------------------------------------------------------------------------
+# Routed ECO
+# ------------------------------------------------------------------------------
+
+set eco_setup_margin    27

@@ -1,0 +1,51 @@
+# ==============================================================================
+# settings.tcl    Stage settings of the 1.1 GHz block
+# ==============================================================================
+
+# A speed grade names a file of its own in FLOW_GRADE, which config.tcl reads
+# after this one, so that it sets only what differs.
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+set place_density       0.60
+
+# ------------------------------------------------------------------------------
+# Placement repair
+# ------------------------------------------------------------------------------
+
+set place_setup_margin  10
+
+# ------------------------------------------------------------------------------
+# Clock tree repair
+# ------------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at both, each aimed at its release goal
+# (setup 100 ps, hold 20 ps) corrected by the median difference between
+# placement estimates and sign-off's extraction on the final netlist of
+# release 1.0. Near-critical setup ends read 8 ps pessimistic, and scan and
+# register hold ends 0.6 ps optimistic.
+set cts_setup_margin    92
+set cts_hold_margin     21
+
+# ------------------------------------------------------------------------------
+# Global route repair
+# ------------------------------------------------------------------------------
+
+# The same goals corrected for global-route estimates: setup ends read 16 ps
+# pessimistic, hold ends 0.7 ps optimistic.
+set route_setup_margin  84
+set route_hold_margin   21
+
+# A logic cell whose paths all keep more than this at SS goes one Vt slower.
+set recover_slack       250
+
+# ------------------------------------------------------------------------------
+# Routed ECO
+# ------------------------------------------------------------------------------
+
+# The release goals plus what the incremental route moves the ends that it
+# does not touch (up to 0.5 ps of hold seen).
+set eco_setup_margin    102
+set eco_hold_margin     21
