@@ -58,7 +58,7 @@ stop-synth: $(STOP)/synth/xre.v
 # Functional change on the routed database
 # ------------------------------------------------------------------------------
 
-$(STOP)/hash/change.sha: $(STOP_BASE).def $(STOP_SCRIPT) flow/config.tcl flow/padding.tcl \
+$(STOP)/hash/change.sha: $(STOP_BASE).def $(STOP_SCRIPT) flow/config.tcl flow/settings.tcl flow/padding.tcl \
     flow/clock_trunks.tcl $(FLOW_TRUNK_LAYERS) $(SDC_ALL) FORCE
 	$(content_hash)
 
@@ -76,7 +76,7 @@ $(STOP)/change/xre.def: $(STOP)/hash/change.sha
 # dates, so its result is touched to stand after the stage's hash.
 
 $(STOP)/hash/repair.sha: $(STOP)/change/xre.def flow/eco.tcl flow/extract.tcl flow/clock_trunks.tcl \
-    flow/padding.tcl flow/config.tcl $(FLOW_TRUNK_LAYERS) $(SDC_ALL) FORCE
+    flow/padding.tcl flow/config.tcl flow/settings.tcl $(FLOW_TRUNK_LAYERS) $(SDC_ALL) FORCE
 	$(content_hash)
 
 $(STOP)/repair/xre.def: $(STOP)/hash/repair.sha
@@ -94,7 +94,7 @@ $(STOP)/repair/xre.def: $(STOP)/hash/repair.sha
 # Final layout, views and picture of the ECO
 # ------------------------------------------------------------------------------
 
-$(eval $(call final_layout,$(STOP),$(STOP)/repair))
+$(eval $(call final_layout,$(STOP),$(STOP)/repair,$(SDC)))
 
 .PHONY: stop-change stop-repair stop-final stop-views stop-image stop
 stop-change: $(STOP)/change/xre.def

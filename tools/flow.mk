@@ -55,50 +55,55 @@ synth: $(FLOW)/synth/xre.v
 # Layout stages
 # ------------------------------------------------------------------------------
 
-# $(1) stage, $(2) input file whose content the stage reads, $(3) its scripts
+# $(1) build folder, $(2) stage, $(3) input file whose content the stage
+# reads, $(4) its scripts, $(5) constraints, $(6) settings of a speed grade
 define layout_stage
-$(FLOW)/hash/$(1).sha: $(2) $(3) flow/config.tcl $(SDC_ALL) FORCE
+$(1)/hash/$(2).sha: $(3) $(4) flow/config.tcl flow/settings.tcl $(6) $(SDC_ALL) FORCE
 	$$(content_hash)
 
-$(FLOW)/$(1)/xre.def: $(FLOW)/hash/$(1).sha
-	@mkdir -p $$(@D) $(FLOW)/logs
-	FLOW_IN=$$(basename $(2)) FLOW_NETLIST=$(2) FLOW_SDC=$(SDC) FLOW_OUT=$(FLOW)/$(1)/xre \
-	    $$(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 \
-	    || (tail -20 $(FLOW)/logs/$(1).log; exit 1)
-
-.PHONY: $(1)
-$(1): $(FLOW)/$(1)/xre.def
+$(1)/$(2)/xre.def: $(1)/hash/$(2).sha
+	@mkdir -p $$(@D) $(1)/logs
+	FLOW_IN=$$(basename $(3)) FLOW_NETLIST=$(3) FLOW_SDC=$(5) FLOW_GRADE=$(6) FLOW_OUT=$(1)/$(2)/xre \
+	    $$(LAYOUT_RUN) flow/$(2).tcl > $(1)/logs/$(2).log 2>&1 \
+	    || (tail -20 $(1)/logs/$(2).log; exit 1)
 endef
-
-$(eval $(call layout_stage,floorplan,$(FLOW)/synth/xre.v,flow/floorplan.tcl))
-$(eval $(call layout_stage,power_grid,$(FLOW)/floorplan/xre.def,flow/power_grid.tcl))
-$(eval $(call layout_stage,scan_swap,$(FLOW)/power_grid/xre.def,flow/scan_swap.tcl flow/scan.tcl))
-$(eval $(call layout_stage,place_global,$(FLOW)/scan_swap/xre.def,flow/place_global.tcl flow/scan.tcl flow/padding.tcl))
-$(eval $(call layout_stage,place_detail,$(FLOW)/place_global/xre.def,flow/place_detail.tcl flow/padding.tcl))
-$(eval $(call layout_stage,cts,$(FLOW)/place_detail/xre.def,flow/cts.tcl flow/scan_restitch.tcl flow/padding.tcl))
-$(eval $(call layout_stage,route_global,$(FLOW)/cts/xre.def,flow/route_global.tcl flow/padding.tcl flow/clock_trunks.tcl $(FLOW_TRUNK_LAYERS)))
-$(eval $(call layout_stage,route_detail,$(FLOW)/route_global/xre.def,flow/route_detail.tcl flow/clock_trunks.tcl $(FLOW_TRUNK_LAYERS)))
 
 # The ECO reads and leaves parasitics from the extraction that sign-off uses.
 EXTRACT_RUN = $(RUN) openroad -threads $(FLOW_THREADS) -no_init -exit flow/extract.tcl
 
-$(FLOW)/hash/eco.sha: $(FLOW)/route_detail/xre.def flow/eco.tcl flow/extract.tcl flow/clock_trunks.tcl \
-    flow/padding.tcl flow/config.tcl $(FLOW_TRUNK_LAYERS) $(SDC_ALL) FORCE
-	$(content_hash)
+# $(1) build folder, $(2) synthesized netlist, $(3) constraints, $(4) settings
+# of a speed grade
+define layout_flow
+$(call layout_stage,$(1),floorplan,$(2),flow/floorplan.tcl,$(3),$(4))
+$(call layout_stage,$(1),power_grid,$(1)/floorplan/xre.def,flow/power_grid.tcl,$(3),$(4))
+$(call layout_stage,$(1),scan_swap,$(1)/power_grid/xre.def,flow/scan_swap.tcl flow/scan.tcl,$(3),$(4))
+$(call layout_stage,$(1),place_global,$(1)/scan_swap/xre.def,flow/place_global.tcl flow/scan.tcl flow/padding.tcl,$(3),$(4))
+$(call layout_stage,$(1),place_detail,$(1)/place_global/xre.def,flow/place_detail.tcl flow/padding.tcl,$(3),$(4))
+$(call layout_stage,$(1),cts,$(1)/place_detail/xre.def,flow/cts.tcl flow/scan_restitch.tcl flow/padding.tcl,$(3),$(4))
+$(call layout_stage,$(1),route_global,$(1)/cts/xre.def,flow/route_global.tcl flow/padding.tcl flow/clock_trunks.tcl $(FLOW_TRUNK_LAYERS),$(3),$(4))
+$(call layout_stage,$(1),route_detail,$(1)/route_global/xre.def,flow/route_detail.tcl flow/clock_trunks.tcl $(FLOW_TRUNK_LAYERS),$(3),$(4))
 
-$(FLOW)/eco/xre.def: $(FLOW)/hash/eco.sha
-	@mkdir -p $(@D) $(FLOW)/logs
-	FLOW_IN=$(FLOW)/route_detail/xre FLOW_OUT=$(FLOW)/eco/routed FLOW_SDC=$(SDC) \
-	    $(EXTRACT_RUN) > $(FLOW)/logs/eco_extract.log 2>&1 || (tail -20 $(FLOW)/logs/eco_extract.log; exit 1)
-	FLOW_IN=$(FLOW)/route_detail/xre FLOW_SPEF=$(FLOW)/eco/routed.spef FLOW_SDC=$(SDC) FLOW_OUT=$(FLOW)/eco/xre \
-	    $(LAYOUT_RUN) flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1 || (tail -20 $(FLOW)/logs/eco.log; exit 1)
-	FLOW_IN=$(FLOW)/eco/xre FLOW_OUT=$(FLOW)/eco/xre FLOW_SDC=$(SDC) \
-	    $(EXTRACT_RUN) > $(FLOW)/logs/eco_result.log 2>&1 || (tail -20 $(FLOW)/logs/eco_result.log; exit 1)
-	cat $(FLOW)/eco/routed.slack $(FLOW)/eco/xre.slack
-	touch $@
+$(1)/hash/eco.sha: $(1)/route_detail/xre.def flow/eco.tcl flow/extract.tcl flow/clock_trunks.tcl \
+    flow/padding.tcl flow/config.tcl flow/settings.tcl $(4) $(FLOW_TRUNK_LAYERS) $(SDC_ALL) FORCE
+	$$(content_hash)
 
-.PHONY: eco place route
-eco: $(FLOW)/eco/xre.def
+$(1)/eco/xre.def: $(1)/hash/eco.sha
+	@mkdir -p $$(@D) $(1)/logs
+	FLOW_IN=$(1)/route_detail/xre FLOW_OUT=$(1)/eco/routed FLOW_SDC=$(3) FLOW_GRADE=$(4) \
+	    $$(EXTRACT_RUN) > $(1)/logs/eco_extract.log 2>&1 || (tail -20 $(1)/logs/eco_extract.log; exit 1)
+	FLOW_IN=$(1)/route_detail/xre FLOW_SPEF=$(1)/eco/routed.spef FLOW_SDC=$(3) FLOW_GRADE=$(4) FLOW_OUT=$(1)/eco/xre \
+	    $$(LAYOUT_RUN) flow/eco.tcl > $(1)/logs/eco.log 2>&1 || (tail -20 $(1)/logs/eco.log; exit 1)
+	FLOW_IN=$(1)/eco/xre FLOW_OUT=$(1)/eco/xre FLOW_SDC=$(3) FLOW_GRADE=$(4) \
+	    $$(EXTRACT_RUN) > $(1)/logs/eco_result.log 2>&1 || (tail -20 $(1)/logs/eco_result.log; exit 1)
+	cat $(1)/eco/routed.slack $(1)/eco/xre.slack
+	touch $$@
+endef
+
+$(eval $(call layout_flow,$(FLOW),$(FLOW)/synth/xre.v,$(SDC),))
+
+LAYOUT_STAGES := floorplan power_grid scan_swap place_global place_detail cts route_global route_detail eco
+.PHONY: $(LAYOUT_STAGES) place route
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(stage): $(FLOW)/$(stage)/xre.def))
 place: place_detail
 route: route_detail
 
@@ -112,7 +117,7 @@ GDS_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
               $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_256x32 fakeram_256x64,$(PLATFORM)/lef/$(macro).lef)
 GDS_CELLS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# $(1) build folder, $(2) folder of the last layout stage
+# $(1) build folder, $(2) folder of the last layout stage, $(3) constraints
 define final_layout
 $(1)/final/xre.gds: $(2)/xre.def scripts/gds_merge.py
 	@mkdir -p $$(@D) $(1)/logs
@@ -125,7 +130,7 @@ $(1)/final/xre.gds: $(2)/xre.def scripts/gds_merge.py
 # Hand-off views, one layout session a corner
 $(1)/views/xre_%.lib: $(1)/final/xre.gds flow/views.tcl flow/config.tcl $$(SDC_ALL)
 	@mkdir -p $$(@D) $(1)/logs
-	VIEW_CORNER=$$* VIEW_DIR=$(1)/views FLOW_IN=$(1)/final/xre FLOW_SDC=$$(SDC) \
+	VIEW_CORNER=$$* VIEW_DIR=$(1)/views FLOW_IN=$(1)/final/xre FLOW_SDC=$(3) \
 	    $$(LAYOUT_RUN) flow/views.tcl > $(1)/logs/views_$$*.log 2>&1 \
 	    || (tail -20 $(1)/logs/views_$$*.log; rm -f $$@; exit 1)
 	head -1 $$@ | grep -q '^/\* generated-by: $$(LAYOUT) ' || (echo "$$@: unexpected first line"; rm -f $$@; exit 1)
@@ -145,7 +150,7 @@ $(1)/final/xre_routed.png: $(1)/final/xre.gds scripts/layout_picture.tcl flow/cl
 	grep wrote $(1)/logs/image_routed.log
 endef
 
-$(eval $(call final_layout,$(FLOW),$(FLOW)/eco))
+$(eval $(call final_layout,$(FLOW),$(FLOW)/eco,$(SDC)))
 
 .PHONY: final gds
 final gds: $(FLOW)/final/xre.gds

@@ -1,0 +1,76 @@
+# ==============================================================================
+# grade.mk    Build of the 1.3 GHz speed grade
+# ==============================================================================
+
+GRADE          := build/grade_1300
+GRADE_SRC      := $(GRADE)/src
+GRADE_SDC      := constraints/func_1300.sdc
+GRADE_SETTINGS := flow/grade_1300.tcl
+GRADE_PERIOD   := 0.769
+
+# ------------------------------------------------------------------------------
+# Patched copy at the grade's period
+# ------------------------------------------------------------------------------
+
+$(GRADE)/hash/src.sha: $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.sv) design.json $(STOP_PATCHES) FORCE
+	$(content_hash)
+
+# The copy carries the release 1.2 function, and its design.json the grade's
+# clock period and constraints.
+$(GRADE_SRC)/design.json: $(GRADE)/hash/src.sha
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	cp -r rtl tb model $(GRADE_SRC)/
+	patch -d $(GRADE_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < eco/sweep_stop/rtl.patch
+	patch -d $(GRADE_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < eco/sweep_stop/bench.patch
+	python3 -c 'import json, sys; \
+	    d = json.load(open("design.json")); root, period, sdc = sys.argv[1:4]; \
+	    d["files"] = [root + "/" + f for f in d["files"]]; \
+	    d["bench"]["files"] = [root + "/" + f for f in d["bench"]["files"]]; \
+	    d["model"] = root + "/" + d["model"]; \
+	    clk = [c for c in d["clocks"] if c["port"] == "clk"][0]; \
+	    clk["period_ns"] = clk["target_ns"] = float(period); \
+	    d["flow"]["sdc"] = [sdc]; \
+	    json.dump(d, open(root + "/design.json", "w"), indent=2)' $(GRADE_SRC) $(GRADE_PERIOD) $(GRADE_SDC)
+
+GRADE_RTL = $(addprefix $(GRADE_SRC)/,$(RTL))
+
+.PHONY: grade-src
+grade-src: $(GRADE_SRC)/design.json
+
+# ------------------------------------------------------------------------------
+# Synthesis at the grade's period
+# ------------------------------------------------------------------------------
+
+$(GRADE)/hash/synth.sha: $(GRADE)/hash/src.sha tools/synth.tcl $(SDC_ALL) FORCE
+	$(content_hash)
+
+$(GRADE)/synth/xre.v: $(GRADE)/hash/synth.sha $(GRADE_SRC)/design.json
+	@mkdir -p $(@D) $(GRADE)/logs
+	printf '%s\n' $(GRADE_RTL) > $(GRADE)/synth/files.f
+	rm -rf $(GRADE)/synth/stages
+	$(RUN) $(SYNTHESIS) tools/synth.tcl $(GRADE)/synth $(GRADE)/synth/files.f $(GRADE_SDC) \
+	    > $(GRADE)/logs/synth.log 2>&1 || (tail -20 $(GRADE)/logs/synth.log; exit 1)
+	grep -E 'FLOW-040|PROOF-001' $(GRADE)/logs/synth.log
+
+.PHONY: grade-synth
+grade-synth: $(GRADE)/synth/xre.v
+
+# ------------------------------------------------------------------------------
+# Layout, final layout and views
+# ------------------------------------------------------------------------------
+
+$(eval $(call layout_flow,$(GRADE),$(GRADE)/synth/xre.v,$(GRADE_SDC),$(GRADE_SETTINGS)))
+$(eval $(call final_layout,$(GRADE),$(GRADE)/eco,$(GRADE_SDC)))
+
+.PHONY: $(addprefix grade-,$(LAYOUT_STAGES)) grade-final grade-views grade-image grade
+$(foreach stage,$(LAYOUT_STAGES),$(eval grade-$(stage): $(GRADE)/$(stage)/xre.def))
+
+grade-final: $(GRADE)/final/xre.gds $(GRADE)/synth/xre.v
+
+grade-views: $(GRADE)/views/xre_slow.lib $(GRADE)/views/xre_fast.lib $(GRADE)/views/xre.lef
+	cp $(GRADE)/final/xre.gds $(GRADE)/views/xre.gds
+	ls $(GRADE)/views
+
+grade-image: $(GRADE)/final/xre_routed.png
+
+grade: grade-final grade-views grade-image
