@@ -544,3 +544,288 @@ timer's own power recovery gave nothing back while it kept the setup
 margin, and without a margin it gave back 17 um2 for a setup slack of
 11.7 ps, so it is not used.
 
+
+14 Speed Grade at 1.3 GHz
+-------------------------
+
+Release 2.0 is a second speed grade of the block. It implements the
+release 1.2 function (the RTL with the sweep-stop patch applied to a copy)
+again from synthesis to GDS, with ``clk`` at 769 ps (1.3 GHz) in ``func``
+at SS. Outline, macro row, grid, pins, pin order and manufacturability
+rules are those of sections 1 to 11, so the abstract equals that of
+release 1.0. The port budgets stay in ps (section 5), so every port path
+loses the whole 140 ps inside the block. The goals are given in the
+following table, with the figures of the release 1.2 sign-off.
+
+===========================  =========================  ================
+Goal                         1.3 GHz grade              Release 1.2
+===========================  =========================  ================
+Setup slack, ``func``, SS    at least +10 ps (aim +25)  +111.6 ps
+Hold slack at FF             at least +20 ps            +21.0 ps
+Cell area                    at most 7,800 um2          7,373 um2
+Power on the workload        at most 80 mW              65.4 mW
+SLVT share of cells          at most 35%                1.9%
+Insertion delay, skew        at most 350 ps, 80 ps      237.6, 53.8 ps
+Static IR drop per rail      at most 2%                 1.34%
+Hold buffers                 at most 3,500              1,442
+===========================  =========================  ================
+
+14.1 Setup by Path Class
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the release 1.2 layout only the period changes, so every path loses
+exactly 140 ps. The make-up in ``runs/paths/setup_margin.txt`` adds up to
+the slack (909 - 35.1 - 455.0 - 2.0 - 251.0 - 27.3 - 27.0 = +111.6 ps on
+the port path). The data part of the derate cost, 5/105 of the cell and
+wire delay (12.0 of 33.5 ps there), falls with faster cells and is part
+of the trial gains. The classes are given in the following table, with
+projections that are estimates.
+
+==========  ====================================  ======  ======  ==========  ==========
+Class       Worst path                            909 ps  769 ps  Cells, ps   Projected
+                                                                  (levels)
+==========  ====================================  ======  ======  ==========  ==========
+ports       ``hrq_valid`` to ``ready_q``          +111.6  -28.4   251.0 (6)   +85
+ports       ``eg_ready`` to ``eg_data_q``         +117.5  -22.5   288.5 (8)   +26 to +45
+other       ``cfg_watchdog`` to ``expired``       +127.9  -12.1   640.3 (13)  over +25
+CRC         ``in_row`` to ``crc_q``               +132.9  -7.1    629.2 (13)  +69
+crossbar    ``select_q`` to ``input_row``         +171.4  +31.4   525.2 (7)   +31
+SRAM write  ``result_valid`` to ``wd_in``         +179.6  +39.6   451.5 (6)   +40
+gather      ``drain_valid_q`` to ``group_data``   +222.6  +82.6   483.5 (6)   +83
+==========  ====================================  ======  ======  ==========  ==========
+
+In sign-off's timing of release 1.2, 87 endpoints fail at 769 ps and 256
+lie below the aim: 59 behind ``hrq_valid``, 136 behind ``eg_ready``, 25
+behind ``cmd_ready``, 22 CRC state bits, 9 other and 5 ingress ends. The
+``other`` path is 12 RVT cells of 13. The timer trial of SLVT on them
+gains 220.2 ps, and LVT alone about 150 ps. The CRC trial gains 76.6 ps
+from SLVT on 10 cells. Crossbar, SRAM write and gather meet the aim
+unchanged.
+
+The shared constraints set the scan budget to 0.3 of the period, 230.7 ps
+at 769 ps, below the 0.27 ns that the sign-off configuration asks in
+``func`` (design review, G2). Each mode's constraints therefore set it in
+ps, 272.7 ps in both ``func`` files, and the scan class keeps +120.5 ps.
+
+14.2 Port Paths
+~~~~~~~~~~~~~~~
+
+The port logic stays beside its pins (section 4), where the port wires
+are 2.0 ps (``hrq_valid``) and 4.8 ps (``eg_ready``), so the floorplan
+does not change. Of the launch-capture offset of 35.1 ps on
+``hrq_valid``, about 21.5 ps are the 5% derates on two whole clock paths,
+which share no common part on a port path, and the rest is the earlier
+clock of ``ready_q`` against the reference register.
+
+The ends behind ``eg_ready`` and ``cmd_ready``, and the 48 ``skid_entry``
+enables behind ``hrq_valid``, are mostly enable fan-outs. The
+``eg_ready`` trunk carries 86.4 ps of hold delay at SS (its port buffer,
+resized to HB1xp67, and ``hold9088``) for a few short branches
+(``u_egress.count``, ``eg_valid_q``, ``last_sent``). A trial with SLVT
+buffers on the trunk gains 48.2 ps on the enables (+25.7 ps at 769 ps)
+and leaves the short branches at +16.5 ps of hold. Hold repair keeps its
+stage's setup margin (section 13), so at 769 ps the trunk takes no more
+delay than leaves the enables at that margin, and the branches are padded
+for the rest. The tree's RVT end cells (117 ps) go LVT or SLVT.
+
+The other ends behind ``hrq_valid`` are counts and the ready flag. Their
+setup at SS and their hold at FF run through the same cells: two FAx1 of
+the skid count's adder, two gates and ``hold9633`` (34.3 ps at SS) on
+``ready_q``. The falling sum of FAx1 takes 106.8 ps at SS, while the
+rising edge that sets hold takes 16.1 ps at FF, so the cone's SS-to-FF
+ratio is 3.9 against 2.56 for the hold buffers. In timer trials on the
+routed release 1.2 database, SLVT on the two FAx1 gains 19.5 ps of setup
+and costs 8.8 ps of hold at FF. SLVT on all four logic cells gains 26.3
+ps, which leaves -2.1 ps at 769 ps with hold at +19.9 ps (estimates).
+
+Threshold voltage stops at the hold floor short of the goal, and sizing
+loses 11.8 ps (``runs/paths/setup_margin.txt``), so these ends are closed
+by structure. ``push`` must select between two next values of ``ready_q``
+and of the counts, computed from the registered state, so that
+``hrq_valid`` passes only the port buffer, the AND with ``ready_q`` and a
+select, about 80 ps at SS in LVT. Hold then takes about 20 ps of padding
+at FF (55 ps at SS), and the path projects to +85 ps. The counts behind
+``eg_ready`` (``u_egress.count``, ``credit_q``) take the same form.
+Synthesis restructures only a cone that it sees late, so before the clock
+tree the grade's ``func`` constraints add the 35 ps offset to every
+``clk`` port delay. The cone is checked at the grade's first clock tree
+stage.
+
+The port registers keep the arrival that the tree gives them, within two
+bounds (design review, G4). Sign-off's clocks check holds every port
+register within 5% of the period of the mean arrival at every corner,
+38.5 ps at 769 ps (7.6 ps used in release 1.2). Hold on the inputs of
+``ready_q``, +30.6 ps at FF against the +20 ps goal, leaves about 10 ps
+at FF (17 ps at SS), and none once the cone is at its hold floor. A later
+clock thus gains far less than the 80 ps skew limit suggests, and none of
+the derate part, so the port class is closed by its cones.
+
+14.3 CRC and Crossbar at 769 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delays of the kit's cells at SS (NLDM tables at 30 ps input slew and
+2 fF load, mean of rise and fall, no derate) are given in the following
+table. SLVT is about 0.8 times LVT, and LVT 0.75 times RVT.
+
+=========  ========  ========  ========
+Cell       RVT       LVT       SLVT
+=========  ========  ========  ========
+INVx1      25.3 ps   19.9 ps   16.4 ps
+INVx2      17.9 ps   13.6 ps   10.8 ps
+NAND2x1    27.0 ps   20.9 ps   17.0 ps
+XOR2x1     35.3 ps   26.6 ps   21.4 ps
+XOR2x2     49.1 ps   36.8 ps   29.7 ps
+=========  ========  ========  ========
+
+The CRC update has 769 - 27 - 29.9 (setup) - 76.0 (clock to output) - 5.0
+(wire) - 9.0 (offset less the common-path credit) = 622 ps for cells, 597
+ps at the aim. Its 7 XOR2 levels take 157 ps in SLVT x1 with the derate.
+The other 6 levels of the 1.1 path are the fan-out buffers of ``in_row``
+and the set and enable logic of ``crc_q``. The 13 levels averaged 48.4 ps
+(4 RVT, 6 LVT, 3 SLVT), or 46.1 ps in LVT terms, so the cone takes about
+600 ps in LVT, at the aim, and about 480 ps in SLVT. The worst CRC bits
+are therefore mapped SLVT.
+
+The crossbar path has 769 - 27 - 21.4 - 93.1 - 53.5 (wire) - 17.5 = 557 ps
+for cells and uses 525.2 ps in 7 RVT levels, each driving part of the 200
+um span. It meets the aim in RVT, and LVT on the same cells, about 130 ps,
+stays in reserve.
+
+14.4 Threshold Voltage
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps logic with LVT, RVT and SLVT cells, flops stay LVT and
+scan flops RVT (section 13). SLVT goes to the port cones and the worst
+CRC bits, LVT to the ``other`` cones. In 1.1, SLVT on every path within
+50 ps of the worst (the ends below +21.6 ps at 769 ps) swapped 782 cells
+and took the share from 1.9% to 3.7% (``runs/paths/setup_margin.txt``).
+Synthesis at 769 ps maps more cones with fast cells from the start, so
+the share is estimated at 6% (2,600 of about 44,000 cells). In sign-off's power analysis an SLVT cell
+leaks 25.4 nW at TT against 0.14 nW for RVT, so this costs 0.05 mW and
+the 35% limit would cost 0.39 mW. Hold, not leakage, bounds the share.
+
+14.5 Repair Margins
+~~~~~~~~~~~~~~~~~~~
+
+The aim of +25 ps is the goal plus 15 ps, about the 99th percentile of the
+global-route estimate's optimism on near-critical ends (+8.1 ps over all
+classes, +16.2 ps at the SRAM inputs, ``runs/paths/margins.txt``), so an
+end that the ECO cannot reach still meets the goal. The margins are
+derived as in section 13, from the median errors of the 1.1 netlist on
+ends within 300 ps at sign-off, and are given in the following table.
+
+==============  ==========================  ========  ========  ======
+Stage           Estimate against sign-off   Setup     Setup     Hold
+                (median)                    aim       margin    margin
+==============  ==========================  ========  ========  ======
+Placement       Ideal clocks                n/a       10 ps     n/a
+Clock tree      Setup 6.8 ps pessimistic,   +25 ps    18 ps     21 ps
+                hold 0.6 ps optimistic
+Global routing  Setup 16.6 ps pessimistic,  +25 ps    8 ps      21 ps
+                hold 0.9 ps optimistic
+ECO             Equal, plus the reroute     +25 ps    27 ps     21 ps
+==============  ==========================  ========  ========  ======
+
+Placement times with ideal clocks. A port path then gains its whole
+launch-capture offset, and a register path the offset less its
+common-path credit: 35.1 ps on the ports, 13.6 ps on ``other`` and 9.0 ps
+on the CRC in release 1.2. At 769 ps these classes read +6.7, +1.5 and
++1.9 ps at placement against -28.4, -12.1 and -7.1 ps routed (design
+review, G3). Placement slack is therefore no measure of the grade. The
+gate of section 7 (-38.5 ps at 769 ps) and every trial are judged after
+the clock tree or at global routing, with the propagated clock, and a
+figure taken at placement adds each class's offset as a margin.
+
+14.6 Clock Tree and Hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree of section 8 does not depend on the period and is built as in
+1.1, where it gave 237.6 ps of insertion delay and 53.8 ps of derated skew
+at SS against 350 and 80 ps. Its mean arrival is 216.0 ps at SS and 131.4
+ps at FF (ratio 1.64), and it is kept no deeper, because the derate part
+of the port offset grows with it.
+
+Faster cells shorten min paths at FF as well. The hold buffers of release
+1.2 and those expected in the grade are given in the following table.
+
+===================  ======  ==============  =================================
+Class                1.2     Grade (est.)    Cause in the grade
+===================  ======  ==============  =================================
+SRAM input pins      708     about 700       50 ps SRAM hold, same tree
+Scan paths (SI)      294     about 200       Chain 8 without its 96
+Port inputs          399     400 to 500      Faster port cones, branch padding
+Other                41      50 to 150       SLVT on ``other`` and CRC cones
+Total                1,442   1,350 to 1,550  Limit 3,500
+===================  ======  ==============  =================================
+
+Chain 8 (98 ``pclk`` flops) took 96 buffers because setup repair made the
+APB registers LVT SDFHx4 in a 200 MHz domain. The layout leaves
+``scan_en`` free in ``func``, so that its tree is repaired for slew and
+the SI paths for hold, and its paths into the ``pclk`` SE pins then fall
+under the one-period crossing bound after the 272.7 ps scan budget. At
+the clock tree stage of release 1.2 they read +115.1 ps through 13 SLVT
+cells (``cts_setup_slow.rpt``), which is -25 ps at 769 ps. ``scan_en`` is
+held at 0 in ``func`` and timed at 10 ns in ``shift``, so the grade's
+layout constraints exclude setup from ``scan_en`` in ``func``, with that
+reason, and the APB registers stay RVT SDFHx1.
+
+14.7 Power and IR Drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The workload takes the same cycles at either clock, so the activity per
+cycle does not change and dynamic power scales by 909 / 769 = 1.182. The
+scaled breakdown of the release 1.2 sign-off is given in the following
+table. As in sign-off, the SRAMs add the limits to their Liberty power.
+
+======================  ===========  =====================  ===========
+Part                    Release 1.2  Rule                   1.3 GHz
+                                                            (estimate)
+======================  ===========  =====================  ===========
+Cells, dynamic          25.10 mW     x 1.182                29.67 mW
+Cells, leakage          0.03 mW      SLVT at 6%             0.08 mW
+SRAMs, Liberty dynamic  19.84 mW     x 1.182                23.45 mW
+SRAMs, Liberty leakage  1.42 mW      unchanged              1.42 mW
+SRAMs, limits           19.00 mW     8 x 2.4 + 3 x 1.2 mW   22.80 mW
+Total                   65.39 mW                            77.42 mW
+======================  ===========  =====================  ===========
+
+The estimate is 2.6 mW under the goal, 8.7% of the cells' dynamic power.
+The growth that the area goal allows (+5.8%) would give 79.1 mW.
+
+The grid and its 36 feed points per net are those of section 9, so the
+static drop scales with the block's current, 1.184 times that of release
+1.2 (run 27). VDD goes from 1.31% (9.15 mV, at the remap table) to about
+1.55% (10.8 mV), and VSS from 1.34% (9.36 mV, at a leaf clock buffer in
+the south band) to about 1.58% (11.1 mV). With 5.8% more cell area the
+drops are 1.58% and 1.62%, still 0.4 points under the 2% limit.
+
+14.8 Build and Sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade builds under ``build/grade_1300`` with the block's stage
+scripts, which read ``flow/grade_1300.tcl`` after ``flow/settings.tcl``
+for the margins of section 14.5. Its ``constraints/func_1300.sdc`` sets
+769 ps and sources ``constraints/xre.sdc``, its ``design.json`` gives
+``clk`` at 0.769 ns, and its sign-off configuration is
+``signoff/xre_1300.toml``. It has its own timing models
+(``views/xre_1300_slow.lib``, ``views/xre_1300_fast.lib``) and shares the
+abstract ``views/xre.lef``.
+
+The ``[[mode]]`` entries stood in the block file that every configuration
+includes, with ``func`` at 909 ps. An included entry cannot be overridden,
+so the grade would have been timed at 909 ps (design review, G1). The
+modes therefore stand in each configuration, the grade's ``func`` mode
+reads its own constraints, and the flow's constraint checks take the
+grade's SDC. The results of 1.1 and 1.2 do not change.
+
+The grade's bench and gate-level runs take ``clk`` from its
+``design.json``, so the 6.5 to 1 clock ratio is simulated and the
+workload's activity is that of the grade (design review, G6). At 769 ps,
+24 ``clk`` cycles are 18.5 ns, short of 4 ``pclk`` cycles (20 ns), so
+``rst_n`` must stay low for 27 cycles (20.8 ns), and the specification
+must give that length for 1.3 GHz (section 3.2).
+
+A release run passes only with nothing open. While the grade has a row in
+``signoff/pending``, the release run covers ``xre`` and ``xre_sweep_stop``
+at ``--release``, and the grade's own run ends in SIGNOFF OPEN with only
+its listed rows open, as the README states (design review, G5).

@@ -10,15 +10,15 @@
 # ------------------------------------------------------------------------------
 
 # Aimed at 25 ps of sign-off setup slack (goal 10 ps plus the estimate
-# spread), with placement estimates 8 ps pessimistic.
-set cts_setup_margin    17
+# spread), with placement estimates 6.8 ps pessimistic on the 1.1 netlist.
+set cts_setup_margin    18
 
 # ------------------------------------------------------------------------------
 # Global route repair
 # ------------------------------------------------------------------------------
 
-# Global-route estimates read 16 ps pessimistic.
-set route_setup_margin  9
+# Global-route estimates read 16.6 ps pessimistic.
+set route_setup_margin  8
 
 # ------------------------------------------------------------------------------
 # Routed ECO
