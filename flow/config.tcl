@@ -73,3 +73,16 @@ if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
     source $::env(FLOW_GRADE)
 }
 
+
+# ------------------------------------------------------------------------------
+# Scan enable in the layout
+# ------------------------------------------------------------------------------
+
+# The layout leaves scan_en free, so that its buffer tree is repaired for
+# slew and the shift paths for hold; the modes hold it by case analysis.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    if {!$::scan_enable_setup} {
+        set_false_path -setup -from [get_ports scan_en]
+    }
+}

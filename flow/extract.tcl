@@ -24,7 +24,7 @@ write_spef $::env(FLOW_OUT).spef
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 foreach corner $corners {
     read_spef -corner $corner $::env(FLOW_OUT).spef
 }

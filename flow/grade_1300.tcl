@@ -6,6 +6,16 @@
 # period comes from the grade's own constraints.
 
 # ------------------------------------------------------------------------------
+# Constraints in the layout
+# ------------------------------------------------------------------------------
+
+# In func, setup from the free scan_en reaches the pclk flops' SE pins under
+# the one-period crossing bound, after its 272.7 ps budget, and setup repair
+# sized chain 8 up for it. scan_en is held at 0 in func, and shift times the
+# same paths at 10 ns, so the layout drops its func setup paths.
+set scan_enable_setup   0
+
+# ------------------------------------------------------------------------------
 # Clock tree repair
 # ------------------------------------------------------------------------------
 

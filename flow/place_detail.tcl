@@ -7,9 +7,7 @@ source flow/padding.tcl
 
 read_db $::env(FLOW_IN).odb
 read_sdc $::env(FLOW_SDC)
-# The layout leaves scan_en free, so that its buffer tree is repaired for
-# slew and the shift paths for hold; the modes hold it by case analysis.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
