@@ -246,28 +246,30 @@ ci-flow: $(FLOW)/place_global/xre.def
 # Equivalence of the last netlist of ci-flow against the RTL
 # ------------------------------------------------------------------------------
 
-EQUIVALENCE_DIR := $(realpath build)/flow/equivalence
 SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
     $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_256x32 fakeram_256x64, \
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 comma := ,
 
-.PHONY: equivalence
-equivalence: $(FLOW)/place_global/xre.def
-	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/golden $(EQUIVALENCE_DIR)/netlist
-	$(RUN) $(SYNTHESIS) ref --top xre $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	    --remove-port scan_out -o $(EQUIVALENCE_DIR)/golden/xre.v \
-	    --findings $(EQUIVALENCE_DIR)/golden/findings.txt $(RTL) > $(FLOW)/logs/eqcheck_ref.log 2>&1
-	python3 tools/eqcheck_netlist.py $(FLOW)/place_global/xre.v $(EQUIVALENCE_DIR)/netlist/xre.v scan_out
-	cp -r $(FLOW)/synth/stages $(EQUIVALENCE_DIR)/stages
+# $(1) build folder, $(2) target, $(3) RTL files. The tool refuses a path
+# through a link, so the job's folder is named by its real path.
+define equivalence_job
+$(2): job := $(realpath build)/$(patsubst build/%,%,$(1))/equivalence
+$(2): $(1)/place_global/xre.def
+	rm -rf $$(job) && mkdir -p $$(job)/golden $$(job)/netlist
+	$$(RUN) $$(SYNTHESIS) ref --top xre $$(foreach lib,$$(SLOW_LIBS) $$(MACRO_LIBS),--lib $$(lib)) \
+	    --remove-port scan_out -o $$(job)/golden/xre.v \
+	    --findings $$(job)/golden/findings.txt $(3) > $(1)/logs/eqcheck_ref.log 2>&1
+	python3 tools/eqcheck_netlist.py $(1)/place_global/xre.v $$(job)/netlist/xre.v scan_out
+	cp -r $(1)/synth/stages $$(job)/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['golden/xre.v', 'golden/xre.v.boxes']" \
 	    "  - ['netlist/xre.v', 'golden/xre.v.boxes']" \
 	    "verilog_design1_top: 'xre'" \
 	    "verilog_design2_top: 'xre'" \
-	    "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SLOW_LIBS) $(MACRO_LIBS)))]" \
+	    "liberty_files: [$$(subst $$(eval) ,$$(comma) ,$$(strip $$(SLOW_LIBS) $$(MACRO_LIBS)))]" \
 	    "mode: replace" \
 	    "golden_x: free" \
 	    "coarse_cells: true" \
@@ -276,13 +278,17 @@ equivalence: $(FLOW)/place_global/xre.def
 	    "constants: {scan_en: 0}" \
 	    "ignored_cells: [TAPCELL_ASAP7_75t_L]" \
 	    "hints: ['stages']" \
-	    "threads: $(FLOW_THREADS)" \
+	    "threads: $$(FLOW_THREADS)" \
 	    "budget_wall_s: 3600" \
 	    "report_json: report.json" \
-	    > $(EQUIVALENCE_DIR)/job.yaml
-	cd $(EQUIVALENCE_DIR) && $(RUN) $(EQUIVALENCE) --config job.yaml > $(realpath build)/flow/logs/eqcheck.log 2>&1 \
-	    || (tail -30 $(realpath build)/flow/logs/eqcheck.log; exit 1)
-	tail -5 $(FLOW)/logs/eqcheck.log
+	    > $$(job)/job.yaml
+	cd $$(job) && $$(RUN) $$(EQUIVALENCE) --config job.yaml > $$(job)/../logs/eqcheck.log 2>&1 \
+	    || (tail -30 $(1)/logs/eqcheck.log; exit 1)
+	tail -5 $(1)/logs/eqcheck.log
+endef
+
+.PHONY: equivalence
+$(eval $(call equivalence_job,$(FLOW),equivalence,$(RTL)))
 
 # ------------------------------------------------------------------------------
 # Early sign-off on the placed layout

@@ -74,3 +74,22 @@ grade-views: $(GRADE)/views/xre_slow.lib $(GRADE)/views/xre_fast.lib $(GRADE)/vi
 grade-image: $(GRADE)/final/xre_routed.png
 
 grade: grade-final grade-views grade-image
+
+# ------------------------------------------------------------------------------
+# Continuous integration of the grade: flow through global placement, its
+# checks at the grade's constraints, early sign-off and equivalence
+# ------------------------------------------------------------------------------
+
+.PHONY: grade-ci-flow grade-signoff-early grade-equivalence
+grade-ci-flow: $(GRADE)/place_global/xre.def
+	$(call run_check,grade_ci_floorplan,,scripts/check_floorplan.tcl,CHECK_DEF=$(GRADE)/place_global/xre.def)
+	$(call run_check,grade_ci_func,,scripts/check_constraints.tcl,CHECK_DB=$(GRADE)/place_global/xre.odb CHECK_SDC=$(GRADE_SDC))
+	$(call run_check,grade_ci_shift,,scripts/check_constraints.tcl,CHECK_DB=$(GRADE)/place_global/xre.odb CHECK_SDC=constraints/shift.sdc)
+
+grade-signoff-early: $(GRADE)/place_detail/xre.def $(GRADE_SRC)/design.json
+	@mkdir -p $(GRADE)/logs
+	signoff run signoff/xre_1300.toml --early $< > $(GRADE)/logs/signoff_early.log 2>&1 \
+	    || (tail -40 $(GRADE)/logs/signoff_early.log; exit 1)
+	tail -3 $(GRADE)/logs/signoff_early.log
+
+$(eval $(call equivalence_job,$(GRADE),grade-equivalence,$(GRADE_RTL)))
