@@ -180,8 +180,13 @@ correct and a checker must accept each.
    * - ``CTRL.START`` after a stopped sweep has ended
      - A new sweep begins at ``SWEEP_FIRST``, which may have been written
        after the end.
-   * - A ``clk`` reset while a stopped sweep drains
-     - As any ``clk`` reset (spec section 3.3).
+   * - A ``clk`` reset while a stopped sweep drains (release 1.2)
+     - The sweep ends with the reset and ``SWEEP_DONE`` is not set.
+       Stripes not yet drained give no record, and ``SWEEP_BUSY`` reads 0
+       once the ``clk`` domain is initialized again (spec section 3.3).
+   * - A ``clk`` reset less than 16 ``clk`` cycles and 3 ``pclk``
+       periods after a sweep has ended, stopped or not
+     - The order is free. ``SWEEP_DONE`` may or may not be set.
    * - ``SWEEP_FIRST`` greater than ``SWEEP_LAST`` at ``START``
      - The sweep has no stripe. It ends at once and sets ``SWEEP_DONE``.
    * - ``CTRL.ENABLE`` cleared while stripes are in progress

@@ -189,7 +189,7 @@ and stop_limits. The twelve runs of release 1.1 keep their checks.
      reg_write(REG_CTRL, 32'h3);
    endtask
  
-@@ -2705,6 +2718,992 @@
+@@ -2705,6 +2718,1000 @@
    endtask
  
    // ==============================================================
@@ -601,7 +601,13 @@ and stop_limits. The twelve runs of release 1.1 keep their checks.
 +    case_begin("clk_reset_in_stopped_drain");
 +    first = 24'h001800;
 +    configure(13, 4, 0, WATCHDOG_RESET, 32'h00D0_0000);
++
++    // An empty sweep first leaves the SWEEP_DONE toggle of the crossing at
++    // 1, so the reset also clears a toggle that pclk must not take as an event.
++    start_sweep(first + 1, first);
++    watch_sweep_end(4 * STOP_POLL);
 +    clear_irq();
++
 +    start_sweep(first, first + 9);
 +    wait_sweep_stripes(5);
 +    clk_cycles(1000);
@@ -617,6 +623,8 @@ and stop_limits. The twelve runs of release 1.1 keep their checks.
 +    reg_read(REG_IRQ_STATUS, value);
 +    if (!value[IRQ_CLK_RESET] || !value[IRQ_INIT_DONE])
 +      fail($sformatf("IRQ_STATUS %02h after a clk reset, CLK_RESET and INIT_DONE expected", value));
++    if (value[IRQ_SWEEP_DONE] != irq_sweep_due)
++      fail($sformatf("IRQ_STATUS.SWEEP_DONE is %0d after a clk reset ended the stopped sweep", value[IRQ_SWEEP_DONE]));
 +    clear_irq();
 +    reg_expect(REG_CTRL, 32'h0, "CTRL after the reset");
 +    reg_expect(REG_STATUS, 32'h2, "STATUS after the reset");
@@ -1182,7 +1190,7 @@ and stop_limits. The twelve runs of release 1.1 keep their checks.
    // Run
    // ==============================================================
  
-@@ -2737,7 +3736,9 @@
+@@ -2737,7 +3744,9 @@
      if (!$value$plusargs("period_ns=%f", period_shown))
        period_shown = 0.909;
      $display("RUN test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_shown);
@@ -1193,7 +1201,7 @@ and stop_limits. The twelve runs of release 1.1 keep their checks.
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
-@@ -2840,5 +3841,53 @@
+@@ -2840,5 +3849,53 @@
        finish_run();
      end
    end
