@@ -8,6 +8,7 @@
 
 SIM_BUILD        ?= build/tb
 SIM_JOBS         ?= 4
+SIM_CPUS         ?=
 SIM_PERIOD_NS    ?= 0.909
 SIM_RANDOM_SEEDS ?= 11 23 47
 SIM_XCHECK_RUN   ?= reset_pclk
@@ -18,8 +19,13 @@ SIM_RUNS := workload four_first four_last collide host backpressure errors remap
 
 # Runs of the sweep-stop bench, which only the ECO's patched copy holds
 SIM_STOP_RUNS := stop_cases stop_reset stop_epoch_first stop_epoch_inflight stop_bounds stop_limits
-SIM_STOP_ROOT := build/sweep_stop/src
-SIM_STOP_GATES ?= build/sweep_stop/final/xre.v
+SIM_STOP_ROOT   := build/sweep_stop/src
+SIM_STOP_BUILD  ?= build/sweep_stop/tb
+SIM_STOP_GATES  ?= build/sweep_stop/final/xre.v
+SIM_STOP_STARTS ?= 2 11 23
+
+# Builds and runs keep to the CPUs listed, when a list is given
+SIM_RUN := $(if $(SIM_CPUS),taskset -c $(SIM_CPUS))
 
 # Source root of the RTL, bench and model, the project itself unless a
 # patched copy is named. Files of its design.json are taken relative to it,
@@ -52,7 +58,7 @@ mkdir -p $(SIM_LOGS)
 status=0; start=$$(date +%s); \
 for run in $(SIM_RUNS); do \
   begin=$$(date +%s.%N); \
-  $(1) +test=$$run +period_ns=$(SIM_PERIOD_NS) $(3) > $(SIM_LOGS)/$(2)-$$run.log 2>&1; \
+  $(SIM_RUN) $(1) +test=$$run +period_ns=$(SIM_PERIOD_NS) $(3) > $(SIM_LOGS)/$(2)-$$run.log 2>&1; \
   took=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
   if grep -v '^- ' $(SIM_LOGS)/$(2)-$$run.log | tail -n 1 | grep -qx 'BENCH PASS'; \
   then printf 'PASS %-20s %6.1f s\n' $$run $$took; else printf 'FAIL %-20s %6.1f s\n' $$run $$took; status=1; fi; \
@@ -75,7 +81,7 @@ sim-build: $(SIM_VERILATOR)
 
 $(SIM_VERILATOR): $(SIM_FILES) $(call sim_at,design.json)
 	mkdir -p $(SIM_BUILD)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	$(SIM_RUN) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module xre_tb -Mdir $(SIM_BUILD)/verilator -j $(SIM_JOBS) \
 	  $(SIM_FILES) > $(SIM_BUILD)/verilator/build.log 2>&1 \
 	  || { tail -n 40 $(SIM_BUILD)/verilator/build.log; exit 1; }
@@ -171,7 +177,7 @@ $(SIM_GATE_BUILD)/cells.v: $(SIM_CELL_FILES) $(SIM_GATE_BUILD)/netlist.v
 
 $(SIM_GATE_BIN): $(SIM_GATE_BUILD)/cells.v $(SIM_GATE_MODELS) $(SIM_BENCH)
 	mkdir -p $(SIM_GATE_BUILD)/verilator
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	$(SIM_RUN) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
 	  --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
 	  --top-module xre_tb -Mdir $(SIM_GATE_BUILD)/verilator -j $(SIM_JOBS) \
@@ -179,8 +185,15 @@ $(SIM_GATE_BIN): $(SIM_GATE_BUILD)/cells.v $(SIM_GATE_MODELS) $(SIM_BENCH)
 	  > $(SIM_GATE_BUILD)/verilator/build.log 2>&1 \
 	  || { tail -n 40 $(SIM_GATE_BUILD)/verilator/build.log; exit 1; }
 
-sim-gates: $(SIM_GATE_BIN)
-	$(call sim_run_list,$(SIM_GATE_BIN),gates-start$(SIM_GATE_STARTS),+verilator+rand+reset+2 +verilator+seed+$(SIM_GATE_STARTS))
+# One list of runs for each random start, with its own logs
+SIM_GATE_START_RUNS := $(addprefix sim-gates-start,$(SIM_GATE_STARTS))
+
+.PHONY: $(SIM_GATE_START_RUNS)
+$(SIM_GATE_START_RUNS): sim-gates-start%: $(SIM_GATE_BIN)
+	@echo "random start $*"
+	$(call sim_run_list,$(SIM_GATE_BIN),gates-start$*,+verilator+rand+reset+2 +verilator+seed+$*)
+
+sim-gates: $(SIM_GATE_START_RUNS)
 
 # ================================================================
 # Sweep-stop ECO, the patched copy's RTL and the ECO netlist
@@ -188,12 +201,14 @@ sim-gates: $(SIM_GATE_BIN)
 
 # Every run of the 1.1 bench and the stop runs, on a build of their own
 sim-stop: $(SIM_STOP_ROOT)/design.json
-	$(MAKE) sim-rtl SIM_ROOT=$(SIM_STOP_ROOT) SIM_BUILD=build/sweep_stop/tb \
+	$(MAKE) sim-rtl SIM_ROOT=$(SIM_STOP_ROOT) SIM_BUILD=$(SIM_STOP_BUILD) \
 	  SIM_RUNS="$(SIM_RUNS) $(SIM_STOP_RUNS)"
 
+# Every random start runs to its end, and with -j the starts run side by
+# side, each start's lines printed together
 sim-stop-gates: $(SIM_STOP_ROOT)/design.json
-	$(MAKE) sim-gates SIM_ROOT=$(SIM_STOP_ROOT) SIM_BUILD=build/sweep_stop/tb \
-	  SIM_NETLIST=$(SIM_STOP_GATES) SIM_RUNS="$(SIM_RUNS) $(SIM_STOP_RUNS)"
+	$(MAKE) -k --output-sync=target sim-gates SIM_ROOT=$(SIM_STOP_ROOT) SIM_BUILD=$(SIM_STOP_BUILD) \
+	  SIM_NETLIST=$(SIM_STOP_GATES) SIM_GATE_STARTS="$(SIM_STOP_STARTS)" SIM_RUNS="$(SIM_RUNS) $(SIM_STOP_RUNS)"
 
 # ================================================================
 # Poppy, four states
