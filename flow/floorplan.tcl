@@ -218,7 +218,32 @@ set_io_pin_constraint -pin_names [ports_like {apb_* irq pclk presetn}] \
 
 set_io_pin_constraint -pin_names [ports_like {scan_*}] -region right:*
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# A speed grade takes every signal pin from the release abstract, so that
+# it drops into the same top level; place_pins would move them with its
+# netlist.
+if {$pin_abstract eq ""} {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+} else {
+    set abstract [open $pin_abstract]
+    set placed 0
+    set signal 0
+    foreach line [split [read $abstract] \n] {
+        if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+            set signal 1
+        } elseif {[regexp {^\s*(USE (POWER|GROUND)|OBS)} $line]} {
+            set signal 0
+        } elseif {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
+        } elseif {$signal && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+            place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+                -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -placed_status
+            incr placed
+        }
+    }
+    close $abstract
+    if {$placed != [llength [$block getBTerms]]} {
+        error "pins placed from $pin_abstract: $placed of [llength [$block getBTerms]]"
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Results
