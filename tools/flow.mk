@@ -74,7 +74,7 @@ EXTRACT_RUN = $(RUN) openroad -threads $(FLOW_THREADS) -no_init -exit flow/extra
 # $(1) build folder, $(2) synthesized netlist, $(3) constraints, $(4) settings
 # of a speed grade
 define layout_flow
-$(call layout_stage,$(1),floorplan,$(2),flow/floorplan.tcl,$(3),$(4))
+$(call layout_stage,$(1),floorplan,$(2),flow/floorplan.tcl views/reference/xre_1.0.lef,$(3),$(4))
 $(call layout_stage,$(1),power_grid,$(1)/floorplan/xre.def,flow/power_grid.tcl,$(3),$(4))
 $(call layout_stage,$(1),scan_swap,$(1)/power_grid/xre.def,flow/scan_swap.tcl flow/scan.tcl,$(3),$(4))
 $(call layout_stage,$(1),place_global,$(1)/scan_swap/xre.def,flow/place_global.tcl flow/scan.tcl flow/padding.tcl,$(3),$(4))

@@ -2,7 +2,7 @@
 # grade.mk    Build of the 1.3 GHz speed grade
 # ==============================================================================
 
-GRADE          := build/grade_1300
+GRADE          ?= build/grade_1300
 GRADE_SRC      := $(GRADE)/src
 GRADE_SDC      := constraints/func_1300.sdc
 GRADE_SETTINGS := flow/grade_1300.tcl
