@@ -97,21 +97,24 @@ The input delay is the time left to the top level to deliver an input
 after the clock edge, and the output delay is the time the top level has
 from the block's pin to its capturing register. The budgets of the
 specification, section 8.5, are given in the following table with the
-part of the period left inside the block.
+part of the period left inside the block (period - budget - setup
+uncertainty). They are the same in ps in the 1.3 GHz grade (section 11),
+which leaves 140 ps less inside the block on every ``clk`` port.
 
-=================  ========  ======  =====================================
-Interface          Budget    Clock   Left inside the block (period -
-                                     budget - setup uncertainty)
-=================  ========  ======  =====================================
-Ingress            365 ps    clk     517 ps
-Host request       455 ps    clk     427 ps
-Command            410 ps    clk     472 ps
-Egress             410 ps    clk     472 ps
-Map update         500 ps    clk     382 ps
-APB, ``irq``       2,500 ps  pclk    2,350 ps
-Scan               30% of    clk,    the rest, in ``shift`` at 10 ns
-                   period    pclk
-=================  ========  ======  =====================================
+=================  ========  ======  ============  ============================
+Interface          Budget    Clock   Left at       Left at 769 ps (release
+                                     909 ps        2.0, 1.3 GHz grade)
+=================  ========  ======  ============  ============================
+Ingress            365 ps    clk     517 ps        377 ps
+Host request       455 ps    clk     427 ps        287 ps
+Command            410 ps    clk     472 ps        332 ps
+Egress             410 ps    clk     472 ps        332 ps
+Map update         500 ps    clk     382 ps        242 ps
+APB, ``irq``       2,500 ps  pclk    2,350 ps      2,350 ps
+Scan               30% of    clk,    the rest, in  the rest, with 272.7 ps on
+                   period    pclk    ``shift`` at  ``clk`` in ``func``
+                                     10 ns
+=================  ========  ======  ============  ============================
 
 Every input is budgeted with a BUFx4 LVT driver and every output with a
 3 fF load and a 150 ps transition limit. The top level must keep its
@@ -155,11 +158,14 @@ for ``clk`` at its registers, and 62.2, 47.2 and 39.0 ps for ``pclk``), because 
 6 Resets
 ========
 
-``rst_n`` and ``presetn`` are asynchronous, active low, and must be held
-low for the minimum lengths of the specification, section 3.2 (24 ``clk``
-cycles and 4 ``pclk`` cycles for ``rst_n``, 4 ``pclk`` cycles for
-``presetn``), with both clocks running. Each reaches only its reset
-synchronizers.
+``rst_n`` and ``presetn`` are asynchronous and active low. Each reaches
+only its reset synchronizers. They must be held low for the minimum lengths
+of the specification, section 3.2, with both clocks running. ``rst_n``
+must be low over at least 25 rising edges of ``clk`` and 4 rising edges of
+``pclk``, and ``presetn`` over at least 4 rising edges of ``pclk``. The
+rule is the same in both grades. A generator timed by ``clk`` alone holds
+``rst_n`` for 25 cycles at 1.1 GHz and 27 cycles at 1.3 GHz, and a low
+time of 22.73 ns or more meets both rules in both grades.
 
 7 Reserved M7 tracks
 ====================
@@ -229,3 +235,50 @@ Firmware written for release 1.1 that writes ones to the unused bits of
 ``CTRL`` must write 0 to bit 2 with ``START``, because a write with both
 bits set starts no sweep. A stopped sweep ends with ``SWEEP_DONE`` as at
 its normal end, and only the records show its last stripe.
+
+11 Speed grade at 1.3 GHz
+=========================
+
+Release 2.0 is a speed grade of the release 1.2 function, implemented
+again with ``clk`` at 769 ps (1.3 GHz) in mode ``func``. It drops into the
+same top level in place of release 1.2. Its abstract is ``views/xre.lef``,
+equal to that of release 1.0, so the outline, the signal pins and their
+order, the supply straps and the openings on the reserved M7 tracks are
+those of sections 1, 3 and 7.
+
+The grade has its own timing models, given in the following table.
+``make grade`` writes them from the grade's routed layout as the models
+of section 2 are written, one corner in each session, as ``xre_slow.lib``
+and ``xre_fast.lib`` under ``build/grade_1300/views/``. They are kept under
+``views/`` with the names of the table, and the grade's sign-off holds
+those copies equal to the rebuilt ones. The notes of section 2 on derates
+and on the arcs of the reset and constant ports apply to them. The models
+of release 1.2 must not be used for the grade.
+
+========================= ==================================================
+View                      Contents
+========================= ==================================================
+``xre_1300_slow.lib``     Timing model at SS, 0.63 V, 100 C, mode ``func``,
+                          ``clk`` at 769 ps
+``xre_1300_fast.lib``     Timing model at FF, mode ``func``
+========================= ==================================================
+
+The port budgets are unchanged in ps (section 4), and the APB side keeps
+``pclk`` at 5 ns. The reset rule of section 6 and the firmware contract of
+section 10 are unchanged.
+
+The grade's clock tree is built as that of release 1.2 and has the same
+limits (350 ps at every flop and SRAM clock pin, 80 ps of skew), but its
+arrivals are those of its own layout, so the figures of section 5 do not
+apply to it. The top's clock tree must allow for the grade's clock latency
+as the grade's models give it, in their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` and ``pclk``. A latency annotated
+by hand must be the grade's own mean arrival at each corner, because the
+port budgets count from it.
+
+The supply pins, the feed points and the sharing of the 2% IR-drop limit
+between block and top are as in section 8. The SRAM power is assumed at
+2.4 mW for each accumulator SRAM and 1.2 mW for each other SRAM, the
+figures of section 8 scaled to 1.3 GHz and rounded up. The block's own
+drop, and so the part of the limit left to the top, is that of the
+grade's sign-off build, not the figures of section 8.

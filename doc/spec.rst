@@ -80,7 +80,7 @@ nothing. A ``START`` after the sweep has ended begins a new sweep at
 ``SWEEP_FIRST``. Firmware that resumes a stopped sweep later writes
 ``SWEEP_FIRST`` (section 7.2) and then ``START``. Only the records show
 which stripes a stopped sweep rebuilt (the highest stripe with the host bit
-at 0).
+at 0). A ``clk`` reset ends a stopped sweep as any busy sweep (section 3.3).
 
 2.3 One stripe
 --------------
@@ -103,14 +103,18 @@ then free, or starts its next stripe at once if one was already commanded.
 --------------------
 
 The clocks are given in the following table. ``clk`` and ``pclk`` are
-asynchronous to each other.
+asynchronous to each other. Release 2.0 is a speed grade of the same
+function with ``clk`` at 1.3 GHz in mode ``func``. Its figures are marked
+"release 2.0, 1.3 GHz grade" where they differ.
 
-====== ====== ==================== ================ ==========================
-Clock  Port   Mode ``func``        Mode ``shift``   Uncertainty (setup/hold)
-====== ====== ==================== ================ ==========================
-clk    clk    909 ps (1.1 GHz)     10 ns            27 ps / 8 ps
-pclk   pclk   5 ns (200 MHz)       10 ns            3% of period / 8 ps
-====== ====== ==================== ================ ==========================
+====== ====== ============================ ================ ==========================
+Clock  Port   Mode ``func``                Mode ``shift``   Uncertainty (setup/hold)
+====== ====== ============================ ================ ==========================
+clk    clk    909 ps (1.1 GHz)             10 ns            27 ps / 8 ps
+clk    clk    769 ps (1.3 GHz), release    10 ns            27 ps / 8 ps
+              2.0, 1.3 GHz grade
+pclk   pclk   5 ns (200 MHz)               10 ns            3% of period / 8 ps
+====== ====== ============================ ================ ==========================
 
 Mode ``shift`` holds ``scan_en`` at 1 and shifts nine scan chains, eight
 on ``clk`` and one on ``pclk``. Mode ``func`` holds ``scan_en`` at 0.
@@ -125,22 +129,54 @@ is reset synchronously from its domain's synchronized reset. Every ready
 and valid output is low from the assertion of its domain's reset until the
 logic behind it can take or give a transfer.
 
-The minimum lengths are given in the following table, in cycles of running
-clocks. They cover the synchronizer, one clock edge for every synchronously
-reset register, and the other domain's view of the reset through a
-two-flop synchronizer (one period for the level to be sampled and two
-edges to pass).
+The minimum length of each reset is given in the following table, as the
+rising clock edges at which it must be low, with both clocks running. The
+rule is the same in both speed grades. The last two columns are derived
+from it. They give the low time that meets the rule at any phase of the
+clocks, and in parentheses the whole cycles that a reset generator timed
+by one clock alone must count.
 
-========= =================================== =========================================
-Reset     Minimum low time                    Set by
-========= =================================== =========================================
-rst_n     24 cycles of clk and 4 of pclk      pclk must see it: 3 pclk periods (15 ns)
-presetn   4 cycles of pclk                    synchronizer, APB and interrupt registers
-========= =================================== =========================================
+========= ========================== ================= =================
+Reset     Low over at least          clk at 1.1 GHz    clk at 1.3 GHz
+                                                       (release 2.0)
+========= ========================== ================= =================
+rst_n     25 rising edges of clk     22.73 ns          20.0 ns
+          and 4 rising edges of pclk (25 clk cycles)   (27 clk cycles)
+presetn   4 rising edges of pclk     20.0 ns           20.0 ns
+                                     (4 pclk cycles)   (4 pclk cycles)
+========= ========================== ================= =================
 
-With pclk at 200 MHz, 24 clk cycles (21.8 ns) cover 4 pclk cycles. Both
-resets may be asserted and released in any order and at any time relative
-to each other.
+The ``clk`` domain needs one ``clk`` edge with its synchronized reset low,
+because every register is reset synchronously, and the synchronizer holds
+that reset for two more edges after ``rst_n`` rises. The ``pclk`` domain
+must see the ``clk`` reset through its two-flop synchronizer, so that
+``IRQ_STATUS.CLK_RESET`` is set and an event toggle that the reset clears
+is masked. That takes one ``pclk`` period for the level to be sampled and
+two edges to pass it, 3 ``pclk`` periods (15 ns). A reset that is low over
+4 rising edges of ``pclk`` lasts more than 3 periods, so the ``pclk``
+count covers it. The ``clk`` count exceeds what the ``clk`` domain needs,
+and lets a generator timed by ``clk`` at 1.1 GHz meet the rule alone,
+because 25 edges take more than 24 periods (21.8 ns), which always contain
+4 rising edges of ``pclk``. At 1.3 GHz they take only 19.2 ns, so the
+``pclk`` count can set the length.
+
+The ``pclk`` domain needs one ``pclk`` edge for its synchronizer, APB and
+interrupt registers. The ``clk`` domain sees the ``pclk`` reset through a
+two-flop synchronizer, which takes 3 ``clk`` periods (2.7 ns at 1.1 GHz,
+2.3 ns at 1.3 GHz), well inside the 4 ``pclk`` edges.
+
+A low time of 22.73 ns or more meets both rules in both grades. Both resets
+may be asserted and released in any order and at any time relative to
+each other.
+
+The testbench holds each reset at exactly this minimum. It asserts
+``rst_n`` just after a ``clk`` edge and releases it just after the first
+``clk`` edge at which both counts are reached. ``rst_n`` is then low over
+25 ``clk`` edges (22.73 ns) at 1.1 GHz, and over 25 to 27 ``clk`` edges
+(19.2 to 20.8 ns) at 1.3 GHz, depending on the phase of ``pclk``.
+``presetn`` is low over 4 ``pclk`` edges. At power-up, and where the run
+that resets both domains holds one reset across the other, a reset can be
+longer.
 
 3.3 Reset of the clk domain alone
 ---------------------------------
@@ -151,6 +187,13 @@ of the ``clk`` domain is cleared, every configuration register returns to
 its reset value and ``CTRL.ENABLE`` is cleared. After release the zero
 fill runs again (256 cycles), which clears the accumulators and the remap
 table. ``ing*_ready`` and ``hrq_ready`` rise only after it ends.
+
+A busy sweep ends with the reset, whether it was stopped by ``CTRL.STOP``
+or not and whether or not its stripes still drain. In release 1.2 such a
+sweep never sets ``IRQ_STATUS.SWEEP_DONE``, and its stripes not yet
+drained give no record. When a sweep has ended (``SWEEP_BUSY`` fell) less
+than 16 ``clk`` cycles and 3 ``pclk`` periods before ``rst_n`` asserts,
+its ``SWEEP_DONE`` may or may not be set.
 
 The ``pclk`` domain sees the reset through a synchronizer. It sets
 ``IRQ_STATUS.CLK_RESET``. Every APB access to a ``clk``-domain register or
@@ -394,8 +437,11 @@ addresses of 32-bit registers. Registers marked ``pclk`` are always
 accessible. Every access to a ``clk`` register or to the remap table
 completes with ``apb_pslverr`` while the ``pclk`` domain does not see the
 ``clk`` domain initialized (``CLK_STATE.INIT`` is 0). Such an access
-crosses to the ``clk`` domain and back, and takes five to seven ``pclk`` cycles with ``clk`` at 1.1 GHz. An access to an unmapped or unaligned address completes with
-``apb_pslverr`` and changes nothing. Bits not listed read 0 and ignore writes.
+crosses to the ``clk`` domain and back, and takes five to seven ``pclk``
+cycles with ``clk`` at 1.1 GHz, and five to six in the release 2.0,
+1.3 GHz grade. An access to an unmapped or unaligned address completes
+with ``apb_pslverr`` and changes nothing. Bits not listed read 0 and
+ignore writes.
 
 ============= ================ ====== ====== =================================================
 Address       Name             Domain Access Contents
@@ -526,6 +572,10 @@ register therefore has about 600 ps for wire and flop setup. The XOR stage
 is a 2:1 mux and one XOR2 level. The CRC update is a 128-bit XOR tree of at
 most 7 XOR2 levels. The crossbar and gather spans of about 200 um are registered at both ends.
 
+In the release 2.0, 1.3 GHz grade the period is 769 ps, so every stage has
+140 ps less and the read stage about 460 ps. The floorplan document,
+section 14.3, gives the CRC and crossbar budgets at that period.
+
 A paired 128-bit word reaches its accumulator write 6 cycles after it is
 formed, which is the limit of the requirements. The crossbar's grant is
 registered one cycle ahead of its output register, so the tag check and
@@ -539,6 +589,7 @@ place of the read data, in the same cycle.
 
 Port delays are given in the following table, for inputs and for outputs
 of each interface, counted from the mean clock arrival at the registers.
+They are the same in ps in the release 2.0, 1.3 GHz grade.
 
 ============== ============= ==============
 Interface      Input delay   Output delay
@@ -554,7 +605,8 @@ APB3 and irq   2.5 ns        2.5 ns
 Every input is registered in the first flop behind its pin and every
 output comes from a flop, except the ready inputs of the sending ports.
 ``eg_ready`` drives the load enables of the 131 egress output flops
-through a buffer tree in 909 - 410 - 27 = 472 ps. ``cmd_ready`` drives
+through a buffer tree in 909 - 410 - 27 = 472 ps, and in 769 - 410 - 27 =
+332 ps in the release 2.0, 1.3 GHz grade. ``cmd_ready`` drives
 about 42 flops, because the command register loads its data only when a
 new command arrives, and ``map_ready`` drives the valid flop alone, because
 the map queue reads a record only into an empty output register.
@@ -569,4 +621,6 @@ placement padding on each side. Every fourth M7 track across the block is
 reserved for top-level routing, and no block wire, clock or power, uses
 it. Signals route on M1 to M7, and M8 and M9 carry power. Static IR drop is
 within 2% per rail, with 2.0 mW on each 256 x 128 SRAM and 1.0 mW on each
-other SRAM. SLVT cells are at most 35% of all cells.
+other SRAM. In the release 2.0, 1.3 GHz grade the SRAM figures are scaled
+with the clock and rounded up, to 2.4 mW and 1.2 mW. SLVT cells are at
+most 35% of all cells.
