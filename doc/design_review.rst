@@ -162,7 +162,7 @@ reading. The faults are given in the following table.
        to 0, removes the start from the next ``sweep_start``, and
        ``host_first`` sees no sweep pending.
      - Proof ``make -C formal stop`` (unbounded) and its failing copy
-       ``stop-broken``. Runs Runs ``stop_epoch_first`` and
+       ``stop-broken``. Runs ``stop_epoch_first`` and
        ``stop_epoch_inflight``, which place the write on each of the
        cycles before an epoch end. The fault
        ``fault_stop_choose_registered.patch`` fails
@@ -184,7 +184,8 @@ reading. The faults are given in the following table.
      - low
      - Both configurations include one shared file with the modes,
        macros, allowances, scan, port drivers and loads, power feeds and
-       crossings. The faults are planted in the block's RTL and carried
+       crossings (the modes moved into each configuration in release
+       2.0, section 4, G1). The faults are planted in the block's RTL and carried
        into the patched copy by its build.
      - Sign-off of the ECO configuration (structure, crossings, faults).
    * - E4
@@ -290,7 +291,8 @@ reading. The faults are given in the following table.
        patched RTL, register by register. The STOP runs are also run on
        the ECO netlist. Every register query of the ECO must match once.
      - Checks ``equiv`` and ``rtl``. ``make sim-stop-gates`` (all 18
-       runs on the ECO netlist).
+       runs on the ECO netlist, from three random starts since release
+       2.0).
    * - R10
      - A gate that takes all loads of a register output can enter a scan
        chain.
@@ -311,3 +313,164 @@ reading. The faults are given in the following table.
      - The abstract of release 1.1 equals 1.0's, and the abstract check
        also holds it against the ECO layout's own shapes.
      - ``make check-abstract`` on the ECO views.
+
+4 Release 2.0: the 1.3 GHz Grade
+================================
+
+The plan of the 1.3 GHz grade (floorplan and constraints, section 14) was
+reviewed before its flow ran. G1 to G6 were found first, against the
+sign-off configuration, the constraints and the 1.1 layout. R1 to R7 came
+from a second reading against the requirements, the specification and
+the plan alone, which worked through the port budgets at 769 ps across
+corners and modes, hold at FF with faster cells, the SLVT share, the clock
+tree, IR drop with the scaled SRAM power and the reset lengths. P1 and P2
+were found while the grade was built. The faults are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The shared block file held the ``[[mode]]`` entries, with
+       ``func`` reading ``constraints/func.sdc`` at 909 ps. An included
+       entry cannot be overridden, so a grade configuration that
+       includes the file is timed at 909 ps and fails ``sdc`` against
+       the locked 0.769 ns, with power and IR at 1.1 GHz.
+     - high
+     - The modes stand in each configuration. The grade's ``func`` mode
+       reads ``constraints/func_1300.sdc`` (769 ps), which sources the
+       shared constraints, and the grade's CI constraint checks read it.
+       The 1.1 and 1.2 final DEFs are byte-equal after the change.
+     - Checks ``sdc`` and ``slack`` of ``xre_1300``. The DEF hashes in
+       the run record of release 2.0.
+   * - G2
+     - The scan port budget was 0.3 of the period: 230.7 ps at 769 ps,
+       under the 0.27 ns of the ``scan_*`` entry, so ``sdc`` fails on
+       17 ports.
+     - high
+     - Each mode's constraints set the scan budget in ps: 272.7 ps in
+       both ``func`` files (the 1.1 value), 3,000 ps in ``shift``.
+     - Check ``sdc`` of all three configurations.
+   * - G3
+     - Before the tree, port delays and register clocks are ideal. The
+       three failing classes read +6.7, +1.5 and +1.9 ps at placement at
+       769 ps, against -28.4, -12.1 and -7.1 ps routed.
+     - high
+     - Every idea is judged after the clock tree or at global routing,
+       with the propagated clock, and the repair margins of those stages
+       are aimed at 25 ps of sign-off slack (section 14.5 of the plan).
+     - Runs 35 and 36: global-route and extracted figures in the run
+       record.
+   * - G4
+     - A later clock on the port registers gains far less than the 80 ps
+       skew limit. The clocks check holds port registers within 38.5 ps
+       of the mean arrival, and hold at FF leaves about 10 ps on the
+       inputs of ``u_hostq.ready_q``.
+     - high
+     - The plan states both bounds. The port class is closed by
+       synthesis at 769 ps, Vt and sizing of its cones, with the
+       registers left where the tree puts them.
+     - Check ``clocks`` of ``xre_1300``, own clock-tree check on the
+       grade's layout.
+   * - G5
+     - Under ``--release`` nothing may be open, so a grade with a row in
+       ``signoff/pending`` cannot pass it.
+     - low
+     - In that case the release run passes ``xre`` and
+       ``xre_sweep_stop`` at ``--release``, the grade's run ends in
+       SIGNOFF OPEN with only its listed rows open, and the README says
+       so.
+     - The release run of release 2.0.
+   * - G6
+     - The grade's bench would run at the 909 ps of a copied
+       ``design.json``, so the 6.5 to 1 clock ratio is never simulated,
+       and 24 ``clk`` cycles no longer cover 4 ``pclk`` cycles.
+     - low
+     - The grade's ``design.json`` gives ``clk`` at 0.769 ns, and its
+       bench, gate-level and stop runs use it. The reset length is
+       restated (R1).
+     - Check ``bench`` and ``gatesim`` of ``xre_1300``. ``make sim-stop``
+       and the gate-level stop runs at 0.769 ns.
+   * - R1
+     - The specification gave ``rst_n`` a minimum of 24 ``clk`` cycles
+       and 20 ns, while its own derivation needs 3 ``pclk`` periods, and
+       the plan asked 27 cycles at 1.3 GHz. The testbench holds the
+       reset over 25 ``clk`` edges and at least 4 ``pclk`` edges, 19.2 ns
+       in most resets at 1.3 GHz, so it tests below the stated minimum.
+     - high
+     - The minimum is stated once, in edges that hold at both grades
+       and that the testbench holds exactly (specification, section
+       3.2), with the derived lengths in ns for each grade.
+     - Runs ``reset_clk``, ``reset_pclk`` and ``reset_both`` at 0.909
+       and 0.769 ns.
+   * - R2
+     - The specification gave only 1.1 GHz figures for the clock, the
+       ``eg_ready`` tree budget (472 ps, 332 ps at 769 ps), the SRAM
+       power and the APB access length.
+     - low
+     - Sections 3.1, 7.1, 8.5 and 9 of the specification give the
+       1.3 GHz grade's figures.
+     - Document only.
+   * - R3
+     - The plan's arrival of ``u_hostq.ready_q`` (14.2 ps before the
+       mean, from the 35.1 ps offset) disagrees with the 7.6 ps that it
+       quotes for the port registers in the clocks check.
+     - low
+     - The offset is mostly the 5% derate on two clock paths without a
+       common part. The plan now takes the grade's port register
+       arrivals from its own sign-off.
+     - Check ``clocks`` of ``xre_1300``.
+   * - R4
+     - The aim of +25 ps is the goal plus 15 ps, but the estimate's
+       optimism at the SRAM inputs reaches 16.2 ps, so an SRAM input
+       end left at the aim could read +8.8 ps.
+     - low
+     - The aim holds for classes whose tail is 15 ps or less. The SRAM
+       write class projects to +40 ps and is read in the grade's paths.
+     - ``make paths`` on the grade's layout.
+   * - R5
+     - The plan's XOR2 delays averaged the two arcs. The slower arc is
+       26.7 ps in SLVT, so seven levels take 196 ps, not 157 ps.
+     - low
+     - The table gives the slower arc. The CRC projection rests on a
+       timer trial and does not change.
+     - The grade's CRC paths in its sign-off.
+   * - R6
+     - 78 ends below the aim (48 ``skid_entry`` enables behind
+       ``hrq_valid``, 25 behind ``cmd_ready``, 5 ingress ends) had no
+       method or projection.
+     - low
+     - The plan lists them. The grade's synthesis and repair at 769 ps
+       closed them with the other port ends.
+     - The grade's worst paths by class.
+   * - R7
+     - The cone's SS-to-FF ratio was given as 3.9, where the figures
+       next to it give 6.6 and the trials 2.2 to 2.5.
+     - low
+     - The text uses the trials' ratio.
+     - Document only.
+   * - P1
+     - The pin placer moved 531 pin shapes with the grade's netlist, so
+       its abstract differed from release 1.0's.
+     - high
+     - A grade places every signal pin from the release 1.0 abstract
+       (``pin_abstract`` in its settings).
+     - ``make check-abstract`` and its comparison on the grade's views.
+       Check ``rebuilt`` of ``xre_1300`` (abstract).
+   * - P2
+     - The layout leaves ``scan_en`` free, so in ``func`` its paths into
+       the ``pclk`` scan enables fall under the one-period crossing
+       bound after the 272.7 ps budget, -25 ps at 769 ps, and setup
+       repair sizes chain 8 up (96 hold buffers on 98 flops in 1.1).
+     - low
+     - The grade's layout drops the ``func`` setup paths from
+       ``scan_en``, which is held at 0 in ``func`` and timed at 10 ns in
+       ``shift`` by sign-off.
+     - Own hold-buffer count of the grade by class. Sign-off's ``shift``
+       mode timing.
