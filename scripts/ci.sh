@@ -44,6 +44,12 @@ step early make signoff-early
 # Placed design against the floorplan and scan targets
 step floorplan make check-floorplan
 
+# The 1.3 GHz grade: flow through global placement with its checks, early
+# sign-off, and its last netlist against its RTL copy
+step grade_flow make grade-ci-flow
+step grade_early make grade-signoff-early
+step grade_equivalence make grade-equivalence
+
 # Bank forwarding and sweep-stop proofs, each with its failing copy
 step proofs make formal
 
