@@ -2,12 +2,17 @@
 # check_hold_buffers.tcl    Hold buffers of the final netlist against the limit
 # ==============================================================================
 #
-# Environment: CHECK_DEF (final layout), CHECK_EDIT (optional script that
-# alters the layout first, for the failing case). Exits 1 over the limit.
+# Environment: CHECK_DEF (final layout), CHECK_FUNC_SDC (optional, a grade's
+# func constraints), CHECK_EDIT (optional script that alters the layout
+# first, for the failing case). Exits 1 over the limit.
 
 source flow/config.tcl
 read_def $::env(CHECK_DEF)
-read_sdc constraints/func.sdc
+if {[info exists ::env(CHECK_FUNC_SDC)] && $::env(CHECK_FUNC_SDC) ne ""} {
+    read_sdc $::env(CHECK_FUNC_SDC)
+} else {
+    read_sdc constraints/func.sdc
+}
 source scripts/hold_buffers.tcl
 
 set misses 0

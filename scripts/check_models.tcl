@@ -6,6 +6,7 @@ set started        [clock seconds]
 set work           $::env(MODEL_WORK)
 set layout         $::env(MODEL_DEF)
 set sdc            constraints/func.sdc
+if {[info exists ::env(CHECK_FUNC_SDC)] && $::env(CHECK_FUNC_SDC) ne ""} { set sdc $::env(CHECK_FUNC_SDC) }
 set timing_script  scripts/check_models_time.tcl
 file mkdir $work
 

@@ -4,7 +4,13 @@
 
 CHECKS      ?= build/checks
 CHECK_CPUS  ?= 12-14
-CHECK_TOOL  := taskset -c $(CHECK_CPUS) openroad -threads 2 -no_init -exit
+CHECK_TOOL   = taskset -c $(CHECK_CPUS) openroad -threads 2 -no_init -exit
+
+# The func constraints and first floorplan of the layout checked: a grade
+# names its own
+FUNC_SDC    ?= constraints/func.sdc
+START_DEF   ?= $(FLOW)/floorplan/xre.def
+export CHECK_FUNC_SDC := $(FUNC_SDC)
 FINAL       := $(FINAL_DIR)/xre
 CORNERS     := slow fast typical
 MODES       := func shift
@@ -43,8 +49,8 @@ check-clock-tree: $(FINAL).gds
 	cat $(CHECKS)/clock_tree.rpt; exit $$status
 
 .PHONY: check-utilization
-check-utilization: $(FLOW)/floorplan/xre.def $(FINAL).gds
-	$(call target_check,utilization_floorplan,scripts/utilization_vt.tcl,CHECK_DEF=$(FLOW)/floorplan/xre.def CHECK_STAGE=floorplan)
+check-utilization: $(START_DEF) $(FINAL).gds
+	$(call target_check,utilization_floorplan,scripts/utilization_vt.tcl,CHECK_DEF=$(START_DEF) CHECK_STAGE=floorplan)
 	$(call target_check,utilization_final,scripts/utilization_vt.tcl,CHECK_DEF=$(FINAL).def CHECK_STAGE=final)
 
 .PHONY: check-targets

@@ -86,6 +86,9 @@ proc set_max_transition {args} {
 }
 set ::clock_tree_built 1
 set constraints constraints/$mode.sdc
+if {$mode eq "func" && [info exists ::env(CHECK_FUNC_SDC)] && $::env(CHECK_FUNC_SDC) ne ""} {
+    set constraints $::env(CHECK_FUNC_SDC)
+}
 if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} { set constraints $::env(CHECK_SDC) }
 read_sdc $constraints
 
