@@ -307,27 +307,50 @@ signoff-early: $(FLOW)/place_detail/xre.def
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
+# The three layouts are built, signed off and checked side by side, each
+# on its own share of the cores: the block and its ECO on 0 to 7 and the
+# grade on 8 to 14 while they build, five cores each after that.
+SIGNOFF_LOGS := build/signoff_logs
+
 .PHONY: signoff
 signoff:
-	rm -rf $(FLOW) $(STOP)
-	$(MAKE) final views image stop
-	@mkdir -p $(FLOW)/logs $(STOP)/logs
-	signoff run signoff/xre.toml $(SIGNOFF_ARGS) > $(FLOW)/logs/signoff.log 2>&1; status=$$?; tail -40 $(FLOW)/logs/signoff.log; \
-	    signoff run signoff/xre_sweep_stop.toml $(SIGNOFF_ARGS) > $(STOP)/logs/signoff.log 2>&1 || status=1; \
-	    tail -40 $(STOP)/logs/signoff.log; \
-	    $(MAKE) -k check-rules check-floorplan check-targets sim-xcheck check-hold-buffers || status=1; \
-	    $(MAKE) -k stop-checks || status=1; exit $$status
+	rm -rf $(FLOW) $(STOP) $(GRADE) $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	( $(MAKE) final views image FLOW_CPUS=0-7 && $(MAKE) stop FLOW_CPUS=0-7 ) > $(SIGNOFF_LOGS)/build_block.log 2>&1 & block=$$!; \
+	    $(MAKE) grade grade-synth FLOW_CPUS=8-14 > $(SIGNOFF_LOGS)/build_grade.log 2>&1; grade=$$?; \
+	    wait $$block || { tail -20 $(SIGNOFF_LOGS)/build_block.log; exit 1; }; \
+	    [ $$grade -eq 0 ] || { tail -20 $(SIGNOFF_LOGS)/build_grade.log; exit 1; }
+	status=0; \
+	    taskset -c 0-4 signoff run signoff/xre.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre.log 2>&1 & block=$$!; \
+	    taskset -c 5-9 signoff run signoff/xre_sweep_stop.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_sweep_stop.log 2>&1 & stop=$$!; \
+	    taskset -c 10-14 signoff run signoff/xre_1300.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_1300.log 2>&1 & grade=$$!; \
+	    wait $$block || status=1; wait $$stop || status=1; wait $$grade || status=1; \
+	    for name in xre xre_sweep_stop xre_1300; do tail -40 $(SIGNOFF_LOGS)/$$name.log; done; \
+	    $(MAKE) -k block-checks CHECK_CPUS=0-4 SIM_CPUS=0-4 > $(SIGNOFF_LOGS)/checks_block.log 2>&1 & block=$$!; \
+	    $(MAKE) -k stop-checks CHECK_CPUS=5-9 SIM_CPUS=5-9 > $(SIGNOFF_LOGS)/checks_stop.log 2>&1 & stop=$$!; \
+	    $(MAKE) -k grade-checks CHECK_CPUS=10-14 SIM_CPUS=10-14 > $(SIGNOFF_LOGS)/checks_grade.log 2>&1 & grade=$$!; \
+	    wait $$block && echo "PASS own checks: block" || { echo "FAIL own checks: block"; status=1; }; \
+	    wait $$stop && echo "PASS own checks: stop" || { echo "FAIL own checks: stop"; status=1; }; \
+	    wait $$grade && echo "PASS own checks: grade" || { echo "FAIL own checks: grade"; status=1; }; \
+	    grep -hE '(PASSED|MISS|FAIL|PASS) ' $(SIGNOFF_LOGS)/checks_*.log | sort | uniq -c; \
+	    exit $$status
+
+# The own checks on the layout of release 1.1
+.PHONY: block-checks
+block-checks: final views
+	$(MAKE) -k check-rules check-floorplan check-targets sim-xcheck check-hold-buffers
 
 # The own checks on the layout of the sweep-stop ECO
 STOP_CHECKS  = FINAL_DIR=$(STOP)/final FLOORPLAN_DEF=$(STOP)/final/xre.def CHECK_LOGS=$(STOP)/logs \
                CHECKS=build/checks_stop VIEWS=$(STOP)/views PATHS_BUILD=$(STOP)
 
-# The bench runs of the patched copy, on its RTL and on the ECO netlist,
-# and its four-state run
+# The bench runs of the patched copy, on its RTL and on the ECO netlist
+# from three random starts, and its four-state run
 .PHONY: stop-checks
 stop-checks: stop
 	status=0; \
 	    $(MAKE) -k check-rules check-floorplan check-targets check-hold-buffers stop-paths $(STOP_CHECKS) || status=1; \
-	    $(MAKE) -k sim-stop sim-stop-gates || status=1; \
+	    $(MAKE) sim-stop || status=1; \
+	    $(MAKE) -j3 sim-stop-gates || status=1; \
 	    $(MAKE) sim-xcheck SIM_ROOT=$(STOP_SRC) SIM_BUILD=$(STOP)/tb || status=1; \
 	    exit $$status

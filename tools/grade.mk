@@ -93,3 +93,31 @@ grade-signoff-early: $(GRADE)/place_detail/xre.def $(GRADE_SRC)/design.json
 	tail -3 $(GRADE)/logs/signoff_early.log
 
 $(eval $(call equivalence_job,$(GRADE),grade-equivalence,$(GRADE_RTL)))
+
+# ------------------------------------------------------------------------------
+# Own checks of the grade's layout
+# ------------------------------------------------------------------------------
+
+GRADE_CHECKS = FINAL_DIR=$(GRADE)/final FLOORPLAN_DEF=$(GRADE)/place_detail/xre.def START_DEF=$(GRADE)/floorplan/xre.def \
+               CHECK_LOGS=$(GRADE)/logs CHECKS=build/checks_grade VIEWS=$(GRADE)/views PATHS_BUILD=$(GRADE) \
+               FUNC_SDC=$(GRADE_SDC)
+GRADE_SIM    = SIM_STOP_ROOT=$(GRADE_SRC) SIM_PERIOD_NS=$(GRADE_PERIOD)
+
+# The bench runs of the grade's copy at its period, on its RTL and on its
+# netlist from three random starts, and its four-state run
+.PHONY: grade-checks
+grade-checks: grade
+	status=0; \
+	    $(MAKE) -k check-rules check-floorplan check-targets check-hold-buffers $(GRADE_CHECKS) || status=1; \
+	    $(MAKE) sim-stop $(GRADE_SIM) SIM_STOP_BUILD=$(GRADE)/tb || status=1; \
+	    $(MAKE) -j3 sim-stop-gates $(GRADE_SIM) SIM_STOP_BUILD=$(GRADE)/tb SIM_STOP_GATES=$(GRADE)/final/xre.v || status=1; \
+	    $(MAKE) sim-xcheck SIM_ROOT=$(GRADE_SRC) SIM_BUILD=$(GRADE)/tb SIM_PERIOD_NS=$(GRADE_PERIOD) || status=1; \
+	    exit $$status
+
+# Committed copies of the grade's timing models, which sign-off holds equal
+# to the rebuilt ones; the abstract is the block's own
+.PHONY: grade-views-copy
+grade-views-copy: grade-views
+	cmp $(GRADE)/views/xre.lef views/xre.lef
+	cp $(GRADE)/views/xre_slow.lib views/xre_1300_slow.lib
+	cp $(GRADE)/views/xre_fast.lib views/xre_1300_fast.lib
