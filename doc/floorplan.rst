@@ -632,29 +632,32 @@ The other ends behind ``hrq_valid`` are counts and the ready flag. Their
 setup at SS and their hold at FF run through the same cells: two FAx1 of
 the skid count's adder, two gates and ``hold9633`` (34.3 ps at SS) on
 ``ready_q``. The falling sum of FAx1 takes 106.8 ps at SS, while the
-rising edge that sets hold takes 16.1 ps at FF, so the cone's SS-to-FF
-ratio is 3.9 against 2.56 for the hold buffers. In timer trials on the
+rising edge that sets hold takes 16.1 ps at FF. In timer trials on the
 routed release 1.2 database, SLVT on the two FAx1 gains 19.5 ps of setup
-and costs 8.8 ps of hold at FF. SLVT on all four logic cells gains 26.3
-ps, which leaves -2.1 ps at 769 ps with hold at +19.9 ps (estimates).
+and costs 8.8 ps of hold at FF, a ratio of 2.2, and SLVT on all four
+logic cells gains 26.3 ps for 10.7 ps (2.5), which leaves -2.1 ps at 769
+ps with hold at +19.9 ps (estimates). Both ratios lie below the 2.56 of
+the hold buffers, so on the routed 1.2 netlist a faster cell that hold
+padding must pay back loses setup overall.
 
-Threshold voltage stops at the hold floor short of the goal, and sizing
-loses 11.8 ps (``runs/paths/setup_margin.txt``), so these ends are closed
-by structure. ``push`` must select between two next values of ``ready_q``
-and of the counts, computed from the registered state, so that
-``hrq_valid`` passes only the port buffer, the AND with ``ready_q`` and a
-select, about 80 ps at SS in LVT. Hold then takes about 20 ps of padding
-at FF (55 ps at SS), and the path projects to +85 ps. The counts behind
-``eg_ready`` (``u_egress.count``, ``credit_q``) take the same form.
-Synthesis restructures only a cone that it sees late, so before the clock
-tree the grade's ``func`` constraints add the 35 ps offset to every
-``clk`` port delay. The cone is checked at the grade's first clock tree
-stage.
+That netlist was mapped for 909 ps, however. The grade is synthesized at
+769 ps with the port budgets in its constraints, which maps the port
+cones anew, and its repair after the tree sees the propagated offsets.
+The 48 ``skid_entry`` enables behind ``hrq_valid``, the 25 ends behind
+``cmd_ready`` and the 5 ingress ends, which lay below the aim on the 1.2
+layout with no trial of their own, are closed the same way. Only if a
+port class still misses after the clock tree, ``push`` would select
+between two next values of ``ready_q`` and the counts computed from the
+registered state, which is an RTL change and outside the grade. The
+first build needed none of it (section 14.9).
 
 The port registers keep the arrival that the tree gives them, within two
 bounds (design review, G4). Sign-off's clocks check holds every port
 register within 5% of the period of the mean arrival at every corner,
-38.5 ps at 769 ps (7.6 ps used in release 1.2). Hold on the inputs of
+38.5 ps at 769 ps. Most of the 35.1 ps launch-capture offset of
+``hrq_valid`` is the 5% derate on two clock paths with no common part
+(about 21.5 ps), not an early clock, so the port registers' own spread
+in that check is far smaller (design review, R3). Hold on the inputs of
 ``ready_q``, +30.6 ps at FF against the +20 ps goal, leaves about 10 ps
 at FF (17 ps at SS), and none once the cone is at its hold floor. A later
 clock thus gains far less than the 80 ps skew limit suggests, and none of
@@ -664,8 +667,9 @@ the derate part, so the port class is closed by its cones.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The delays of the kit's cells at SS (NLDM tables at 30 ps input slew and
-2 fF load, mean of rise and fall, no derate) are given in the following
-table. SLVT is about 0.8 times LVT, and LVT 0.75 times RVT.
+2 fF load, mean of rise and fall, the slower arc of XOR2, no derate) are
+given in the following table. SLVT is about 0.8 times LVT, and LVT 0.75
+times RVT.
 
 =========  ========  ========  ========
 Cell       RVT       LVT       SLVT
@@ -673,13 +677,12 @@ Cell       RVT       LVT       SLVT
 INVx1      25.3 ps   19.9 ps   16.4 ps
 INVx2      17.9 ps   13.6 ps   10.8 ps
 NAND2x1    27.0 ps   20.9 ps   17.0 ps
-XOR2x1     35.3 ps   26.6 ps   21.4 ps
-XOR2x2     49.1 ps   36.8 ps   29.7 ps
+XOR2x1     43.9 ps   33.0 ps   26.7 ps
 =========  ========  ========  ========
 
 The CRC update has 769 - 27 - 29.9 (setup) - 76.0 (clock to output) - 5.0
 (wire) - 9.0 (offset less the common-path credit) = 622 ps for cells, 597
-ps at the aim. Its 7 XOR2 levels take 157 ps in SLVT x1 with the derate.
+ps at the aim. Its 7 XOR2 levels take 196 ps in SLVT x1 with the derate.
 The other 6 levels of the 1.1 path are the fan-out buffers of ``in_row``
 and the set and enable logic of ``crc_q``. The 13 levels averaged 48.4 ps
 (4 RVT, 6 LVT, 3 SLVT), or 46.1 ps in LVT terms, so the cone takes about
@@ -708,9 +711,11 @@ the 35% limit would cost 0.39 mW. Hold, not leakage, bounds the share.
 ~~~~~~~~~~~~~~~~~~~
 
 The aim of +25 ps is the goal plus 15 ps, about the 99th percentile of the
-global-route estimate's optimism on near-critical ends (+8.1 ps over all
-classes, +16.2 ps at the SRAM inputs, ``runs/paths/margins.txt``), so an
-end that the ECO cannot reach still meets the goal. The margins are
+global-route estimate's optimism on near-critical ends over all classes
+(+8.1 ps, ``runs/paths/margins.txt``), so an end that the ECO cannot reach
+still meets the goal. At the SRAM inputs the tail is 16.2 ps, so the aim
+does not cover that class alone (design review, R4). The SRAM write class
+projects to +40 ps and is read in the grade's paths. The margins are
 derived as in section 13, from the median errors of the 1.1 netlist on
 ends within 300 ps at sign-off, and are given in the following table.
 
@@ -793,8 +798,8 @@ The estimate is 2.6 mW under the goal, 8.7% of the cells' dynamic power.
 The growth that the area goal allows (+5.8%) would give 79.1 mW.
 
 The grid and its 36 feed points per net are those of section 9, so the
-static drop scales with the block's current, 1.184 times that of release
-1.2 (run 27). VDD goes from 1.31% (9.15 mV, at the remap table) to about
+static drop scales with the block's current, 1.184 times that of the
+release 1.1 layout (run 27), which release 1.2 keeps. VDD goes from 1.31% (9.15 mV, at the remap table) to about
 1.55% (10.8 mV), and VSS from 1.34% (9.36 mV, at a leaf clock buffer in
 the south band) to about 1.58% (11.1 mV). With 5.8% more cell area the
 drops are 1.58% and 1.62%, still 0.4 points under the 2% limit.
@@ -821,9 +826,16 @@ grade's SDC. The results of 1.1 and 1.2 do not change.
 The grade's bench and gate-level runs take ``clk`` from its
 ``design.json``, so the 6.5 to 1 clock ratio is simulated and the
 workload's activity is that of the grade (design review, G6). At 769 ps,
-24 ``clk`` cycles are 18.5 ns, short of 4 ``pclk`` cycles (20 ns), so
-``rst_n`` must stay low for 27 cycles (20.8 ns), and the specification
-must give that length for 1.3 GHz (section 3.2).
+24 ``clk`` cycles are 18.5 ns, short of 4 ``pclk`` cycles (20 ns). The
+specification therefore states the reset minimum in edges, ``rst_n`` low
+over 25 rising ``clk`` edges and 4 rising ``pclk`` edges, which holds at
+both grades and which the testbench holds exactly (specification,
+section 3.2, and design review, R1).
+
+The pin placer places pins by the netlist's connections, so a new
+netlist moves them. The grade therefore places every signal pin where
+the release 1.0 abstract has it (``pin_abstract`` in its settings), and
+its abstract equals release 1.0's (design review, P1).
 
 A release run passes only with nothing open. While the grade has a row in
 ``signoff/pending``, the release run covers ``xre`` and ``xre_sweep_stop``
