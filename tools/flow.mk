@@ -326,9 +326,9 @@ signoff:
 	    taskset -c 10-14 signoff run signoff/xre_1300.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_1300.log 2>&1 & grade=$$!; \
 	    wait $$block || status=1; wait $$stop || status=1; wait $$grade || status=1; \
 	    for name in xre xre_sweep_stop xre_1300; do tail -40 $(SIGNOFF_LOGS)/$$name.log; done; \
-	    $(MAKE) -k block-checks CHECK_CPUS=0-4 SIM_CPUS=0-4 > $(SIGNOFF_LOGS)/checks_block.log 2>&1 & block=$$!; \
-	    $(MAKE) -k stop-checks CHECK_CPUS=5-9 SIM_CPUS=5-9 > $(SIGNOFF_LOGS)/checks_stop.log 2>&1 & stop=$$!; \
-	    $(MAKE) -k grade-checks CHECK_CPUS=10-14 SIM_CPUS=10-14 > $(SIGNOFF_LOGS)/checks_grade.log 2>&1 & grade=$$!; \
+	    $(MAKE) -k block-checks CHECK_CPUS=0-4 SIM_CPUS=0-4 FLOW_CPUS=0-4 > $(SIGNOFF_LOGS)/checks_block.log 2>&1 & block=$$!; \
+	    $(MAKE) -k stop-checks CHECK_CPUS=5-9 SIM_CPUS=5-9 FLOW_CPUS=5-9 > $(SIGNOFF_LOGS)/checks_stop.log 2>&1 & stop=$$!; \
+	    $(MAKE) -k grade-checks CHECK_CPUS=10-14 SIM_CPUS=10-14 FLOW_CPUS=10-14 > $(SIGNOFF_LOGS)/checks_grade.log 2>&1 & grade=$$!; \
 	    wait $$block && echo "PASS own checks: block" || { echo "FAIL own checks: block"; status=1; }; \
 	    wait $$stop && echo "PASS own checks: stop" || { echo "FAIL own checks: stop"; status=1; }; \
 	    wait $$grade && echo "PASS own checks: grade" || { echo "FAIL own checks: grade"; status=1; }; \
