@@ -15,6 +15,22 @@ xre,setup_slack_ns,0.111641
 xre,synth_cells,37163
 xre,timed_endpoints,46224
 xre,wire_length_um,444184
+xre_1300,bench_chunk_cycles,4097
+xre_1300,bench_chunk_cycles_four_first,4099
+xre_1300,bench_chunk_cycles_four_last,4099
+xre_1300,cell_area_um2,7372.99
+xre_1300,core_area_um2,37320
+xre_1300,die_area_um2,38176.5
+xre_1300,excepted_endpoints,360
+xre_1300,exceptions,10
+xre_1300,hold_slack_ns,0.021042
+xre_1300,max_delays_ns,10.769
+xre_1300,period_ns,0.769
+xre_1300,power_mw,77.3673
+xre_1300,setup_slack_ns,0.023995
+xre_1300,synth_cells,36937
+xre_1300,timed_endpoints,46224
+xre_1300,wire_length_um,449711
 xre_sweep_stop,bench_chunk_cycles,4097
 xre_sweep_stop,bench_chunk_cycles_four_first,4099
 xre_sweep_stop,bench_chunk_cycles_four_last,4099
