@@ -115,9 +115,11 @@ grade-checks: grade
 	    exit $$status
 
 # Committed copies of the grade's timing models, which sign-off holds equal
-# to the rebuilt ones; the abstract is the block's own
+# to the rebuilt ones, and of its layout picture; the abstract is the
+# block's own
 .PHONY: grade-views-copy
-grade-views-copy: grade-views
+grade-views-copy: grade-views grade-image
 	cmp $(GRADE)/views/xre.lef views/xre.lef
 	cp $(GRADE)/views/xre_slow.lib views/xre_1300_slow.lib
 	cp $(GRADE)/views/xre_fast.lib views/xre_1300_fast.lib
+	cp $(GRADE)/final/xre_routed.png doc/xre_1300_routed.png
