@@ -841,3 +841,30 @@ A release run passes only with nothing open. While the grade has a row in
 ``signoff/pending``, the release run covers ``xre`` and ``xre_sweep_stop``
 at ``--release``, and the grade's own run ends in SIGNOFF OPEN with only
 its listed rows open, as the README states (design review, G5).
+
+14.9 Results of the First Builds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade met its goals in its first build with the margins of section
+14.5, and in the rebuild with the pins of release 1.0 (runs 35 to 37 of
+the run records). The plan's projections and the signed-off grade (run 37)
+are given in the following table.
+
+===========================  ===================  ===================
+Figure                       Plan (estimate)      Grade, sign-off
+===========================  ===================  ===================
+Worst setup, ports           +26 to +85 ps        +24.0 ps
+Worst setup, CRC             +69 ps               +35.0 ps
+Worst setup, other           over +25 ps          +51.3 ps
+Worst setup, SRAM write      +40 ps               +69.2 ps
+Hold at FF                   at least +20 ps      +21.0 ps
+SLVT share                   about 6%             2.5%
+Power on the workload        77.4 mW              77.37 mW
+Static IR drop, worst rail   about 1.58%          1.55%
+Hold buffers                 1,350 to 1,550       1,675
+===========================  ===================  ===================
+
+The port ends met without the restructured ``push`` of section 14.2, so
+no RTL change was needed. Of the hold buffers, the SRAM inputs took 922
+and the ``pclk`` chain's scan inputs 2, against 708 and 90 in release
+1.1.

@@ -281,4 +281,6 @@ between block and top are as in section 8. The SRAM power is assumed at
 2.4 mW for each accumulator SRAM and 1.2 mW for each other SRAM, the
 figures of section 8 scaled to 1.3 GHz and rounded up. The block's own
 drop, and so the part of the limit left to the top, is that of the
-grade's sign-off build, not the figures of section 8.
+grade's sign-off build, not the figures of section 8: 1.55% on the worst
+rail in the whole sign-off of the grade (run 37 of the run records), which
+leaves 0.45% to the top.

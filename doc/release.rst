@@ -1,5 +1,5 @@
 ================================================================
-XRE die-failure rebuild engine: releases 1.0 to 1.2
+XRE die-failure rebuild engine: releases 1.0 to 2.0
 ================================================================
 
 1 Release
@@ -365,3 +365,99 @@ The limitations of section 5.3 remain. Release 1.2 adds the following.
   about 35 cycles.
 * Whether ``SWEEP_DONE`` is set when a ``clk`` reset ends a stopped sweep
   is not specified.
+
+7 Release 2.0
+=============
+
+Release 2.0 of ``xre`` is a 1.3 GHz speed grade of the block. It
+implements the function of release 1.2 again, from synthesis to GDS, with
+``clk`` at 769 ps in ``func``, in the outline, pins and abstract of
+release 1.0, so it drops into the same top level in place of release 1.2
+(integration notes, section 11). Releases 1.1 and 1.2 stay as they were,
+and ``make`` still rebuilds their layouts exactly. The port budgets are
+unchanged in ps, and the rates in cycles, so the grade moves about 18%
+more data per second.
+
+7.1 Views
+---------
+
+The grade's views are given in the following table. ``make grade-views``
+builds them under ``build/grade_1300/views``, and sign-off holds the
+committed ones equal to the rebuilt ones.
+
+====================  ==========================  ================================
+View                  Corner or mode              Where
+====================  ==========================  ================================
+Abstract (LEF)        none                        ``views/xre.lef``, shared
+Timing model          SS, 0.63 V, 100 C, func     ``views/xre_1300_slow.lib``
+Timing model          FF, func                    ``views/xre_1300_fast.lib``
+GDS, netlist, SPEF    none, SS and FF             ``build/grade_1300/views/``
+====================  ==========================  ================================
+
+7.2 Changes
+-----------
+
+The changes of release 2.0 are the following.
+
+* ``flow/settings.tcl`` holds the stage settings of the block, and
+  ``flow/grade_1300.tcl`` the grade's, which the same stage scripts read
+  after it. ``constraints/func_1300.sdc`` times ``clk`` at 769 ps.
+* ``signoff/xre_1300.toml`` signs off the grade with its locked limits
+  (SRAM power scaled to 2.4 and 1.2 mW), its goals and the faults of the
+  1.2 configuration, planted in its own patched copy. The modes now stand
+  in each configuration, not in the shared block file.
+* The scan ports' functional budget is held at 272.7 ps in each ``func``
+  file, where it was 0.3 of the period.
+* The specification states the reset minimum in edges, which holds at
+  both grades, and gives the grade's clock, APB access length, tree
+  budget and SRAM power. A ``clk`` reset that ends a stopped sweep sets
+  no ``SWEEP_DONE``, and the run ``stop_reset`` checks it.
+* ``make signoff`` builds the three layouts side by side, runs the three
+  configurations in parallel and then the own checks of each. The
+  gate-level stop runs start from three random states.
+
+7.3 Signed-off figures
+----------------------
+
+The grade's figures against release 1.2 are given in the following
+table. They come from the whole sign-off of the grade with ``--record``
+(run 37 in the run records), which gave SIGNOFF PASS, and the own checks
+after it.
+
+==========================================  ==============  ==============  ============
+Figure                                      1.2, 1.1 GHz    2.0, 1.3 GHz    Goal of 2.0
+==========================================  ==============  ==============  ============
+Setup slack, SS, func                       +111.6 ps       +24.0 ps        >= 10 ps
+Hold slack, FF, both modes                  +21.0 ps        +21.0 ps        >= 20 ps
+Cell area                                   7,373.8 um2     7,373.0 um2     <= 7,800 um2
+Power on the workload, TT                   65.395 mW       77.367 mW       <= 80 mW
+SLVT share of cells                         1.9%            2.5%            <= 35%
+Clock insertion, latest at SS; skew         237.6, 53.8 ps  239.0, 48.3 ps  350, 80 ps
+Static IR drop, worst rail                  1.34%           1.55%           <= 2%
+Hold buffers                                1,442           1,675           <= 3,500
+Placed cells, taps and fill aside           43,479          43,731
+Timing models against the flat block        12.5, 6.3 ps    15.9, 8.1 ps    <= 20 ps
+DRC beyond stock, LVS, router violations    0, pass, 0      0, pass, 0
+==========================================  ==============  ==============  ============
+
+The power is 29.7 mW in the cells and clock tree and 47.6 mW in the
+SRAMs, the SRAM part being Liberty's and the limits' power. The rates
+are 4,097, 4,099 and 4,099 cycles per chunk, as in release 1.2.
+
+7.4 Known limitations
+---------------------
+
+The limitations of sections 5.3 and 6.4 remain, except that the stop runs
+now run at gate level from three random starts and the outcome of a
+``clk`` reset during a stopped sweep is specified. The grade adds the
+following.
+
+* Hold at FF is +21.0 ps, 1.0 ps over its goal, set by clock skew on
+  scan connections. Setup has 14 ps over its goal, on the
+  ``eg_ready`` port ends.
+* The SRAM write-data hold buffers grew to 922, still the largest class.
+* The power and IR figures rest on the SRAMs' typical-only views and the
+  scaled power of the limits, so they are estimates.
+* The sign-off command's bench runs are the twelve of release 1.1, as in
+  1.2, so the six stop runs at 0.769 ns are judged by the project's own
+  targets.

@@ -75,6 +75,13 @@ Run   Record                            Stage reached        WNS       TNS   Hol
                                         PASS, record         ps
 34    ``11_release_1_2.rst``            Release sign-off of  +111.6    0     +21.0 ps  0         0    20,024
                                         both, PASS           ps
+35    ``12_release_2_0.rst``            Grade, sign-off,     +18.1     0     +20.8 ps  0         0    20,022
+                                        FAIL (views,         ps
+                                        record)
+36    ``12_release_2_0.rst``            Grade, routed, ECO,  +22.2     0     +21.0 ps  0         0    n/a
+                                        pins of 1.0          ps
+37    ``12_release_2_0.rst``            Grade, sign-off,     +24.0     0     +21.0 ps  0         0    20,023
+                                        PASS, record         ps
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
@@ -129,6 +136,11 @@ for the block's configuration and the ECO's. Run 34 is the release: ``make signo
 SIGNOFF_ARGS=--release`` on a fresh clone of commit ``2fcb987`` with an
 empty build folder gave SIGNOFF PASS for both at the release bars, with
 the figures of run 33, and the project's own checks passed after it.
+
+Runs 35 to 38 are the 1.3 GHz grade of release 2.0, at 769 ps. Run 35 is
+the first build and its sign-off, run 36 the rebuild with the pins of
+release 1.0, whose WNS and hold are those of the extraction that the ECO
+stage makes, and run 37 the grade's whole sign-off with ``--record``.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and
