@@ -422,7 +422,10 @@ The changes of release 2.0 are the following.
 The grade's figures against release 1.2 are given in the following
 table. They come from the whole sign-off of the grade with ``--record``
 (run 37 in the run records), which gave SIGNOFF PASS, and the own checks
-after it.
+after it. The release sign-off of a fresh clone of the release commit,
+``94aa5ad`` (run 38), gave SIGNOFF PASS for the grade, the block and the
+ECO at the release bars with the same figures, and the own checks passed
+on the three layouts.
 
 ==========================================  ==============  ==============  ============
 Figure                                      1.2, 1.1 GHz    2.0, 1.3 GHz    Goal of 2.0
@@ -455,7 +458,12 @@ following.
 * Hold at FF is +21.0 ps, 1.0 ps over its goal, set by clock skew on
   scan connections. Setup has 14 ps over its goal, on the
   ``eg_ready`` port ends.
-* The SRAM write-data hold buffers grew to 922, still the largest class.
+* The SRAM input hold buffers grew from 708 to 922, still the largest
+  class. The SRAMs ask 50 ps of hold on every input at every corner, and
+  their write data comes from flops on the same clock leaves through
+  faster cones. Clocking the SRAMs earlier than their flops would trade
+  this hold against the SRAM write class (+69.2 ps of setup) and was not
+  tried.
 * The power and IR figures rest on the SRAMs' typical-only views and the
   scaled power of the limits, so they are estimates.
 * The sign-off command's bench runs are the twelve of release 1.1, as in

@@ -126,7 +126,30 @@ padding.
 5 Release sign-off (run 38)
 ---------------------------
 
-See section 5 of the release 1.2 record for the form of the release run.
+``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of the
+release commit, ``94aa5ad``, with an empty build folder and an empty
+``signoff/pending``. The three layouts were built side by side (the block
+and its ECO on eight cores, the grade on seven, 12 minutes), the three
+configurations were signed off in parallel on five cores each (43
+minutes), and the own checks of each layout followed in parallel (24
+minutes), 79 minutes in all for three layouts. The verdicts are the
+following.
+
+::
+
+    SIGNOFF PASS xre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS xre_sweep_stop: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS xre_1300: 31 passed; not applicable: frozen, antenna, levels
+    PASS own checks: block
+    PASS own checks: stop
+    PASS own checks: grade
+
+The figures equal those of runs 34 and 37, and the record check passed in
+all three. The grade's own checks ran the 18 runs at 0.769 ns on its RTL
+copy and 54 on its netlist from three random starts, and the ECO's the
+same 18 and 54 at 0.909 ns. CI passed on ``df78f1c``, 12 of 12 steps in
+10 minutes, with the grade's flow through global placement, its early
+sign-off and its equivalence proof.
 
 6 What was not run
 ------------------

@@ -82,6 +82,8 @@ Run   Record                            Stage reached        WNS       TNS   Hol
                                         pins of 1.0          ps
 37    ``12_release_2_0.rst``            Grade, sign-off,     +24.0     0     +21.0 ps  0         0    20,023
                                         PASS, record         ps
+38    ``12_release_2_0.rst``            Release sign-off of  +24.0     0     +21.0 ps  0         0    20,023
+                                        all three, PASS      ps
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
@@ -141,6 +143,10 @@ Runs 35 to 38 are the 1.3 GHz grade of release 2.0, at 769 ps. Run 35 is
 the first build and its sign-off, run 36 the rebuild with the pins of
 release 1.0, whose WNS and hold are those of the extraction that the ECO
 stage makes, and run 37 the grade's whole sign-off with ``--record``.
+Run 38 is the release: ``make signoff SIGNOFF_ARGS=--release`` on a fresh
+clone of commit ``94aa5ad`` gave SIGNOFF PASS for the three
+configurations at the release bars, with the figures of runs 34 and 37 (its
+row gives the grade's), and the own checks passed on the three layouts.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and

@@ -6,7 +6,8 @@ surviving members through four 64-bit ingress ports, XORs them into eight
 256 x 128 SRAM accumulator slots, drains each rebuilt 4 KiB chunk through a
 CRC-32C check onto a 128-bit egress port and sends a relocation record to
 the FTL. Host rebuilds are interleaved with the sweep. The block `xre` is
-hardened on ASAP7 at 1.1 GHz with 11 SRAM macros and 43,467 placed cells.
+hardened on ASAP7 at 1.1 GHz with 11 SRAM macros and 43,467 placed cells,
+and again, as the 1.3 GHz grade of release 2.0, with 43,731.
 
 ![Routed xre](doc/xre_routed.png)
 
@@ -20,12 +21,40 @@ row are the north and south bands. Signal wiring and the M8 and M9 power
 mesh are left out. `make image` draws it from the routed DEF with
 `scripts/layout_picture.tcl`, and `doc/xre_routed.png` is a copy. The
 ECO of release 1.2 does not show at this scale: `doc/xre_eco.png` is a
-close-up of its twelve cells and their nets (`make stop-image`).
+close-up of its twelve cells and their nets (`make stop-image`). The
+1.3 GHz grade has the same floorplan, pins and macro row, and
+`doc/xre_1300_routed.png` is its picture (`make grade-views-copy`).
 
 ## Release
 
-Release 1.2 is commit `2fcb987`, release 1.1 is commit `87ad3e3` and
-release 1.0 is commit `74d6ddb`. Release 1.2 adds `CTRL.STOP`, which ends
+Release 2.0 is commit `94aa5ad`, release 1.2 is commit `2fcb987`, release
+1.1 is commit `87ad3e3` and release 1.0 is commit `74d6ddb`.
+
+Release 2.0 is a 1.3 GHz speed grade of the block: the function of release
+1.2 implemented again from synthesis to GDS with `clk` at 769 ps, in the
+outline, pins and abstract of release 1.0, so that it drops into the same
+top level in place of 1.2. One flow builds both grades: the stage scripts
+read `flow/settings.tcl` and then the grade's `flow/grade_1300.tcl`, and
+the grade builds under `build/grade_1300` from the patched copy of the RTL
+with `constraints/func_1300.sdc`. `rtl/` and `eco/sweep_stop/rtl.patch`
+are unchanged, and the 1.1 and 1.2 final DEFs stay byte-equal. The
+grade's configuration `signoff/xre_1300.toml` gave SIGNOFF PASS (30
+checks) in its whole sign-off with `--record` (run 37,
+`runs/12_release_2_0.rst`), with its four goals met, and the project's own
+checks passed on its layout. `make signoff SIGNOFF_ARGS=--release` on a
+fresh clone of `94aa5ad`, with an empty build folder and
+`signoff/pending` empty, gave SIGNOFF PASS for all three configurations
+at the release bars (30 checks for `xre`, 32 for `xre_sweep_stop`, 31 for
+`xre_1300`), with the figures of runs 34 and 37, and the project's own
+checks then passed on the three layouts (run 38). The three layouts were
+built, signed off and checked side by side, and the run took 79 minutes.
+The commits after
+`94aa5ad` change only documents and run records. The plan of the grade is
+section 14 of `doc/floorplan.rst`, its review section 4 of
+`doc/design_review.rst`, and its release note section 7 of
+`doc/release.rst`.
+
+Release 1.2 adds `CTRL.STOP`, which ends
 a busy sweep early (`doc/spec.rst`, section 2.2), as a functional ECO on
 the final layout of release 1.1: twelve gates are added to the routed
 block and 30 nets are routed again, and no cell of 1.1 is moved, resized
@@ -57,7 +86,9 @@ The views are the abstract `views/xre.lef` and the timing models
 `views/xre_slow.lib` (SS) and `views/xre_fast.lib` (FF) of the ECO layout,
 committed and held equal to the rebuilt ones by sign-off; `make
 stop-views` builds them with the GDS, netlist, SPEF and SDC under
-`build/sweep_stop/views/`. `doc/release.rst` is
+`build/sweep_stop/views/`. The 1.3 GHz grade shares the abstract and has
+its own timing models, `views/xre_1300_slow.lib` and
+`views/xre_1300_fast.lib` (`make grade-views`). `doc/release.rst` is
 the release note and `doc/integration.rst` the integration notes.
 
 ## Targets and results
@@ -110,6 +141,34 @@ compares the ECO with release 1.1.
 The IR drop and the SRAM timing rest on the SRAMs' typical-only views and
 the assumed macro power, so they are estimates.
 
+The figures of the 1.3 GHz grade are given in the following table, from
+run 37, the grade's whole sign-off with `--record` on the build of
+`0699ea9`, and the own checks on its layout after it (`make
+grade-checks`), unless the last column names another source. Its limits
+are those of the block, with `clk` at 769 ps and the SRAM power scaled to
+1.3 GHz.
+
+| Target of the grade | Limit or goal | Measured | From |
+|---|---|---|---|
+| clk setup, SS, 769 ps, 5% OCV, 27 ps uncertainty | slack >= 10 ps (goal) | +24.0 ps (func), +6.22 ns (shift) | sign-off slack, goals |
+| Hold at FF (and SS, TT) | slack >= 20 ps (goal) | +21.0 ps FF, +48.3 ps SS, +30.3 ps TT | sign-off slack, goals |
+| Cell area | at most 7,800 um2 (goal) | 7,373.0 um2 | sign-off goals |
+| Power on the workload, TT | at most 80 mW (goal) | 77.37 mW (estimate, typical SRAM power) | sign-off power, goals |
+| Static IR drop, per rail, SRAMs at 2.4 and 1.2 mW | at most 2% | 1.55% worst rail (estimate) | sign-off ir |
+| Port budgets, in ps as at 1.1 GHz | as specified | constrained and met | sign-off sdc, slack |
+| Clock insertion delay and skew | 350 ps, 80 ps | 239.0 ps SS, 143.6 ps FF; 48.3 ps SS derated; sign-off 12.7 ps | `make check-clock-tree`, sign-off clocks |
+| SLVT share | at most 35% of cells | 2.5% | `make check-utilization` |
+| Outline, pins, abstract | as release 1.0 | byte-equal abstract, comparison passes | `make check-abstract`, sign-off rebuilt |
+| Timing models against the flat block | within 20 ps per port | within 15.9 ps SS, 8.1 ps FF | `make check-models` |
+| Manufacturability rules | as for 1.1 | 0 reserved-track segments, 0 trunks below M6 or beside reserved tracks, every listed instance padded | `make check-rules` |
+| Rates at 0.769 ns | at most 4,200 cycles per chunk | 4,097, 4,099, 4,099 | sign-off bench |
+| Coverage, mutants, faults | 90%, 26 of 30 and 14 of 20, each | 100% and 100%, 29 of 30 and 19 of 20, 4 of 4 | sign-off coverage, mutants, faults |
+| Stop runs at 0.769 ns, grade RTL and netlist | every run | 18 of 18 on the RTL, 54 of 54 on the netlist from 3 random starts | `make grade-checks` |
+| Hold buffers | at most 3,500 | 1,675 | `make check-hold-buffers` |
+| Scan shift through all nine chains | every chain | 9 of 9 | `make check-scan-shift` |
+| Placed cells | about 50,000 | 43,731 (36,937 synthesized) | sign-off placement, size |
+| DRC, LVS, router violations | none beyond stock | 0, pass, 0 | sign-off drc, lvs, routing |
+
 ## Status
 
 Closed: specification and interface, RTL at full size, testbench with
@@ -119,21 +178,25 @@ layout and committed, integration notes, the release 1.0 and 1.1
 sign-offs, and release 1.2: `CTRL.STOP` as a functional ECO of twelve
 gates on the final 1.1 layout, reviewed (`doc/design_review.rst`,
 section 3), proved, tested at the ports on the patched RTL and the ECO
-netlist, and signed off with its goals and the four goals of 1.1 met. The
-RTL of `rtl/` is frozen at commit `fcf0929`, and its change for 1.2 is
-`eco/sweep_stop/rtl.patch`.
+netlist, and signed off with its goals and the four goals of 1.1 met, and
+release 2.0: the 1.3 GHz grade, planned, reviewed (`doc/design_review.rst`,
+section 4), built by the same flow and signed off with its four goals
+met, its abstract equal to release 1.0's. The RTL of `rtl/` is frozen at
+commit `fcf0929`, and its change for 1.2 is `eco/sweep_stop/rtl.patch`.
 
-Open: the known limitations of `doc/release.rst`, sections 5.3 and 6.4.
+Open: the known limitations of `doc/release.rst`, sections 5.3, 6.4 and
+7.4.
 Hold at FF has 21.0 ps of slack against its goal of 20 ps, the IR drop is
 an estimate on assumed feeds and SRAM power, and sign-off's DRC deck reads
 a sample of the die at each run. ASAP7 has one set of RC rules, so the
 slow and the fast corner share their wire parasitics, as sign-off notes.
 The sign-off command runs at most twelve bench runs, which are those of
 1.1, so the six stop runs are judged by the project's own targets, and
-its mutants are drawn against the twelve old runs. The stop runs at gate
-level run from one random start. The buffers on the SRAM write-data
-inputs (708) remain the largest class of hold buffers, and scan flops are
-RVT where the plan has LVT flops.
+its mutants are drawn against the twelve old runs. The buffers on the SRAM
+write-data inputs remain the largest class of hold buffers (708 in 1.1
+and 1.2, 922 in the grade), and scan flops are RVT where the plan has LVT
+flops. The grade keeps 1.0 ps of hold slack and 14 ps of setup slack over
+its goals, and its power estimate is 2.6 mW under its goal.
 
 ## Use
 
@@ -148,12 +211,23 @@ RVT where the plan has LVT flops.
 | `make paths` | the worst paths, hold buffers and scan connections of the signed-off build |
 | `make check-hold-buffers` | the hold buffers of the final netlist against 3,500 (also run by `make signoff`) |
 | `make margins` | parasitic estimates of each stage against sign-off's extraction, by endpoint class |
-| `make signoff` | clean rebuild of both layouts, both sign-off configurations and the project's own checks on both |
+| `make signoff` | clean rebuild of the three layouts side by side, the three sign-off configurations in parallel and the project's own checks on each |
 | `make check-targets-cases` | the own checks on their bad inputs (runs `make paths` first if needed) |
 | `make stop` | the sweep-stop ECO: patched copy, its synthesis, the change on the final 1.1 layout, timing repair, GDS, views and pictures under `build/sweep_stop/` |
 | `make stop-checks` | the own checks on the ECO layout, the 18 runs on the patched RTL and the ECO netlist, and the four-state run |
 | `make stop-paths` | slack through the ECO's cells at SS and FF on sign-off's parasitics |
 | `make formal` | the bank forwarding and sweep-stop proofs, each with its failing copy |
+| `make grade` | the 1.3 GHz grade: patched copy at 0.769 ns, synthesis, layout, GDS, views and picture under `build/grade_1300/` |
+| `make grade-checks` | the own checks on the grade's layout, the 18 runs at 0.769 ns on its RTL copy and on its netlist from three random starts, and the four-state run |
+| `make grade-views-copy` | the grade's timing models and picture rebuilt and copied to `views/` and `doc/` |
+
+CI (`.ci/run`, which calls `make ci`) runs the sign-off command's lock,
+design, bench, coverage and mutants checks on the block, lock, design and
+bench on the sweep-stop copy, the flow through global placement with its
+constraint checks, the own checks on their bad inputs, equivalence of the
+placed netlist, early sign-off, the floorplan check, the same flow,
+early sign-off and equivalence for the 1.3 GHz grade, both proofs and the
+four-state run. It took 10 minutes on `df78f1c` (12 of 12 steps).
 
 ## Tools
 
