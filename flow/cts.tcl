@@ -34,6 +34,37 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 apply_placement_padding
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L {*}$::env(FLOW_CTS_ARGS)
 
+# Each SRAM asks 50 ps of hold on every input, while its write data comes
+# from flops on the same leaves through fast cones. An SRAM clock pin gets
+# a buffer of its own, beside the pin, fed from the net up to this many
+# buffer levels above it (never above a clock gate), so that it is clocked
+# earlier than its flops. The pin's 25 fF stays off that net, whose other
+# branches it would slow.
+set lift_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set lifted 0
+foreach inst $macros_placed {
+    set iterm [$inst findITerm clk]
+    set net   [$iterm getNet]
+    for {set level 0} {$level < $sram_clock_lift} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { break }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$level == 0} { continue }
+
+    set pin_box [$iterm getBBox]
+    set buffer  [odb::dbInst_create $block $lift_buffer sram_clock_lift_[incr lifted]]
+    set output  [odb::dbNet_create $block sram_clock_lift_net_$lifted]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+}
+puts "SRAM clock pins lifted: $lifted"
+
 # Scan chains follow the leaves and gate domains of the built tree
 source flow/scan_restitch.tcl
 

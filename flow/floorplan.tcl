@@ -42,11 +42,9 @@ set slots [llength $accumulators]
 # Outline
 # ------------------------------------------------------------------------------
 
-# The outline is fixed at the size derived from the frozen netlist (3:2 at
-# 50% of cells and SRAMs), so that pins and reserved tracks stay where the
-# top level plans them whatever the netlist does.
-set core_width    236.682
-set core_height   157.680
+# The core size comes from the settings: derived once from the frozen
+# netlist (3:2 at 50% of cells and SRAMs), so that pins and reserved tracks
+# stay where the top level plans them whatever the netlist does.
 set bank_channel  12.0
 set pin_channel   6.0
 set halo          2.0
@@ -64,17 +62,20 @@ set acc_width   [um [[[lindex $accumulators 0] getMaster] getWidth]]
 set acc_height  [um [[[lindex $accumulators 0] getMaster] getHeight]]
 set remap_width [um [[$remap_table getMaster] getWidth]]
 set map_width   [um [[$map_queue getMaster] getWidth]]
+set map_height  [um [[$map_queue getMaster] getHeight]]
 set pairs       [expr {($slots + 1) / 2}]
 set pair_width  [expr {2 * $acc_width + $bank_channel}]
 set bank_row    [expr {$pairs * $pair_width + ($pairs - 1) * $halo}]
 
-# Up to eight slots the remap table and the map queue close the row; beyond
-# that they move to the ends of the north band.
-set closed_row [expr {$slots <= 8}]
+# The remap table and the map queue close the row at its two ends where
+# both fit. Where only the remap table fits, the map queue moves into the
+# north band under the map update pins, and that band is as tall as the
+# queue and its halos.
+set closed_row [expr {$bank_row + 2 * ($pin_channel + $halo) + $remap_width + $map_width + 2 * $site_width <= $core_width}]
 if {$closed_row} {
     set row_width [expr {$bank_row + 2 * ($pin_channel + $halo) + $remap_width + $map_width}]
 } else {
-    set row_width $bank_row
+    set row_width [expr {$bank_row + $pin_channel + $halo + $remap_width}]
 }
 
 if {$row_width + 2 * $site_width > $core_width} {
@@ -107,20 +108,18 @@ proc put_macro {inst x y orient} {
 }
 
 # The south band holds the ingress, crossbar, walker and command logic, and
-# is given the larger share of the height.
-set south_share 0.55
-if {!$closed_row} { set south_share 0.40 }
-set row_y  [expr {$core_y + $south_share * ($core_height - $acc_height)}]
+# beside a closed row it is given the larger share of the height.
+if {$closed_row} {
+    set row_y [expr {$core_y + 0.55 * ($core_height - $acc_height)}]
+} else {
+    set row_y [expr {$core_y + $core_height - $map_height - 2 * $halo - $acc_height}]
+}
 set row_x  [expr {$core_x + ($core_width - $row_width) / 2}]
 
-if {$closed_row} {
-    set remap_x [expr {$row_x + $pin_channel}]
-    set remap_y [expr {$row_y + ($acc_height - [um [[$remap_table getMaster] getHeight]]) / 2}]
-    put_macro $remap_table $remap_x $remap_y R0
-    set bank_x [expr {$remap_x + $remap_width + $halo}]
-} else {
-    set bank_x $row_x
-}
+set remap_x [expr {$row_x + $pin_channel}]
+set remap_y [expr {$row_y + ($acc_height - [um [[$remap_table getMaster] getHeight]]) / 2}]
+put_macro $remap_table $remap_x $remap_y R0
+set bank_x [expr {$remap_x + $remap_width + $halo}]
 
 # Each pair faces its pin edges into a shared channel: the left macro is
 # mirrored, since the kit's SRAMs have every pin on their west edge.
@@ -131,20 +130,34 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     set left  [lindex $accumulators [expr {2 * $pair}]]
     set right [lindex $accumulators [expr {2 * $pair + 1}]]
     put_macro $left $pair_x $row_y MY
+
+    # Snapping to the track grid can bring a pair's back within the halo
+    # of the pair before it; the pair then steps one site east.
+    if {$pair > 0} {
+        set previous [lindex $accumulators [expr {2 * $pair - 1}]]
+        while {[[$left getBBox] xMin] - [[$previous getBBox] xMax] < [dbu $halo] - 1} {
+            set pair_x [expr {$pair_x + $site_width}]
+            $left setPlacementStatus PLACED
+            put_macro $left $pair_x $row_y MY
+        }
+    }
     if {$right ne ""} {
         put_macro $right [expr {$pair_x + $acc_width + $bank_channel}] $row_y R0
     }
 }
 set bank_end [expr {$bank_x + $pairs * $pair_width + ($pairs - 1) * $halo}]
 
-set map_height [um [[$map_queue getMaster] getHeight]]
+# The map update pins span 30 to 60 um east of the middle of the north
+# edge, and a map queue in the north band sits under their centre with its
+# pins toward the map update logic in the west.
+set middle      [expr {$core_x + $core_width / 2}]
+set map_pins_x  [expr {$middle + 30.0}]
 if {$closed_row} {
     set map_x [expr {$bank_end + $halo}]
     put_macro $map_queue $map_x [expr {$row_y + ($acc_height - $map_height) / 2}] MY
 } else {
-    set north_y [expr {$core_y + $core_height - $map_height}]
-    put_macro $remap_table [expr {$core_x + $pin_channel}] $north_y R0
-    put_macro $map_queue [expr {$core_x + $core_width - $pin_channel - $map_width}] $north_y MY
+    set map_x [expr {$map_pins_x + 15.0 - $map_width / 2}]
+    put_macro $map_queue $map_x [expr {$core_y + $core_height - $map_height}] R0
 }
 
 # host queue in the south-west corner, pins toward the west edge
@@ -191,16 +204,22 @@ proc ports_like {patterns} {
 }
 proc span {edge from to} { return [format "%s:%.2f-%.2f" $edge $from $to] }
 
-# ingress port n under pair n, command west of pair 0
+# Ingress port n at the middle of the bank row's quarter n, a pair's width
+# wide: with four pairs that is under pair n. Command west of pair 0.
 for {set port 0} {$port < 4} {incr port} {
-    lassign [lindex $pair_bounds [expr {$port % $pairs}]] from to
+    if {$pairs == 4} {
+        lassign [lindex $pair_bounds $port] from to
+    } else {
+        set centre [expr {$bank_x + ($port + 0.5) * ($bank_end - $bank_x) / 4}]
+        set from   [expr {$centre - $pair_width / 2}]
+        set to     [expr {$centre + $pair_width / 2}]
+    }
     set_io_pin_constraint -pin_names [ports_like "ing${port}_*"] -region [span bottom $from $to]
 }
 lassign [lindex $pair_bounds 0] first_pair_x
 set_io_pin_constraint -pin_names [ports_like {cmd_*}] -region [span bottom $core_x $first_pair_x]
 
 # clock and reset at the middle of the south edge
-set middle [expr {$core_x + $core_width / 2}]
 set_io_pin_constraint -pin_names {clk rst_n} -region [span bottom [expr {$middle - 2}] [expr {$middle + 2}]]
 
 # egress in the middle of the north edge, map update east of it

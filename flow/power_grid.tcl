@@ -66,38 +66,73 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------------------
 
 # The SRAM rails are on M4; the core's M5 straps cross them.
-set sram_masters {}
+set feed_low  [tcl::mathfunc::min {*}$feed_rows]
+set feed_high [tcl::mathfunc::max {*}$feed_rows]
+set fed_srams {}
+set far_srams {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} { continue }
-    lappend sram_masters [$master getName]
-    if {[$master getName] eq "fakeram7_128x64"} { set host_queue $inst }
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    if {[$box yMin] / double($dbu) < $feed_low || [$box yMax] / double($dbu) > $feed_high} {
+        lappend far_srams $inst
+    } else {
+        lappend fed_srams $inst
+    }
 }
-set host_master  [[$host_queue getMaster] getName]
-set sram_masters [lsearch -all -inline -not -exact [lsort -unique $sram_masters] $host_master]
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_masters \
+
+# A grid names a master whose every instance falls in it, and any other
+# instance by its name as a glob pattern, brackets escaped.
+proc sram_pattern {inst} { return [string map {\\ \\\\ [ \\[ ] \\]} [$inst getName]] }
+set sram_count [dict create]
+foreach inst [concat $fed_srams $far_srams] { dict incr sram_count [[$inst getMaster] getName] }
+set far_masters {}
+foreach inst $far_srams { lappend far_masters [[$inst getMaster] getName] }
+set fed_masters {}
+set fed_names   {}
+foreach inst $fed_srams {
+    set master [[$inst getMaster] getName]
+    if {$master in $far_masters} {
+        lappend fed_names [sram_pattern $inst]
+    } elseif {$master ni $fed_masters} {
+        lappend fed_masters $master
+    }
+}
+set fed_masters [lsort $fed_masters]
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $fed_masters \
     -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid srams -layers {M4 M5}
+if {[llength $fed_names]} {
+    define_pdn_grid -name fed_srams -voltage_domains CORE -macro -instances $fed_names \
+        -halo {2.0 2.0 2.0 2.0}
+    add_pdn_connect -grid fed_srams -layers {M4 M5}
+}
 
-# The host queue draws its current in the south-west corner, furthest from
-# the supply feeds, and the core's sparse M7 straps carried it from M6 to M8
-# at too few places. Its own grid doubles M5 and M6 over it and puts an M7
-# strap in every free group, VDD in the groups of the core's VDD parity.
-set host_x      [expr {[[$host_queue getBBox] xMin] / double($dbu)}]
-set host_group  [expr {int(ceil(($host_x - $first_free) / $group))}]
-if {($host_group - $first_group) % 2} { incr host_group }
-set host_offset [expr {$first_free + $host_group * $group - $host_x}]
+# An SRAM that reaches beyond the feed rows draws its current furthest from
+# the feeds, and the core's sparse M7 straps carried it from M6 to M8 at too
+# few places. Its own grid doubles M5 and M6 over it and puts an M7 strap in
+# every free group, VDD in the groups of the core's VDD parity.
+set far_grids 0
+foreach inst $far_srams {
+    set sram_x      [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    set sram_group  [expr {int(ceil(($sram_x - $first_free) / $group))}]
+    if {($sram_group - $first_group) % 2} { incr sram_group }
+    set sram_offset [expr {$first_free + $sram_group * $group - $sram_x}]
+    set master      [[$inst getMaster] getName]
+    set grid        far_[incr far_grids]
+    set cells       [expr {[dict get $sram_count $master] == 1 ? [list -cells $master] : [list -instances [sram_pattern $inst]]}]
 
-define_pdn_grid -name host_queue -voltage_domains CORE -macro -cells $host_master \
-    -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid host_queue -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
-add_pdn_stripe -grid host_queue -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
-add_pdn_stripe -grid host_queue -layer M7 -width $m7_width -spacing [expr {$group - $m7_width}] \
-    -pitch [expr {2 * $group}] -offset $host_offset
-add_pdn_connect -grid host_queue -layers {M4 M5}
-add_pdn_connect -grid host_queue -layers {M5 M6}
-add_pdn_connect -grid host_queue -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid host_queue -layers {M7 M8}
+    define_pdn_grid -name $grid -voltage_domains CORE -macro {*}$cells \
+        -halo {2.0 2.0 2.0 2.0}
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+    add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing [expr {$group - $m7_width}] \
+        -pitch [expr {2 * $group}] -offset $sram_offset
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $grid -layers {M7 M8}
+}
+puts "SRAM grids: [llength $fed_srams] within the feed rows, [llength $far_srams] beyond them"
 
 pdngen
 

@@ -9,8 +9,21 @@
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# Core of 3:2 at 50% of the frozen netlist's cells and SRAMs
+set core_width          236.682
+set core_height         157.680
+
 # Signal pins from this abstract; empty, the pin placer sets them.
 set pin_abstract        ""
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# Heights of the rows of supply feeds on the M9 pins, as the sign-off
+# configuration gives them. An SRAM that reaches outside their span gets
+# the denser grid.
+set feed_rows           {27.7 80.0 132.2}
 
 # ------------------------------------------------------------------------------
 # Constraints in the layout
@@ -30,6 +43,13 @@ set place_density       0.60
 # ------------------------------------------------------------------------------
 
 set place_setup_margin  10
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Buffer levels of the built tree that an SRAM clock pin skips
+set sram_clock_lift     0
 
 # ------------------------------------------------------------------------------
 # Clock tree repair

@@ -1,0 +1,31 @@
+# ==============================================================================
+# slots10.tcl    Stage settings of the ten-slot derivative
+# ==============================================================================
+
+# Read after settings.tcl: only what differs from the 1.1 GHz block. The
+# macro arrangement follows from the core and the macro sizes.
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# 3:2 at 50% of the derivative's synthesized cells (6,908.7 um2) and
+# SRAMs (15,459.3 um2): 4,797 sites by 640 rows
+set core_width          259.038
+set core_height         172.800
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# Four rows, 27.7 um from the south and north die edges and 39.9 um apart
+set feed_rows           {27.7 67.6 107.5 147.3}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Two levels clock the SRAMs 20 to 40 ps earlier at SS than their flops,
+# which leaves about 200 SRAM inputs under the hold margin after the tree,
+# against about 900 without
+set sram_clock_lift     2
