@@ -18,6 +18,7 @@ CHECK_LOGS    ?= $(FLOW)/logs
 include tools/flow.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/slots10.mk
 -include tools/sim.mk
 include scripts/checks.mk
 
