@@ -27,6 +27,8 @@ set utilization_range   {0.45 0.62}
 set macro_halo          2.0
 set bank_channel        12.0
 set pin_channel         6.0
+set south_share         0.55
+set map_pins_span       {30.0 60.0}
 set channel_density_max 0.70
 set clk_chains          8
 set pclk_chains         1
@@ -83,7 +85,11 @@ foreach inst $macros {
             miss [format "%s and %s %.2f um apart" $name [$other getName] [um [expr {max($gap_x, $gap_y)}]]]
         }
     }
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} { lappend accumulators $inst }
+    switch -- [[$inst getMaster] getName] {
+        fakeram_256x128 { lappend accumulators $inst }
+        fakeram7_256x32 { set remap_table $inst }
+        fakeram_256x64  { set map_queue $inst }
+    }
 }
 
 # Every pin of the kit's SRAMs is on the west edge of the unmirrored view.
@@ -105,18 +111,42 @@ for {set index 0} {$index + 1 < $slots} {incr index 2} {
     lappend channel_areas [list [[$left getBBox] xMax] [[$left getBBox] yMin] [[$right getBBox] xMin] [[$right getBBox] yMax]]
 }
 
-foreach inst $macros {
-    set master [[$inst getMaster] getName]
-    set box [$inst getBBox]
-    if {$master eq "fakeram7_256x32" && $slots <= 8} {
-        set channel [um [expr {[$box xMin] - [$core xMin]}]]
-        expect {[pin_edge $inst] eq "west" && $channel >= $pin_channel - 0.1} [format "remap table pins west, %.2f um channel" $channel]
-    }
-    if {$master eq "fakeram_256x64" && $slots <= 8} {
-        set channel [um [expr {[$core xMax] - [$box xMax]}]]
-        expect {[pin_edge $inst] eq "east" && $channel >= $pin_channel - 0.1} [format "map queue pins east, %.2f um channel" $channel]
-    }
+# Row and bands
+set row_bottom [tcl::mathfunc::min {*}[lmap inst $accumulators {[$inst getBBox] yMin}]]
+set row_top    [tcl::mathfunc::max {*}[lmap inst $accumulators {[$inst getBBox] yMax}]]
+set row_pitch  [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set south_band [um [expr {$row_bottom - [$core yMin]}]]
+set north_band [um [expr {[$core yMax] - $row_top}]]
+set middle     [expr {([$core xMin] + [$core xMax]) / 2}]
+
+set box [$remap_table getBBox]
+set channel [um [expr {[$box xMin] - [$core xMin]}]]
+expect {[pin_edge $remap_table] eq "west" && $channel >= $pin_channel - 0.1} [format "remap table pins west, %.2f um channel" $channel]
+
+# The map queue closes the row at its east end where it fits there, and
+# otherwise sits in the north band under the map update pins.
+set box [$map_queue getBBox]
+set map_height [um [expr {[$box yMax] - [$box yMin]}]]
+if {[$box yMin] >= $row_bottom && [$box yMax] <= $row_top} {
+    set channel [um [expr {[$core xMax] - [$box xMax]}]]
+    expect {[pin_edge $map_queue] eq "east" && $channel >= $pin_channel - 0.1} [format "map queue pins east, %.2f um channel" $channel]
+    set wanted [expr {$south_share * ($core_h - [um [expr {$row_top - $row_bottom}]])}]
+    set band_rule [format "row at %.0f%% of the free height, south %.2f um" [expr {100 * $south_share}] $wanted]
+    set band_error [expr {$south_band - $wanted}]
+} else {
+    set below [um [expr {[$core yMax] - [$box yMax]}]]
+    expect {$below <= $row_pitch + 0.001} [format "map queue flush with the north edge, %.2f um below" $below]
+    expect {[pin_edge $map_queue] eq "west"} "map queue pins west ([$map_queue getOrient])"
+    set offset [um [expr {([$box xMin] + [$box xMax]) / 2 - $middle}]]
+    lassign $map_pins_span from to
+    expect {$offset >= $from && $offset <= $to} [format "map queue centre %.2f um east of the middle (%.0f to %.0f)" $offset $from $to]
+    set above [um [expr {[$box yMin] - $row_top}]]
+    expect {$above >= $macro_halo - 0.001} [format "map queue %.2f um clear of the row" $above]
+    set wanted [expr {$map_height + 2 * $macro_halo}]
+    set band_rule [format "north band the map queue and its halos, %.2f um" $wanted]
+    set band_error [expr {$north_band - $wanted}]
 }
+expect {abs($band_error) <= $row_pitch + 0.001} [format "bands south %.2f um, north %.2f um (%s)" $south_band $north_band $band_rule]
 
 # ------------------------------------------------------------------------------
 # Keep-outs and channel density
@@ -186,24 +216,36 @@ foreach bterm [$block getBTerms] {
 }
 expect {[llength $wrong] == 0} "pin sides ([llength $wrong] wrong: [lrange $wrong 0 4])"
 
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 foreach name {clk rst_n} {
     set box [[$block findBTerm $name] getBBox]
     set offset [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $middle)}]]
     expect {$offset < 5.0} [format "%s %.1f um from the middle of the south edge" $name $offset]
 }
 
+# Ingress port n in a pair's width at the middle of quarter n of the bank
+# row: with four pairs, that is under pair n.
+set pairs      [expr {($slots + 1) / 2}]
+set pair_width [expr {2 * [[[lindex $accumulators 0] getMaster] getWidth] + round($bank_channel * $dbu)}]
+set bank_west  [[[lindex $by_x 0 1] getBBox] xMin]
+set bank_east  [[[lindex $by_x end 1] getBBox] xMax]
 set misplaced 0
-for {set port 0} {$port < 4 && 2 * $port + 1 < $slots} {incr port} {
-    set x0 [[[lindex $by_x [expr {2 * $port}] 1] getBBox] xMin]
-    set x1 [[[lindex $by_x [expr {2 * $port + 1}] 1] getBBox] xMax]
+for {set port 0} {$port < 4} {incr port} {
+    if {$pairs == 4} {
+        set x0 [[[lindex $by_x [expr {2 * $port}] 1] getBBox] xMin]
+        set x1 [[[lindex $by_x [expr {min(2 * $port + 1, $slots - 1)}] 1] getBBox] xMax]
+    } else {
+        set centre [expr {$bank_west + ($port + 0.5) * ($bank_east - $bank_west) / 4.0}]
+        set x0 [expr {$centre - $pair_width / 2.0}]
+        set x1 [expr {$centre + $pair_width / 2.0}]
+    }
     foreach bterm [$block getBTerms] {
         if {![string match "ing${port}_*" [$bterm getName]]} continue
         set box [$bterm getBBox]
         if {[$box xMin] < $x0 - $halo || [$box xMax] > $x1 + $halo} { incr misplaced }
     }
 }
-expect {$misplaced == 0} "ingress pins under their pair ($misplaced outside)"
+set where [expr {$pairs == 4 ? "under their pair" : "in their quarter of the bank row"}]
+expect {$misplaced == 0} "ingress pins $where ($misplaced outside)"
 
 # ------------------------------------------------------------------------------
 # Layers and supplies

@@ -3,8 +3,9 @@
 # ==============================================================================
 #
 # Environment: CHECK_DEF (final layout), CHECK_FUNC_SDC (optional, a grade's
-# func constraints), CHECK_EDIT (optional script that alters the layout
-# first, for the failing case). Exits 1 over the limit.
+# func constraints), CHECK_SRAM_LIMIT (optional limit on the SRAM input
+# class), CHECK_EDIT (optional script that alters the layout first, for the
+# failing case). Exits 1 over a limit.
 
 source flow/config.tcl
 read_def $::env(CHECK_DEF)
@@ -22,6 +23,10 @@ proc pass {text} { puts "ok    $text" }
 # Hold buffers cost area and setup at SS, and most of them mend clock skew
 # that the scan order or the tree could avoid.
 set hold_buffer_limit 3500
+
+# SRAM input limit, none when empty
+set sram_limit ""
+if {[info exists ::env(CHECK_SRAM_LIMIT)]} { set sram_limit [string trim $::env(CHECK_SRAM_LIMIT)] }
 
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} { source $::env(CHECK_EDIT) }
 
@@ -53,6 +58,16 @@ foreach entry $buffers {
 
 set text "[llength $buffers] hold buffers, limit $hold_buffer_limit"
 if {[llength $buffers] <= $hold_buffer_limit} { pass $text } else { miss $text }
+
+set sram_buffers [dict get $counts "SRAM input pins"]
+if {$sram_limit eq ""} {
+    puts "no limit set on SRAM input pins"
+} elseif {![string is integer -strict $sram_limit]} {
+    miss "SRAM input pins: limit '$sram_limit' is not a count"
+} else {
+    set text "SRAM input pins: $sram_buffers hold buffers, limit $sram_limit"
+    if {$sram_buffers <= $sram_limit} { pass $text } else { miss $text }
+}
 
 if {$misses} {
     puts "HOLD BUFFER CHECK FAILED: $::env(CHECK_DEF)"

@@ -64,25 +64,35 @@ ABSTRACT_CHECK := taskset -c $(CHECK_CPUS) python3 scripts/check_abstract.py --d
 ABSTRACT_CASES := track_blocked pin_moved obstruction_spacing layer_open
 PIN_CASES      := pins_off_edge pins_unknown_name
 
-# The abstract of release 1.0, which every later release must match in
-# outline, pins and M7 openings so that it drops into the same top level
-RELEASE_LEF    := views/reference/xre_1.0.lef
+# The abstract of release 1.0, which every later release of the block must
+# match in outline, pins and M7 openings so that it drops into the same top
+# level. The derivative has an outline of its own and sets it empty.
+RELEASE_LEF    ?= views/reference/xre_1.0.lef
 RELEASE_CHECK  := taskset -c $(CHECK_CPUS) python3 -B scripts/compare_abstract.py --reference $(RELEASE_LEF)
 RELEASE_CASES  := pin_moved track_blocked obstruction_spacing supply_moved
 
 .PHONY: check-abstract
 check-abstract: $(VIEWS)/xre.lef
 	$(ABSTRACT_CHECK) --lef $<
-	$(RELEASE_CHECK) --lef $<
+	$(if $(RELEASE_LEF),$(RELEASE_CHECK) --lef $<,@echo "no earlier abstract of this outline: comparison not run")
 
-# The hand-off is the layout of the sweep-stop ECO.
-$(STOP)/final/pins.rst: $(STOP)/final/xre.gds scripts/pin_table.py
-	python3 scripts/pin_table.py $(STOP)/final/xre.def $@ || (rm -f $@; exit 1)
+# The hand-off is the layout of the sweep-stop ECO, and the derivative has
+# pins of its own.
+PIN_TABLES := $(STOP)/final/pins.rst $(SLOTS10)/final/pins.rst
 
-# doc/pins.rst is the committed copy that the integration notes include.
+$(PIN_TABLES): %/final/pins.rst: %/final/xre.gds scripts/pin_table.py
+	python3 scripts/pin_table.py $*/final/xre.def $@ || (rm -f $@; exit 1)
+
+# doc/pins.rst is the committed copy that section 3 of the integration notes
+# includes, so its two tables are subsections 3.1 and 3.2.
 .PHONY: pin-table
-pin-table: $(STOP)/final/pins.rst
-	cp $< doc/pins.rst
+pin-table: $(PIN_TABLES)
+	{ printf '%s\n' '3.1 Block ``xre``' '-----------------' '' \
+	      'The pins of release 1.2, which the 1.3 GHz grade shares, are given in the following table.' '' && \
+	  cat $(STOP)/final/pins.rst && \
+	  printf '%s\n' '' '3.2 Ten-slot derivative ``xre_slots10``' '---------------------------------------' '' \
+	      'The pins of the derivative are given in the following table.' '' && \
+	  cat $(SLOTS10)/final/pins.rst; } > doc/pins.rst
 
 # Committed copies of the views, which sign-off holds equal to the rebuilt ones
 .PHONY: views-copy
@@ -134,10 +144,14 @@ paths:
 $(PATHS)/signoff_match.txt:
 	$(MAKE) --no-print-directory paths
 
+# A limit on the SRAM input class alone, none when empty
+SRAM_HOLD_LIMIT ?=
+
 # Every hold buffer of the final netlist, whichever stage added it
 .PHONY: check-hold-buffers
 check-hold-buffers:
-	$(call target_check,hold_buffers,scripts/check_hold_buffers.tcl,CHECK_DEF=$(PATHS_BUILD)/final/xre.def)
+	$(call target_check,hold_buffers,scripts/check_hold_buffers.tcl, \
+	    CHECK_DEF=$(PATHS_BUILD)/final/xre.def CHECK_SRAM_LIMIT=$(SRAM_HOLD_LIMIT))
 
 # ------------------------------------------------------------------------------
 # Slack through the cells of the sweep-stop ECO, at sign-off
@@ -202,18 +216,27 @@ margins:
 # ------------------------------------------------------------------------------
 
 # Each bad input must make its check report a miss and fail.
-# $(1) case, $(2) script, $(3) environment
+# $(1) case, $(2) script, $(3) environment, $(4) start of the miss that it
+# must report (optional), $(5) tool (optional)
 define failing_case
 	@mkdir -p $(CHECKS)/cases
-	@if $(3) $(CHECK_TOOL) $(2) > $(CHECKS)/cases/$(1).log 2>&1; then \
+	@if $(3) $(or $(5),$(CHECK_TOOL)) $(2) > $(CHECKS)/cases/$(1).log 2>&1; then \
 	    echo "$(1): check passed a bad input"; exit 1; \
-	elif ! grep -q '^MISS' $(CHECKS)/cases/$(1).log; then \
+	elif ! grep -q '^MISS$(if $(strip $(4)),  $(strip $(4)))' $(CHECKS)/cases/$(1).log; then \
 	    tail -5 $(CHECKS)/cases/$(1).log; echo "$(1): check stopped without a finding"; exit 1; \
 	else grep '^MISS' $(CHECKS)/cases/$(1).log; echo "$(1): fails as it must"; fi
 endef
 
+# The floorplan cases of the ten-slot derivative, whose map queue is in the
+# north band, read its placed layout with the layout tool, as
+# check-floorplan does.
+SLOTS10_FLOORPLAN_DEF ?= $(SLOTS10)/place_detail/xre.def
+SLOTS10_CASE_ENV       = CHECK_DEF=$(SLOTS10_FLOORPLAN_DEF) FLOW_GRADE=$(SLOTS10_SETTINGS)
+FLOORPLAN_TOOL         = taskset -c $(CHECK_CPUS) $(LAYOUT) -exit
+
 .PHONY: check-targets-cases
-check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(VIEWS)/xre.lef $(MODEL_VIEWS) $(PATHS)/signoff_match.txt
+check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(VIEWS)/xre.lef $(MODEL_VIEWS) $(PATHS)/signoff_match.txt \
+    $(SLOTS10_FLOORPLAN_DEF)
 	$(call failing_case,scan_skipped_flop,scripts/scan_shift.tcl, \
 	    CHECK_NETLIST=$(FINAL).v CHECK_WORK=$(CHECKS)/cases/scan CHECK_EDIT=tests/cases/scan_skipped_flop.tcl)
 	$(call failing_case,scan_inverted_stage,scripts/scan_shift.tcl, \
@@ -251,6 +274,14 @@ check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(VIEWS)/xre.lef $(M
 	done
 	$(call failing_case,hold_buffers_added,scripts/check_hold_buffers.tcl, \
 	    CHECK_DEF=$(FINAL).def CHECK_EDIT=tests/cases/hold_buffers_added.tcl)
+	$(call failing_case,hold_buffers_sram_limit,scripts/check_hold_buffers.tcl, \
+	    CHECK_DEF=$(FINAL).def CHECK_SRAM_LIMIT=0,SRAM input pins)
+	$(call failing_case,floorplan_map_queue_south,scripts/check_floorplan.tcl, \
+	    $(SLOTS10_CASE_ENV) CHECK_EDIT=tests/cases/floorplan_map_queue_south.tcl,map queue flush,$(FLOORPLAN_TOOL))
+	$(call failing_case,floorplan_band_height,scripts/check_floorplan.tcl, \
+	    $(SLOTS10_CASE_ENV) CHECK_EDIT=tests/cases/floorplan_band_height.tcl,bands,$(FLOORPLAN_TOOL))
+	$(call failing_case,floorplan_ingress_shifted,scripts/check_floorplan.tcl, \
+	    $(SLOTS10_CASE_ENV) CHECK_EDIT=tests/cases/floorplan_ingress_shifted.tcl,ingress pins,$(FLOORPLAN_TOOL))
 	$(call failing_case,models_shifted_arc,scripts/check_models.tcl, \
 	    $(MODEL_ENV) MODEL_WORK=$(CHECKS)/cases/models_shifted_arc MODEL_EDIT=tests/cases/models_shifted_arc.tcl)
 	$(call failing_case,models_slow_as_fast,scripts/check_models.tcl, \

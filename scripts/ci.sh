@@ -50,6 +50,11 @@ step grade_flow make grade-ci-flow
 step grade_early make grade-signoff-early
 step grade_equivalence make grade-equivalence
 
+# Ten-slot derivative
+step slots10_flow make slots10-ci-flow
+step slots10_early make slots10-signoff-early
+step slots10_equivalence make slots10-equivalence
+
 # Bank forwarding and sweep-stop proofs, each with its failing copy
 step proofs make formal
 
