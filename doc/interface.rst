@@ -107,6 +107,11 @@ the ``clk`` reset is seen during it    have taken effect
 Any other access                       OKAY
 ====================================== =======================================
 
+The register map is that of the specification, section 7. The reset value
+and upper bound of ``ACTIVE_SLOTS`` are ``SLOTS``, which differs between
+the block and the derivative ``xre_slots10`` (specification, section 6.5,
+Slot count).
+
 1.8 Interrupt
 -------------
 

@@ -17,9 +17,11 @@ on demand and are interleaved with the sweep at a programmed ratio. There
 is one engine per controller.
 
 The block is hardened as one level, ``xre``, on ASAP7. It contains
-``SLOTS`` accumulator slots (8 in this implementation), each a
-256 x 128 SRAM, and three further SRAMs: a 128 x 64 host request queue, a
-256 x 32 remap table and a 256 x 64 map update queue.
+``SLOTS`` accumulator slots, each a 256 x 128 SRAM, and three further
+SRAMs: a 128 x 64 host request queue, a 256 x 32 remap table and a
+256 x 64 map update queue. ``SLOTS`` is a parameter of the top level, and
+a derivative with more slots, ``xre_slots10``, is built from the same RTL
+(section 6.5).
 
 At full ingress the engine accepts 32 bytes per cycle and finishes one
 rebuilt chunk every 4,096 cycles plus turn overhead. The goal is at most
@@ -426,6 +428,37 @@ writes zero to it in the other cycle and passes it to egress. It is held
 while egress has no room, so a slow ``eg_ready`` or a full map queue delays
 chunks and loses none.
 
+6.5 Slot count
+--------------
+
+The same RTL is built as two products. The block ``xre`` is the product
+of releases 1.0 to 2.0. The derivative ``xre_slots10`` is the release 1.2
+function, ``CTRL.STOP`` included, at the clocks of release 1.2 and with
+more slots. What the slot count changes at the ports and registers is
+given in the following table.
+
+=================================== ============= ===========================
+Item                                Block ``xre`` Derivative ``xre_slots10``
+=================================== ============= ===========================
+``SLOTS``                           8             10
+``ACTIVE_SLOTS`` at reset           8             10
+Values stored in ``ACTIVE_SLOTS``   4 to 8        4 to 10
+Slot numbers of a tag discarded     8 to 15       10 to 15
+256 x 128 accumulator SRAMs         8             10
+SRAMs in all                        11            13
+=================================== ============= ===========================
+
+All else that the ports and registers show is the same in both products:
+the port list, the four-bit slot field of the tag, the register map with
+its field widths, ``ID`` and the other reset values, the counters, the zero
+fill and the drain. No register or field is indexed by slot. The rate is also the same, because
+four stripes are in progress at once, one at each ingress port, however
+many slots are active (section 5.4). Every rule that names ``SLOTS`` takes
+the product's value, so the lower bound on ``WATCHDOG`` in section 6.3 is
+two drains longer in the derivative. Firmware and the testbench tell the
+products apart by the reset value of ``ACTIVE_SLOTS``, because ``ID`` does
+not differ.
+
 7 Registers
 ===========
 
@@ -473,7 +506,7 @@ set.
 7.2 Reset values and rules
 --------------------------
 
-The reset values are 0, except ``ACTIVE_SLOTS`` (``SLOTS``) and
+The reset values are 0, except ``ACTIVE_SLOTS`` (``SLOTS``, section 6.5) and
 ``WATCHDOG`` (65,536). A write of ``ACTIVE_SLOTS`` outside 4 to ``SLOTS``
 stores the nearer bound. ``DEAD_DIE``, ``ACTIVE_SLOTS``, ``HOST_RATIO`` and ``WATCHDOG`` must be
 written only while ``STATUS.IDLE`` is 1. ``SWEEP_FIRST`` and ``SWEEP_LAST``
@@ -530,7 +563,7 @@ access completes.
 8.1 Outline and macro row
 -------------------------
 
-The macros take 12,650 um2: eight 16.72 x 84.0 um accumulators
+The block's macros take 12,650 um2: eight 16.72 x 84.0 um accumulators
 (11,236 um2), the 16.72 x 21.6 um host queue (361 um2), the 8.36 x 42.0 um
 remap table (351 um2) and the 16.72 x 42.0 um map queue (702 um2). With
 about 5,500 um2 of standard cells at a starting utilization of 50%, the
@@ -558,8 +591,8 @@ word registers sit in the south band at the channel's mouth.
 
 ``clk`` enters at the middle of the south edge and rises to M6 and M7 at
 once. Above the leaf buffers it stays on M6 and M7 and off the reserved
-M7 tracks. Insertion delay at every flop and at all eleven macro clock
-pins is at most 350 ps at every corner, and skew at most 80 ps. The
+M7 tracks. Insertion delay at every flop and at every macro clock
+pin is at most 350 ps at every corner, and skew at most 80 ps. The
 macros' clock pins hang on the register tree.
 
 8.4 Stage budgets
