@@ -34,37 +34,6 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 apply_placement_padding
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L {*}$::env(FLOW_CTS_ARGS)
 
-# Each SRAM asks 50 ps of hold on every input, while its write data comes
-# from flops on the same leaves through fast cones. An SRAM clock pin gets
-# a buffer of its own, beside the pin, fed from the net up to this many
-# buffer levels above it (never above a clock gate), so that it is clocked
-# earlier than its flops. The pin's 25 fF stays off that net, whose other
-# branches it would slow.
-set lift_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set lifted 0
-foreach inst $macros_placed {
-    set iterm [$inst findITerm clk]
-    set net   [$iterm getNet]
-    for {set level 0} {$level < $sram_clock_lift} {incr level} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { break }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    if {$level == 0} { continue }
-
-    set pin_box [$iterm getBBox]
-    set buffer  [odb::dbInst_create $block $lift_buffer sram_clock_lift_[incr lifted]]
-    set output  [odb::dbNet_create $block sram_clock_lift_net_$lifted]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    $iterm disconnect
-    $iterm connect $output
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
-}
-puts "SRAM clock pins lifted: $lifted"
-
 # Scan chains follow the leaves and gate domains of the built tree
 source flow/scan_restitch.tcl
 
@@ -93,6 +62,71 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 free_scan_enable
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SRAM clock buffers
+# ------------------------------------------------------------------------------
+
+# Each SRAM asks 50 ps of hold on every input, while its write data comes
+# from flops on the same leaves through fast cones. An SRAM clock pin gets
+# a buffer of its own, beside the pin, fed from the net up to
+# sram_clock_lift buffer levels above it (never above a clock gate), so that
+# it is clocked earlier than its flops. The pin's 25 fF stays off that net,
+# whose other branches it would slow. A buffer moves down a level while its
+# SRAM would be clocked more than sram_clock_lead ahead of the latest
+# register, which holds the derated skew limit.
+set lift_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set lifted [dict create]
+foreach inst $macros_placed {
+    set iterm [$inst findITerm clk]
+    set nets  [list [$iterm getNet]]
+    while {[llength $nets] <= $sram_clock_lift} {
+        set driver [[lindex $nets end] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { break }
+        lappend nets [[[$driver getInst] findITerm A] getNet]
+    }
+    set level [expr {[llength $nets] - 1}]
+    if {$level == 0} { continue }
+
+    set index  [expr {[dict size $lifted] + 1}]
+    set buffer [odb::dbInst_create $block $lift_buffer sram_clock_lift_$index]
+    set output [odb::dbNet_create $block sram_clock_lift_net_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $nets $level]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+    set pin_box [$iterm getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    dict set lifted $inst [list $buffer $nets $level]
+}
+
+for {set round 0} {$round < $sram_clock_lift && [dict size $lifted]} {incr round} {
+    estimate_parasitics -placement
+    set latest 0.0
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {[get_property [get_property $pin instance] is_memory]} { continue }
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    set stepped 0
+    dict for {inst entry} $lifted {
+        lassign $entry buffer nets level
+        set pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "lib_pin_name == clk"]
+        if {$level > 1 && [get_property $pin arrival_max_rise] < $latest - $sram_clock_lead} {
+            incr level -1
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect [lindex $nets $level]
+            dict set lifted $inst [list $buffer $nets $level]
+            incr stepped
+        }
+    }
+    if {!$stepped} { break }
+}
+dict for {inst entry} $lifted {
+    puts [format "SRAM clock buffer %s: %d levels up" [$inst getName] [lindex $entry 2]]
+}
+if {[dict size $lifted]} { estimate_parasitics -placement }
 
 set reports [file dirname $::env(FLOW_OUT)]/reports
 file mkdir $reports
@@ -125,9 +159,12 @@ dict for {clock arrivals} $register_arrivals {
     set every   [concat $arrivals $macro_arrivals]
     set earliest [tcl::mathfunc::min {*}$every]
     set latest   [tcl::mathfunc::max {*}$every]
-    puts $arrival_report [format "%s registers %.1f to %.1f ps, with SRAMs %.1f to %.1f ps" $clock \
-        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $earliest $latest]
-    if {$latest > $insertion_limit || $latest - $earliest > $skew_limit} { incr misses }
+    # Skew as sign-off reads it: the latest late arrival against the
+    # earliest early one, with the constraints' 5% derates.
+    set skew [expr {1.05 * $latest - 0.95 * $earliest}]
+    puts $arrival_report [format "%s registers %.1f to %.1f ps, with SRAMs %.1f to %.1f ps, derated skew %.1f ps" $clock \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $earliest $latest $skew]
+    if {$latest > $insertion_limit || $skew > $skew_limit} { incr misses }
     if {![dict exists $macro_pins $clock]} continue
     foreach pin [dict get $macro_pins $clock] {
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]

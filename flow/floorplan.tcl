@@ -213,6 +213,11 @@ for {set port 0} {$port < 4} {incr port} {
         set centre [expr {$bank_x + ($port + 0.5) * ($bank_end - $bank_x) / 4}]
         set from   [expr {$centre - $pair_width / 2}]
         set to     [expr {$centre + $pair_width / 2}]
+
+        # keep 4 um clear beside the clock and reset window
+        if {$from < $middle + 6.0 && $to > $middle - 6.0} {
+            if {$centre < $middle} { set to [expr {$middle - 6.0}] } else { set from [expr {$middle + 6.0}] }
+        }
     }
     set_io_pin_constraint -pin_names [ports_like "ing${port}_*"] -region [span bottom $from $to]
 }

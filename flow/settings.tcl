@@ -48,8 +48,10 @@ set place_setup_margin  10
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# Buffer levels of the built tree that an SRAM clock pin skips
+# Buffer levels of the built tree that an SRAM clock pin skips, and how far
+# ahead of the latest register it may then be clocked
 set sram_clock_lift     0
+set sram_clock_lead     0
 
 # ------------------------------------------------------------------------------
 # Clock tree repair

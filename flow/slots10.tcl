@@ -25,7 +25,7 @@ set feed_rows           {27.7 67.6 107.5 147.3}
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# Two levels clock the SRAMs 20 to 40 ps earlier at SS than their flops,
-# which leaves about 200 SRAM inputs under the hold margin after the tree,
-# against about 900 without
+# Up to two levels, and no SRAM more than 58 ps ahead of the latest
+# register
 set sram_clock_lift     2
+set sram_clock_lead     58
