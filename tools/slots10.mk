@@ -7,13 +7,20 @@ SLOTS10_SRC      := $(SLOTS10)/src
 SLOTS10_SDC      := constraints/func.sdc
 SLOTS10_SETTINGS := flow/slots10.tcl
 SLOTS10_PATCH    := flow/slots10.patch
+SLOTS10_BENCH    := flow/slots10_bench.patch
 SLOTS10_PERIOD   := 0.909
 
 # ------------------------------------------------------------------------------
 # Patched copy: the release 1.2 function with ten slots
 # ------------------------------------------------------------------------------
 
-$(SLOTS10)/hash/src.sha: $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.sv) design.json $(STOP_PATCHES) $(SLOTS10_PATCH) FORCE
+# The bench's apb run goes on with the test slot_cycle, for what ten slots
+# make rare: every slot's generation wrapping, egress held with every slot
+# busy, and expiry and forwarding on the highest slots. The bench has
+# twelve runs at most.
+
+$(SLOTS10)/hash/src.sha: $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.sv) design.json $(STOP_PATCHES) $(SLOTS10_PATCH) \
+    $(SLOTS10_BENCH) FORCE
 	$(content_hash)
 
 $(SLOTS10_SRC)/design.json: $(SLOTS10)/hash/src.sha
@@ -22,6 +29,7 @@ $(SLOTS10_SRC)/design.json: $(SLOTS10)/hash/src.sha
 	patch -d $(SLOTS10_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < eco/sweep_stop/rtl.patch
 	patch -d $(SLOTS10_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < eco/sweep_stop/bench.patch
 	patch -d $(SLOTS10_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(SLOTS10_PATCH)
+	patch -d $(SLOTS10_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(SLOTS10_BENCH)
 	python3 -c 'import json, sys; \
 	    d = json.load(open("design.json")); root, period, sdc = sys.argv[1:4]; \
 	    d["files"] = [root + "/" + f for f in d["files"]]; \
