@@ -80,14 +80,13 @@ as the block does. Ports held constant (``cmd_data[15:13]``,
 
 Signal pins lie on the die edge, by interface, on M5 on the south and
 north edges and on M4 on the west and east edges. Positions are pin
-centres along the edge in um from the die's lower-left corner. The table
-is generated from the routed layout by ``make pin-table``.
+centres along the edge in um from the die's lower-left corner. The
+supply pins are the M9 straps, 1.8 um wide over the whole height of the
+die, every 10 um for each net. VDD straps are centred at x = 8.08 + 10n
+um and VSS straps at x = 3.08 + 10n um. The tables are generated from the
+routed layouts by ``make pin-table``.
 
 .. include:: pins.rst
-
-The supply pins are the M9 straps, 1.8 um wide over the whole height of
-the die, every 10 um for each net. VDD straps are centred at x = 8.08 +
-10n um and VSS straps at x = 3.08 + 10n um.
 
 4 Port budgets
 ==============
