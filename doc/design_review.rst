@@ -474,3 +474,164 @@ following table.
        ``shift`` by sign-off.
      - Own hold-buffer count of the grade by class. Sign-off's ``shift``
        mode timing.
+
+5 Release 3.0: the Ten-Slot Derivative
+======================================
+
+The plan of the derivative ``xre_slots10`` (floorplan and constraints,
+section 15) was reviewed before its release build. D1 to D3 were found
+first, against the shared sign-off file, the power grid script and the
+floorplan script. R1 to R6 came from a second reading against the
+requirements, the specification, the locked limits and the plan alone,
+which recomputed the outline, the row and band heights, the pin regions,
+the port budgets at both corners, the clock plan with its derates, scan,
+the feeds and the grid, and the slot-number hazards. P1 to P3 were found
+while the derivative was built and signed off. The faults are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The shared block file fixed 36 feeds per net for the block's
+       238.84 x 159.84 um die, and an included entry cannot be
+       overridden. On the derivative's 261.198 x 174.960 um die the
+       north 42.7 um beyond the last row and the east 33 to 38 um beyond
+       the last column are unfed, slot 9's SRAM and the whole north band
+       among them.
+     - high
+     - The feeds stand in each configuration. The block's 36 per net
+       are unchanged in ``xre``, ``xre_sweep_stop`` and ``xre_1300``.
+       The derivative has 52 per net by the block's rule (13 columns 20
+       um apart, four rows 27.7 um from the south and north edges and
+       39.9 um apart), given in the integration notes.
+     - Check ``ir`` of all four configurations, the 1.1, 1.2 and 2.0
+       figures unchanged.
+   * - D2
+     - The denser grid went to the host queue by master. The map queue
+       at the north edge reaches 26.5 um beyond the top feed row, and
+       the block's host queue, 5 um below its first row, dropped VSS
+       1.79% in the block's first closure run.
+     - high
+     - Every SRAM that reaches beyond the span of the feed rows gets the
+       denser grid, chosen by its place (``feed_rows`` in the settings).
+       In the derivative that is the host queue and the map queue, in
+       the block the host queue alone, and the block's grid is
+       byte-equal.
+     - Check ``ir`` of ``xre_slots10`` and the worst-drop location in
+       the run record.
+   * - D3
+     - The floorplan script put both end macros in the north band
+       corners above eight slots, with a south band of 35.5 um, and the
+       floorplan check skipped the end macros above eight slots.
+     - low
+     - The script derives the arrangement from the macro sizes: a closed
+       row where both end macros fit, else the remap table at the west
+       end of the row and the map queue in the north band under the map
+       update pins. The check tells the two apart by the map queue's
+       place and holds end macros, band heights, ingress pins and pin
+       sides for both.
+     - ``make check-floorplan`` on both layouts, CI on the derivative's
+       placed design, and the failing cases
+       ``floorplan_map_queue_south``, ``floorplan_band_height`` and
+       ``floorplan_ingress_shifted``.
+   * - R1
+     - SRAM clock pins two buffer levels up arrived at 206.7 ps against
+       the latest register's 265.2 ps on the tree's estimates. Sign-off
+       reads the latest late arrival against the earliest early one,
+       and the first routed build read a derated skew of 87.3 ps against
+       the 80 ps limit, while the tree stage's check of late arrivals
+       alone passed it.
+     - high
+     - An SRAM clock buffer moves down a level while its SRAM would be
+       clocked more than 58 ps ahead of the latest register
+       (``sram_clock_lead``). The tree stage stops on the derated skew,
+       1.05 times the latest less 0.95 times the earliest arrival. The
+       routed derivative reads 67.1 ps at SS, with 667 SRAM-input hold
+       buffers.
+     - Own clock-tree check on the routed derivative at every corner
+       and mode (run 42). The tree stage's report ``cts_macros.rpt``.
+   * - R2
+     - Slot numbers 10 to 15 index past every ten-entry array, and a
+       synthesis that folds the index could alias slot 12 onto slot 4.
+       Writes of ``ACTIVE_SLOTS`` above 10 must store 10.
+     - medium
+     - None in the RTL, which stays as released. The discard is decided
+       by the ingress lookup, filled only below ``SLOTS``, and the
+       bench reads ``SLOTS`` from the reset value of ``ACTIVE_SLOTS``,
+       injects a beat with slot number ``SLOTS`` and writes every value
+       0 to 15. Slot numbers 11 to 15 are not each injected.
+     - The bench runs of ``xre_slots10`` on its RTL and netlists, and
+       its equivalence proof against the copy at ``SLOTS`` = 10.
+   * - R3
+     - A derivative built from ``rtl/`` at its default of eight slots
+       would be signed off against the block's RTL.
+     - medium
+     - None needed. The derivative's copy is ``rtl/`` with the sweep-stop
+       patches and a one-line patch of the ``SLOTS`` default, and its
+       ``design.json`` names the copy, which the bench, the mutants,
+       coverage and equivalence read.
+     - Check ``design`` of ``xre_slots10``. The floorplan log counts 10
+       slots and 13 SRAMs.
+   * - R4
+     - The east accumulator reaches 13.3 um beyond the last VSS feed
+       column and 8.3 um beyond the last VDD column, and the position
+       rule looks at the rows only.
+     - low
+     - No grid change. A rule in x would also take the block's map
+       queue, which ends beyond the block's last column, and move the
+       released grids. The derivative's worst drop is in the south-west
+       corner by the host queue, not at the east pair.
+     - Check ``ir`` of ``xre_slots10`` and the worst-drop location in
+       the run record.
+   * - R5
+     - The region of ingress port 1 (86.7 to 132.1 um) overlapped the
+       ``clk`` and ``rst_n`` window at the middle of the south edge
+       (128.6 to 132.6 um).
+     - low
+     - The derivative's ingress regions keep 4 um clear beside the clock
+       and reset window.
+     - ``make check-floorplan`` (clock pins within 5 um of the middle,
+       ingress pins in their quarter).
+   * - R6
+     - The plan gave two cell counts for the netlist that fixes the
+       outline.
+     - low
+     - The plan gives 42,687 instances, 42,674 cells and 13 SRAMs, once.
+     - Document only. ``make check-utilization``.
+   * - P1
+     - Snapping to the track grid brought the backs of two pairs within
+       1.96 um of each other, under the 2 um halo.
+     - low
+     - A pair that snapping brings within the halo steps one site east.
+     - ``make check-floorplan`` on the derivative.
+   * - P2
+     - Slower SRAM clock buffers, chosen to hold the lead on the tree's
+       estimates, took far longer once routed globally: the map queue's
+       BUFx3 stage read 84.2 ps at FF, which clocked that SRAM 36 ps after
+       its flops, and 849 SRAM-input hold buffers remained.
+     - medium
+     - Every SRAM clock buffer is a BUFx16f, and only its level is
+       chosen.
+     - Own hold-buffer count by class on the final layout (at most 708,
+       in ``make signoff``).
+   * - P3
+     - At ten slots the 1.2 bench caught 25 of the 30 mutants drawn, one
+       short of the bar. Generation wrap, the oldest-slot choice and
+       forwarding on bank 8 were not reached, which the block's
+       backpressure run reaches with eight slots. The six stop runs and
+       other seeds caught none of the five.
+     - high
+     - The derivative's copy takes ``flow/slots10_bench.patch``, whose
+       test ``slot_cycle`` runs after the apb test in the apb run, since
+       the bench has twelve runs at most. It catches 3 of the 5, and
+       mutants 1 (the expiry threshold moves by one cycle, which the
+       specification leaves open at the ports) and 23 (equivalent under
+       legal use, a survivor of the block too) remain.
+     - Check ``mutants`` of ``xre_slots10``.

@@ -18,7 +18,7 @@ typical-only timing views are estimates.
 
 The core is a 3:2 rectangle sized for 50% utilization of cells and SRAMs
 in the frozen netlist. The size was derived once, from the synthesized
-netlist at ``SLOTS`` = 8, and is fixed in the floorplan script, so that the
+netlist at ``SLOTS`` = 8, and is fixed in the flow settings, so that the
 pins and the reserved M7 tracks stay where the top level plans them. The
 derivation is given in the following table.
 
@@ -79,9 +79,9 @@ Row                                                        228.84 um
 =====================================  ==================  ================
 
 The row is centred in the 236.68 um core, so each end channel is 9.9 um wide
-on the placed design. Above eight slots the row no longer fits beside the
-end macros, and the script moves the remap table and the map queue to the
-two ends of the north band.
+on the placed design. Where the map queue no longer fits at the east end,
+as in the ten-slot derivative, the script keeps the remap table in the row
+and places the map queue in the north band (section 15.2).
 
 The row is placed at 55% of the free height from the south edge, because
 the south band holds the ingress FIFOs, the crossbar, the bank input
@@ -868,3 +868,285 @@ The port ends met without the restructured ``push`` of section 14.2, so
 no RTL change was needed. Of the hold buffers, the SRAM inputs took 922
 and the ``pclk`` chain's scan inputs 2, against 708 and 90 in release
 1.1.
+
+
+15 Ten-Slot Derivative
+----------------------
+
+Release 3.0 is the derivative ``xre_slots10``, the release 1.2 function
+built with ``SLOTS`` = 10 and 13 SRAMs. It runs at 909 ps (1.1 GHz) in
+``func`` at SS under the block's limits, and keeps the block's port list,
+edges, grid layers and manufacturability rules in an outline of its own.
+It is built under ``build/slots10`` from a copy of the RTL with the
+sweep-stop patch and ``flow/slots10.patch``, by the block's stage scripts,
+which read ``flow/slots10.tcl`` after ``flow/settings.tcl``, and signed off
+by ``signoff/xre_slots10.toml``. Releases 1.1, 1.2 and 2.0 do not change.
+The goals are given in the following table, with the figures of the
+release 1.2 sign-off.
+
+=================================  ========================  ==============
+Goal                               Derivative                Release 1.2
+=================================  ========================  ==============
+Setup slack, ``func``, SS          at least +50 ps           +111.6 ps
+Hold slack at FF                   at least +20 ps           +21.0 ps
+Cell area                          at most 9,200 um2         7,373 um2
+Power on the workload              at most 80 mW             65.4 mW
+Die area                           at most 45,700 um2        38,176.5 um2
+Utilization at the start           50%, within one point     50.0%
+Insertion delay, skew              at most 350 ps, 80 ps     237.6, 53.8 ps
+SLVT share of cells                at most 35%               1.9%
+Static IR drop per rail            at most 2%                1.34%
+Hold buffers                       at most 3,500             1,442
+Hold buffers on SRAM inputs        at most 708               708
+=================================  ========================  ==============
+
+The block grew 1.22 times in cell area from synthesis to the routed
+layout, which puts the derivative at about 8,450 um2 (estimate).
+
+15.1 Outline
+~~~~~~~~~~~~
+
+The core is sized by the rule of section 1 from the derivative's own
+netlist. Synthesis of the derivative's copy gives 42,687 instances, 42,674
+cells and 13 SRAMs, with 12,258 registers, and its layout estimate misses the clock by 39 ps on the
+path from the reset synchronizer to ``map_valid``. The trials of section
+15.5 keep positive setup after repair. The derivation is given in the
+following table.
+
+==========================  ==============================================  ================================
+Quantity                    Rule                                            Value
+==========================  ==============================================  ================================
+SRAM area                   10 x 1,404.48 + 361.15 + 351.12 + 702.24 um2    15,459.3 um2
+Cell area                   LEF sizes                                       6,908.7 um2
+Core area                   (cells + SRAMs) / 0.50                          44,736 um2
+Core width                  sqrt(1.5 x area), in whole 0.054 um sites       259.038 um (4,797 sites)
+Core height                 width / 1.5, in whole 0.27 um rows              172.800 um (640 rows)
+Die                         core and a margin of 1.08 um on each side       261.198 x 174.960 um (45,699.2 um2)
+==========================  ==============================================  ================================
+
+The size is fixed in ``flow/slots10.tcl`` once derived, so the pins and
+reserved tracks do not follow a later netlist, and the die-area goal is
+the derived die rounded up.
+
+15.2 Macro Row
+~~~~~~~~~~~~~~
+
+The accumulators stand in five mirrored pairs with a halo between
+neighbouring pairs, as in section 2. The remap table closes the row at the
+west end behind a 6 um pin channel, because its reader, the walker, is in
+the west of the south band. The row width is derived in the following
+table.
+
+=====================================  ==================  ================
+Part                                   Count x width       Width
+=====================================  ==================  ================
+Pin channel at the west end            1 x 6.0 um          6.00 um
+Remap table (fakeram7_256x32)          1 x 8.36 um         8.36 um
+Halo beside the remap table            1 x 2.0 um          2.00 um
+Pairs: two accumulators and a channel  5 x 45.44 um        227.20 um
+Halos between pairs                    4 x 2.0 um          8.00 um
+Row                                                        251.56 um
+=====================================  ==================  ================
+
+The row is centred in the 259.04 um core, about 3.7 um from each end.
+Closed at the east end by a halo, the map queue and a pin channel, it
+would be 276.28 um. The map queue is therefore placed in the north band,
+flush with the north edge and unmirrored, with its pins facing west
+toward the map update logic. Its centre is 45 um east of the middle of
+the north edge, under the middle of the map update pins (30 to 60 um
+east of the middle), and its other neighbour, the egress, is also in the
+north band.
+
+Every macro is placed on the M4 track grid as in section 2. In the first
+floorplan this put the backs of two pairs 1.96 um apart, inside the halo,
+so the floorplan script steps a pair one site east whenever its back comes
+closer than a halo to the pair before it.
+
+15.3 Bands
+~~~~~~~~~~
+
+The north band holds the map queue with one halo above the row and one
+below the queue, and the south band takes the rest of the height. The
+bands are given in the following table, derived and as placed after
+snapping.
+
+=========  ==============================  ========  ====================================================
+Band       Derived height                  Placed    Contents
+=========  ==============================  ========  ====================================================
+South      172.8 - 84.0 - 46.0 = 42.8 um   42.94 um  Ingress FIFOs, 4-to-10 crossbar, bank input
+                                                     registers, walker, command port, host queue
+                                                     in the south-west corner
+Macro row  84.0 um                         84.0 um   Accumulators, remap table
+North      42.0 + 2 x 2.0 = 46.0 um        45.86 um  Gather, CRC, egress, map update logic, map queue
+=========  ==============================  ========  ====================================================
+
+The south band is 2.6 um taller than the block's 40.2 um, for a crossbar
+of ten outputs instead of eight. Above eight slots the floorplan script
+formerly placed both end macros in the corners of the north band, with a
+south band of 40% of the free height (35.5 um here). It now decides from
+the macro sizes, closing the row where both end macros fit and otherwise
+moving the map queue alone into the north band, and
+``scripts/check_floorplan.tcl`` holds the end macros, band heights,
+ingress quarters and pin sides of both arrangements. The former rule
+contradicted this plan (Design Review, section 5, finding D3).
+
+15.4 Pins
+~~~~~~~~~
+
+The port list, the edges and the pin layers are those of section 4. The
+derivative has no earlier abstract to follow, so the pin placer places
+the pins in the regions given in the following table (x from the west
+end of the core).
+
+======================================  =======  ================================================
+Interface                               Edge     Place
+======================================  =======  ================================================
+Ingress port n                          South    A pair's width centred on the middle of quarter
+                                                 n of the bank row (49.5, 108.3, 167.1, 225.9 um),
+                                                 kept 4 um clear of the clock window (port 1 ends
+                                                 at 123.5 um)
+Command                                 South    West of the first pair
+``clk``, ``rst_n``                      South    Within 2 um of the middle (129.5 um)
+Egress                                  North    60 um centred on the middle
+Map update                              North    30 to 60 um east of the middle, over the queue
+Host request                            West     Lower third, beside the host queue
+APB, ``irq``, ``pclk``, ``presetn``     West     Upper two thirds
+Scan                                    East     Whole edge
+======================================  =======  ================================================
+
+The placed pins are listed in the integration notes, section 3.
+
+15.5 Setup by Path Class
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port paths and budgets are those of the block. The classes that grow
+with the slots are given in the following table, with their worst slack
+in release 1.1 and projections that are estimates.
+
+==========  =============  ==================================================  =========
+Class       Release 1.1    Change                                              Projected
+==========  =============  ==================================================  =========
+Crossbar    +171.4 ps      Spans about 35 um longer, about 10 ps               +161 ps
+Gather      +222.6 ps      A fifth group, one more 2-to-1 level, about 20 ps   +203 ps
+==========  =============  ==================================================  =========
+
+Two trial runs of the derivative were taken through the clock tree and
+global routing. In trial A the SRAM clock pins are sinks of the register
+tree as in the block, and in trial B each has a buffer of its own two
+levels up the tree (section 15.8). The worst setup slack at SS was +117.1
+ps in trial A and +91.0 ps in trial B, estimates of the stages' own
+timing, against the goal of +50 ps at sign-off.
+
+15.6 Clock Tree
+~~~~~~~~~~~~~~~
+
+The tree is built as in section 8, from the middle of the south edge, with
+trunks on M6 and M7 off the reserved tracks. The ten bank clock gates are
+sinks of the root tree, and the 13 SRAM clock pins are clocked from the
+register tree. The die is about 9% wider and taller than the block's,
+whose insertion delay is 237.6 ps. The late arrivals of the trials after
+the tree, estimates at SS, are given in the following table.
+
+=====================  =====================  ==================  ======
+Figure                 Trial A                Trial B             Limit
+=====================  =====================  ==================  ======
+Registers              243.5 to 258.8 ps      243.5 to 265.2 ps
+SRAM clock pins        within that span       206.7 to 251.3 ps
+Insertion delay        258.8 ps               265.2 ps            350 ps
+Skew, SRAMs included   15.4 ps                58.5 ps             80 ps
+=====================  =====================  ==================  ======
+
+The routed clock check of section 8 takes the latest late arrival against
+the earliest early one, with the derates. Trial B read 87.3 ps that way
+when routed, over the 80 ps limit (Design Review, section 5, finding R1),
+though its late arrivals alone spanned 58.5 ps. The tree stage now stops
+on the derated skew, 1.05 times the latest less 0.95 times the earliest
+arrival, and each SRAM is kept within ``sram_clock_lead`` of the latest
+register (section 15.8).
+
+15.7 Scan
+~~~~~~~~~
+
+The 12,236 scan flops are stitched and restitched as in section 12. The
+chains are given in the following table.
+
+===========  ======  ================================  ==============
+Chains       Clock   Ports                             Flops each
+===========  ======  ================================  ==============
+0 to 7       clk     ``scan_in[i]``, ``scan_out[i]``   1,517 to 1,518
+8            pclk    ``scan_in[8]``, ``scan_out[8]``   98
+===========  ======  ================================  ==============
+
+15.8 Hold at the SRAM Inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM write-data hold buffers, 708 in release 1.1 and 922 in release
+2.0, are taken at their cause. Each SRAM asks 50 ps of hold on every
+input, and its write data comes from flops on the same leaves through
+short cones. Before repair most SRAM inputs of trial A held 0 to 40 ps of
+hold at FF, and about 900 were under the 21 ps hold margin of repair.
+
+Each SRAM clock pin therefore gets a buffer of its own beside the pin, fed
+from the clock net up to two buffer levels above the pin and never above a
+clock gate, so the SRAM is clocked earlier than its flops. Moving the pin
+itself onto the upper net was tried first and slowed that net's other
+branches by up to 60 ps. A buffer moves down a level while its SRAM would
+be clocked more than ``sram_clock_lead`` ahead of the latest register,
+which holds the derated skew of section 15.6. Both settings are 0 in the
+block's settings, so releases 1.1, 1.2 and 2.0 are built as before. In
+``flow/slots10.tcl`` the depth is 2 and the lead 58 ps. A lead of 65 ps
+read 84.7 ps of derated skew at the tree stage, and leads of 42 and 50 ps
+left 849 and 908 SRAM-input hold buffers. The hold figures of the trials
+and of the final layout are given in the following table.
+
+=================================================  ==========  ==========  ==========
+Figure                                             Trial A     Trial B     Final
+=================================================  ==========  ==========  ==========
+SRAM inputs under the hold margin after the tree   about 900   about 190
+SRAM-input hold buffers at global routing          944         232
+SRAM-input hold buffers, final                                             667
+Hold buffers in all, final                                                 1,444
+Derated skew at SS, routed                                     87.3 ps     67.1 ps
+=================================================  ==========  ==========  ==========
+
+The derivative's own goal is at most 708 SRAM-input hold buffers, the
+figure of release 1.1, which ``make signoff`` checks on the final layout.
+The cost is setup on the SRAM write class, whose capture edge moves
+earlier with the SRAM clock, and the skew of section 15.6.
+
+15.9 Power Grid and IR Drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the layers, widths and pitches of section 9. The supply
+feeds are derived for the derivative's die by the block's rule, on every
+second M9 pin of each net, 20 um apart along the net, with rows 27.7 um
+from the south and north die edges. Three rows over the 119.6 um between
+those would be 59.8 um apart, more than the block's 52 um, so there are
+four rows 39.9 um apart. The feeds are given in the following table.
+
+=====  ==========================  ===================================  =====
+Net    Columns (x)                 Rows (y)                             Feeds
+=====  ==========================  ===================================  =====
+VDD    13, 8.08 to 248.08 um       4, at 27.7, 67.6, 107.5, 147.3 um    52
+VSS    13, 3.08 to 243.08 um       4, at 27.7, 67.6, 107.5, 147.3 um    52
+=====  ==========================  ===================================  =====
+
+The feeds stand in ``signoff/xre_slots10.toml``, and the rows also in
+``flow/slots10.tcl`` for the grid. The block's 36 feeds per net, which
+stop about 33 um short of the derivative's east edge and 43 um short of
+its north edge, moved unchanged from the shared block configuration into
+each of the three earlier configurations (Design Review, section 5,
+finding D1).
+
+Every SRAM that reaches outside the span of the feed rows gets the host
+queue's denser grid of section 9, chosen by position, because the map
+queue at the north edge repeats the host queue's case further out (Design
+Review, section 5, finding D2). In the derivative these are the host
+queue and the map queue, and in the block the host queue alone.
+
+The SRAM allowance is 10 x 2.0 + 3 x 1.0 = 23 mW. The workload's power is
+expected at about 74 mW, release 1.2's 65.4 mW with 4 mW more of SRAM
+allowance and the cells' growth. The SRAMs' access power follows the rate
+that the four ports set, not the slot count. Static IR drop is judged
+by sign-off's IR check with the derivative's feeds, against the limit of
+2% per rail, and is not scaled from the block.
