@@ -31,6 +31,22 @@ xre_1300,setup_slack_ns,0.023995
 xre_1300,synth_cells,36937
 xre_1300,timed_endpoints,46224
 xre_1300,wire_length_um,449711
+xre_slots10,bench_chunk_cycles,4097
+xre_slots10,bench_chunk_cycles_four_first,4099
+xre_slots10,bench_chunk_cycles_four_last,4099
+xre_slots10,cell_area_um2,8459.87
+xre_slots10,core_area_um2,44761.8
+xre_slots10,die_area_um2,45699.2
+xre_slots10,excepted_endpoints,360
+xre_slots10,exceptions,10
+xre_slots10,hold_slack_ns,0.02084
+xre_slots10,max_delays_ns,10.909
+xre_slots10,period_ns,0.909
+xre_slots10,power_mw,71.069
+xre_slots10,setup_slack_ns,0.101418
+xre_slots10,synth_cells,42674
+xre_slots10,timed_endpoints,52640
+xre_slots10,wire_length_um,526186
 xre_sweep_stop,bench_chunk_cycles,4097
 xre_sweep_stop,bench_chunk_cycles_four_first,4099
 xre_sweep_stop,bench_chunk_cycles_four_last,4099
