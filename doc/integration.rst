@@ -283,3 +283,90 @@ drop, and so the part of the limit left to the top, is that of the
 grade's sign-off build, not the figures of section 8: 1.55% on the worst
 rail in the whole sign-off of the grade (run 37 of the run records), which
 leaves 0.45% to the top.
+
+12 Ten-slot derivative
+======================
+
+Release 3.0 adds the derivative ``xre_slots10``, the release 1.2 function
+built with ``SLOTS`` = 10 and 13 SRAMs, with ``clk`` at 909 ps (1.1 GHz)
+in mode ``func``. Its die is 261.198 x 174.960 um, and its core of
+259.038 x 172.800 um lies 1.08 um inside each edge. The port list, the pin
+edges and layers, the supply straps and the reserved M7 tracks follow the
+rules of sections 3 and 7 across this outline. The reserved tracks are
+those of section 7 with k = 0 to 1020.
+
+The derivative's abstract and timing models are given in the following
+table. ``make slots10`` writes them from the derivative's routed layout
+in the same way as the views of section 2, one corner in each session,
+under ``build/slots10/views/`` as ``xre.lef``, ``xre_slow.lib`` and
+``xre_fast.lib``, with its GDS, netlist, parasitics and constraints. They
+are kept under ``views/`` with the names of the table, and the
+derivative's sign-off holds those copies equal to the rebuilt ones. They are the derivative's own and do not drop
+in for the block's, and the block's views of section 2 do not serve the
+derivative. Both products name the cell ``xre``, so a top level reads the
+views of one of them only. The note of section 2 on derates applies to
+these models.
+
+========================= ==================================================
+View                      Contents
+========================= ==================================================
+``xre_slots10.lef``       Abstract: signal pins, M9 supply pins, obstructions
+                          of M1 to M8 with the reserved M7 tracks open
+``xre_slots10_slow.lib``  Timing model at SS, 0.63 V, 100 C, mode ``func``
+``xre_slots10_fast.lib``  Timing model at FF, mode ``func``
+========================= ==================================================
+
+The derivative's pins are given in section 3.2. The port budgets of
+section 4 at 909 ps, the reset rule of section 6 and the firmware
+contract of section 10 are the block's. The watchdog rule of section 10
+counts ``SLOTS`` drains, ten in the derivative, and firmware tells the
+products apart by the reset value of ``ACTIVE_SLOTS`` (specification,
+section 6.5).
+
+The arrivals of the derivative's final layout (run 42 of the run records)
+are given in the following table, in ps from the clock pin, as ``make
+check-clock-tree`` measures them on its layout with the block's own
+extraction (``make slots10-checks``). The
+columns are those of section 5, and the SRAM arrivals rest on
+typical-only views and are estimates.
+
+======  ======  ========  ======  ========  ========  ========  ============
+Clock   Corner  Earliest  Mean    Latest    Skew      Skew      SRAM pins
+                                            derated   nominal   (nominal)
+======  ======  ========  ======  ========  ========  ========  ============
+clk     SS      162.4     212.5   229.4     67.1      37.0      181.5-215.2
+clk     TT      120.2     158.0   174.5     54.3      32.2      134.1-159.5
+clk     FF      95.8      127.8   144.9     49.2      31.5      106.5-128.4
+pclk    SS      65.8      78.3    79.0      13.2      1.8
+pclk    TT      49.2      58.5    59.1      10.0      1.4
+pclk    FF      39.5      47.1    47.9      8.4       1.6
+======  ======  ========  ======  ========  ========  ========  ============
+
+The limits are those of the block, 350 ps at every flop and SRAM clock
+pin and 80 ps of skew. The worst clock slew is 74.9 ps at SS. The SRAMs
+are clocked ahead of their flops by buffers of their own, so the SRAM
+pins arrive earlier, against the registers, than in the block. The
+models carry the tree in their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` and ``pclk``. A latency annotated by hand must be the derivative's own mean
+arrival at each corner, because the port budgets count from it.
+
+The supply pins are the M9 straps of section 3, 26 for each net across
+the derivative's die. The feeds of section 8 stop short of its east and
+north edges and do not apply. The derivative's IR drop assumes that the
+top feeds each net at 52 points, on every second strap of the net in four
+rows, as given in the following table.
+
+=====  ==========================================  ===================================  =====
+Net    Columns (x)                                 Rows (y)                             Feeds
+=====  ==========================================  ===================================  =====
+VDD    13, at 8.08 + 20n um, 8.08 to 248.08 um     4, at 27.7, 67.6, 107.5, 147.3 um    52
+VSS    13, at 3.08 + 20n um, 3.08 to 243.08 um     4, at 27.7, 67.6, 107.5, 147.3 um    52
+=====  ==========================================  ===================================  =====
+
+The host queue and the map queue reach beyond the feed rows and have the
+denser grid. The SRAM power is assumed at 2.0 mW for each accumulator
+SRAM and 1.0 mW for each other SRAM, 10 x 2.0 + 3 x 1.0 = 23 mW, so the
+drop is an estimate. The derivative's own drop is 1.32% on the worst
+rail (VSS, 0.95% on VDD) in its whole sign-off (run 43 of the run
+records), worst in the south-west corner by the host queue, which leaves
+0.68% of the 2% limit to the top level, since the drops add.

@@ -1,5 +1,5 @@
 ================================================================
-XRE die-failure rebuild engine: releases 1.0 to 2.0
+XRE die-failure rebuild engine: releases 1.0 to 3.0
 ================================================================
 
 1 Release
@@ -469,3 +469,135 @@ following.
 * The sign-off command's bench runs are the twelve of release 1.1, as in
   1.2, so the six stop runs at 0.769 ns are judged by the project's own
   targets.
+
+8 Release 3.0: the Ten-Slot Derivative
+======================================
+
+Release 3.0 adds a second product, the derivative ``xre_slots10``. It
+implements the function of release 1.2 with ``SLOTS`` = 10 (ten
+accumulator SRAMs and 13 SRAMs in all), built from synthesis to GDS with
+``clk`` at 909 ps (1.1 GHz) in ``func``. What the slot count changes at the ports
+and registers is given in the specification, section 6.5. The port list,
+the pin edges and layers and the manufacturability rules are those of the
+block, in an outline of its own, 261.198 x 174.960 um. The derivative
+does not drop into the block's place. It has its own abstract and timing
+models (integration notes, section 12). Releases 1.1, 1.2 and 2.0 stay as
+they were, and ``make`` still rebuilds their layouts exactly.
+
+8.1 Views
+---------
+
+The derivative's views are given in the following table. ``make slots10``
+builds them under ``build/slots10/views``, and sign-off holds the
+committed ones equal to the rebuilt ones.
+
+====================  ==========================  ==================================
+View                  Corner or mode              Where
+====================  ==========================  ==================================
+Abstract (LEF)        none                        ``views/xre_slots10.lef``
+Timing model          SS, 0.63 V, 100 C, func     ``views/xre_slots10_slow.lib``
+Timing model          FF, func                    ``views/xre_slots10_fast.lib``
+GDS, netlist, SPEF    none, SS and FF             ``build/slots10/views/``
+Layout picture        none                        ``doc/xre_slots10_routed.png``
+====================  ==========================  ==================================
+
+The pins are given in the integration notes, section 3.2.
+
+8.2 Changes
+-----------
+
+The changes of release 3.0 are the following.
+
+* The derivative's RTL is a copy of ``rtl/`` with the sweep-stop patches
+  of ``eco/sweep_stop/`` and ``flow/slots10.patch``, which sets ``SLOTS``
+  to 10. ``flow/slots10_bench.patch`` adds the test ``slot_cycle`` to the
+  bench's apb run. Make applies them under ``build/slots10/src``.
+* ``flow/settings.tcl`` holds the block's core (236.682 x 157.680 um) and
+  feed rows (27.7, 80.0 and 132.2 um), and the SRAM clock settings
+  ``sram_clock_lift`` and ``sram_clock_lead`` at 0, so the block is built
+  as before. ``flow/slots10.tcl``, read after it, sets the core to
+  259.038 x 172.800 um, four feed rows at 27.7, 67.6, 107.5 and 147.3 um,
+  a lift of two levels and a lead of 58 ps.
+* The floorplan closes the macro row where both end macros fit. Otherwise
+  the remap table closes the row at the west end, and the map queue is
+  placed in the north band, flush north with its pins to the west, 45 um
+  east of the middle under the map update pins. A pair that track
+  snapping brings within a halo of its neighbour steps one site east. The
+  ingress pins lie at the quarter points of the bank row, 4 um clear of
+  ``clk`` and ``rst_n``.
+* The power grid gives the denser grid of the host queue to every SRAM
+  that reaches beyond the feed rows, chosen by position.
+* Each SRAM clock pin can take a BUFx16f of its own, fed from up to
+  ``sram_clock_lift`` levels above the pin and never from above a clock
+  gate, so that the SRAM is clocked ahead of its flops. A buffer moves
+  down a level while its SRAM would be clocked more than
+  ``sram_clock_lead`` ahead of the latest register. The tree stage stops
+  on the derated skew.
+* The supply feeds moved from the shared block file into each
+  configuration, unchanged for the block, its ECO and the grade.
+  ``signoff/xre_slots10.toml`` signs off the derivative with its own
+  feeds, modes, goals, planted faults and rebuilt views.
+* ``make signoff`` builds the four layouts side by side, signs off the
+  four configurations in parallel, runs the own checks of each layout and
+  prints a summary of the verdicts and the own-check results.
+* CI adds the derivative's flow through global placement, its early
+  sign-off and its equivalence proof.
+
+8.3 Goals and Signed-off Figures
+--------------------------------
+
+The derivative's goals are given in the following table, with the figures
+of release 1.2 and those of the derivative's whole sign-off with
+``--record`` (run 43 of the run records) and the own checks on its
+layout.
+
+==========================================  ==============  ==============  =================
+Figure                                      1.2, 8 slots    Goal of 3.0     Run 43
+==========================================  ==============  ==============  =================
+Setup slack, SS, func                       +111.6 ps       >= 50 ps        +101.4 ps
+Hold slack, FF, both modes                  +21.0 ps        >= 20 ps        +20.8 ps
+Cell area                                   7,373.8 um2     <= 9,200 um2    8,459.9 um2
+Power on the workload, TT                   65.395 mW       <= 80 mW        71.07 mW
+Die area                                    38,176.5 um2    <= 45,700 um2   45,699.2 um2
+SLVT share of cells                         1.9%            <= 35%          2.7%
+Clock insertion, latest at SS; skew         237.6, 53.8 ps  350, 80 ps      229.4, 67.1 ps
+Static IR drop, worst rail                  1.34%           <= 2%           1.32%
+Hold buffers                                1,442           <= 3,500        1,444
+Hold buffers on SRAM inputs                 708             <= 708          667
+DRC beyond stock, LVS, router violations    0, pass, 0                      0, pass, 0
+==========================================  ==============  ==============  =================
+
+The power and IR figures assume an SRAM power of 10 x 2.0 + 3 x 1.0 = 23
+mW. The derivative has 49,833 placed cells (42,674 synthesized), the
+bench caught 28 of 30 mutants and 18 of 20 in control logic, and
+coverage reached 99.8% of lines and of branches.
+
+8.4 Known limitations
+---------------------
+
+The limitations of sections 5.3 and 6.4 that concern the function remain,
+with the stop runs as section 7.4 gives them. The derivative adds the
+following.
+
+* Mutants 1 and 23 survive. Mutant 1 moves the expiry threshold by one
+  cycle, which the specification leaves open at the ports. Mutant 23 is
+  equivalent under legal use and survives in the block too.
+* The derivative's bench differs from the 1.2 bench by one test,
+  ``slot_cycle``, run after the apb test in the apb run, because the
+  sign-off command runs at most twelve runs of a bench.
+* The SRAM inputs take 667 hold buffers against the 708 of release 1.1,
+  with a derated skew of 67.1 ps at SS against the limit of 80 ps. The
+  SRAM clock lead trades hold buffers for skew, and a longer lead would
+  widen the skew.
+* Slot numbers 11 to 15 of a tag are not each injected. Of the slot
+  numbers that are discarded, the bench injects 10 alone.
+* The power and IR figures rest on the SRAMs' typical-only views and the
+  assumed SRAM power, so they are estimates.
+* ASAP7 has one set of RC rules, so the slow and the fast corner share
+  their wire parasitics.
+* Sign-off's DRC deck reads a sample of the die's windows at each run.
+* Scan flops are RVT, as in the block, which departs from the plan's LVT
+  base flavour.
+* The derivative's worst paths by class were not written, so the
+  projections of the crossbar and gather classes are not checked against
+  the layout.

@@ -84,6 +84,17 @@ Run   Record                            Stage reached        WNS       TNS   Hol
                                         PASS, record         ps
 38    ``12_release_2_0.rst``            Release sign-off of  +24.0     0     +21.0 ps  0         0    20,023
                                         all three, PASS      ps
+39    ``13_release_3_0.rst``            Trial A, global      +117.1    0     +20.5 ps  n/a       n/a  23,877
+                                        routing              ps
+40    ``13_release_3_0.rst``            Routed, trial        +113.3    0     +21.0 ps  n/a       0    23,860
+                                        sign-off, FAIL       ps
+                                        (mutants, record)
+41    ``13_release_3_0.rst``            Routed, ECO, three   +102.9    0     +21.0 ps  n/a       n/a  n/a
+                                        SRAM clock leads     ps
+42    ``13_release_3_0.rst``            Routed, ECO          +110.7    0     +20.8 ps  n/a       0    n/a
+                                                             ps
+43    ``13_release_3_0.rst``            Sign-off, PASS       +101.4    0     +20.8 ps  0         0    23,919
+                                                             ps
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
@@ -147,6 +158,18 @@ Run 38 is the release: ``make signoff SIGNOFF_ARGS=--release`` on a fresh
 clone of commit ``94aa5ad`` gave SIGNOFF PASS for the three
 configurations at the release bars, with the figures of runs 34 and 37 (its
 row gives the grade's), and the own checks passed on the three layouts.
+
+Runs 39 to 42 are the ten-slot derivative ``xre_slots10`` of release 3.0,
+at 909 ps. Run 39 is its first synthesis and the trial layouts that
+decided the SRAM clocking. Its row gives trial A at global routing, with
+the design area of its detailed placement. Run 40 is the first routed
+build and a trial sign-off, whose area is the cell area that sign-off read
+with the SRAM area of the LEF added. Run 41 tried three leads of the SRAM
+clocks, and its row gives the 50 ps lead. Run 41's and run 42's WNS and
+hold are those of the extraction that the ECO stage makes, and run 42 is
+the derivative's final layout. Run 43 is the derivative's whole sign-off
+with ``--record`` on that layout, whose area is the cell area that
+sign-off read with the SRAM area of the LEF added.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and
