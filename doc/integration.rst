@@ -343,7 +343,7 @@ pclk    FF      39.5      47.1    47.9      8.4       1.6
 ======  ======  ========  ======  ========  ========  ========  ============
 
 The limits are those of the block, 350 ps at every flop and SRAM clock
-pin and 80 ps of skew. The worst clock slew is 74.9 ps at SS. The SRAMs
+pin and 80 ps of skew. The worst clock slew is 74.1 ps at SS. The SRAMs
 are clocked ahead of their flops by buffers of their own, so the SRAM
 pins arrive earlier, against the registers, than in the block. The
 models carry the tree in their ``min_clock_tree_path`` and

@@ -212,7 +212,7 @@ Verdict at 80 ps               FAIL          PASS
 =============================  ============  ============
 
 At SS the mean arrival is 212.5 ps, the nominal skew 37.0 ps and the SRAM
-pins 181.5 to 215.2 ps nominal, and the worst clock slew is 74.9 ps. The
+pins 181.5 to 215.2 ps nominal, and the worst clock slew is 74.1 ps. The
 other corners and ``pclk`` are given in the integration notes, section 12.
 
 The nine scan chains are eight on ``clk`` of 1,517 to 1,518 flops and one

@@ -7,7 +7,10 @@ surviving members through four 64-bit ingress ports, XORs them into eight
 CRC-32C check onto a 128-bit egress port and sends a relocation record to
 the FTL. Host rebuilds are interleaved with the sweep. The block `xre` is
 hardened on ASAP7 at 1.1 GHz with 11 SRAM macros and 43,467 placed cells,
-and again, as the 1.3 GHz grade of release 2.0, with 43,731.
+and again, as the 1.3 GHz grade of release 2.0, with 43,731. Release 3.0
+adds the derivative `xre_slots10`, the same RTL with ten accumulator slots
+and 13 SRAMs in an outline of its own, at 1.1 GHz with 49,833 placed
+cells.
 
 ![Routed xre](doc/xre_routed.png)
 
@@ -25,10 +28,32 @@ close-up of its twelve cells and their nets (`make stop-image`). The
 1.3 GHz grade has the same floorplan, pins and macro row, and
 `doc/xre_1300_routed.png` is its picture (`make grade-views-copy`).
 
+![Routed xre_slots10](doc/xre_slots10_routed.png)
+
+The ten-slot derivative has a row of five pairs closed by the remap table
+at its west end, and its map queue sits in the north band under the map
+update pins (`make slots10-views-copy`).
+
 ## Release
 
-Release 2.0 is commit `94aa5ad`, release 1.2 is commit `2fcb987`, release
-1.1 is commit `87ad3e3` and release 1.0 is commit `74d6ddb`.
+Release 3.0 is commit `aedad59`, release 2.0 is commit `94aa5ad`, release
+1.2 is commit `2fcb987`, release 1.1 is commit `87ad3e3` and release 1.0
+is commit `74d6ddb`.
+
+Release 3.0 is the derivative `xre_slots10`: the function of release 1.2
+built with `SLOTS` = 10 from synthesis to GDS at 909 ps, in its own
+outline of 261.198 x 174.960 um derived from its netlist, with its own
+abstract, timing models and pins. Its copy of the RTL is `rtl/` with the
+sweep-stop patches and `flow/slots10.patch`, and its bench is that of 1.2
+with the test `slot_cycle` added to the apb run by
+`flow/slots10_bench.patch`. The same stage scripts build it under
+`build/slots10`, reading `flow/slots10.tcl` after `flow/settings.tcl`,
+and the 1.1, 1.2 and 2.0 final DEFs stay byte-equal. Its configuration
+`signoff/xre_slots10.toml` gave SIGNOFF PASS (30 checks) in its whole
+sign-off with `--record` (run 43, `runs/13_release_3_0.rst`), with its
+five goals met. RELEASE_RUN_TEXT The plan of the derivative is section 15
+of `doc/floorplan.rst`, its review section 5 of `doc/design_review.rst`,
+and its release note section 8 of `doc/release.rst`.
 
 Release 2.0 is a 1.3 GHz speed grade of the block: the function of release
 1.2 implemented again from synthesis to GDS with `clk` at 769 ps, in the
@@ -169,6 +194,35 @@ are those of the block, with `clk` at 769 ps and the SRAM power scaled to
 | Placed cells | about 50,000 | 43,731 (36,937 synthesized) | sign-off placement, size |
 | DRC, LVS, router violations | none beyond stock | 0, pass, 0 | sign-off drc, lvs, routing |
 
+The figures of the ten-slot derivative are given in the following table,
+from run 43, its whole sign-off with `--record` on the build of
+`be4f7a6`, and the own checks on its layout (`make slots10-checks`),
+unless the last column names another source. Its limits are those of the
+block at 909 ps, with its own outline.
+
+| Target of the derivative | Limit or goal | Measured | From |
+|---|---|---|---|
+| clk setup, SS, 909 ps, 5% OCV, 27 ps uncertainty | slack >= 50 ps (goal) | +101.4 ps (func), +6.36 ns (shift) | sign-off slack, goals |
+| Hold at FF (and SS, TT) | slack >= 20 ps (goal) | +20.8 ps FF, +52.1 ps SS, +32.3 ps TT | sign-off slack, goals |
+| Cell area | at most 9,200 um2 (goal) | 8,459.9 um2 | sign-off goals |
+| Power on the workload, TT | at most 80 mW (goal) | 71.07 mW (estimate, typical SRAM power) | sign-off power, goals |
+| Die area, 3:2 core at 50% of its own netlist | at most 45,700 um2 (goal) | 45,699.2 um2 (259.038 x 172.800 um core), 50.0% at the start | sign-off goals, `make check-utilization` |
+| Static IR drop, per rail, with its own 52 feeds per net | at most 2% | 1.32% worst rail (estimate) | sign-off ir |
+| Port budgets | as specified | constrained and met | sign-off sdc, slack |
+| Clock insertion delay, every flop and all 13 SRAM clock pins, and skew | 350 ps, 80 ps | 229.4 ps SS, 144.9 ps FF; 67.1 ps SS derated | `make check-clock-tree` |
+| SLVT share | at most 35% of cells | 2.7% of 49,833 cells | `make check-utilization` |
+| Hold buffers on SRAM inputs | at most 708 (the count of 1.1) | 667 | `make check-hold-buffers` |
+| Abstract true of the layout, reserved M7 tracks open | every track, pin and shape | 1,021 of 1,021 open, 737 of 737 pins | `make check-abstract` |
+| Timing models against the flat block | within 20 ps per port | within 11.5 ps SS, 5.4 ps FF | `make check-models` |
+| Hold buffers | at most 3,500 | 1,444 | `make check-hold-buffers` |
+| Manufacturability rules | as for 1.1 | held | `make check-rules` |
+| Floorplan: end macros, bands, ingress quarters, pin sides | as planned | held | `make check-floorplan` |
+| Rates, 10 slots | at most 4,200 cycles per chunk | 4,097, 4,099, 4,099 | sign-off bench |
+| Coverage, mutants, faults | 90%, 26 of 30 and 14 of 20, each | 99.8% and 99.8%, 28 of 30 and 18 of 20, 4 of 4 | sign-off coverage, mutants, faults |
+| Scan shift through all nine chains | every chain | 9 of 9 | `make check-scan-shift` |
+| Placed cells | about 50,000 | 49,833 (42,674 synthesized) | sign-off placement, size |
+| DRC, LVS, router violations | none beyond stock | 0, pass, 0 | sign-off drc, lvs, routing |
+
 ## Status
 
 Closed: specification and interface, RTL at full size, testbench with
@@ -181,11 +235,15 @@ section 3), proved, tested at the ports on the patched RTL and the ECO
 netlist, and signed off with its goals and the four goals of 1.1 met, and
 release 2.0: the 1.3 GHz grade, planned, reviewed (`doc/design_review.rst`,
 section 4), built by the same flow and signed off with its four goals
-met, its abstract equal to release 1.0's. The RTL of `rtl/` is frozen at
-commit `fcf0929`, and its change for 1.2 is `eco/sweep_stop/rtl.patch`.
+met, its abstract equal to release 1.0's, and release 3.0: the ten-slot
+derivative, planned, reviewed (`doc/design_review.rst`, section 5), built
+by the same flow in its own outline and signed off with its five goals
+met and at most 708 SRAM-input hold buffers. The RTL of `rtl/` is frozen
+at commit `fcf0929`, and its change for 1.2 is
+`eco/sweep_stop/rtl.patch`.
 
-Open: the known limitations of `doc/release.rst`, sections 5.3, 6.4 and
-7.4.
+Open: the known limitations of `doc/release.rst`, sections 5.3, 6.4,
+7.4 and 8.4.
 Hold at FF has 21.0 ps of slack against its goal of 20 ps, the IR drop is
 an estimate on assumed feeds and SRAM power, and sign-off's DRC deck reads
 a sample of the die at each run. ASAP7 has one set of RC rules, so the
@@ -196,7 +254,11 @@ its mutants are drawn against the twelve old runs. The buffers on the SRAM
 write-data inputs remain the largest class of hold buffers (708 in 1.1
 and 1.2, 922 in the grade), and scan flops are RVT where the plan has LVT
 flops. The grade keeps 1.0 ps of hold slack and 14 ps of setup slack over
-its goals, and its power estimate is 2.6 mW under its goal.
+its goals, and its power estimate is 2.6 mW under its goal. The
+derivative keeps 0.8 ps of hold slack over its goal, its SRAM clock lead
+trades hold buffers (667 of 708) against clock skew (67.1 of 80 ps), its
+bench adds one test to the apb run of the 1.2 bench, and mutants 1 and 23
+survive in its draw.
 
 ## Use
 
@@ -211,7 +273,7 @@ its goals, and its power estimate is 2.6 mW under its goal.
 | `make paths` | the worst paths, hold buffers and scan connections of the signed-off build |
 | `make check-hold-buffers` | the hold buffers of the final netlist against 3,500 (also run by `make signoff`) |
 | `make margins` | parasitic estimates of each stage against sign-off's extraction, by endpoint class |
-| `make signoff` | clean rebuild of the three layouts side by side, the three sign-off configurations in parallel and the project's own checks on each |
+| `make signoff` | clean rebuild of the four layouts side by side, the four sign-off configurations in parallel and the project's own checks on each, ending with each verdict and each own-check result |
 | `make check-targets-cases` | the own checks on their bad inputs (runs `make paths` first if needed) |
 | `make stop` | the sweep-stop ECO: patched copy, its synthesis, the change on the final 1.1 layout, timing repair, GDS, views and pictures under `build/sweep_stop/` |
 | `make stop-checks` | the own checks on the ECO layout, the 18 runs on the patched RTL and the ECO netlist, and the four-state run |
@@ -220,14 +282,20 @@ its goals, and its power estimate is 2.6 mW under its goal.
 | `make grade` | the 1.3 GHz grade: patched copy at 0.769 ns, synthesis, layout, GDS, views and picture under `build/grade_1300/` |
 | `make grade-checks` | the own checks on the grade's layout, the 18 runs at 0.769 ns on its RTL copy and on its netlist from three random starts, and the four-state run |
 | `make grade-views-copy` | the grade's timing models and picture rebuilt and copied to `views/` and `doc/` |
+| `make slots10` | the ten-slot derivative: patched copy, synthesis, layout, GDS, views and picture under `build/slots10/` |
+| `make slots10-checks` | the own checks on the derivative's layout (with at most 708 SRAM-input hold buffers), the 18 runs on its RTL copy and on its netlist from three random starts, and the four-state run |
+| `make slots10-views-copy` | the derivative's abstract, timing models and picture rebuilt and copied to `views/` and `doc/` |
+| `make pin-table` | the pin tables of the block and the derivative in `doc/pins.rst` |
 
 CI (`.ci/run`, which calls `make ci`) runs the sign-off command's lock,
 design, bench, coverage and mutants checks on the block, lock, design and
 bench on the sweep-stop copy, the flow through global placement with its
 constraint checks, the own checks on their bad inputs, equivalence of the
 placed netlist, early sign-off, the floorplan check, the same flow,
-early sign-off and equivalence for the 1.3 GHz grade, both proofs and the
-four-state run. It took 10 minutes on `df78f1c` (12 of 12 steps).
+early sign-off and equivalence for the 1.3 GHz grade and for the ten-slot
+derivative, both proofs and the four-state run. It took 16 minutes 36
+seconds on `f2f221b` (15 of 15 steps), with a sign-off running beside it
+on the same machine.
 
 ## Tools
 
