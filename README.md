@@ -36,7 +36,8 @@ update pins (`make slots10-views-copy`).
 
 ## Release
 
-Release 3.0 is commit `aedad59`, release 2.0 is commit `94aa5ad`, release
+Release 3.0 is to be commit `aedad59`, once its release run passes;
+release 2.0 is commit `94aa5ad`, release
 1.2 is commit `2fcb987`, release 1.1 is commit `87ad3e3` and release 1.0
 is commit `74d6ddb`.
 
@@ -51,7 +52,8 @@ with the test `slot_cycle` added to the apb run by
 and the 1.1, 1.2 and 2.0 final DEFs stay byte-equal. Its configuration
 `signoff/xre_slots10.toml` gave SIGNOFF PASS (30 checks) in its whole
 sign-off with `--record` (run 43, `runs/13_release_3_0.rst`), with its
-five goals met. RELEASE_RUN_TEXT The plan of the derivative is section 15
+five goals met. The release run of the four configurations from a fresh
+clone of `aedad59` (run 44) had not ended when this was written. The plan of the derivative is section 15
 of `doc/floorplan.rst`, its review section 5 of `doc/design_review.rst`,
 and its release note section 8 of `doc/release.rst`.
 
