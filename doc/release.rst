@@ -598,6 +598,7 @@ following.
 * Sign-off's DRC deck reads a sample of the die's windows at each run.
 * Scan flops are RVT, as in the block, which departs from the plan's LVT
   base flavour.
-* The derivative's worst paths by class were not written, so the
-  projections of the crossbar and gather classes are not checked against
-  the layout.
+* The derivative's worst paths by class (``runs/paths/slots10/``, from
+  run 43) put the crossbar at +188.2 ps and the gather at +245.3 ps,
+  above the plan's projections of +161 and +203 ps. The worst class is
+  the port class at +101.4 ps, on ``cmd_ready``.

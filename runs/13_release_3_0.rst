@@ -304,9 +304,11 @@ limit of 80 ps.
 8 What failed or was not checked
 --------------------------------
 
-* The derivative's worst paths by class were not written by ``make
-  paths``, so the crossbar and gather projections of the plan are not
-  compared with the layout.
+* The derivative's worst paths by class were written by ``make paths`` on
+  the run 43 layout after the run record's first draft
+  (``runs/paths/slots10/``): ports +101.4 ps on ``cmd_ready``, CRC
+  +146.0, other +167.6, crossbar +188.2, SRAM write +206.9, gather
+  +245.3 ps, and the analysis agrees with sign-off within 0.05 ps.
 * Runs 39 and 41 are trials, judged after the tree or at global routing
   on the stages' own estimates. The routed variants of run 41 were timed
   by the ECO stage and were not signed off.
