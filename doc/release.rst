@@ -549,7 +549,9 @@ The changes of release 3.0 are the following.
 The derivative's goals are given in the following table, with the figures
 of release 1.2 and those of the derivative's whole sign-off with
 ``--record`` (run 43 of the run records) and the own checks on its
-layout.
+layout. The release sign-off of ``aedad59`` (run 44) gave the same
+figures, with SIGNOFF PASS for all four configurations at the release
+bars.
 
 ==========================================  ==============  ==============  =================
 Figure                                      1.2, 8 slots    Goal of 3.0     Run 43

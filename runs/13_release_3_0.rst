@@ -270,7 +270,31 @@ The worst drop lies at x 15.4, y 11.5 um, in the south-west corner by the
 host queue, not at the east pair beyond the last feed column. The bench
 runs of the copy pass on the RTL and on both netlists.
 
-7 Hold buffers and skew by variant
+7 Release sign-off (run 44)
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of
+``aedad59`` with an empty build folder and ``signoff/pending`` empty. The
+four layouts were built side by side on five cores each, the four
+configurations signed off in parallel on four, four, four and three
+cores, and the own checks of each layout run after them. It took 106
+minutes and ended::
+
+    SIGNOFF PASS xre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS xre_sweep_stop: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS xre_1300: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS xre_slots10: 31 passed; not applicable: frozen, antenna, levels
+    own checks block: PASS
+    own checks stop: PASS
+    own checks grade: PASS
+    own checks slots10: PASS
+
+The figures equal those of runs 34, 37 and 43 to the digits that the
+reports give: setup +111.6, +111.6, +24.0 and +101.4 ps, hold +21.0,
++21.0, +21.0 and +20.8 ps, IR 1.34, 1.34, 1.55 and 1.32% for the block,
+the ECO, the grade and the derivative.
+
+8 Hold buffers and skew by variant
 ----------------------------------
 
 The SRAM-input hold buffers and the clock skew of every variant are given
@@ -301,7 +325,7 @@ The lead trades hold buffers against skew. A longer lead takes more SRAM
 inputs out of the hold margin and widens the derated skew toward its
 limit of 80 ps.
 
-8 What failed or was not checked
+9 What failed or was not checked
 --------------------------------
 
 * The derivative's worst paths by class were written by ``make paths`` on

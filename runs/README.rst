@@ -95,6 +95,8 @@ Run   Record                            Stage reached        WNS       TNS   Hol
                                                              ps
 43    ``13_release_3_0.rst``            Sign-off, PASS       +101.4    0     +20.8 ps  0         0    23,919
                                                              ps
+44    ``13_release_3_0.rst``            Release sign-off,    +101.4    0     +20.8 ps  0         0    23,919
+                                        all four, PASS       ps
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
@@ -169,7 +171,11 @@ clocks, and its row gives the 50 ps lead. Run 41's and run 42's WNS and
 hold are those of the extraction that the ECO stage makes, and run 42 is
 the derivative's final layout. Run 43 is the derivative's whole sign-off
 with ``--record`` on that layout, whose area is the cell area that
-sign-off read with the SRAM area of the LEF added.
+sign-off read with the SRAM area of the LEF added. Run 44 is the release:
+``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of commit
+``aedad59`` gave SIGNOFF PASS for the four configurations at the release
+bars, with the figures of runs 34, 37 and 43 (its row gives the
+derivative's), and the own checks passed on the four layouts.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and

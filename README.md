@@ -36,8 +36,7 @@ update pins (`make slots10-views-copy`).
 
 ## Release
 
-Release 3.0 is to be commit `aedad59`, once its release run passes;
-release 2.0 is commit `94aa5ad`, release
+Release 3.0 is commit `aedad59`, release 2.0 is commit `94aa5ad`, release
 1.2 is commit `2fcb987`, release 1.1 is commit `87ad3e3` and release 1.0
 is commit `74d6ddb`.
 
@@ -52,8 +51,15 @@ with the test `slot_cycle` added to the apb run by
 and the 1.1, 1.2 and 2.0 final DEFs stay byte-equal. Its configuration
 `signoff/xre_slots10.toml` gave SIGNOFF PASS (30 checks) in its whole
 sign-off with `--record` (run 43, `runs/13_release_3_0.rst`), with its
-five goals met. The release run of the four configurations from a fresh
-clone of `aedad59` (run 44) had not ended when this was written. The plan of the derivative is section 15
+five goals met. `make signoff SIGNOFF_ARGS=--release` on a fresh clone
+of `aedad59`, with an empty build folder and `signoff/pending` empty, gave
+SIGNOFF PASS for all four configurations at the release bars (30 checks
+for `xre`, 32 for `xre_sweep_stop`, 31 for `xre_1300`, 31 for
+`xre_slots10`), with the figures of runs 34, 37 and 43, and the project's
+own checks then passed on the four layouts (run 44). The four layouts
+were built, signed off and checked side by side, and the run took
+106 minutes. The commits after `aedad59` change only documents, run
+records and the derivative's worst-path reports. The plan of the derivative is section 15
 of `doc/floorplan.rst`, its review section 5 of `doc/design_review.rst`,
 and its release note section 8 of `doc/release.rst`.
 
