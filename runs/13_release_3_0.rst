@@ -13,7 +13,8 @@ an outline of its own. Its RTL is a copy of ``rtl/`` with
 ``flow/slots10.patch`` and ``flow/slots10_bench.patch`` applied by make
 under ``build/slots10/src``. The plan is section 15 of the floorplan and
 constraints document and its review is section 5 of the design review.
-Runs 39 to 42 are the derivative's.
+Runs 39 to 43 are the derivative's, and run 44 is the release sign-off of
+the four configurations.
 
 1 One flow for four layouts
 ---------------------------

@@ -161,7 +161,7 @@ clone of commit ``94aa5ad`` gave SIGNOFF PASS for the three
 configurations at the release bars, with the figures of runs 34 and 37 (its
 row gives the grade's), and the own checks passed on the three layouts.
 
-Runs 39 to 42 are the ten-slot derivative ``xre_slots10`` of release 3.0,
+Runs 39 to 44 are the ten-slot derivative ``xre_slots10`` of release 3.0,
 at 909 ps. Run 39 is its first synthesis and the trial layouts that
 decided the SRAM clocking. Its row gives trial A at global routing, with
 the design area of its detailed placement. Run 40 is the first routed
