@@ -301,9 +301,9 @@ bench on the sweep-stop copy, the flow through global placement with its
 constraint checks, the own checks on their bad inputs, equivalence of the
 placed netlist, early sign-off, the floorplan check, the same flow,
 early sign-off and equivalence for the 1.3 GHz grade and for the ten-slot
-derivative, both proofs and the four-state run. It took 16 minutes 36
-seconds on `f2f221b` (15 of 15 steps), with a sign-off running beside it
-on the same machine.
+derivative, both proofs and the four-state run. It took 10 minutes 26
+seconds on `613ebaf` from a fresh clone with an empty HOME (15 of 15
+steps).
 
 ## Tools
 
