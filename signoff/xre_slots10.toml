@@ -71,11 +71,6 @@ max    = 9200
 figure = "power_mw"
 max    = 80
 
-# Outline derived from the derivative's netlist: 261.198 x 174.960 um
-[[goal]]
-figure = "die_area_um2"
-max    = 45700
-
 # Faults of this design that the bench must catch, planted in the block's
 # RTL and carried into the derivative's patched copy
 [[fault]]
