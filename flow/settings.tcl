@@ -39,6 +39,18 @@ set scan_enable_setup   1
 set place_density       0.60
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Islands of spare cells for metal-only fixes, off in the block. Their reach
+# is the plan's distance bound (30 um in the rows, 20 um at the port and CRC
+# registers) less 2 um: the row points are sampled 1.5 um apart, and few
+# registers move farther after global placement.
+set spare_islands       0
+set spare_row_reach     28
+set spare_port_reach    18
+
+# ------------------------------------------------------------------------------
 # Placement repair
 # ------------------------------------------------------------------------------
 
