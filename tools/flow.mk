@@ -77,7 +77,7 @@ define layout_flow
 $(call layout_stage,$(1),floorplan,$(2),flow/floorplan.tcl views/reference/xre_1.0.lef,$(3),$(4))
 $(call layout_stage,$(1),power_grid,$(1)/floorplan/xre.def,flow/power_grid.tcl,$(3),$(4))
 $(call layout_stage,$(1),scan_swap,$(1)/power_grid/xre.def,flow/scan_swap.tcl flow/scan.tcl,$(3),$(4))
-$(call layout_stage,$(1),place_global,$(1)/scan_swap/xre.def,flow/place_global.tcl flow/scan.tcl flow/padding.tcl,$(3),$(4))
+$(call layout_stage,$(1),place_global,$(1)/scan_swap/xre.def,flow/place_global.tcl flow/scan.tcl flow/padding.tcl flow/spare_cells.tcl,$(3),$(4))
 $(call layout_stage,$(1),place_detail,$(1)/place_global/xre.def,flow/place_detail.tcl flow/padding.tcl,$(3),$(4))
 $(call layout_stage,$(1),cts,$(1)/place_detail/xre.def,flow/cts.tcl flow/scan_restitch.tcl flow/padding.tcl,$(3),$(4))
 $(call layout_stage,$(1),route_global,$(1)/cts/xre.def,flow/route_global.tcl flow/padding.tcl flow/clock_trunks.tcl $(FLOW_TRUNK_LAYERS),$(3),$(4))
