@@ -19,6 +19,7 @@ include tools/flow.mk
 include tools/eco.mk
 include tools/grade.mk
 include tools/slots10.mk
+include tools/spares.mk
 -include tools/sim.mk
 include scripts/checks.mk
 
