@@ -27,10 +27,11 @@ set spare_masters {
     oai    OAI22x1_ASAP7_75t_L  ao     AO22x1_ASAP7_75t_L   flop_b SDFHx1_ASAP7_75t_R
 }
 
-# Two abutting rows; each row's logic inputs go to that row's tie cell.
+# Two abutting rows, the flops in the middle; each row's logic inputs go to
+# that row's tie cell.
 set island_rows {
-    {flop_a tie_lo inv_a inv_b buf nand_a nand_b nor_a nor_b xnor}
-    {flop_b tie_hi and or xor aoi oai ao}
+    {tie_lo inv_a inv_b buf nand_a flop_a nand_b nor_a nor_b xnor}
+    {tie_hi and or xor flop_b aoi oai ao}
 }
 set row_tie {tie_lo tie_hi}
 
@@ -133,29 +134,34 @@ for {set level 2} {$level < [llength $row_ys]} {incr level 4} {
 
 proc is_flop {inst} { return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] }
 
-proc pin_edge {bterm} {
-    set die [$::block getDieArea]
-    set box [$bterm getBBox]
-    if {[$box yMin] <= [$die yMin]} { return south }
-    if {[$box yMax] >= [$die yMax]} { return north }
-    if {[$box xMin] <= [$die xMin]} { return west }
-    return east
-}
-
-# Registers that a net reaches through buffers and inverters only
-proc fanout_registers {net {depth 0}} {
+# Registers that a port reaches, or that reach a port, through at most two
+# cells
+proc registers_after {net depth} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[is_flop $inst]} {
             lappend found $inst
-        } elseif {$depth < 4 && ![[$inst getMaster] isBlock] && [llength [signal_inputs $inst]] == 1} {
+        } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
             set output [output_iterm $inst]
             if {$output ne "" && [$output getNet] ne "NULL"} {
-                lappend found {*}[fanout_registers [$output getNet] [expr {$depth + 1}]]
+                lappend found {*}[registers_after [$output getNet] [expr {$depth - 1}]]
             }
         }
+    }
+    return $found
+}
+
+proc registers_before {net depth} {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} { return {} }
+    set inst [$driver getInst]
+    if {[is_flop $inst]} { return [list $inst] }
+    if {$depth == 0 || [[$inst getMaster] isBlock]} { return {} }
+    set found {}
+    foreach input [signal_inputs $inst] {
+        lappend found {*}[registers_before [$input getNet] [expr {$depth - 1}]]
     }
     return $found
 }
@@ -165,22 +171,19 @@ proc inst_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The data ports of the south and north edges, and the host request port,
+# whose ready register has the least setup slack of the block
 set port_registers {}
 foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {![regexp {^(ing|cmd_|eg_|map_)} $name]} continue
-    if {[pin_edge $bterm] ni {south north}} continue
+    if {![regexp {^(ing|cmd_|eg_|map_|hrq_)} [$bterm getName]]} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
     if {[$bterm getIoType] eq "INPUT"} {
-        foreach inst [fanout_registers $net] { dict set port_registers [$inst getName] $inst }
+        set found [registers_after $net 2]
     } else {
-        foreach id [fanin_registers $net] {
-            if {$id < 0} continue
-            set inst [odb::dbInst_getInst $block $id]
-            if {[is_flop $inst]} { dict set port_registers [$inst getName] $inst }
-        }
+        set found [registers_before $net 2]
     }
+    foreach inst $found { dict set port_registers [$inst getName] $inst }
 }
 set crc_registers {}
 foreach inst [$block getInsts] {
@@ -298,6 +301,21 @@ proc greedy_cover {points reaches allowed {taken {}}} {
                 lset count $other [expr {[lindex $count $other] - 1}]
             }
         }
+    }
+    # An island whose every point another island also serves is dropped,
+    # the last chosen first.
+    set serving {}
+    foreach candidate_index $chosen {
+        foreach index [lindex $serves $candidate_index] { dict incr serving $index }
+    }
+    foreach candidate_index [lreverse $chosen] {
+        set needed 0
+        foreach index [lindex $serves $candidate_index] {
+            if {[dict get $serving $index] == 1} { set needed 1; break }
+        }
+        if {$needed || $candidate_index in $taken} continue
+        set chosen [lsearch -all -inline -exact -not $chosen $candidate_index]
+        foreach index [lindex $serves $candidate_index] { dict incr serving $index -1 }
     }
     return [list $chosen $open]
 }
