@@ -301,3 +301,37 @@ check-targets-cases: $(FLOW)/floorplan/xre.def $(FINAL).gds $(VIEWS)/xre.lef $(M
 	    grep MISS $(CHECKS)/cases/$$case.log || { tail -5 $(CHECKS)/cases/$$case.log; exit 1; }; \
 	    echo "$$case: fails as it must"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Spare-cell islands
+# ------------------------------------------------------------------------------
+
+SPARES       ?= build/spares
+SPARES_START  = $(SPARES)/place_global/xre.def
+
+# The final layout against the islands as created at global placement, and
+# for CI the legalized placement, since registers may still overlap the
+# SRAMs after global placement
+.PHONY: check-spares check-spares-placed check-spares-cases
+check-spares check-spares-placed check-spares-cases: CHECK_LOGS = $(SPARES)/logs
+
+check-spares: $(SPARES)/final/xre.def $(SPARES_START)
+	$(call run_check,check_spares,$<,scripts/check_spares.tcl,CHECK_DEF=$< CHECK_START=$(SPARES_START))
+
+check-spares-placed: $(SPARES)/place_detail/xre.def $(SPARES_START)
+	$(call run_check,check_spares_placed,$<,scripts/check_spares.tcl,CHECK_DEF=$< CHECK_START=$(SPARES_START))
+
+# Each bad input must make the check fail with a miss of its own item.
+SPARES_CASES := island_missing_cell:island island_too_far:row pclk_flops_on_clk:pclk \
+                input_untied:tie flop_gated:flop moved:identity
+
+check-spares-cases: $(SPARES)/place_detail/xre.def $(SPARES_START)
+	@mkdir -p $(CHECK_LOGS)
+	@for pair in $(SPARES_CASES); do \
+	    case=spares_$${pair%%:*}; item=$${pair#*:}; log=$(CHECK_LOGS)/case_$$case.log; \
+	    if CHECK_DEF=$< CHECK_START=$(SPARES_START) CHECK_EDIT=tests/cases/$$case.tcl \
+	        $(RUN) $(LAYOUT) -exit scripts/check_spares.tcl > $$log 2>&1; \
+	    then echo "$$case: check passed a bad input"; exit 1; \
+	    elif ! grep -q "^MISS  $$item" $$log; then tail -5 $$log; echo "$$case: check stopped without a $$item miss"; exit 1; \
+	    else grep "^MISS  $$item" $$log | head -3; echo "$$case: fails as it must"; fi; \
+	done
