@@ -85,6 +85,18 @@ foreach inst [$block getInsts] {
 if {!$macros} { error "no macro in the layout" }
 
 # ------------------------------------------------------------------------------
+# Spare-cell islands
+# ------------------------------------------------------------------------------
+
+set islands {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+)_} [$inst getName] -> island]} {
+        gui::highlight_inst [$inst getName] 3
+        dict set islands $island 1
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Bands and legend
 # ------------------------------------------------------------------------------
 
@@ -113,9 +125,17 @@ foreach {text colour} {
     set legend_x [expr {$legend_x + 12.0 + 2.6 * [string length $text]}]
 }
 
+# The islands get a second legend line.
+set bottom -16.0
+if {[dict size $islands]} {
+    add_label -position [list 2.0 -17.0] -anchor "left center" -color #ff40ff -size $label_size \
+        "spare-cell islands, [dict size $islands]"
+    set bottom -22.0
+}
+
 set margin 4.0
-save_image -area [list -$margin -16.0 [expr {$die_x + $margin}] [expr {$die_y + $margin}]] -width 800 $::env(IMAGE_PNG)
-puts "wrote $::env(IMAGE_PNG): [llength $trunks] clock trunk nets, $macros macros"
+save_image -area [list -$margin $bottom [expr {$die_x + $margin}] [expr {$die_y + $margin}]] -width 800 $::env(IMAGE_PNG)
+puts "wrote $::env(IMAGE_PNG): [llength $trunks] clock trunk nets, $macros macros, [dict size $islands] spare-cell islands"
 
 } message]} {
     puts "ERROR $message"
