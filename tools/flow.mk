@@ -307,45 +307,52 @@ signoff-early: $(FLOW)/place_detail/xre.def
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-# The four layouts are built, signed off and checked side by side, each
-# on its own share of the cores: the block and its ECO on 0 to 4, the
-# grade on 5 to 9 and the derivative on 10 to 14 while they build, then
-# 0 to 3, 4 to 7, 8 to 11 and 12 to 14. Each build runs one thread a core,
-# which gives the same layouts as eight threads.
+# The five layouts are built, signed off and checked side by side, each on
+# its own share of the cores: the block and its ECO on 0 to 3, the grade on
+# 4 to 7, the derivative on 8 to 11 and the spare-cell revision on 12 to 14
+# while they build, then three cores each. Each build runs one thread a
+# core; the layouts do not depend on the thread count.
 SIGNOFF_LOGS := build/signoff_logs
 
 .PHONY: signoff
 signoff:
-	rm -rf $(FLOW) $(STOP) $(GRADE) $(SLOTS10) $(SIGNOFF_LOGS)
+	rm -rf $(FLOW) $(STOP) $(GRADE) $(SLOTS10) $(SPARES) $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	    ( $(MAKE) final views image FLOW_CPUS=0-4 FLOW_THREADS=5 && $(MAKE) stop FLOW_CPUS=0-4 FLOW_THREADS=5 ) \
+	    ( $(MAKE) final views image FLOW_CPUS=0-3 FLOW_THREADS=4 && $(MAKE) stop FLOW_CPUS=0-3 FLOW_THREADS=4 ) \
 	        > $(SIGNOFF_LOGS)/build_block.log 2>&1 & block=$$!; \
-	    $(MAKE) grade grade-synth FLOW_CPUS=5-9 FLOW_THREADS=5 > $(SIGNOFF_LOGS)/build_grade.log 2>&1 & grade=$$!; \
-	    $(MAKE) slots10 slots10-synth FLOW_CPUS=10-14 FLOW_THREADS=5 > $(SIGNOFF_LOGS)/build_slots10.log 2>&1 & slots10=$$!; \
+	    $(MAKE) grade grade-synth FLOW_CPUS=4-7 FLOW_THREADS=4 > $(SIGNOFF_LOGS)/build_grade.log 2>&1 & grade=$$!; \
+	    $(MAKE) slots10 slots10-synth FLOW_CPUS=8-11 FLOW_THREADS=4 > $(SIGNOFF_LOGS)/build_slots10.log 2>&1 & slots10=$$!; \
+	    $(MAKE) spares spares-synth FLOW_CPUS=12-14 FLOW_THREADS=3 > $(SIGNOFF_LOGS)/build_spares.log 2>&1 & spares=$$!; \
 	    wait $$block || { tail -20 $(SIGNOFF_LOGS)/build_block.log; status=1; }; \
 	    wait $$grade || { tail -20 $(SIGNOFF_LOGS)/build_grade.log; status=1; }; \
 	    wait $$slots10 || { tail -20 $(SIGNOFF_LOGS)/build_slots10.log; status=1; }; \
+	    wait $$spares || { tail -20 $(SIGNOFF_LOGS)/build_spares.log; status=1; }; \
 	    exit $$status
 	status=0; \
-	    taskset -c 0-3 signoff run signoff/xre.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre.log 2>&1 & block=$$!; \
-	    taskset -c 4-7 signoff run signoff/xre_sweep_stop.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_sweep_stop.log 2>&1 & stop=$$!; \
-	    taskset -c 8-11 signoff run signoff/xre_1300.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_1300.log 2>&1 & grade=$$!; \
-	    taskset -c 12-14 signoff run signoff/xre_slots10.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_slots10.log 2>&1 & slots10=$$!; \
-	    wait $$block || status=1; wait $$stop || status=1; wait $$grade || status=1; wait $$slots10 || status=1; \
-	    $(MAKE) -k block-checks CHECK_CPUS=0-3 SIM_CPUS=0-3 FLOW_CPUS=0-3 > $(SIGNOFF_LOGS)/checks_block.log 2>&1 & block=$$!; \
-	    $(MAKE) -k stop-checks CHECK_CPUS=4-7 SIM_CPUS=4-7 FLOW_CPUS=4-7 > $(SIGNOFF_LOGS)/checks_stop.log 2>&1 & stop=$$!; \
-	    $(MAKE) -k grade-checks CHECK_CPUS=8-11 SIM_CPUS=8-11 FLOW_CPUS=8-11 > $(SIGNOFF_LOGS)/checks_grade.log 2>&1 & grade=$$!; \
-	    $(MAKE) -k slots10-checks CHECK_CPUS=12-14 SIM_CPUS=12-14 FLOW_CPUS=12-14 > $(SIGNOFF_LOGS)/checks_slots10.log 2>&1 & slots10=$$!; \
+	    taskset -c 0-2 signoff run signoff/xre.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre.log 2>&1 & block=$$!; \
+	    taskset -c 3-5 signoff run signoff/xre_sweep_stop.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_sweep_stop.log 2>&1 & stop=$$!; \
+	    taskset -c 6-8 signoff run signoff/xre_1300.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_1300.log 2>&1 & grade=$$!; \
+	    taskset -c 9-11 signoff run signoff/xre_slots10.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_slots10.log 2>&1 & slots10=$$!; \
+	    taskset -c 12-14 signoff run signoff/xre_spares.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_spares.log 2>&1 & spares=$$!; \
+	    wait $$block || status=1; wait $$stop || status=1; wait $$grade || status=1; \
+	    wait $$slots10 || status=1; wait $$spares || status=1; \
+	    $(MAKE) -k block-checks CHECK_CPUS=0-2 SIM_CPUS=0-2 FLOW_CPUS=0-2 > $(SIGNOFF_LOGS)/checks_block.log 2>&1 & block=$$!; \
+	    $(MAKE) -k stop-checks CHECK_CPUS=3-5 SIM_CPUS=3-5 FLOW_CPUS=3-5 > $(SIGNOFF_LOGS)/checks_stop.log 2>&1 & stop=$$!; \
+	    $(MAKE) -k grade-checks CHECK_CPUS=6-8 SIM_CPUS=6-8 FLOW_CPUS=6-8 > $(SIGNOFF_LOGS)/checks_grade.log 2>&1 & grade=$$!; \
+	    $(MAKE) -k slots10-checks CHECK_CPUS=9-11 SIM_CPUS=9-11 FLOW_CPUS=9-11 > $(SIGNOFF_LOGS)/checks_slots10.log 2>&1 & slots10=$$!; \
+	    $(MAKE) -k spares-checks CHECK_CPUS=12-14 SIM_CPUS=12-14 FLOW_CPUS=12-14 > $(SIGNOFF_LOGS)/checks_spares.log 2>&1 & spares=$$!; \
 	    wait $$block && block=PASS || { block=FAIL; status=1; }; \
 	    wait $$stop && stop=PASS || { stop=FAIL; status=1; }; \
 	    wait $$grade && grade=PASS || { grade=FAIL; status=1; }; \
 	    wait $$slots10 && slots10=PASS || { slots10=FAIL; status=1; }; \
-	    for name in xre xre_sweep_stop xre_1300 xre_slots10; do tail -n 1 $(SIGNOFF_LOGS)/$$name.log; done; \
+	    wait $$spares && spares=PASS || { spares=FAIL; status=1; }; \
+	    for name in xre xre_sweep_stop xre_1300 xre_slots10 xre_spares; do tail -n 1 $(SIGNOFF_LOGS)/$$name.log; done; \
 	    echo "own checks block: $$block"; \
 	    echo "own checks stop: $$stop"; \
 	    echo "own checks grade: $$grade"; \
 	    echo "own checks slots10: $$slots10"; \
+	    echo "own checks spares: $$spares"; \
 	    exit $$status
 
 # The own checks on the layout of release 1.1
