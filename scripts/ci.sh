@@ -55,6 +55,14 @@ step slots10_flow make slots10-ci-flow
 step slots10_early make slots10-signoff-early
 step slots10_equivalence make slots10-equivalence
 
+# Spare-cell revision: flow through the islands and global placement with
+# its checks, the pool checks on the legalized placement and their bad
+# inputs, early sign-off, and its last netlist against its RTL copy
+step spares_flow make spares-ci-flow
+step spares_pool make check-spares-placed check-spares-cases
+step spares_early make spares-signoff-early
+step spares_equivalence make spares-equivalence
+
 # Bank forwarding and sweep-stop proofs, each with its failing copy
 step proofs make formal
 
