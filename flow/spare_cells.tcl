@@ -382,9 +382,11 @@ foreach item $ordered {
     lappend placed_boxes [list $x $y]
     set flop_b_domain [expr {$index in $pclk_islands ? "pclk" : "clk"}]
 
+    # The tie nets are named apart from the tie cells, since a netlist cannot
+    # hold a wire and a cell of the same name.
     set tie_nets {}
-    foreach tie $row_tie {
-        dict set tie_nets $tie [odb::dbNet_create $block ${prefix}_$tie]
+    foreach tie $row_tie level {low high} {
+        dict set tie_nets $tie [odb::dbNet_create $block ${prefix}_$level]
     }
 
     foreach row $island_rows tie $row_tie offset {0 1} {
