@@ -58,10 +58,26 @@ spares-synth: $(SPARES)/synth/xre.v
 # ------------------------------------------------------------------------------
 
 $(eval $(call layout_flow,$(SPARES),$(SPARES)/synth/xre.v,$(SPARES_SDC),$(SPARES_SETTINGS)))
-$(eval $(call final_layout,$(SPARES),$(SPARES)/eco,$(SPARES_SDC)))
+# A second hold round on the routed ECO: the incremental route of the first
+# moves wires that it did not have to, and ends can drop under the margin.
+$(SPARES)/hash/eco_hold.sha: $(SPARES)/eco/xre.def flow/eco.tcl flow/extract.tcl flow/clock_trunks.tcl \
+    flow/padding.tcl flow/config.tcl flow/settings.tcl $(SPARES_SETTINGS) $(FLOW_TRUNK_LAYERS) $(SDC_ALL) FORCE
+	$(content_hash)
 
-.PHONY: $(addprefix spares-,$(LAYOUT_STAGES)) spares-final spares-views spares-image spares
-$(foreach stage,$(LAYOUT_STAGES),$(eval spares-$(stage): $(SPARES)/$(stage)/xre.def))
+$(SPARES)/eco_hold/xre.def: $(SPARES)/hash/eco_hold.sha
+	@mkdir -p $(@D) $(SPARES)/logs
+	FLOW_IN=$(SPARES)/eco/xre FLOW_SPEF=$(SPARES)/eco/xre.spef FLOW_SDC=$(SPARES_SDC) FLOW_GRADE=$(SPARES_SETTINGS) \
+	    FLOW_OUT=$(SPARES)/eco_hold/xre $(LAYOUT_RUN) flow/eco.tcl > $(SPARES)/logs/eco_hold.log 2>&1 \
+	    || (tail -20 $(SPARES)/logs/eco_hold.log; exit 1)
+	FLOW_IN=$(SPARES)/eco_hold/xre FLOW_OUT=$(SPARES)/eco_hold/xre FLOW_SDC=$(SPARES_SDC) FLOW_GRADE=$(SPARES_SETTINGS) \
+	    $(EXTRACT_RUN) > $(SPARES)/logs/eco_hold_result.log 2>&1 || (tail -20 $(SPARES)/logs/eco_hold_result.log; exit 1)
+	cat $(SPARES)/eco/xre.slack $(SPARES)/eco_hold/xre.slack
+	touch $@
+
+$(eval $(call final_layout,$(SPARES),$(SPARES)/eco_hold,$(SPARES_SDC)))
+
+.PHONY: $(addprefix spares-,$(LAYOUT_STAGES) eco_hold) spares-final spares-views spares-image spares
+$(foreach stage,$(LAYOUT_STAGES) eco_hold,$(eval spares-$(stage): $(SPARES)/$(stage)/xre.def))
 
 spares-final: $(SPARES)/final/xre.gds $(SPARES)/synth/xre.v
 
