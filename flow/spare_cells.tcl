@@ -18,6 +18,8 @@ proc to_um {value} { return [expr {$value / double($::dbu)}] }
 # Logic is LVT at x1 (x2 for the buffer, AND2 and OR2): the xp masters would
 # cost about 130 ps at 30 um. The flops are the RVT SDFH that the tree stage
 # leaves on every scan flop, so that they join the chains like any other.
+# The RVT delay cell gives a new short path its hold at FF, which no later
+# metal-only fix could otherwise add.
 set spare_masters {
     flop_a SDFHx1_ASAP7_75t_R   tie_lo TIELOx1_ASAP7_75t_L  tie_hi TIEHIx1_ASAP7_75t_L
     inv_a  INVx1_ASAP7_75t_L    inv_b  INVx1_ASAP7_75t_L    buf    BUFx2_ASAP7_75t_L
@@ -25,13 +27,14 @@ set spare_masters {
     nor_b  NOR2x1_ASAP7_75t_L   and    AND2x2_ASAP7_75t_L   or     OR2x2_ASAP7_75t_L
     xor    XOR2x1_ASAP7_75t_L   xnor   XNOR2x1_ASAP7_75t_L  aoi    AOI22x1_ASAP7_75t_L
     oai    OAI22x1_ASAP7_75t_L  ao     AO22x1_ASAP7_75t_L   flop_b SDFHx1_ASAP7_75t_R
+    delay  HB2xp67_ASAP7_75t_R
 }
 
-# Two abutting rows, the flops in the middle; each row's logic inputs go to
-# that row's tie cell.
+# Two abutting rows, the flops in the middle with the costliest gates beside
+# them; each row's logic inputs go to that row's tie cell.
 set island_rows {
-    {tie_lo inv_a inv_b buf nand_a flop_a nand_b nor_a nor_b xnor}
-    {tie_hi and or xor flop_b aoi oai ao}
+    {tie_lo inv_a inv_b nand_a xnor flop_a delay nand_b nor_a nor_b buf}
+    {tie_hi and aoi xor flop_b ao oai or}
 }
 set row_tie {tie_lo tie_hi}
 
@@ -342,6 +345,18 @@ if {[llength $pclk_points]} {
         lassign [greedy_cover $pclk_points $pclk_reaches $all_candidates $islands] pclk_islands unserved
         if {$unserved} { error "pclk spare flops leave $unserved registers unserved" }
         foreach index $pclk_islands { if {$index ni $islands} { lappend islands $index } }
+    }
+}
+
+# Every island within reach of a pclk register gets a pclk flop, so that a
+# fix of the register file finds more than one.
+foreach index $islands {
+    if {$index in $pclk_islands} continue
+    foreach point $pclk_points {
+        if {[box_distance $point [lindex $candidates $index]] <= $reach(row)} {
+            lappend pclk_islands $index
+            break
+        }
     }
 }
 

@@ -72,6 +72,7 @@ set roles {
     aoi         AOI22x1_ASAP7_75t_L  tie_hi
     oai         OAI22x1_ASAP7_75t_L  tie_hi
     ao          AO22x1_ASAP7_75t_L   tie_hi
+    delay       HB2xp67_ASAP7_75t_R  tie_lo
 }
 set flop_domains {flop_a {clk} flop_b {clk pclk}}
 
