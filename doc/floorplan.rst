@@ -1150,3 +1150,517 @@ allowance and the cells' growth. The SRAMs' access power follows the rate
 that the four ports set, not the slot count. Static IR drop is judged
 by sign-off's IR check with the derivative's feeds, against the limit of
 2% per rail, and is not scaled from the block.
+
+
+16 Spare-Cell Revision
+----------------------
+
+Release 1.3 is a new base-layer revision of the block. It builds the
+release 1.2 function (the RTL with the sweep-stop patches applied to a
+copy) again from synthesis to GDS at 909 ps with the block's stage
+scripts, and places islands of spare cells after global placement. The
+outline, pins and abstract are those of release 1.0, and the macro row,
+bands, supply feeds, grid and clock structure those of release 1.1
+(sections 1 to 11). The next release is planned as a metal-only ECO on
+the routed 1.3 database, which takes its new logic from the islands.
+
+The revision is built under ``build/spares``, where the stage scripts
+read ``flow/spares.tcl`` after ``flow/settings.tcl``, and it is signed off
+by ``signoff/xre_spares.toml`` under its locked limits
+(``signoff/xre_spares.limits.toml``).
+``flow/spare_cells.tcl``, sourced from the global placement stage, creates
+the islands when the setting ``spare_islands`` is 1. The block's settings
+hold 0, so releases 1.1 to 3.0 are built as before. The cell area goal is
+at most 7,500 um2, against 7,373.8 um2 in release 1.2. The figures of the
+build in this section are those of run 48 of the run records.
+
+16.1 Metal-Only ECO Model
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix in the next release keeps every cell and filler in place, so its
+sign-off configuration keeps ``base_layers`` and ``clock_tree`` in its
+``[frozen]`` table, and it changes only the wiring of M2 to M4 and the
+vias up to V4. The layers and what a fix does with them are given in the
+following table.
+
+==========  ==========================================  ===================================
+Layers      Contents                                    In a fix
+==========  ==========================================  ===================================
+M1          Cell pins and rails                         Pin access through vias, no wire
+M2 to M4    Local signal wiring, the tie nets of the    Cut and routed on the nets that the
+            islands                                     fix touches
+V1 to V4    Vias up to M5                               Added where a new branch needs
+                                                        them, a V4 only onto M5 wire of
+                                                        the branch's own net
+M5 to M7    Crossbar and gather buses over the macro    Kept
+            row, clock trunks on M6 and M7, reserved
+            M7 tracks
+M8, M9      Power grid                                  Kept
+==========  ==========================================  ===================================
+
+The crossbar and gather buses cross the SRAMs on M5 to M7, because M1 to
+M4 are blocked over the macros (section 2). The trunks and the reserved
+tracks are set by the manufacturability rules (section 10). A fix that
+stays below M5 leaves all three as they are, so the rules report of
+section 10 does not change. Signals are routed on M2 to M7 and the trunks
+on M6 and M7 in the base build (section 11).
+
+A fix lays no M1 wire either, because an M1 jog on a cell pin broke the
+kit's rule V0.M1.AUX.3 at sign-off (section 11). M1, M3 and M5 are the
+kit's vertical layers, so with M1 held to pin access and M5 kept, M3 is
+the only vertical layer of a fix, and every branch that runs north or
+south needs a free M3 track.
+
+16.2 Metal-Only Route
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO route of release 1.2 passes every touched net through the
+incremental global route and the detailed router, which remove the net's
+whole wire and route it again on M2 to M7. A crossbar or gather bit that
+gains one load would lose its wire of about 200 um on M5 to M7, and the
+router also moves neighbouring nets and trunks where it needs their
+tracks, whatever their wire type (Design Review, section 6, finding S2).
+A fix of the next release is therefore routed by the following steps.
+
+1. A scratch session reads the final DEF. Every net that the fix does not
+   touch, the clock trunks and the supply nets are held there as special
+   wiring, which the router keeps and routes around.
+2. A load that the fix cuts from its net loses only its pieces below M5.
+   The net's wire on M5 and above stays.
+3. The router routes only the new branches, with wire on M2 to M4 and M1
+   for pin access only. A branch takes a V4 onto existing M5 wire of its
+   own net only where it cannot join the net below M5.
+4. The new branches and the removed pieces are spliced back into the
+   final DEF, and every other net keeps its routed wire.
+
+A trial of this method on the routed 1.3 database is part of the release.
+It is judged by the ``[frozen]`` check of the layers from M5 up, by the
+router's violation count and its use of M3, and by the setup at SS and the
+hold at FF of each inserted spare against section 16.4.
+
+16.3 Island Contents
+~~~~~~~~~~~~~~~~~~~~
+
+Each island holds 19 cells on two abutting rows, named
+``spare_<nn>_<role>`` with ``nn`` counted from 00. Row A is 4.320 um long
+and row B 4.374 um, so an island's box is 81 sites by two rows (4.374 x
+0.54 um). The cells stand in the following order from west to east.
+
+* Row A: ``tie_lo``, ``inv_a``, ``inv_b``, ``nand_a``, ``xnor``,
+  ``flop_a``, ``delay``, ``nand_b``, ``nor_a``, ``nor_b``, ``buf``.
+* Row B: ``tie_hi``, ``and``, ``aoi``, ``xor``, ``flop_b``, ``ao``,
+  ``oai``, ``or``.
+
+The flops stand in the middle of their rows, with the costliest gates
+(XNOR2, XOR2 and AO22) beside them, so that all of these lie within
+1.4 um of the island's centre in x (section 16.5). The cells, as found by
+their names on the placed design, are given in the following table, with
+the widths of the kit's LEF (``asap7sc7p5t_28_L_1x_220121a.lef`` and its
+RVT twin) and a row height of 0.27 um.
+
+=======================  ====================  ===  =====  ===  =========  ==========
+Roles                    Master                Vt   Drive  Row  Width, um  Area, um2
+=======================  ====================  ===  =====  ===  =========  ==========
+``flop_a``, ``flop_b``   SDFHx1_ASAP7_75t_R    RVT  x1     A B  2 x 1.350  0.7290
+``delay``                HB2xp67_ASAP7_75t_R   RVT  xp67   A    0.270      0.0729
+``tie_lo``               TIELOx1_ASAP7_75t_L   LVT  x1     A    0.162      0.0437
+``tie_hi``               TIEHIx1_ASAP7_75t_L   LVT  x1     B    0.162      0.0437
+``inv_a``, ``inv_b``     INVx1_ASAP7_75t_L     LVT  x1     A    2 x 0.162  0.0875
+``buf``                  BUFx2_ASAP7_75t_L     LVT  x2     A    0.270      0.0729
+``nand_a``, ``nand_b``   NAND2x1_ASAP7_75t_L   LVT  x1     A    2 x 0.324  0.1750
+``nor_a``, ``nor_b``     NOR2x1_ASAP7_75t_L    LVT  x1     A    2 x 0.324  0.1750
+``xnor``                 XNOR2x1_ASAP7_75t_L   LVT  x1     A    0.648      0.1750
+``and``                  AND2x2_ASAP7_75t_L    LVT  x2     B    0.324      0.0875
+``or``                   OR2x2_ASAP7_75t_L     LVT  x2     B    0.324      0.0875
+``xor``                  XOR2x1_ASAP7_75t_L    LVT  x1     B    0.648      0.1750
+``aoi``                  AOI22x1_ASAP7_75t_L   LVT  x1     B    0.540      0.1458
+``oai``                  OAI22x1_ASAP7_75t_L   LVT  x1     B    0.540      0.1458
+``ao``                   AO22x1_ASAP7_75t_L    LVT  x1     B    0.486      0.1312
+Island                   19 cells                                 8.694      2.3474
+=======================  ====================  ===  =====  ===  =========  ==========
+
+The logic is LVT at x1, and at x2 for BUF, AND2 and OR2, whose smallest
+masters outside the xp group are x2. LVT is the base flavour of the block
+(section 13) and takes about three quarters of the RVT delay at SS
+(section 14.3). The xp masters stay on the flow's dont_use list, because
+they crowd their pins, and they are slow into a long wire. At 30 um,
+NAND2xp33 RVT costs 205.6 ps of setup where NAND2x1 LVT costs 98.4 ps
+(section 16.4). The delay cell is the one exception. It is the RVT
+HB2xp67 that hold repair also uses (section 13), since a metal-only fix
+cannot add a cell and a new short path may need its delay at FF.
+
+The flops are RVT SDFHx1, the master that the tree stage leaves on every
+scan flop (section 13), so they join the scan chains as any other scan
+flop and need no swap. A spare flop has no reset. A fix that needs one
+gates D with a spare AND2 or NOR2, as synthesis maps the block's
+synchronous resets.
+
+Every input of an island is held by one of its two tie nets, so no input
+floats and a fix moves only the inputs that it uses. The net
+``spare_<nn>_low``, driven by ``tie_lo``, holds the D pins of both flops
+and every input of row A, the delay cell's included, and
+``spare_<nn>_high``, driven by ``tie_hi``, every input of the row B logic.
+The nets are named apart from the tie cells, because a netlist cannot hold
+a wire and a cell of one name. The logic outputs are left unconnected.
+
+16.4 Setup and Hold of a Spare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare placed d um from its load costs setup in four parts: its own
+delay into the wire and the load pin, the delay of the wires, the delay
+that the new branch adds to the old driver, and the change of the
+register's setup time with the slower edge at D. The old net reaches the
+load, so the spare also lies at most d um from the old net, and the branch
+is taken as d um long. The cost is generated by
+``scripts/spare_cost.tcl``, which is run as
+``taskset -c 10 openroad -threads 1 -no_init -exit scripts/spare_cost.tcl``
+and makes the following assumptions.
+
+* The kit's SS NLDM views, with no derate.
+* The old driver is NAND2x1 LVT, driven with a 30 ps input slew and
+  carrying 2 fF of base load besides the branch.
+* The load pin is D of SDFHx1 RVT (0.502 fF).
+* The wires are on M2 to M4, at the highest resistance (M2, 0.0462
+  kohm/um) and the highest capacitance (M4, 0.1894 fF/um) of those layers
+  in the kit's ``setRC.tcl``. Each driver sees its wire as a lumped load,
+  and each wire adds its Elmore delay.
+* The cost is the slack lost on the worst path into the register, through
+  the input of the spare that loses most. The spare and driver parts are
+  read along that path, and the setup part is the rest.
+
+The script's output is given in the following table, in ps at SS, with
+the parts at 30 um and the totals at every distance.
+
+======================  =======  ======  =======  ======  ======  ======  ======
+Master                  Spare    Wires   Driver   Setup   Total   Total   Total
+                        30 um    30 um   30 um    30 um   10 um   20 um   30 um
+======================  =======  ======  =======  ======  ======  ======  ======
+INVx1_ASAP7_75t_L       54.0     9.4     29.4     -1.5    31.8    61.5    91.3
+BUFx2_ASAP7_75t_L       49.2     9.3     29.0     0.3     43.5    64.9    87.8
+NAND2x1_ASAP7_75t_L     60.9     9.9     20.2     7.4     32.1    65.9    98.4
+NOR2x1_ASAP7_75t_L      59.9     9.9     31.2     -1.1    41.2    69.8    100.0
+AND2x2_ASAP7_75t_L      50.2     9.3     29.0     0.8     44.7    66.0    89.2
+OR2x2_ASAP7_75t_L       53.5     9.3     28.8     0.5     46.5    68.5    92.1
+XOR2x1_ASAP7_75t_L      60.9     10.6    33.8     17.1    56.3    89.8    122.5
+XNOR2x1_ASAP7_75t_L     55.0     10.6    33.6     17.4    56.6    87.5    116.5
+AOI22x1_ASAP7_75t_L     57.7     10.2    20.9     7.4     39.5    65.9    96.2
+OAI22x1_ASAP7_75t_L     58.4     10.1    20.6     7.8     38.7    67.3    96.9
+AO22x1_ASAP7_75t_L      71.2     9.1     28.4     15.8    55.2    88.2    124.6
+NAND2xp33_ASAP7_75t_R   150.6    9.0     18.1     27.9    84.1    143.7   205.6
+======================  =======  ======  =======  ======  ======  ======  ======
+
+A negative setup part means that the spare gives the register a sharper
+edge than the old path did. Sign-off's 5% late derate raises each total by
+up to a twentieth. The table is a bound rather than a typical figure,
+since a spare between the old driver and its load adds less wire, and the
+lumped loads ignore the wires' resistive shielding.
+
+The bounds of section 16.5 follow from the worst setup slack of each path
+class in release 1.2 (``runs/paths/setup_margin.txt`` and
+``setup_func_SS.txt``, from the release 1.2 sign-off). The costliest
+master at each bound, with the derate, is set against them in the
+following table.
+
+==========  =========================================  =======  =====  ================  =======
+Class       Worst path of release 1.2                  Slack    Bound  Cost, derated     Left
+==========  =========================================  =======  =====  ================  =======
+ports       ``eg_ready`` to ``eg_data_q`` (north)      +117.5   20 um  94.3 (XOR2x1)     +23.2
+CRC         ``in_row`` to ``crc_q``                    +132.9   20 um  94.3 (XOR2x1)     +38.6
+ports       ``hrq_valid`` to ``ready_q`` (west)        +111.6   30 um  130.8 (AO22x1)    -19.2
+other       ``cfg_watchdog`` to ``expired``            +127.9   30 um  130.8 (AO22x1)    -2.9
+crossbar    ``select_q`` to ``input_row``              +171.4   30 um  130.8 (AO22x1)    +40.6
+SRAM write  ``result_valid`` to ``wd_in``              +179.6   30 um  130.8 (AO22x1)    +48.8
+gather      ``drain_valid_q`` to ``group_data``        +222.6   30 um  130.8 (AO22x1)    +91.8
+==========  =========================================  =======  =====  ================  =======
+
+At 30 um the CRC would keep only +2.1 ps with AO22x1 and +4.3 ps with
+XOR2x1, its likely gate, so the CRC registers and the port registers get
+the 20 um bound. At 30 um every master leaves the crossbar, SRAM write and
+gather classes 40 ps or more.
+
+The host request port is on the west edge, but its ``ready_q`` is the
+block's worst end, and at 30 um XNOR2x1, XOR2x1 and AO22x1 would leave it
+at -10.7 to -19.2 ps. Its registers are therefore port registers of the
+cover as well, with those of the south and north edges, and at 20 um it
+keeps +17.3 ps with the costliest master. The worst ``other`` end, one of
+four within 20 ps of that class's worst, stays positive with every master
+except XOR2x1 (-0.7 ps) and AO22x1 (-2.9 ps) at 30 um. A fix on it takes
+a cheaper master or a nearer island.
+
+The margins above are against zero slack. Releases 1.1 and 1.2 carried a
+release goal of +100 ps of setup slack, which no spare can keep on the
+worst port, CRC or ``other`` end, because the cheapest one at 10 um
+already costs 33.4 ps with the derate. A fix on those ends therefore
+cannot keep the +100 ps goal. The goals of the next release are those of
+its own locked limits.
+
+A new short path, such as a new register stage into an SRAM input or a
+gate into a spare flop on another leaf, can miss hold at FF, and a
+metal-only fix cannot add a hold buffer (Design Review, section 6,
+finding R2). The fix puts the island's delay cell before the register
+instead, or its BUFx2 or its two inverters. The same script gives the
+hold that each gains at FF, with the kit's FF views, a 10 ps input slew at
+the old driver, and the lowest resistance (M4, 0.0203 kohm/um) and
+capacitance (M3, 0.1540 fF/um) of M2 to M4. The gain is the rise of the
+register's hold slack against the old driver wired straight to D, on the
+edge that gains least, and is given in the following table in ps.
+
+========================================  ======  ======  ======
+Cells before the register                 10 um   20 um   30 um
+========================================  ======  ======  ======
+HB2xp67_ASAP7_75t_R                       35.0    48.6    61.6
+BUFx2_ASAP7_75t_L                         17.9    25.3    33.2
+INVx1_ASAP7_75t_L, two in series          16.7    25.7    34.7
+Delay cell, BUFx2 and both inverters      50.0    59.6    70.3
+========================================  ======  ======  ======
+
+The short paths of finding R2 lie at -10 to +12 ps of hold before the
+difference of their clock leaves, so the worst lacks 30 ps of the +20 ps
+goal. One delay cell gives at least 35.0 ps, where BUFx2 or the inverter
+pair gives about half of that at 10 um.
+
+16.5 Island Grid
+~~~~~~~~~~~~~~~~
+
+The islands stand where every standard-cell row and every register can
+reach a spare within a distance bound on the final layout. Distances are
+Manhattan, from the point or register to the island's box. A port
+register is a register that a data port (ingress, command, egress, map
+update or host request) reaches, or that reaches one, through at most two
+cells. The demand sets and their bounds are given in the following table,
+with the counts of the global placement log.
+
+==============================  ========================================  ======  =====  ======
+Demand                          Points                                    Count   Bound  Design
+                                                                                         reach
+==============================  ========================================  ======  =====  ======
+Standard-cell rows              Every 4th row, every 2 um                 9,846   30 um  28 um
+Port registers                  Within two cells of a data port           567     20 um  18 um
+CRC registers                   ``*crc_q*``                               32      20 um  18 um
+``pclk`` registers              Every register on ``pclk``                112     30 um  28 um
+==============================  ========================================  ======  =====  ======
+
+The bounds also apply to each flop domain. Every register lies within
+30 um (20 um for port and CRC registers) of an island that holds a spare
+flop of its own clock. The islands serve ``clk`` with ``flop_a`` and
+``flop_b``, and ``pclk`` with the ``flop_b`` of every island within 28 um
+of a ``pclk`` register.
+
+The islands are chosen by a greedy cover. The candidates are the free
+two-row places on a lattice of every 8th row and every 4 um in x, and the
+cover adds the place that serves most open points until every row point
+lies within 28 um and every port and CRC register within 18 um of an
+island. An island whose every point another island also serves is then
+dropped, the last chosen first. The ``pclk`` registers are then covered
+within 28 um, by the chosen islands where they reach and by new islands
+only where none does. Last, every island within 28 um of a ``pclk``
+register gets its ``flop_b`` on ``pclk``, so that a fix in the register
+file finds more than one ``pclk`` flop. Every island keeps one ``clk``
+flop.
+
+The design reaches stay 2 um inside the bounds. The row points form a
+lattice of 2 by 1.08 um, so every point of a row lies within 1 + 0.54 =
+1.54 um of a lattice point and within 29.6 um of an island. The registers
+are placed by global placement when the cover is made, and move afterwards
+in detailed placement, repair and the tree stage, while the islands are
+fixed. In the release 3.0 build of the block, 99.9% of the registers moved
+less than 2.3 um from global placement to the final layout, but single
+registers move farther, so only the pool check on the final layout
+(``make check-spares``) shows that the bounds hold.
+
+The cover and the check both measure to the island's box, not to a cell.
+A register at a measured distance d lies at most d + 1.7 um from a flop,
+d + 3.0 um from the XNOR2, XOR2 and AO22, and d + 4.1 um from the cells at
+the row ends, with one row (0.27 um) more where it has to cross the
+island. Between 20 and 30 um the costliest masters lose 3.3 to 3.6 ps a
+um (section 16.4), so the 3.0 um can cost them up to about 11 ps more
+than the figure at the measured distance.
+
+A Manhattan reach r covers at most 2 x r x r of area, 1,568 um2 at 28 um.
+The regions of standard-cell rows are given in the following table, with
+the islands that each needs.
+
+=============================  =====================  ============  ==========
+Region                         Size                   Area, um2     Islands
+=============================  =====================  ============  ==========
+South band, host queue aside   236.7 x 40.2 um        about 9,000   11
+North band                     236.7 x 32.9 um        7,787         10
+Shared channels                4 x 12 x 84 um         4,032         4 to 8
+End columns and end pockets    2 x 9.9 x 84 um and    about 2,600   2 to 4
+                               four pockets
+Rows                                                  about 23,400  27 to 33
+=============================  =====================  ============  ==========
+
+By area alone the rows need at least 15 islands. The bands are lower than
+twice the reach, so they cost more. One line of islands at mid-height
+would need a pitch of 2r - h (15.8 um in the south band). Two staggered
+lines do better, with the islands of each line 2(4r - h)/3 apart, which
+gives one island per 24 um of the south band and per 26 um of the
+north band. A channel island covers 2 x (28 - 6) = 44 um of its channel's
+height at full width, so a channel needs one or two besides the islands
+of the bands at its ends.
+
+The port registers stand in strips along their edges. A line of islands
+dy from the farthest register of a strip needs a pitch of about 2(18 -
+dy), 30 um at dy = 3 um. The south port registers span about 210 um
+(command and four ingress ports) and the north about 90 um (egress and map
+update), which need about 7 and 3 islands. The outer lines of the bands
+give about 5 and 2 of them, and the host request registers lie beside the
+host queue in the south band, so the ports add about 4. The CRC registers
+lie beside the egress, and the register file's ``pclk`` flops go to
+islands that the rows already need, so they add at most two. The estimate
+is thus 32 to 40 islands.
+
+The cover places 43 islands (``build/spares/place_global/spares.rpt``),
+more than the estimate, because a greedy cover on a lattice of fixed
+places is not a minimal one. Before the drop of islands that others
+cover it held 47, and the ``pclk`` registers needed no new island. The
+islands are given by region in the following table.
+
+=======================================  ========  ==================================
+Region                                   Islands   Of which
+=======================================  ========  ==================================
+South band                               16        4 at the south edge
+Shared channels                          7         3, 1, 1 and 2 in channels 0 to 3,
+                                                   ``spare_28`` in channel 0 with a
+                                                   ``pclk`` flop
+West end column and pocket               3         ``spare_17`` and ``spare_23`` in
+                                                   the column and ``spare_26`` in
+                                                   the pocket above the remap
+                                                   table, all with a ``pclk`` flop
+East end column and pocket               3
+North band                               14        ``spare_30``, ``spare_32`` and
+                                                   ``spare_35`` in the north-west
+                                                   with a ``pclk`` flop
+Total                                    43        7 with a ``pclk`` flop
+=======================================  ========  ==================================
+
+16.6 Scan and Clocks
+~~~~~~~~~~~~~~~~~~~~
+
+The spare flops join the scan chains (Design Review, section 6, finding
+S1). The islands are created after global placement and before the
+stitch, with SE on the ``scan_en`` net and D on the island's low tie net.
+SI and QN are stitched by the global placement stage and restitched on
+the built tree by ``flow/scan_restitch.tcl``, which find scan flops by the
+SDFH master as before. In shift a spare flop shifts like any other, and in
+``func`` it captures its tied D. A fix that uses a spare flop moves D and
+keeps the flop on its chain. The chains are given in the following table.
+
+===========  ======  ================================  ==========  ==============
+Chains       Clock   Ports                             Flops each  Spares in all
+===========  ======  ================================  ==========  ==============
+0 to 7       clk     ``scan_in[i]``, ``scan_out[i]``   1,344       79
+8            pclk    ``scan_in[8]``, ``scan_out[8]``   105         7
+===========  ======  ================================  ==========  ==============
+
+The chains hold 10,857 scan flops, the 10,771 of release 1.2 and 86
+spares.
+
+A spare flop's CLK is on the root net of its clock port (``clk`` or
+``pclk``), so the tree builder gives it an ungated leaf of its own domain.
+The clk-side register decode sits in the west end column beside the remap
+table (x 7 to 8.5 um, y 73 to 97 um), where the APB logic also sits.
+Islands there carry one ``clk`` and one ``pclk`` flop. With ``pclk``
+flops alone, the nearest ``clk`` spare flop of the decode would be about
+35 um away (Design Review, section 6, finding S5).
+
+16.7 Placement and Protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 19 cells of an island are placed on free sites at the chosen place of
+the lattice and fixed (FIXED) when they are created. Detailed placement
+and every later legalization place the rest of the design around them.
+None of the island's masters has six signal pins, so the islands carry no
+padding, and a padded neighbour keeps its own site from them.
+
+The logic, delay and tie cells and the two tie nets are dont_touch, so
+that no repair resizes, buffers or removes them. The flops are not, so
+that the tree builder takes them as sinks. On the final DEF of run 48 all
+817 cells are in place and fixed, and all 86 spare flops are still
+SDFHx1_ASAP7_75t_R.
+
+16.8 Counts and Effects
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The planned figures and those of the build are given in the following
+table.
+
+==================================  ========================  ==========================
+Figure                              Plan                      Run 48
+==================================  ========================  ==========================
+Islands                             32 to 40 (estimate)       43, 7 with a ``pclk`` flop
+Cells                               19 an island              817
+Cell area of the islands            2.3474 um2 an island      100.94 um2
+Spare flops, ``clk`` and ``pclk``   two an island             79 and 7
+Scan flops                          10,771 and the spares     10,857
+``clk`` sinks of the tree           10,692 and the spares     10,771
+``pclk`` sinks of the tree          112 and the spares        119
+Utilization added                   0.006 points an island    0.27 points
+Cell area, taps and fill aside      at most 7,500 um2         7,481.0 um2 (final stage)
+==================================  ========================  ==========================
+
+The release 1.2 layout leaves 126.2 um2 below the area goal. The islands
+take 100.9 um2 of it, and the final stage of the build is 19.0 um2 under
+the goal, counted from its DEF with the LEF sizes, taps, fill and SRAMs
+aside. Without its islands, the build holds 6.3 um2 more than release
+1.2, so with the same growth the goal allows about 51 islands.
+
+The spare logic has tied inputs and open outputs, so it forms no timing
+path. The spare flops add only scan paths (QN to the next SI), loads on
+``scan_en`` and constant D pins. The function's paths change only through
+placement, where the islands take 0.27% of the core's area. The repair
+of the build is given by stage in the following table.
+
+==================  ============  ==============================================
+Stage               Hold buffers  Other changes
+==================  ============  ==============================================
+Clock tree          1,135
+Global routing      80            2,190 cells one Vt slower, worst setup
+                                  +114.3 ps (global-route estimate)
+ECO                 167           87 on SRAM inputs, 74 on scan paths and 6
+                                  elsewhere, 4 cells resized, 342 nets
+                                  rerouted with no violation
+Second hold round   0             None
+==================  ============  ==============================================
+
+The second hold round (stage ``eco_hold``) runs the ECO repair once more
+on the routed ECO and its extraction. The ECO's incremental detailed
+route can reroute a net that the repair did not touch, and a shorter wire
+lowers its hold after the repair has passed it, as in runs 45 and 47. In
+this build no end lay under the 21 ps margin, and the round changed
+nothing. The flow's extraction of the final layout gives +150.7 ps of
+setup slack at SS and +21.0 ps of hold slack at FF, against the goals of
++100 and +20 ps. These are the flow's figures. The sign-off figures come
+from sign-off of ``xre_spares``, with its own extraction and 5% OCV.
+
+The tree gains 79 ``clk`` sinks and 7 ``pclk`` sinks. At the tree stage
+(estimates) the ``clk`` sinks arrive at 229.7 to 244.7 ps, a skew of 15.0
+ps, and the ``pclk`` sinks at 73.6 to 76.7 ps, against the limits of 350
+and 80 ps.
+
+The spare flops toggle their clock pins every cycle. The kit's TT library
+gives SDFHx1 RVT 1.24 uW of internal power at 1.1 GHz with its data held,
+and its 0.48 fF clock pin adds 0.26 uW at 0.7 V, so the 79 ``clk`` spare
+flops draw about 0.12 mW (estimate), against 65.4 mW for release 1.2 on
+the workload. The 7 ``pclk`` flops at 200 MHz and the spare logic add
+next to nothing. The power of the build is measured by sign-off.
+
+16.9 Changes the Pool Does Not Serve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pool serves fixes of a few gates and flops. The following changes
+need a base-layer revision.
+
+* A change of the CRC-32C update itself, such as a new polynomial or a
+  new input bit over the 128-bit word. One data bit of the update reaches
+  11 to 23 next-state bits, each through an XOR in its ``crc_q`` cone,
+  while about three islands lie within 20 um of the CRC registers, with
+  six XOR2 and XNOR2 gates between them (Design Review, section 6,
+  finding R1). The pool serves a fix of a few gates on one CRC bit, such
+  as a missing or wrong tap, and on the check compare.
+* A new clock-domain crossing. Both stages of a synchronizer must be
+  plain flops (section 12), and the spare flops are scan flops (finding
+  R5).
+* A fix on the worst port, CRC or ``other`` end that keeps the +100 ps
+  setup goal (section 16.4, finding R3).
