@@ -635,3 +635,212 @@ following table.
        specification leaves open at the ports) and 23 (equivalent under
        legal use, a survivor of the block too) remain.
      - Check ``mutants`` of ``xre_slots10``.
+
+6 Release 1.3: the Spare-Cell Revision
+======================================
+
+The plan of release 1.3 (floorplan and constraints, section 16) was
+reviewed from its outline before the revision was built. S1 to S5 came
+from one reading, which worked the scan checks, the ECO route of release
+1.2, the setup cost of a spare at the distance bounds, the pool's size
+against the area goal, and the clock domains beside the register file
+through the plan. The faults are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The flow and the scan checks find scan flops by the SDFH master
+       (the stitch in ``flow/place_global.tcl``,
+       ``flow/scan_restitch.tcl``, ``scripts/check_floorplan.tcl`` and
+       ``scripts/scan_shift.tcl``). With 64 spare SDFH flops created after
+       the stitch, SI and SE tied, the floorplan check finds 10,771 of
+       10,835 scan flops on a chain and fails. The restitch after the tree
+       then splices the spares into the chains with SE still tied low, so
+       in shift each loads its tied D and the shift simulation fails. A
+       plain DFFHQN spare fails the check that plain flops are
+       synchronizer stages only.
+     - high
+     - The spare flops join the chains. The islands are created after
+       global placement and before the stitch, with SE on ``scan_en``,
+       SI and QN stitched and restitched by the existing scripts, and
+       only D tied. The spares are the RVT SDFHx1 that the tree stage
+       leaves on every scan flop.
+     - ``make check-floorplan``, the scan shift simulation, the spare
+       pool check (``make check-spares``). The floorplan check passed on
+       the placed revision of run 46. In run 48 the nine chains hold all
+       10,857 scan flops, 86 of them spares.
+   * - S2
+     - A fix that adds a load to a crossbar or gather bit (M5 to M7 over
+       about 200 um) is routed by the ECO route of release 1.2, which
+       removes the bit's whole wire and routes it again, with router
+       violations. The ``[frozen]`` check of the layers from M5 up fails.
+       The router also moves neighbouring nets and trunks, whatever their
+       wire type.
+     - high
+     - The metal-only route of the plan (section 16.2): a scratch
+       session on the final DEF that holds every untouched net, the
+       trunks and the supply as special wiring, cuts only the pieces of
+       a removed load below M5, routes only the new branches below M5
+       (wire on M2 to M4 since R6), and splices the result back into the
+       DEF.
+     - The metal-only route trial of the run record for release 1.3 on
+       the routed database of run 48 (the ``[frozen]`` check of the
+       layers from M5 up).
+   * - S3
+     - At the smallest masters (the xp cells on dont_use), a spare 30 um
+       from its load drives about 5.7 fF. NAND2xp33 RVT then takes about
+       130 ps at SS, and the old driver about 25 ps more for the new
+       branch. A gate added to ``hrq_valid`` into ``ready_q`` (+111.6 ps
+       in release 1.2) would end near -48 ps, and an XOR term into
+       ``crc_q`` (+132.9 ps) near -1 ps.
+     - high
+     - The logic is LVT at x1, and x2 for BUF, AND2 and OR2. The plan
+       states its cost at SS (section 16.4): 87.8 to 124.6 ps at the 30
+       um bound and 61.5 to 89.8 ps at 20 um, with the wires, the old
+       driver and the register's setup time. The port and CRC registers
+       get the 20 um bound.
+     - The cost table of ``scripts/spare_cost.tcl``, the distance items
+       of ``make check-spares`` (on the final layout of run 46, rows
+       29.13 um, port registers 19.28 um and CRC registers 16.58 um at
+       worst), the costs measured in the metal-only route trial.
+   * - S4
+     - The outline counted about 20 cells an island, where the listed
+       island holds 18. About 32 islands are then 576 cells (1.3% of the
+       placed cells) and about 73 um2, which leaves about 54 um2 of the
+       7,500 um2 goal over the 7,373.8 um2 of release 1.2.
+     - low
+     - The figures are derived from the pool as built (section 16.8).
+     - The contents item of ``make check-spares`` and sign-off's cell
+       area goal. As built in run 48, 43 islands, 817 cells and 100.94
+       um2, with 7,481.0 um2 of cells at the final stage, 19.0 um2 under
+       the goal.
+   * - S5
+     - The clk-side register decode sits at x 7 to 8.5 um, y 73 to 97
+       um, beside the remap table, where the APB logic also sits. Islands
+       there that carried only ``pclk`` flops would leave the nearest
+       ``clk`` spare flop about 35 um away.
+     - low
+     - Islands beside the register file carry one ``clk`` and one
+       ``pclk`` flop, and the distance bound is checked for each flop
+       domain.
+     - The per-domain item of ``make check-spares`` (on the final
+       layout of run 46, ``clk`` registers within 28.00 um and ``pclk``
+       registers within 28.21 um of an island with a flop of their
+       clock).
+
+After the first builds (runs 45 and 46), section 16 of the plan was
+reviewed again by a reviewer who had no part in it and got only the
+requirements, the specification and the plan. The reviewer worked cases
+through the plan and recomputed its figures. The findings (R1 to R8) are
+given in the following table, with the runs of the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A term added to the 128-bit CRC-32C update (Castagnoli,
+       0x82F63B78 reflected) changes 11 to 23 next-state bits for each
+       data bit (15.9 on average) and 13 to 21 for each state bit, and
+       every changed bit needs an XOR in its ``crc_q`` cone. About three
+       islands lie within 20 um of the CRC registers, which gives at most
+       6 XOR-type gates, or 9 with AOI22 and inverters.
+     - high
+     - None. A group of 24 XOR2x1 within 10 um of the CRC registers (4.2
+       um2) with a capacity demand in the cover was proposed and not
+       taken. A change of the CRC update itself (a new polynomial or
+       input bit over 128 bits) is beyond a metal-only fix and needs a
+       base-layer revision. When this was decided, the cell area goal
+       left about 8 um2 once the delay cells were in (run 48 came to
+       19.0 um2 under it). The pool serves
+       fixes of a few gates on one CRC bit (a missing or wrong tap) and
+       on the check compare, and the plan lists the limit (section
+       16.9).
+     - Document only (the plan and the release notes). The CRC item of
+       ``make check-spares`` holds the 20 um bound.
+   * - R2
+     - A new short path misses hold at FF. A new register stage into an
+       SRAM input reads -4 to +12 ps, and a register through a gate into
+       a spare flop on another leaf +9 to -10 ps, before the difference
+       of the clock leaves. A metal-only fix cannot add a cell, and the
+       islands had no delay cell.
+     - high
+     - Each island gains one HB2xp67_ASAP7_75t_R (role ``delay``, 0.27
+       um wide, 0.0729 um2) on its low tie net. At FF it adds 35.0 ps of
+       hold at 10 um and 61.6 ps at 30 um (plan, section 16.4).
+     - The contents item of ``make check-spares``. The hold at FF of
+       each inserted spare in the metal-only route trial.
+   * - R3
+     - No spare keeps +100 ps of setup on the worst port, CRC or
+       ``other`` end in the next release, because the cheapest at 10 um
+       costs 33.4 ps with the derate. The plan's sentence that the next
+       ECO sets its setup goal from the cost table would lower a goal.
+     - medium
+     - The sentence is removed. The plan states that a fix on those ends
+       cannot keep +100 ps and that the next release's goals are those
+       of its locked limits (section 16.4), and lists the limit (section
+       16.9). No goal is changed.
+     - Document only. The locked limits of the next release.
+   * - R4
+     - The bounds are measured to the island's box, and a cell at the
+       far end of a row lies up to 4.4 um farther. The watchdog end with
+       an XNOR2 at 34.4 um reads -7.8 ps, and the host request end with
+       an XOR2 at 24.4 um +2.2 ps. Registers move up to 16.5 um after the
+       cover.
+     - medium
+     - Partly fixed. XOR2, XNOR2 and AO22 stand beside the flops in the
+       middle of the rows, so a register at a measured distance d lies
+       at most d + 3.0 um from them. The bound stays measured to the
+       box, on which the cover and the check agree. The cells at the row
+       ends (INV, BUF, NOR2, OR2) remain up to d + 4.1 um away (section
+       16.5).
+     - ``make check-spares`` on the final layout in ``make signoff`` and
+       on the legalized placement in CI.
+   * - R5
+     - Only two ``pclk`` spare flops, 31 um apart, serve the register
+       file, so a 2-bit ``pclk`` field or a new ``pclk`` event of 5 flops
+       is not served. A new synchronizer built from scan spares breaks
+       the rule that synchronizer stages are plain flops.
+     - medium
+     - Partly fixed. Every island within 28 um of a ``pclk`` register
+       carries a ``pclk`` flop (7 islands in run 48). Plain DFFHQN
+       spares for synchronizers are not taken, because a plain flop
+       outside a synchronizer fails the floorplan check (S1). A new
+       clock-domain crossing is a base-layer change, and the plan lists
+       it (section 16.9).
+     - The per-domain item of ``make check-spares``. The island report
+       of the global placement stage.
+   * - R6
+     - The metal-only route would lay M1 wire, which section 11 keeps
+       out of the routing since rule V0.M1.AUX.3 failed at sign-off (run
+       11). With M1 excluded and M5 frozen, M3 is the only vertical
+       layer.
+     - medium
+     - The metal-only route lays wire on M2 to M4 only and uses M1 for
+       pin access (sections 16.1 and 16.2).
+     - The metal-only route trial, which reports its use of M3 and the
+       router's violation count.
+   * - R7
+     - Section 16 mixed counts from two builds.
+     - low
+     - The section gives the figures of one build, run 48, throughout.
+     - Document only.
+   * - R8
+     - The restitch removes repeaters that drive nothing, and a spare
+       BUF or INV drives nothing.
+     - low
+     - None needed. The spare logic is dont_touch and stays.
+     - The contents item of ``make check-spares``, which counts every
+       role of every island on the final DEF (774 of 774 in run 46).
