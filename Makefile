@@ -20,6 +20,7 @@ include tools/eco.mk
 include tools/grade.mk
 include tools/slots10.mk
 include tools/spares.mk
+include tools/spares_trial.mk
 -include tools/sim.mk
 include scripts/checks.mk
 
