@@ -3,10 +3,10 @@
 # ==============================================================================
 
 # Prefixes under which the other steps add buffers: port buffers, design and
-# setup repair, and the clock tree builder. Synthesis names its cells _<n>_
-# or after the RTL.
+# setup repair, the clock tree builder and the spare-cell islands. Synthesis
+# names its cells _<n>_ or after the RTL.
 set other_buffers {input* output* rebuffer* split* wire* max_cap* max_length* load_slew* fanout* clkbuf* clkload*
-                   delaybuf* cts*}
+                   delaybuf* cts* spare_*}
 
 proc on_clock_network {inst} {
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
