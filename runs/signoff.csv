@@ -47,6 +47,22 @@ xre_slots10,setup_slack_ns,0.101418
 xre_slots10,synth_cells,42674
 xre_slots10,timed_endpoints,52640
 xre_slots10,wire_length_um,526186
+xre_spares,bench_chunk_cycles,4097
+xre_spares,bench_chunk_cycles_four_first,4099
+xre_spares,bench_chunk_cycles_four_last,4099
+xre_spares,cell_area_um2,7481.01
+xre_spares,core_area_um2,37320
+xre_spares,die_area_um2,38176.5
+xre_spares,excepted_endpoints,360
+xre_spares,exceptions,10
+xre_spares,hold_slack_ns,0.020167
+xre_spares,max_delays_ns,10.909
+xre_spares,period_ns,0.909
+xre_spares,power_mw,65.8318
+xre_spares,setup_slack_ns,0.149542
+xre_spares,synth_cells,37302
+xre_spares,timed_endpoints,46396
+xre_spares,wire_length_um,442513
 xre_sweep_stop,bench_chunk_cycles,4097
 xre_sweep_stop,bench_chunk_cycles_four_first,4099
 xre_sweep_stop,bench_chunk_cycles_four_last,4099
