@@ -97,6 +97,20 @@ Run   Record                            Stage reached        WNS       TNS   Hol
                                                              ps
 44    ``13_release_3_0.rst``            Release sign-off,    +101.4    0     +20.8 ps  0         0    23,919
                                         all four, PASS       ps
+45    ``14_release_1_3.rst``            Routed, ECO, hold    +105.4    0     +17.4 ps  n/a       n/a  20,139
+                                        under goal           ps
+46    ``14_release_1_3.rst``            Sign-off, stopped    +107.7    0     +20.1 ps  n/a       n/a  20,139
+                                        (equivalence read)   ps
+47    ``14_release_1_3.rst``            Routed, second hold  +107.7    0     +21.0 ps  0         0    20,139
+                                        round                ps
+48    ``14_release_1_3.rst``            Routed, ECO,         +150.7    0     +21.0 ps  0         0    20,131
+                                        release candidate    ps
+49    ``14_release_1_3.rst``            Sign-off, FAIL       +149.5    0     +20.2 ps  0         0    20,131
+                                        (record)             ps
+50    ``14_release_1_3.rst``            Sign-off, PASS,      +149.5    0     +20.2 ps  0         0    20,131
+                                        record               ps
+51    ``14_release_1_3.rst``            Metal-only trial,    +149.5    0     +20.2 ps  n/a       0    20,131
+                                        partial sign-off     ps
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
@@ -176,6 +190,18 @@ sign-off read with the SRAM area of the LEF added. Run 44 is the release:
 ``aedad59`` gave SIGNOFF PASS for the four configurations at the release
 bars, with the figures of runs 34, 37 and 43 (its row gives the
 derivative's), and the own checks passed on the four layouts.
+
+Runs 45 to 51 are the spare-cell revision ``xre_spares`` of release 1.3,
+at 909 ps (``14_release_1_3.rst``). Runs 45 to 48 are its builds. Their
+WNS and hold are those of the extraction that the ECO stage makes, or
+from run 47 on the second hold round, and their area is the cell area
+counted from the final DEF with the SRAM area of the LEF added. Run 46's
+sign-off was stopped when the equivalence check could not read the
+netlist. Run 48 is the build of the release candidate, run 49 its
+sign-off before the revision had a row in ``signoff.csv``, and run 50 its
+whole sign-off with ``--record``, which gave SIGNOFF PASS. Run 51 is the
+trial of the metal-only route on that build, timed by its partial
+sign-off, with no cell added.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and
