@@ -1,5 +1,5 @@
 ================================================================
-XRE die-failure rebuild engine: releases 1.0 to 3.0
+XRE die-failure rebuild engine: releases 1.0 to 3.0 and 1.3
 ================================================================
 
 1 Release
@@ -11,6 +11,10 @@ for layout, and the outline, pins and reserved M7 tracks are fixed. The
 block is signed off by the sign-off command at its release bars, with an
 empty pending list. The integration notes give what the top level needs
 to place, route and time the block.
+
+Release 1.0 is commit ``74d6ddb``. The RTL in ``rtl/`` is frozen at
+commit ``fcf0929``, and the change of release 1.2 to it is
+``eco/sweep_stop/rtl.patch`` (section 6).
 
 2 Views
 =======
@@ -36,14 +40,28 @@ reserved M7 track open, all block metal covered, every pin as laid out),
 and ``make check-models`` holds each timing model to the flat routed
 block within 20 ps per port.
 
+The layout picture ``doc/xre_routed.png`` shows the routed block of
+release 1.1, on which the ECO of release 1.2 is made. ``make image`` draws
+it from the routed DEF with ``scripts/layout_picture.tcl``, and the
+picture in ``doc/`` is a copy. The eleven SRAMs are yellow. The eight
+accumulator slots stand in a row of pairs, with the remap table and map
+queue at the row's ends, and the host queue is in the south-west corner.
+The cell rows are grey as drawn by their M1 rails, the macro halos black
+and the clock trunk nets on M6 and M7 green. The grey strip between the
+two slots of each pair is their shared channel, and the grey areas above
+and below the row are the north and south bands. Signal wiring and the M8
+and M9 power mesh are left out.
+
 3 Signed-off figures
 ====================
 
 The figures of the release build are given in the following table. They
 come from the whole sign-off with ``--record`` (run 17 of the run
 records) and from the project's own checks that followed it. The release
-sign-off of a fresh clone of the release commit is recorded with the
-runs.
+sign-off, ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of
+``74d6ddb`` with an empty build folder (run 18), gave SIGNOFF PASS with
+31 checks and the figures of run 17, and the project's own checks passed
+after it.
 
 ========================================  ==================  ===============
 Figure                                    Value               Source
@@ -184,9 +202,9 @@ The figures of both releases are given in the following table. Those of
 release 1.1 come from the whole sign-off with ``--record`` (run 27 of the
 run records), which gave SIGNOFF PASS, and from the project's own checks
 that followed it. The sources are those of section 3. The release
-sign-off of a fresh clone of the release commit (run 29) gave SIGNOFF
-PASS with 31 checks at the release bars, the same figures and passing own
-checks.
+sign-off of a fresh clone of the release commit, ``87ad3e3``, with an
+empty build folder (run 29) gave SIGNOFF PASS with 31 checks at the
+release bars, the same figures and passing own checks.
 
 ==========================================  ==============  ==============  ============
 Figure                                      1.0             1.1             Goal of 1.1
@@ -277,7 +295,10 @@ release 1.1. Twelve gates are added to the routed block, and no cell of
 and scan chains are those of release 1.1, so the block drops into the
 same top level unchanged. The views are those of section 2, built from
 the ECO layout by ``make stop-views`` under ``build/sweep_stop/views/``,
-and the committed abstract and timing models are theirs.
+and the committed abstract and timing models are theirs. The ECO does not
+show at the scale of the block's picture, and ``doc/xre_eco.png`` is a
+close-up of its twelve cells and their nets (``make stop-image``). Its
+review is section 3 of the design review.
 
 6.1 Register change for firmware
 --------------------------------
@@ -302,7 +323,8 @@ for each case.
 The changes of release 1.2 are the following.
 
 * The RTL, bench and model changes are patches in ``eco/sweep_stop/``,
-  which ``make stop-src`` applies to a copy under ``build/``. The RTL in
+  which ``make stop-src`` applies to a copy under ``build/sweep_stop/``.
+  The RTL in
   ``rtl/`` and the flow of 1.1 are unchanged, and ``make`` rebuilds the
   1.1 layout exactly.
 * ``eco/sweep_stop/eco.tcl`` runs on the final 1.1 database after its
@@ -319,15 +341,34 @@ The changes of release 1.2 are the following.
   until the next START, and six bench runs check the function at the
   ports on the patched RTL and on the ECO netlist.
 
+The make targets of the ECO are given in the following table.
+
+=====================  ==========================================================
+Target                 Result
+=====================  ==========================================================
+``make stop``          the sweep-stop ECO: patched copy, its synthesis, the
+                       change on the final 1.1 layout, timing repair, GDS, views
+                       and pictures under ``build/sweep_stop/``
+``make stop-checks``   the own checks on the ECO layout, the 18 runs on the
+                       patched RTL and the ECO netlist, and the four-state run
+``make stop-paths``    slack through the ECO's cells at SS and FF on sign-off's
+                       parasitics
+=====================  ==========================================================
+
 6.3 Signed-off figures
 ----------------------
 
 The figures of the ECO against release 1.1 are given in the following
-table. Both come from the whole sign-off with ``--record`` of run 33 in
-the run records, which gave SIGNOFF PASS for both configurations. The
-release sign-off of a fresh clone of the release commit, ``2fcb987`` (run
-34), gave SIGNOFF PASS for both at the release bars with the same
-figures, and the own checks passed.
+table. Both come from the whole sign-off with ``--record`` of commit
+``e540cc5`` (run 33 in the run records), which gave SIGNOFF PASS for both
+configurations, ``signoff/xre.toml`` for the 1.1 layout and
+``signoff/xre_sweep_stop.toml`` for the ECO layout. The release sign-off,
+``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of the release
+commit ``2fcb987`` with an empty build folder and ``signoff/pending``
+empty (run 34), gave SIGNOFF PASS for both at the release bars (30 checks
+for the block, 32 for the ECO) with the same figures, and the own checks
+passed on both layouts after it. Until the work on release 2.0 began, the
+commits after ``2fcb987`` changed only documents and run records.
 
 ==========================================  ==============  ==============  ============
 Figure                                      1.1             1.2             Goal of 1.2
@@ -349,6 +390,62 @@ DRC beyond stock, LVS, router violations    0, pass, 0      0, pass, 0
 The rates are 4,097, 4,099 and 4,099 cycles per chunk, as before.
 Coverage of the patched RTL is 100% of lines and branches, and 29 of 30
 and 19 of 20 mutants are caught. All four planted faults are caught.
+
+The ECO's figures against the other targets of the specification and of
+the block are given in the following table. They come from run 34 and
+the own checks on the ECO layout after it, unless the last column names
+another source.
+
+==================================================  ==================  ============================  ============================
+Target                                              Limit               Measured                      Source
+==================================================  ==================  ============================  ============================
+Setup slack, SS, ``shift`` (100 MHz)                slack >= 0          +6.34 ns                      sign-off slack
+Hold slack, SS and TT, 8 ps uncertainty             slack >= 0          +47.2 ps SS, +29.1 ps TT      sign-off slack
+``pclk`` at 200 MHz, 3% setup uncertainty           slack >= 0          met in both modes             sign-off slack
+Modes ``func`` and ``shift``                        both timed          both pass at SS, TT, FF       sign-off slack
+Port budgets                                        ingress 365 ps,     constrained and met           sign-off sdc, slack
+                                                    host request 455
+                                                    ps, command 410
+                                                    ps, egress 410 ps,
+                                                    map update 500 ps,
+                                                    APB 2.5 ns
+Clock insertion delay, flops and 11 SRAM pins       at most 350 ps      237.6 ps SS, 143.7 ps FF      ``make check-clock-tree``
+                                                                        (latest, derated)
+Clock skew                                          at most 80 ps       53.8 ps SS derated, 25.0 ps   ``make check-clock-tree``,
+                                                                        nominal, sign-off 21.7 ps     sign-off clocks
+SLVT share                                          at most 35% of      1.9%                          ``make check-utilization``
+                                                    cells
+Outline and starting utilization                    3:2 at 50%, die at  core 236.682 x 157.680 um     ``make check-utilization``,
+                                                    most 38,300 um2     (aspect 1.501), 50.0%, die    sign-off goals
+                                                    (goal)              38,176.5 um2
+Pin sides                                           as specified        held                          ``make check-floorplan``
+Signal layers M1 to M7, power on M8 and M9          as specified        signals on M2 to M7           sign-off routing
+Block segments on reserved M7 tracks                zero                0 on the 933 reserved tracks  ``make check-rules``
+Clock trunk below M6 outside pin access             zero                0                             ``make check-rules``
+Clock trunks beside reserved M7 tracks              zero (the block's   0                             ``make check-rules``
+                                                    own rule)
+Padding of clock gates and large cells              every clock gate    7,807 of 7,807                ``make check-rules``
+                                                    and every cell
+                                                    with six or more
+                                                    signal pins
+Abstract true of the layout                         every reserved      933 of 933 open, 737 of 737   ``make check-abstract``
+                                                    track open, every   pins
+                                                    pin and shape
+Abstract against release 1.0                        same outline,       735 signal and 2 supply       ``make check-abstract``
+                                                    pins, openings      pins, 933 openings
+Timing models against the flat block                within 20 ps per    within 12.5 ps SS, 6.3 ps FF  ``make check-models``
+                                                    port
+Synthesized cells                                                       37,302                        sign-off size
+Hold buffers in the final netlist                   at most 3,500       1,442                         ``make check-hold-buffers``
+Sweep-stop runs, patched RTL and ECO netlist        every run           18 of 18 on each (12 of 1.1,  ``make sim-stop
+                                                                        6 new)                        sim-stop-gates``
+No sweep stripe after a STOP until the next START   proved              unbounded proof, failing      ``make formal``
+                                                                        copy refuted
+Scan shift through all nine chains                  every chain         9 of 9                        ``make check-scan-shift``
+==================================================  ==================  ============================  ============================
+
+The IR drop and the SRAM timing rest on the SRAMs' typical-only views and
+the assumed macro power, so they are estimates.
 
 6.4 Known limitations
 ---------------------
@@ -374,9 +471,12 @@ implements the function of release 1.2 again, from synthesis to GDS, with
 ``clk`` at 769 ps in ``func``, in the outline, pins and abstract of
 release 1.0, so it drops into the same top level in place of release 1.2
 (integration notes, section 11). Releases 1.1 and 1.2 stay as they were,
-and ``make`` still rebuilds their layouts exactly. The port budgets are
-unchanged in ps, and the rates in cycles, so the grade moves about 18%
-more data per second.
+and ``make`` still rebuilds their layouts exactly. ``rtl/`` and
+``eco/sweep_stop/rtl.patch`` are unchanged, and the 1.1 and 1.2 final
+DEFs stay byte-equal. The port budgets are unchanged in ps, and the rates
+in cycles, so the grade moves about 18% more data per second. The plan of
+the grade is section 14 of the floorplan and constraints (Speed Grade at
+1.3 GHz), and its review is section 4 of the design review.
 
 7.1 Views
 ---------
@@ -392,7 +492,11 @@ Abstract (LEF)        none                        ``views/xre.lef``, shared
 Timing model          SS, 0.63 V, 100 C, func     ``views/xre_1300_slow.lib``
 Timing model          FF, func                    ``views/xre_1300_fast.lib``
 GDS, netlist, SPEF    none, SS and FF             ``build/grade_1300/views/``
+Layout picture        none                        ``doc/xre_1300_routed.png``
 ====================  ==========================  ================================
+
+The grade has the floorplan, pins and macro row of the block, and its
+picture looks like that of section 2.
 
 7.2 Changes
 -----------
@@ -401,7 +505,9 @@ The changes of release 2.0 are the following.
 
 * ``flow/settings.tcl`` holds the stage settings of the block, and
   ``flow/grade_1300.tcl`` the grade's, which the same stage scripts read
-  after it. ``constraints/func_1300.sdc`` times ``clk`` at 769 ps.
+  after it, so one flow builds both grades. The grade builds under
+  ``build/grade_1300`` from the patched copy of the RTL, and
+  ``constraints/func_1300.sdc`` times ``clk`` at 769 ps.
 * ``signoff/xre_1300.toml`` signs off the grade with its locked limits
   (SRAM power scaled to 2.4 and 1.2 mW), its goals and the faults of the
   1.2 configuration, planted in its own patched copy. The modes now stand
@@ -416,16 +522,38 @@ The changes of release 2.0 are the following.
   configurations in parallel and then the own checks of each. The
   gate-level stop runs start from three random states.
 
+The make targets of the grade are given in the following table.
+
+===========================  ====================================================
+Target                       Result
+===========================  ====================================================
+``make grade``               the 1.3 GHz grade: patched copy at 0.769 ns,
+                             synthesis, layout, GDS, views and picture under
+                             ``build/grade_1300/``
+``make grade-checks``        the own checks on the grade's layout, the 18 runs at
+                             0.769 ns on its RTL copy and on its netlist from
+                             three random starts, and the four-state run
+``make grade-views-copy``    the grade's timing models and picture rebuilt and
+                             copied to ``views/`` and ``doc/``
+===========================  ====================================================
+
 7.3 Signed-off figures
 ----------------------
 
 The grade's figures against release 1.2 are given in the following
 table. They come from the whole sign-off of the grade with ``--record``
-(run 37 in the run records), which gave SIGNOFF PASS, and the own checks
-after it. The release sign-off of a fresh clone of the release commit,
-``94aa5ad`` (run 38), gave SIGNOFF PASS for the grade, the block and the
-ECO at the release bars with the same figures, and the own checks passed
-on the three layouts.
+(run 37 in the run records), in which ``signoff/xre_1300.toml`` gave
+SIGNOFF PASS (30 checks) with its four goals met, and the own checks
+after it, which passed on its layout. The release sign-off, ``make
+signoff SIGNOFF_ARGS=--release`` on a fresh clone of the release commit
+``94aa5ad`` with an empty build folder and ``signoff/pending`` empty (run
+38), gave SIGNOFF PASS for the grade, the block and the ECO at the
+release bars (30 checks for ``xre``, 32 for ``xre_sweep_stop``, 31 for
+``xre_1300``) with the figures of runs 34 and 37, and the own checks then
+passed on the three layouts. The three layouts were built, signed off and
+checked side by side, and the run took 79 minutes. Until the work on
+release 3.0 began, the commits after ``94aa5ad`` changed only documents
+and run records.
 
 ==========================================  ==============  ==============  ============
 Figure                                      1.2, 1.1 GHz    2.0, 1.3 GHz    Goal of 2.0
@@ -446,6 +574,54 @@ DRC beyond stock, LVS, router violations    0, pass, 0      0, pass, 0
 The power is 29.7 mW in the cells and clock tree and 47.6 mW in the
 SRAMs, the SRAM part being Liberty's and the limits' power. The rates
 are 4,097, 4,099 and 4,099 cycles per chunk, as in release 1.2.
+
+The grade's figures against each of its targets are given in the following
+table. They come from run 37, the grade's whole sign-off with ``--record``
+on the build of ``0699ea9``, and the own checks on its layout after it
+(``make grade-checks``), unless the last column names another source. Its
+limits are those of the block, with ``clk`` at 769 ps and the SRAM power
+scaled to 1.3 GHz.
+
+==================================================  ================  ============================  ============================
+Target of the grade                                 Limit or goal     Measured                      Source
+==================================================  ================  ============================  ============================
+clk setup, SS, 769 ps, 5% OCV, 27 ps uncertainty    slack >= 10 ps    +24.0 ps (func), +6.22 ns     sign-off slack, goals
+                                                    (goal)            (shift)
+Hold at FF (and SS, TT)                             slack >= 20 ps    +21.0 ps FF, +48.3 ps SS,     sign-off slack, goals
+                                                    (goal)            +30.3 ps TT
+Cell area                                           at most 7,800     7,373.0 um2                   sign-off goals
+                                                    um2 (goal)
+Power on the workload, TT                           at most 80 mW     77.37 mW (estimate, typical   sign-off power, goals
+                                                    (goal)            SRAM power)
+Static IR drop, per rail, SRAMs at 2.4 and 1.2 mW   at most 2%        1.55% worst rail (estimate)   sign-off ir
+Port budgets, in ps as at 1.1 GHz                   as specified      constrained and met           sign-off sdc, slack
+Clock insertion delay and skew                      350 ps, 80 ps     239.0 ps SS, 143.6 ps FF;     ``make check-clock-tree``,
+                                                                      48.3 ps SS derated; sign-off  sign-off clocks
+                                                                      12.7 ps
+SLVT share                                          at most 35% of    2.5%                          ``make check-utilization``
+                                                    cells
+Outline, pins, abstract                             as release 1.0    byte-equal abstract,          ``make check-abstract``,
+                                                                      comparison passes             sign-off rebuilt
+Timing models against the flat block                within 20 ps per  within 15.9 ps SS, 8.1 ps FF  ``make check-models``
+                                                    port
+Manufacturability rules                             as for 1.1        0 reserved-track segments, 0  ``make check-rules``
+                                                                      trunks below M6 or beside
+                                                                      reserved tracks, every
+                                                                      listed instance padded
+Rates at 0.769 ns                                   at most 4,200     4,097, 4,099, 4,099           sign-off bench
+                                                    cycles per chunk
+Coverage, mutants, faults                           90%, 26 of 30     100% and 100%, 29 of 30 and   sign-off coverage, mutants,
+                                                    and 14 of 20,     19 of 20, 4 of 4              faults
+                                                    each
+Stop runs at 0.769 ns, grade RTL and netlist        every run         18 of 18 on the RTL, 54 of    ``make grade-checks``
+                                                                      54 on the netlist from 3
+                                                                      random starts
+Hold buffers                                        at most 3,500     1,675                         ``make check-hold-buffers``
+Scan shift through all nine chains                  every chain       9 of 9                        ``make check-scan-shift``
+Placed cells                                        about 50,000      43,731 (36,937 synthesized)   sign-off placement, size
+DRC, LVS, router violations                         none beyond       0, pass, 0                    sign-off drc, lvs, routing
+                                                    stock
+==================================================  ================  ============================  ============================
 
 7.4 Known limitations
 ---------------------
@@ -482,7 +658,10 @@ the pin edges and layers and the manufacturability rules are those of the
 block, in an outline of its own, 261.198 x 174.960 um. The derivative
 does not drop into the block's place. It has its own abstract and timing
 models (integration notes, section 12). Releases 1.1, 1.2 and 2.0 stay as
-they were, and ``make`` still rebuilds their layouts exactly.
+they were, and ``make`` still rebuilds their layouts exactly, with the
+1.1, 1.2 and 2.0 final DEFs byte-equal. The plan of the derivative is
+section 15 of the floorplan and constraints (Ten-Slot Derivative), and
+its review is section 5 of the design review.
 
 8.1 Views
 ---------
@@ -501,7 +680,9 @@ GDS, netlist, SPEF    none, SS and FF             ``build/slots10/views/``
 Layout picture        none                        ``doc/xre_slots10_routed.png``
 ====================  ==========================  ==================================
 
-The pins are given in the integration notes, section 3.2.
+The pins are given in the integration notes, section 3.2. The layout
+picture shows a row of five pairs closed by the remap table at its west
+end, and the map queue in the north band under the map update pins.
 
 8.2 Changes
 -----------
@@ -541,7 +722,32 @@ The changes of release 3.0 are the following.
   four configurations in parallel, runs the own checks of each layout and
   prints a summary of the verdicts and the own-check results.
 * CI adds the derivative's flow through global placement, its early
-  sign-off and its equivalence proof.
+  sign-off and its equivalence proof. CI (``.ci/run``, which calls ``make
+  ci``) then runs the sign-off command's lock, design, bench, coverage and
+  mutants checks on the block, lock, design and bench on the sweep-stop
+  copy, the flow through global placement with its constraint checks, the
+  own checks on their bad inputs, equivalence of the placed netlist, early
+  sign-off, the floorplan check, the same flow, early sign-off and
+  equivalence for the 1.3 GHz grade and for the ten-slot derivative, both
+  proofs and the four-state run. It took 10 minutes 26 seconds on
+  ``613ebaf`` from a fresh clone with an empty HOME (15 of 15 steps).
+
+The make targets of the derivative are given in the following table.
+
+=============================  ==================================================
+Target                         Result
+=============================  ==================================================
+``make slots10``               the ten-slot derivative: patched copy, synthesis,
+                               layout, GDS, views and picture under
+                               ``build/slots10/``
+``make slots10-checks``        the own checks on the derivative's layout (with
+                               at most 708 SRAM-input hold buffers), the 18 runs
+                               on its RTL copy and on its netlist from three
+                               random starts, and the four-state run
+``make slots10-views-copy``    the derivative's abstract, timing models and
+                               picture rebuilt and copied to ``views/`` and
+                               ``doc/``
+=============================  ==================================================
 
 8.3 Goals and Signed-off Figures
 --------------------------------
@@ -549,9 +755,20 @@ The changes of release 3.0 are the following.
 The derivative's goals are given in the following table, with the figures
 of release 1.2 and those of the derivative's whole sign-off with
 ``--record`` (run 43 of the run records) and the own checks on its
-layout. The release sign-off of ``aedad59`` (run 44) gave the same
+layout. In run 43 ``signoff/xre_slots10.toml`` gave SIGNOFF PASS (30
+checks) with its five goals met. The release sign-off, ``make signoff
+SIGNOFF_ARGS=--release`` on a fresh clone of ``aedad59`` with an empty
+build folder and ``signoff/pending`` empty (run 44), gave the same
 figures, with SIGNOFF PASS for all four configurations at the release
-bars.
+bars (30 checks for ``xre``, 32 for ``xre_sweep_stop``, 31 for
+``xre_1300``, 31 for ``xre_slots10``) and the figures of runs 34, 37 and
+43, and the project's own checks then passed on the four layouts. The
+four layouts were built, signed off and checked side by side, and the run
+took 106 minutes. Until the work on release 1.3 began, the commits after
+``aedad59`` changed only documents, run records and the derivative's
+worst-path reports. The first commit of that work, ``5579805``, moved the
+derivative's outline goal (die area at most 45,700 um2) from its
+configuration into its locked limits.
 
 ==========================================  ==============  ==============  =================
 Figure                                      1.2, 8 slots    Goal of 3.0     Run 43
@@ -573,6 +790,58 @@ The power and IR figures assume an SRAM power of 10 x 2.0 + 3 x 1.0 = 23
 mW. The derivative has 49,833 placed cells (42,674 synthesized), the
 bench caught 28 of 30 mutants and 18 of 20 in control logic, and
 coverage reached 99.8% of lines and of branches.
+
+The derivative's figures against each of its targets are given in the
+following table. They come from run 43, its whole sign-off with
+``--record`` on the build of ``be4f7a6``, and the own checks on its
+layout (``make slots10-checks``), unless the last column names another
+source. Its limits are those of the block at 909 ps, with its own
+outline.
+
+==================================================  ================  ============================  ============================
+Target of the derivative                            Limit or goal     Measured                      Source
+==================================================  ================  ============================  ============================
+clk setup, SS, 909 ps, 5% OCV, 27 ps uncertainty    slack >= 50 ps    +101.4 ps (func), +6.36 ns    sign-off slack, goals
+                                                    (goal)            (shift)
+Hold at FF (and SS, TT)                             slack >= 20 ps    +20.8 ps FF, +52.1 ps SS,     sign-off slack, goals
+                                                    (goal)            +32.3 ps TT
+Cell area                                           at most 9,200     8,459.9 um2                   sign-off goals
+                                                    um2 (goal)
+Power on the workload, TT                           at most 80 mW     71.07 mW (estimate, typical   sign-off power, goals
+                                                    (goal)            SRAM power)
+Die area, 3:2 core at 50% of its own netlist        at most 45,700    45,699.2 um2 (259.038 x       sign-off goals, ``make
+                                                    um2 (goal)        172.800 um core), 50.0% at    check-utilization``
+                                                                      the start
+Static IR drop per rail, its own 52 feeds per net   at most 2%        1.32% worst rail (estimate)   sign-off ir
+Port budgets                                        as specified      constrained and met           sign-off sdc, slack
+Clock insertion delay and skew                      350 ps at every   229.4 ps SS, 144.9 ps FF;     ``make check-clock-tree``
+                                                    flop and all 13   67.1 ps SS derated
+                                                    SRAM clock pins,
+                                                    80 ps
+SLVT share                                          at most 35% of    2.7% of 49,833 cells          ``make check-utilization``
+                                                    cells
+Hold buffers on SRAM inputs                         at most 708 (the  667                           ``make check-hold-buffers``
+                                                    count of 1.1)
+Abstract true of layout, reserved M7 tracks open    every track, pin  1,021 of 1,021 open, 737 of   ``make check-abstract``
+                                                    and shape         737 pins
+Timing models against the flat block                within 20 ps per  within 11.5 ps SS, 5.4 ps FF  ``make check-models``
+                                                    port
+Hold buffers                                        at most 3,500     1,444                         ``make check-hold-buffers``
+Manufacturability rules                             as for 1.1        held                          ``make check-rules``
+Floorplan                                           end macros,       held                          ``make check-floorplan``
+                                                    bands, ingress
+                                                    quarters and pin
+                                                    sides as planned
+Rates, 10 slots                                     at most 4,200     4,097, 4,099, 4,099           sign-off bench
+                                                    cycles per chunk
+Coverage, mutants, faults                           90%, 26 of 30     99.8% and 99.8%, 28 of 30     sign-off coverage, mutants,
+                                                    and 14 of 20,     and 18 of 20, 4 of 4          faults
+                                                    each
+Scan shift through all nine chains                  every chain       9 of 9                        ``make check-scan-shift``
+Placed cells                                        about 50,000      49,833 (42,674 synthesized)   sign-off placement, size
+DRC, LVS, router violations                         none beyond       0, pass, 0                    sign-off drc, lvs, routing
+                                                    stock
+==================================================  ================  ============================  ============================
 
 8.4 Known limitations
 ---------------------
@@ -604,3 +873,303 @@ following.
   run 43) put the crossbar at +188.2 ps and the gather at +245.3 ps,
   above the plan's projections of +161 and +203 ps. The worst class is
   the port class at +101.4 ps, on ``cmd_ready``.
+
+9 Release 1.3
+=============
+
+Release 1.3 of ``xre`` is the spare-cell revision ``xre_spares``, a new
+base-layer revision of the block. It builds the function of release 1.2
+(the RTL with the sweep-stop patches, applied to a copy) again from
+synthesis to GDS with ``clk`` at 909 ps in ``func``, and places 43 islands
+of 19 spare cells after global placement, so that the next fix can be a
+metal-only ECO on its routed database. The outline, pins and abstract are
+those of release 1.0, so the block drops into the same top level in place
+of release 1.2, with timing models of its own (integration notes, section
+13). Releases 1.1 to 3.0 stay as they were, and ``make`` still rebuilds
+their layouts exactly, with the 1.1, 1.2, 2.0 and 3.0 final DEFs
+byte-equal. The plan of the revision is section 16 of the floorplan and
+constraints (Spare-Cell Revision), and its review is section 6 of the
+design review. Section 9.6 gives the release commit and run.
+
+9.1 Views
+---------
+
+The revision's views are given in the following table. ``make spares``
+builds them under ``build/spares/views``, and sign-off holds the
+committed ones equal to the rebuilt ones, the abstract included.
+
+====================  ==========================  ==================================
+View                  Corner or mode              Where
+====================  ==========================  ==================================
+Abstract (LEF)        none                        ``views/xre.lef``, shared
+Timing model          SS, 0.63 V, 100 C, func     ``views/xre_spares_slow.lib``
+Timing model          FF, func                    ``views/xre_spares_fast.lib``
+GDS, netlist, SPEF    none, SS and FF             ``build/spares/views/``
+Layout picture        none                        ``doc/xre_spares_routed.png``
+====================  ==========================  ==================================
+
+The layout picture is drawn as that of section 2, with the 43 spare-cell
+islands added in magenta. They stand in the south and north bands, in the
+four shared channels and in the end columns and pockets beside the remap
+table and the map queue.
+
+9.2 Changes
+-----------
+
+The changes of release 1.3 are the following.
+
+* ``flow/spare_cells.tcl``, sourced by the global placement stage between
+  placement and the scan stitch, creates the islands when the setting
+  ``spare_islands`` is 1. The block's settings hold 0, and
+  ``flow/spares.tcl`` sets 1 and the pins of release 1.0. The islands are
+  chosen by a greedy cover of the rows within 28 um and of the port and
+  CRC registers within 18 um, placed on free sites and fixed.
+* Each island holds two RVT scan flops, an RVT delay cell, two tie cells
+  and 15 LVT gates (plan, section 16.3). The gate inputs and the flops' D
+  pins are held by the island's tie nets ``spare_<nn>_low`` and
+  ``spare_<nn>_high``, the outputs are open, and the logic, ties and tie
+  nets are dont_touch. The flops join the scan chains, with their clocks
+  on the root nets, and every island within 28 um of a ``pclk`` register
+  carries a ``pclk`` flop (7 of 43).
+* The revision's routed ECO is followed by a second hold round (stage
+  ``eco_hold``), because the ECO's incremental route can move a wire that
+  the repair had passed.
+* ``signoff/xre_spares.toml`` signs off the revision under its locked
+  limits (``signoff/xre_spares.limits.toml``), which hold the rate and
+  die goals of the block, with the goals of release 1.1, the four planted
+  faults of release 1.2 on its own copy, and its rebuilt views.
+* ``scripts/check_spares.tcl`` checks the pool: island contents, the
+  distance bounds for each flop domain, ties, chains and clocks, and each
+  spare's identity since its creation. Six bad inputs in ``tests/cases``
+  each make it fail on its own item. ``scripts/hold_buffers.tcl`` skips
+  the spare cells.
+* ``flow/eco_metal.tcl`` is the metal-only ECO stage. With
+  ``scripts/def_splice.py`` it puts spare inverter pairs in front of loads
+  on a routed database and routes the new branches on M2 to M4, holding
+  every other wire. ``scripts/spare_cost.tcl`` generates the plan's tables
+  of the setup and hold cost of a spare.
+* ``make signoff`` builds the five layouts side by side, signs off the
+  five configurations in parallel, the revision on cores 12 to 14, and
+  runs the own checks of each layout.
+* CI adds four steps: ``spares_flow`` (the revision's flow through global
+  placement with its floorplan and constraint checks), ``spares_pool``
+  (the pool check on the legalized placement and on its bad inputs),
+  ``spares_early`` (early sign-off) and ``spares_equivalence``. CI now
+  has 19 steps.
+
+The make targets of the revision are given in the following table.
+
+=============================  ==================================================
+Target                         Result
+=============================  ==================================================
+``make spares``                the spare-cell revision: patched copy, synthesis,
+                               layout with the islands, GDS, views and picture
+                               under ``build/spares/``
+``make spares-checks``         the own checks on the revision's layout (the pool
+                               check included, with at most 708 SRAM-input hold
+                               buffers), the 18 runs on its RTL copy and on its
+                               netlist from three random starts, and the
+                               four-state run
+``make spares-views-copy``     the revision's timing models and picture rebuilt
+                               and copied to ``views/`` and ``doc/``, after the
+                               rebuilt abstract is compared with
+                               ``views/xre.lef``
+``make spares-trial``          the metal-only trial of section 9.4 on the final
+                               layout, under ``build/spares/trial/``, with its
+                               partial sign-off
+``make check-spares``          the pool check on the final layout
+``make check-spares-cases``    the pool check on each of its six bad inputs,
+                               each of which must fail on its own item
+=============================  ==================================================
+
+9.3 Goals and Signed-off Figures
+--------------------------------
+
+The revision's goals and limits are given in the following table, with
+the figures of release 1.2 and those of the revision's whole sign-off
+with ``--record`` on the build of run 48 (run 50 of the run records). In
+run 50 ``signoff/xre_spares.toml`` gave SIGNOFF PASS (30 checks) with its
+goals met. Run 49, the same sign-off before the revision had a row in
+``runs/signoff.csv``, gave the same figures and failed only the record
+check.
+
+==========================================  ==============  ==============  =================
+Figure                                      1.2             Goal or limit   Run 50
+==========================================  ==============  ==============  =================
+Setup slack, SS, func                       +111.6 ps       >= 100 ps       +149.5 ps
+Setup slack, SS, shift                      +6.34 ns        >= 0            +6.27 ns
+Hold slack, FF, both modes                  +21.0 ps        >= 20 ps        +20.2 ps
+Hold slack, SS and TT                       +47.2, +29.1    >= 0            +40.3, +29.9 ps
+                                            ps
+Cell area                                   7,373.8 um2     <= 7,500 um2    7,481.0 um2
+Power on the workload, TT                   65.395 mW       <= 66.3 mW      65.832 mW
+Die area                                    38,176.5 um2    <= 38,300 um2   38,176.5 um2
+Static IR drop, VDD and VSS                 1.31%, 1.34%    <= 2%           1.78%, 1.61%
+Clock skew, sign-off, SS                    21.7 ps                         20.4 ps
+Synthesized and placed cells                37,302, 43,479  about 50,000    37,302, 44,182
+Hold buffers                                1,442           <= 3,500        1,382
+Hold buffers on SRAM inputs                 708             <= 708          672
+Timed endpoints                             46,224                          46,396
+Wire length                                 444,460 um                      442,513 um
+DRC beyond stock, LVS, router violations    0, pass, 0                      0, pass, 0
+==========================================  ==============  ==============  =================
+
+The power divides into 35.38 mW internal, 10.01 mW switching and 1.44 mW
+leakage, and the SRAMs take 40.25 mW of it, assumed figures included. The
+worst IR drop lies at the leaf buffer ``clkbuf_leaf_0_clk`` (40.8, 43.5
+um). Both rest on the SRAMs' typical-only views and the assumed SRAM
+power, so they are estimates. Hold keeps 0.17 ps over its goal on the
+ingress path from ``ing1_data[17]`` to
+``g_ingress[1].u_ingress.in_data[17]``, which the flow's extraction read
+at +21.0 ps. The rates are 4,097, 4,099 and 4,099 cycles per chunk,
+coverage is 100% of lines and branches, 29 of 30 and 19 of 20 mutants are
+caught, and all four planted faults are caught.
+
+The worst setup path of each class at sign-off is given in the following
+table, from ``make paths`` on the build (``runs/paths/spares/``), against
+those of release 1.2.
+
+===========  ===========  ===========  ===========================================
+Class        Release 1.2  Release 1.3  Worst path of release 1.3
+===========  ===========  ===========  ===========================================
+Ports        +111.6 ps    +149.5 ps    ``hrq_valid`` to ``u_hostq.ready_q``
+Other        +127.9 ps    +163.6 ps
+CRC          +132.9 ps    +174.5 ps
+Crossbar     +171.4 ps    +177.2 ps
+SRAM write   +179.6 ps    +213.4 ps
+Gather       +222.6 ps    +227.7 ps
+===========  ===========  ===========  ===========================================
+
+The project's own checks on the same layout (``make spares-checks``, run
+49 of the run records) are given in the following table against their
+limits. The hold buffer counts are those of run 50, after the count was
+made to skip the spare cells.
+
+==================================================  ==================  ====================================
+Check                                               Limit               Run 49
+==================================================  ==================  ====================================
+Clock insertion delay, latest, derated              at most 350 ps      243.4 ps SS (SRAMs 237.9 ps), 149.2
+                                                                        ps FF
+Clock skew, SS, derated and nominal                 at most 80 ps       51.4 ps, 18.9 ps
+``pclk`` insertion delay and skew, SS               350 ps, 80 ps       76.2 ps, 14.7 ps
+Worst clock slew, SS                                                    68.2 ps
+SLVT share                                          at most 35% of      1.8% of 44,182 cells
+                                                    cells
+Utilization at the start and at the end             50% at the start    50.1%, 53.9%
+Outline                                             3:2                 aspect 1.501
+Block segments on reserved M7 tracks                zero                0 on the 933 reserved tracks
+Clock trunk below M6 outside pin access             zero                0
+Clock trunks beside reserved M7 tracks              zero                0
+Padding of clock gates and large cells              every clock gate    7,804 of 7,804
+                                                    and every cell
+                                                    with six or more
+                                                    signal pins
+Abstract true of the layout                         every reserved      933 of 933 open, 737 pins, 735
+                                                    track open, every   signal and 2 supply as in 1.0
+                                                    pin and shape
+Timing models against the flat block                within 20 ps per    within 14.6 ps SS (APB setup), 7.0
+                                                    port                ps FF (host request hold)
+Floorplan, scan chains                              as planned          held, 10,857 of 10,857 scan flops on
+                                                                        a chain
+Scan shift through all nine chains                  every chain         9 of 9
+Stop runs on the RTL copy and the netlist           every run           18 of 18, and 54 of 54 from 3 random
+                                                                        starts
+Four-state run                                      no unknown control  pass
+                                                    output
+Islands and their contents                          19 cells each       43 islands, 817 cells, 100.94 um2
+Row points within 30 um of an island                every point         worst 29.13 um (81,744 points)
+Port registers within 20 um of an island            every register      worst 19.28 um (590 registers), at
+                                                                        ``g_ingress[1].u_ingress.ready_q``
+CRC registers within 20 um of an island             every register      worst 16.55 um (32 registers)
+Registers near a spare flop of their clock          30 um, 20 um for    ``clk`` 28.00 um, ``clk`` port and
+                                                    port and CRC        CRC 19.28 um, ``pclk`` 28.21 um
+Ties                                                every input tied    1,462 inputs tied, 645 outputs open
+Spare flops                                         on ``scan_en``,     79 on ``clk``, 7 on ``pclk``
+                                                    chains, ungated
+                                                    leaves
+Identity since creation                             every spare         817 as created, fixed
+Hold buffers, all and on SRAM inputs (run 50)       3,500 and 708       1,382 and 672
+==================================================  ==================  ====================================
+
+9.4 Metal-only route trial
+--------------------------
+
+The metal-only route of the plan (section 16.2) was tried on the routed
+database of run 48 (``make spares-trial``, run 51 of the run records).
+Two loads each got a pair of spare inverters in front of them. The first
+is a pin of a 26-pin net in the shared channel of pair 0, on M2 to M4.
+The second is a pin of the crossbar bit ``u_xbar.held_data[418]``, whose
+net runs 10.6 um on M5, 15.3 um on M6 and 1.9 um on M7. The stage's own
+extraction gave the costs given in the following table, at SS, from the
+spares' pins.
+
+======  ====================  ==========  =======  ========  =========  ==========  ==========
+Change  Spare                 To its      Cell     Wire      Old        Total at    Path slack
+                              load        delay    delay     driver     the load    after
+======  ====================  ==========  =======  ========  =========  ==========  ==========
+1       ``spare_28_inv_a``    28.2 um     57.4 ps  4.7 ps    +2.1 ps    +128.0 ps   +485.8 ps
+1       ``spare_24_inv_a``    32.7 um     59.0 ps  4.5 ps
+2       ``spare_15_inv_a``    31.7 um     77.3 ps  4.6 ps    +0.8 ps    +145.6 ps   +362.6 ps
+2       ``spare_08_inv_a``    33.2 um     58.0 ps  3.8 ps
+======  ====================  ==========  =======  ========  =========  ==========  ==========
+
+Each spare cost 62 to 82 ps of cell and wire delay at 28 to 33 um, where
+the plan's table gives 91.3 ps for an INVx1 at 30 um with the old driver
+and the register's setup time (section 16.4). At FF the pairs add 63.2
+and 71.7 ps at their loads. The change rerouted 10 nets: the two old
+nets, four tie nets that each lost one VIA12, and the four new nets. It
+used M2 to M4 and VIA12 to VIA34, changed no wire above M4 and needed no
+new V4. The router's rule check found no violation before or after.
+
+The trial's sign-off (frozen, equivalence, slack, routing, DRC and LVS)
+passed all six checks. The ``[frozen]`` check found no change in the base
+layers, clock tree, pins, outline, or M5 to M9 and V5 to V8, with no cell
+added, removed, resized or moved. Equivalence proved the changed netlist
+equal to the synthesized one with ``scan_en`` at 0. The worst paths do
+not pass through the change, and sign-off's worst slack stayed at +149.5
+ps setup at SS and +20.2 ps hold at FF.
+
+9.5 Known limitations
+---------------------
+
+The limitations of sections 5.3 and 6.4 remain. Release 1.3 adds the
+following.
+
+* Hold at FF keeps 0.17 ps over its goal of +20 ps. The worst end is on
+  an ingress port path, which sign-off reads 0.8 ps worse than the flow's
+  extraction, so a fix near it must be timed by sign-off.
+* The pool does not serve a change of the CRC-32C update itself (finding
+  R1 of the review) or a new clock-domain crossing (finding R5), and a
+  fix on the worst port, CRC or ``other`` end cannot keep +100 ps of
+  setup (finding R3). These need a base-layer revision (plan, section
+  16.9).
+* The distance bounds are measured to the island's box. The cells at the
+  row ends (the inverters, the buffer, NOR2 and OR2) lie up to 4.1 um
+  beyond the measured point, and XOR2, XNOR2 and AO22 up to 3.0 um, which
+  can cost those costly masters up to about 11 ps more than at the
+  measured distance (plan, section 16.5).
+* M1 to M4 are blocked over the SRAMs, so an island behind a macro is out
+  of reach of an M1 to M4 route, though it lies within the Manhattan
+  bound. Island 26 lies 28.6 um from channel 0 but behind bank 0.
+* The trial's change list names the cells and nets of one build, and must
+  be picked again after any rebuild.
+* The stage puts only inverter pairs in front of loads, and a new V4 onto
+  a passing M5 wire of the branch's net is not implemented.
+* When a cut pin lies under its net's own M2 wire, pruning frees only the
+  VIA12, and the router can find the new net hemmed in. The stage then
+  stops, and another load or spare must be taken.
+* The power and the IR drop are estimates on the SRAMs' typical-only
+  views and assumed power. The block's drop of 1.78% on VDD leaves 0.22%
+  of the 2% limit to the top level, against 0.66% in release 1.2.
+* The trial was signed off only in part. The bench, power, IR and the
+  other checks were not run on its layout.
+
+9.6 Release commit and run
+--------------------------
+
+The release run is ``make signoff SIGNOFF_ARGS=--release`` on a fresh
+clone of the release commit, with an empty build folder and
+``signoff/pending`` empty. It builds, signs off and checks the five
+layouts side by side, and is recorded as run 52 of the run records.
+Release 1.3 is a candidate, and its commit and the verdict of its release
+run are pending.
