@@ -370,3 +370,238 @@ drop is an estimate. The derivative's own drop is 1.32% on the worst
 rail (VSS, 0.95% on VDD) in its whole sign-off (run 43 of the run
 records), worst in the south-west corner by the host queue, which leaves
 0.68% of the 2% limit to the top level, since the drops add.
+
+13 Spare-cell revision
+======================
+
+Release 1.3 is the spare-cell revision ``xre_spares``, the release 1.2
+function built again with ``clk`` at 909 ps and 43 islands of spare cells,
+so that the next fix can be made in metal only. It drops into the same
+top level in place of release 1.2. Its abstract is ``views/xre.lef``,
+equal to that of release 1.0, and the pins, port budgets, resets,
+reserved M7 tracks, supply pins and firmware contract are those of
+sections 3 to 10. Its timing models are its own, written as those of
+section 2, and the models of release 1.2 must not be used for it.
+
+========================= ==================================================
+View                      Contents
+========================= ==================================================
+``xre_spares_slow.lib``   Timing model at SS, 0.63 V, 100 C, mode ``func``
+``xre_spares_fast.lib``   Timing model at FF, mode ``func``
+========================= ==================================================
+
+Sign-off reads the mean ``clk`` arrival at the registers as 222.7 ps at
+SS, 167.4 ps at TT and 136.8 ps at FF, and the ``pclk`` arrival as 71.1,
+53.7 and 43.8 ps (run 50 of the run records). A latency annotated by hand
+must use these. With the feeds and the SRAM power of section 8, the
+block's own drop is 1.78% on VDD and 1.61% on VSS, worst at the leaf
+buffer ``clkbuf_leaf_0_clk`` (40.8, 43.5 um). It is an estimate, and it
+leaves 0.22% of the 2% limit to the top level.
+
+The notes below are for the next fix, made in metal only on the routed
+database of the release build (``build/spares/final/xre.def``).
+
+13.1 Islands
+------------
+
+The islands are ``spare_00`` to ``spare_42``, numbered by height and then
+from west to east. The global placement stage lists the lower-left
+corner of each island's box, in die coordinates, and the clock of its
+``flop_b`` in ``build/spares/place_global/spares.rpt``. The islands are
+given by region in the following table.
+
+==============================  ===========================================  ==========================
+Region                          Islands                                      Place
+==============================  ===========================================  ==========================
+South band                      ``spare_00`` to ``spare_15``                 y 1.1 to 37.8 um, 00 to 03
+                                                                             on the south edge
+Shared channel 0                ``spare_20``, ``spare_24``, ``spare_28``     x 40.3 um
+Shared channel 1                ``spare_21``                                 x 87.7 um
+Shared channel 2                ``spare_19``                                 x 135.2 um
+Shared channel 3                ``spare_18``, ``spare_27``                   x 182.6 um
+West end column and pocket      ``spare_17``, ``spare_23``, ``spare_26``     x 1.2 um, and above the
+                                                                             remap table
+East end column and pocket      ``spare_16``, ``spare_22``, ``spare_25``     x 215.3 to 230.0 um
+North band                      ``spare_29`` to ``spare_42``                 y 128.5 to 156.6 um
+==============================  ===========================================  ==========================
+
+Every ``flop_a`` is on ``clk``. The ``flop_b`` of ``spare_17``,
+``spare_23``, ``spare_26``, ``spare_28``, ``spare_30``, ``spare_32`` and
+``spare_35`` is on ``pclk``, and every other ``flop_b`` on ``clk``.
+
+Each island holds 19 cells named ``spare_<nn>_<role>`` on two abutting
+rows, from west to east as follows. The masters and sizes are given in
+the floorplan and constraints, section 16.3.
+
+* Row A: ``tie_lo``, ``inv_a``, ``inv_b``, ``nand_a``, ``xnor``,
+  ``flop_a``, ``delay``, ``nand_b``, ``nor_a``, ``nor_b``, ``buf``.
+* Row B: ``tie_hi``, ``and``, ``aoi``, ``xor``, ``flop_b``, ``ao``,
+  ``oai``, ``or``.
+
+The logic is LVT, the delay cell is the RVT HB2xp67, and the flops are
+RVT SDFHx1 scan flops. All 817 cells are fixed.
+
+13.2 Ties and flops
+-------------------
+
+Every input of an island is held by one of its two tie nets, and the
+logic outputs are open. ``spare_<nn>_low``, driven by ``tie_lo``, holds D
+of both flops and every input of row A, the delay cell's included.
+``spare_<nn>_high``, driven by ``tie_hi``, holds every input of the row B
+logic. A fix takes the inputs that it uses off their tie net and leaves
+the rest, which keep their level. A NOR2 or XNOR2 with one input left low
+inverts the other, and a NAND2 gives a constant 1. An AND2 with one input
+left high buffers the other, an XOR2 inverts it and an OR2 gives a
+constant 1. OAI22 with one pair left high is a NOR2 of the other pair,
+but AOI22 and AO22 with a pair left high give a constant, so one input of
+their unused pair must be moved to the low net of row A.
+
+The logic, delay and tie cells and the tie nets are dont_touch, and the
+flops are not, so that the tree builder takes them as sinks. The DEF
+carries no dont_touch, so a stage that reads the DEF must set it again,
+as the final step of the metal-only stage does. A spare flop has SE on
+``scan_en``, SI and QN on its chain, and CLK on the root net of its
+clock, on an ungated leaf. A fix moves D alone and keeps the flop on its
+chain. The flop has no reset, so a fix that needs one gates D with a
+spare AND2 or NOR2.
+
+13.3 Route of a fix
+-------------------
+
+``flow/eco_metal.tcl`` makes the change, and ``scripts/def_splice.py``
+prunes and splices the DEF between its sessions. ``make spares-trial`` is
+the template of a fix. It runs the stage on the final layout in five
+steps, writes the GDS and a sign-off configuration of its own under
+``build/spares/trial``, and signs off the frozen layers, equivalence,
+slack, routing, DRC and LVS. The steps are given in the following table.
+
+==========  ===================================================================
+Step        What it does
+==========  ===================================================================
+change      Counts the rule violations of the start, records the worst path
+            through each load, takes the spares' inputs off their tie nets
+            and puts the pair between the net and the load
+prune       Removes the M1 to M4 pieces that served only a cut pin, then the
+            dead ends, and keeps the remaining pins of each net joined
+route       Holds every other net as special wiring in a scratch session and
+            routes each new branch to a scratch pin on an old M2 to M4 wire
+            of its net, on M2 to M4
+splice      Copies the new wiring into the pruned DEF and stops on any new
+            wiring above M4
+final       Sets dont_touch on the spare logic, ties and tie nets again,
+            writes the database, and checks that the rule violations have not
+            risen and that the wiring has no fault
+==========  ===================================================================
+
+The change list ``ECO_CHANGES`` holds entries separated by commas. Each
+entry is a load pin and the two spare inverters put in front of it, the
+one on the net's side first, as in the trial's list::
+
+    _49374_/B1 spare_28_inv_a spare_24_inv_a, _56026_/A3 spare_15_inv_a spare_08_inv_a
+
+The change step takes only free spare inverters (one input, output open).
+A fix with another spare gate needs the change step extended, while the
+prune, route, splice and final steps take any new nets. The new nets of
+entry n are ``eco<n>_inverted`` and ``eco<n>_restored``, and its branch is
+``eco<n>_branch`` in the scratch session. The stage's reports are
+``eco_metal.rpt`` (costs, slack, rule and wiring counts),
+``eco_metal_drc.rpt`` (the scratch route), ``start_drc.rpt`` and
+``final_drc.rpt``.
+
+A fix's sign-off configuration includes ``signoff/xre_spares.limits.toml``
+and ``signoff/xre_block.toml``, carries the fix's own goals, and freezes
+everything but M1 to M4 and the vias up to V4 with the following table.
+
+::
+
+    [frozen]
+    start  = "build/spares/final/xre.def"
+    keep   = ["base_layers", "clock_tree", "pins", "outline"]
+    layers = ["M5", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+    reason = "a metal-only change through spare cells changes M1 to M4 and vias up to V4"
+
+13.4 Layers of a fix
+--------------------
+
+The layers that a typical fix changes are given in the following table.
+
+==============  ==========================================================
+Layers          In a fix
+==============  ==========================================================
+M1              Pin access only, through vias, with no wire, because an M1
+                jog on a cell pin broke rule V0.M1.AUX.3
+M2 to M4        New wires of the branches, and pieces removed at cut pins
+VIA12 to VIA34  New and removed vias
+V4              Only onto existing M5 wire of the branch's own net, which
+                the stage does not implement yet
+M5 to M9        Kept, with the vias V5 to V8, the clock trunks and the
+                reserved M7 tracks
+==============  ==========================================================
+
+M3 is the only vertical layer of a fix, so every branch that runs north
+or south needs a free M3 track.
+
+13.5 Cost of a spare
+--------------------
+
+The floorplan and constraints, section 16.4, give the setup cost at SS of
+one spare of each master at 10, 20 and 30 um, and the hold that the delay
+cell, the buffer or the inverter pair gains at FF. The costs measured in
+the trial (run 51 of the run records) are given in the following table,
+from the stage's own extraction.
+
+====================  ======  ========  ================  ================
+Spare                 Change  To load   Cell, wire at SS  Cell, wire at FF
+====================  ======  ========  ================  ================
+``spare_28_inv_a``    1       28.2 um   57.4, 4.7 ps      26.0, 4.7 ps
+``spare_24_inv_a``    1       32.7 um   59.0, 4.5 ps      26.9, 4.6 ps
+``spare_15_inv_a``    2       31.7 um   77.3, 4.6 ps      35.7, 4.7 ps
+``spare_08_inv_a``    2       33.2 um   58.0, 3.8 ps      26.2, 3.9 ps
+====================  ======  ========  ================  ================
+
+An inverter at 28 to 33 um thus costs 62 to 82 ps at SS with its wire,
+against 91.3 ps in the plan's table for an INVx1 at 30 um with the old
+driver and the register's setup time. The old driver takes 1 to 2 ps more
+for the branch. The pairs add 128.0 and 145.6 ps at their loads at SS, 14
+to 16% of the period, and 63.2 and 71.7 ps at FF. The worst setup
+slack of each class in release 1.3 is +149.5 ps on the ports, +163.6 ps
+on ``other`` ends, +174.5 ps on the CRC, +177.2 ps on the crossbar,
++213.4 ps on SRAM writes and +227.7 ps on the gather
+(``runs/paths/spares/setup_margin.txt``). Hold at FF has 0.17 ps over its
+goal of +20 ps on the ingress path from ``ing1_data[17]``, and a new
+short path needs the island's delay cell.
+
+13.6 Pitfalls
+-------------
+
+The trial and the development of the stage found the following hazards.
+
+* Names. The change list names cells and nets of one build, and every
+  rebuild renames nets. The stage stops with "not found" or "not a free
+  spare inverter" on a stale list, and the entries must be picked again.
+* Reach. M1 to M4 are blocked over the SRAMs, so an island within the
+  Manhattan bound can be out of reach behind a macro. Island 26 lies 28.6
+  um from channel 0 but behind bank 0. Spares are picked with a route
+  around the macros in mind.
+* Far-end cells. The bounds are measured to the island's box, and the
+  cells at the row ends lie up to 4.1 um beyond it.
+* Cut pin under its own net's M2 wire. Pruning then frees only the
+  VIA12, the M2 track over the pin stays taken and the router finds the
+  new net hemmed in. The stage stops, and another load or spare must be
+  taken. Two crossbar loads failed so.
+* Loads of a net on M5 to M7. Cutting the load leaves a VIA45 whose M4
+  pad stands alone, and the stage joins the branch at that pad, so the
+  M5 to M7 wire is reused. A new V4 onto a passing M5 wire is not
+  implemented.
+* Two-pin nets. When the cut load is a net's only load, the net loses all
+  its M1 to M4 wiring and is routed anew from its driver to the first
+  spare.
+* Scratch pins. The ends of a scratch pin break line-end rules next to
+  other wires in the scratch session. The stage counts those violations
+  apart, and the rule check of the whole final layout decides.
+* Net names. A new net must not take the name of a cell, because sign-off
+  then cannot read the netlist. The tie nets were renamed for that
+  reason.
+* Thin hold. Sign-off reads the worst hold path, from an ingress port,
+  0.8 ps worse than the flow's extraction, so a fix near the ingress
+  registers is judged by sign-off alone.
