@@ -307,11 +307,13 @@ signoff-early: $(FLOW)/place_detail/xre.def
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-# The five layouts are built, signed off and checked side by side, each on
-# its own share of the cores: the block and its ECO on 0 to 3, the grade on
-# 4 to 7, the derivative on 8 to 11 and the spare-cell revision on 12 to 14
-# while they build, then three cores each. Each build runs one thread a
-# core; the layouts do not depend on the thread count.
+# The five layouts are built side by side, each on its own share of the
+# cores: the block and its ECO on 0 to 3, the grade on 4 to 7, the
+# derivative on 8 to 11 and the spare-cell revision on 12 to 14. Four
+# sign-off runs then go side by side, as many as the memory holds (five
+# ran out of it), and the revision's sign-off follows beside the own
+# checks of all five layouts. Each build runs one thread a core; the
+# layouts do not depend on the thread count.
 SIGNOFF_LOGS := build/signoff_logs
 
 .PHONY: signoff
@@ -330,18 +332,18 @@ signoff:
 	    wait $$spares || { tail -20 $(SIGNOFF_LOGS)/build_spares.log; status=1; }; \
 	    exit $$status
 	status=0; \
-	    taskset -c 0-2 signoff run signoff/xre.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre.log 2>&1 & block=$$!; \
-	    taskset -c 3-5 signoff run signoff/xre_sweep_stop.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_sweep_stop.log 2>&1 & stop=$$!; \
-	    taskset -c 6-8 signoff run signoff/xre_1300.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_1300.log 2>&1 & grade=$$!; \
-	    taskset -c 9-11 signoff run signoff/xre_slots10.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_slots10.log 2>&1 & slots10=$$!; \
-	    taskset -c 12-14 signoff run signoff/xre_spares.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_spares.log 2>&1 & spares=$$!; \
-	    wait $$block || status=1; wait $$stop || status=1; wait $$grade || status=1; \
-	    wait $$slots10 || status=1; wait $$spares || status=1; \
-	    $(MAKE) -k block-checks CHECK_CPUS=0-2 SIM_CPUS=0-2 FLOW_CPUS=0-2 > $(SIGNOFF_LOGS)/checks_block.log 2>&1 & block=$$!; \
-	    $(MAKE) -k stop-checks CHECK_CPUS=3-5 SIM_CPUS=3-5 FLOW_CPUS=3-5 > $(SIGNOFF_LOGS)/checks_stop.log 2>&1 & stop=$$!; \
-	    $(MAKE) -k grade-checks CHECK_CPUS=6-8 SIM_CPUS=6-8 FLOW_CPUS=6-8 > $(SIGNOFF_LOGS)/checks_grade.log 2>&1 & grade=$$!; \
-	    $(MAKE) -k slots10-checks CHECK_CPUS=9-11 SIM_CPUS=9-11 FLOW_CPUS=9-11 > $(SIGNOFF_LOGS)/checks_slots10.log 2>&1 & slots10=$$!; \
-	    $(MAKE) -k spares-checks CHECK_CPUS=12-14 SIM_CPUS=12-14 FLOW_CPUS=12-14 > $(SIGNOFF_LOGS)/checks_spares.log 2>&1 & spares=$$!; \
+	    taskset -c 0-3 signoff run signoff/xre.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre.log 2>&1 & block=$$!; \
+	    taskset -c 4-7 signoff run signoff/xre_sweep_stop.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_sweep_stop.log 2>&1 & stop=$$!; \
+	    taskset -c 8-11 signoff run signoff/xre_1300.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_1300.log 2>&1 & grade=$$!; \
+	    taskset -c 12-14 signoff run signoff/xre_slots10.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_slots10.log 2>&1 & slots10=$$!; \
+	    wait $$block || status=1; wait $$stop || status=1; wait $$grade || status=1; wait $$slots10 || status=1; \
+	    taskset -c 0-4 signoff run signoff/xre_spares.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_spares.log 2>&1 & spares_signoff=$$!; \
+	    $(MAKE) -k block-checks CHECK_CPUS=5-6 SIM_CPUS=5-6 FLOW_CPUS=5-6 > $(SIGNOFF_LOGS)/checks_block.log 2>&1 & block=$$!; \
+	    $(MAKE) -k stop-checks CHECK_CPUS=7-8 SIM_CPUS=7-8 FLOW_CPUS=7-8 > $(SIGNOFF_LOGS)/checks_stop.log 2>&1 & stop=$$!; \
+	    $(MAKE) -k grade-checks CHECK_CPUS=9-10 SIM_CPUS=9-10 FLOW_CPUS=9-10 > $(SIGNOFF_LOGS)/checks_grade.log 2>&1 & grade=$$!; \
+	    $(MAKE) -k slots10-checks CHECK_CPUS=11-12 SIM_CPUS=11-12 FLOW_CPUS=11-12 > $(SIGNOFF_LOGS)/checks_slots10.log 2>&1 & slots10=$$!; \
+	    $(MAKE) -k spares-checks CHECK_CPUS=13-14 SIM_CPUS=13-14 FLOW_CPUS=13-14 > $(SIGNOFF_LOGS)/checks_spares.log 2>&1 & spares=$$!; \
+	    wait $$spares_signoff || status=1; \
 	    wait $$block && block=PASS || { block=FAIL; status=1; }; \
 	    wait $$stop && stop=PASS || { stop=FAIL; status=1; }; \
 	    wait $$grade && grade=PASS || { grade=FAIL; status=1; }; \
