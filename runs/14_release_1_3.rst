@@ -17,8 +17,8 @@ scripts read ``flow/spares.tcl`` after ``flow/settings.tcl``, and signed
 off by ``signoff/xre_spares.toml``. The plan is section 16 of the
 floorplan and constraints document and its review is section 6 of the
 design review. Runs 45 to 48 are the revision's builds, runs 49 and 50
-the sign-offs of the build of run 48, and run 51 the trial of the
-metal-only route on that build.
+the sign-offs of the build of run 48, run 51 the trial of the
+metal-only route on that build, and runs 52 and 53 the release runs.
 
 1 One flow for five layouts
 ---------------------------
@@ -553,7 +553,76 @@ on the trial, which its partial verdict lists. Its change list names cells
 and nets of the build of run 48 and must be picked again after any
 rebuild.
 
-9 Release run
--------------
+9 Release Runs
+--------------
 
-The release run is recorded as run 52 below.
+9.1 Run 52: Release Sign-off, Out of Memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of commit
+``83200af`` with an empty build folder and an empty ``signoff/pending``.
+The five layouts were built side by side in 25 minutes, and their final
+DEFs hashed as given in the following table.
+
+=========================  ====================================================================
+Layout                     Final DEF, sha256
+=========================  ====================================================================
+1.1 block                  ``52413a42132c7935804b4ac2d743b5aa99e26eca574c2ea41a5bb8b786c66fe2``
+1.2 ECO                    ``125d187903ed2517eb5b9bda060029a1e948e729ebacedf70ae81c0ff65ba248``
+2.0 grade                  ``8a1b7464489221c72bef375cce84976e4d820b7232fd4c869fac636f8247cd2e``
+3.0 derivative             ``5762105c6e8a91ded3a901111591ef228057baf467051e8f415301519c32ac93``
+1.3 spare-cell revision    ``d515c3cbfc8637df0bcdfceb7ed961efb04ef3e67356488cf8cf4976a2466f8f``
+=========================  ====================================================================
+
+The first four equal those of release 3.0, and the fifth equals the
+build of run 48, made at eight threads where this one ran three.
+
+The five sign-off runs then started side by side, three cores each. Two
+to three minutes in, the machine ran out of memory, and the kernel killed
+two of them::
+
+    Out of memory: Killed process 24374 (python3) total-vm:9984004kB, anon-rss:7053572kB
+    Out of memory: Killed process 24373 (python3) total-vm:11682548kB, anon-rss:8696104kB
+
+At that moment five sign-off processes held 7.5 to 9.8 GB each and twelve
+timer sessions 1 to 2.4 GB each, against 47 GB. The runs of ``xre_1300``
+and ``xre_slots10`` stopped after their first checks without a verdict.
+The other three ran to the end at the release bars:
+
+::
+
+    SIGNOFF PASS xre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS xre_sweep_stop: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS xre_spares: 31 passed; not applicable: frozen, antenna, levels
+
+The run was stopped during the own checks. Release 3.0's run had four
+sign-off runs side by side, which fit. ``make signoff`` now runs the same
+four side by side and then the revision's sign-off, beside the own checks
+of the five layouts, which need far less memory (commit ``4a78d1d``).
+
+9.2 Run 53: Release Sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release`` ran again on a fresh clone of
+commit ``4a78d1d``, with an empty build folder and an empty
+``signoff/pending``. The five layouts were built side by side, and their
+final DEFs hashed as in run 52. Four sign-off runs then went side by
+side, and the revision's followed beside the own checks of the five
+layouts. No process ran out of memory. The run took 121 minutes and
+ended with these lines::
+
+    SIGNOFF PASS xre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS xre_sweep_stop: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS xre_1300: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS xre_slots10: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS xre_spares: 31 passed; not applicable: frozen, antenna, levels
+    own checks block: PASS
+    own checks stop: PASS
+    own checks grade: PASS
+    own checks slots10: PASS
+    own checks spares: PASS
+
+The revision's figures equal those of run 50 (setup +149.5 ps at SS, hold
++20.2 ps at FF, 7,481.0 um2 of cells, 65.83 mW), and its record check
+held them against ``runs/signoff.csv``. The metal-only trial is not part
+of ``make signoff`` and was not run again.

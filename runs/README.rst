@@ -111,6 +111,10 @@ Run   Record                            Stage reached        WNS       TNS   Hol
                                         record               ps
 51    ``14_release_1_3.rst``            Metal-only trial,    +149.5    0     +20.2 ps  n/a       0    20,131
                                         partial sign-off     ps
+52    ``14_release_1_3.rst``            Release sign-off,    +149.5    0     +20.2 ps  0         0    20,131
+                                        out of memory        ps
+53    ``14_release_1_3.rst``            Release sign-off,    +149.5    0     +20.2 ps  0         0    20,131
+                                        all five, PASS       ps
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
@@ -201,7 +205,12 @@ netlist. Run 48 is the build of the release candidate, run 49 its
 sign-off before the revision had a row in ``signoff.csv``, and run 50 its
 whole sign-off with ``--record``, which gave SIGNOFF PASS. Run 51 is the
 trial of the metal-only route on that build, timed by its partial
-sign-off, with no cell added.
+sign-off, with no cell added. Run 52 is a release run of ``83200af``
+that lost the grade's and the derivative's sign-off runs when five at
+once ran out of memory, and run 53 the release: ``make signoff
+SIGNOFF_ARGS=--release`` on a fresh clone of commit ``4a78d1d`` gave
+SIGNOFF PASS for the five configurations at the release bars, and the own
+checks passed on the five layouts. Its row gives the revision's figures.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and
