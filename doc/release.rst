@@ -948,14 +948,16 @@ The changes of release 1.3 are the following.
   on a routed database and routes the new branches on M2 to M4, holding
   every other wire. ``scripts/spare_cost.tcl`` generates the plan's tables
   of the setup and hold cost of a spare.
-* ``make signoff`` builds the five layouts side by side, signs off the
-  five configurations in parallel, the revision on cores 12 to 14, and
-  runs the own checks of each layout.
+* ``make signoff`` builds the five layouts side by side, signs off four
+  configurations side by side, as many as the machine's memory holds,
+  and then signs off the revision beside the own checks of the five
+  layouts.
 * CI adds four steps: ``spares_flow`` (the revision's flow through global
   placement with its floorplan and constraint checks), ``spares_pool``
   (the pool check on the legalized placement and on its bad inputs),
   ``spares_early`` (early sign-off) and ``spares_equivalence``. CI now
-  has 19 steps.
+  has 19 steps. It passed from a fresh clone with an empty HOME on
+  ``cd71404``, 19 of 19 steps in 14 min 28 s.
 
 The make targets of the revision are given in the following table.
 
@@ -1169,7 +1171,14 @@ following.
 
 The release run is ``make signoff SIGNOFF_ARGS=--release`` on a fresh
 clone of the release commit, with an empty build folder and
-``signoff/pending`` empty. It builds, signs off and checks the five
-layouts side by side, and is recorded as run 52 of the run records.
-Release 1.3 is a candidate, and its commit and the verdict of its release
-run are pending.
+``signoff/pending`` empty. It builds, signs off and checks the
+five layouts, and is recorded as runs 52 and 53 of the run records.
+Release 1.3 is commit ``4a78d1d``. Its release run (run 53), on a fresh
+clone of that commit, gave SIGNOFF PASS for ``xre`` (30 checks),
+``xre_sweep_stop`` (32), ``xre_1300`` (31), ``xre_slots10`` (31) and
+``xre_spares`` (31) at the release bars, and the own checks passed on the
+five layouts, in 121 minutes. The final DEFs of releases 1.1, 1.2, 2.0 and
+3.0 were byte-equal to those of release 3.0, and that of 1.3 to the build
+of run 48. Run 52, on commit ``83200af``, had run five sign-off runs at
+once and lost two of them when the machine ran out of memory. The
+commits after ``4a78d1d`` change only documents and run records.

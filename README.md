@@ -84,14 +84,14 @@ to 4 and releases 1.1 to 1.3 in sections 5 to 9.
 | 1.2 | `2fcb987` | `CTRL.STOP` as a functional ECO of twelve gates on the final 1.1 layout (`xre_sweep_stop`) | SIGNOFF PASS for `xre` and `xre_sweep_stop` (run 34) | `runs/11_release_1_2.rst` |
 | 2.0 | `94aa5ad` | the 1.3 GHz grade `xre_1300`, in the outline, pins and abstract of 1.0 | SIGNOFF PASS for its three configurations (run 38) | `runs/12_release_2_0.rst` |
 | 3.0 | `aedad59` | the ten-slot derivative `xre_slots10`, with 13 SRAMs in its own outline | SIGNOFF PASS for its four configurations (run 44) | `runs/13_release_3_0.rst` |
-| 1.3 | candidate | the release 1.2 function built again with 43 islands of spare cells (`xre_spares`), in the outline, pins and abstract of 1.0 | release run pending | `runs/14_release_1_3.rst` |
+| 1.3 | `4a78d1d` | the release 1.2 function built again with 43 islands of spare cells (`xre_spares`), in the outline, pins and abstract of 1.0 | SIGNOFF PASS for its five configurations (run 53) | `runs/14_release_1_3.rst` |
 
 Closed: the specification and interface, the RTL at full size (frozen at
 commit `fcf0929`, with `eco/sweep_stop/rtl.patch` as its change for 1.2),
 the testbench with twelve runs, the constraints of both modes, a fixed
 outline, the layout to GDS with the manufacturability rules held, the
 hand-off views checked against the layout and committed, the integration
-notes, and releases 1.0 to 3.0. Releases 1.2, 2.0, 3.0 and 1.3 were
+notes, and releases 1.0 to 3.0 and 1.3. Releases 1.2, 2.0, 3.0 and 1.3 were
 reviewed (`doc/design_review.rst`, sections 3 to 6), and each release
 from 1.1 on was signed off with its goals met.
 
@@ -133,7 +133,7 @@ of `doc/release.rst`, sections 5.3, 6.4, 7.4, 8.4 and 9.5.
 | `make eco` | the layout through the ECO stage after detailed routing |
 | `make paths` | the worst paths, hold buffers and scan connections of the signed-off build |
 | `make margins` | parasitic estimates of each stage against sign-off's extraction, by endpoint class |
-| `make signoff` | clean rebuild of the five layouts side by side, the five sign-off configurations in parallel and the project's own checks on each, ending with each verdict and each own-check result |
+| `make signoff` | clean rebuild of the five layouts side by side, the five sign-off configurations (four side by side, then the revision's beside the own checks) and the project's own checks on each, ending with each verdict and each own-check result |
 | `make check-targets-cases` | the own checks on their bad inputs (runs `make paths` first if needed) |
 | `make formal` | the bank forwarding and sweep-stop proofs, each with its failing copy |
 | `make pin-table` | the pin tables of the block and the derivative in `doc/pins.rst` |
