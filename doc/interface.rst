@@ -156,7 +156,7 @@ correct and a checker must accept each.
      - Both are rebuilt separately. Each gives a chunk and a record with
        its own host bit, in the order in which the stripes started.
    * - ``CTRL.START`` while ``STATUS.SWEEP_BUSY`` is 1 or ``ENABLE`` is 0
-     - Ignored.
+     - Ignored. ``STATUS.STOPPED`` keeps its value (release 1.4).
    * - ``CTRL.STOP`` while ``STATUS.SWEEP_BUSY`` is 1 (release 1.2)
      - The order is free during the access: a sweep stripe may or may not
        start. After it, the sweep's stripes are ``SWEEP_FIRST`` to k in
@@ -165,35 +165,51 @@ correct and a checker must accept each.
        commands, chunk and record. ``SWEEP_BUSY`` falls and ``SWEEP_DONE``
        is set once all their records have entered the map update queue,
        within 4 ``clk`` cycles of the write when none is left (spec
-       section 2.2).
+       section 2.2). ``STATUS.STOPPED`` reads 1 after the access exactly
+       when the write leaves a stripe of the range unstarted, which is when
+       the sweep names no stripe or k is below ``SWEEP_LAST``, so it agrees
+       with the records whichever k is (release 1.4).
    * - ``CTRL.STOP`` written with ``ENABLE`` 0 (0x4) while a sweep is busy
      - The sweep stops as above. No stripe starts after the access until
        ``ENABLE`` is set again, and the sweep's started stripes finish.
    * - ``CTRL.START`` and ``CTRL.STOP`` in one write
      - No sweep starts, and ``SWEEP_DONE`` is not set by the write, even
        with ``SWEEP_FIRST`` greater than ``SWEEP_LAST``. A busy sweep
-       stops.
+       stops. ``STATUS.STOPPED`` is set when the write leaves a stripe of
+       the busy sweep unstarted, and keeps its value otherwise (release
+       1.4).
    * - ``CTRL.STOP`` while no sweep is busy, or after the sweep's last
        stripe has started
-     - Nothing changes but ``ENABLE``.
+     - Nothing changes but ``ENABLE``. ``STATUS.STOPPED`` keeps its value
+       (release 1.4).
+   * - ``CTRL.STOP`` performed in the ``clk`` cycle in which the stripe
+       ``SWEEP_LAST`` starts (release 1.4)
+     - ``SWEEP_LAST`` has started and ``STATUS.STOPPED`` is not set. The
+       commands, chunk and record of ``SWEEP_LAST`` follow, and the sweep
+       ends as at its normal end.
    * - ``CTRL.STOP`` while host requests are queued
      - Host requests are not affected. From the next stripe start on,
        they are taken as when no sweep runs, whatever ``HOST_RATIO``.
    * - ``CTRL.START`` or a second ``CTRL.STOP`` while a stopped sweep
        drains
-     - Ignored. ``START`` needs ``SWEEP_BUSY`` at 0.
+     - Ignored. ``START`` needs ``SWEEP_BUSY`` at 0. ``STATUS.STOPPED``
+       keeps its value (release 1.4).
    * - ``CTRL.START`` after a stopped sweep has ended
      - A new sweep begins at ``SWEEP_FIRST``, which may have been written
-       after the end.
+       after the end. A write that starts the sweep clears
+       ``STATUS.STOPPED`` in its own ``clk`` cycle, so a ``STATUS`` read
+       after the access gives 0 (release 1.4).
    * - A ``clk`` reset while a stopped sweep drains (release 1.2)
      - The sweep ends with the reset and ``SWEEP_DONE`` is not set.
        Stripes not yet drained give no record, and ``SWEEP_BUSY`` reads 0
        once the ``clk`` domain is initialized again (spec section 3.3).
+       ``STATUS.STOPPED`` then reads 0 as well (release 1.4).
    * - A ``clk`` reset less than 16 ``clk`` cycles and 3 ``pclk``
        periods after a sweep has ended, stopped or not
      - The order is free. ``SWEEP_DONE`` may or may not be set.
    * - ``SWEEP_FIRST`` greater than ``SWEEP_LAST`` at ``START``
      - The sweep has no stripe. It ends at once and sets ``SWEEP_DONE``.
+       ``STATUS.STOPPED`` is cleared (release 1.4).
    * - ``CTRL.ENABLE`` cleared while stripes are in progress
      - Stripes already started finish. No new stripe starts until
        ``ENABLE`` is set again, and a paused sweep then goes on where it
@@ -215,6 +231,10 @@ correct and a checker must accept each.
        the new base. When it carries the old pointer, the next record
        carries the new base. When it carries the new base, the next record
        carries the base plus one.
+   * - A remap entry read while ``STATUS.STOPPED`` is 1 (release 1.4)
+     - The entry reads exactly as stored. This includes REMAP[16n+1]
+       (0x404 + 64n), whose address bits [5:2] equal those of
+       ``STATUS``. ``STOPPED`` appears in bit 3 of ``STATUS`` alone.
    * - A counter read while it counts
      - The value in the ``clk`` cycle in which the access is performed.
    * - Two slots finish in the same cycle

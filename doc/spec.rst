@@ -84,6 +84,21 @@ nothing. A ``START`` after the sweep has ended begins a new sweep at
 which stripes a stopped sweep rebuilt (the highest stripe with the host bit
 at 0). A ``clk`` reset ends a stopped sweep as any busy sweep (section 3.3).
 
+``STATUS.STOPPED`` is new in release 1.4. It tells firmware whether a
+sweep ended early, because ``SWEEP_DONE`` is set at the end of a stopped
+sweep as at a normal end. It is set by a ``STOP`` that leaves a sweep
+stripe unstarted after the ``clk`` cycle in which the write is performed,
+and cleared by the write that starts the next sweep (section 7.2). A
+stripe that starts in the write's own cycle counts as started, so a
+``STOP`` in the cycle in which ``SWEEP_LAST`` starts does not set
+``STOPPED``, and the commands, chunk and record of ``SWEEP_LAST`` follow as
+at a normal end. After a stopped sweep has drained, ``STOPPED`` is
+therefore 1 exactly when the highest stripe of its records (host bit 0) is
+below the sweep's ``SWEEP_LAST``, or when it gave no record. Which stripe
+is last stays free during the access, but ``STOPPED`` always agrees with
+the records. Once set, ``STOPPED`` stays 1 until the next sweep starts or
+the ``clk`` domain is reset.
+
 2.3 One stripe
 --------------
 
@@ -193,9 +208,12 @@ table. ``ing*_ready`` and ``hrq_ready`` rise only after it ends.
 A busy sweep ends with the reset, whether it was stopped by ``CTRL.STOP``
 or not and whether or not its stripes still drain. In release 1.2 such a
 sweep never sets ``IRQ_STATUS.SWEEP_DONE``, and its stripes not yet
-drained give no record. When a sweep has ended (``SWEEP_BUSY`` fell) less
-than 16 ``clk`` cycles and 3 ``pclk`` periods before ``rst_n`` asserts,
-its ``SWEEP_DONE`` may or may not be set.
+drained give no record. In release 1.4 the reset also clears
+``STATUS.STOPPED``, which then reads 0 once the ``clk`` domain is
+initialized again, even after a stopped sweep that still drained at the
+reset. When a sweep has ended (``SWEEP_BUSY`` fell) less than 16 ``clk``
+cycles and 3 ``pclk`` periods before ``rst_n`` asserts, its
+``SWEEP_DONE`` may or may not be set.
 
 The ``pclk`` domain sees the reset through a synchronizer. It sets
 ``IRQ_STATUS.CLK_RESET``. Every APB access to a ``clk``-domain register or
@@ -210,9 +228,10 @@ initialized. An access in progress when the reset is seen completes with
 When ``presetn`` asserts, ``apb_pready``, ``apb_pslverr`` and ``irq`` fall
 at once and the interrupt registers are cleared. The ``clk`` domain runs
 on, keeps its configuration and finishes any register access that was
-already passed to it. A write in progress may or may not take effect. The
-interrupt events of the ``clk`` domain that occur while ``presetn`` is low
-are lost. The counters in the ``clk`` domain keep them.
+already passed to it. ``STATUS.STOPPED`` (release 1.4) keeps its value.
+A write in progress may or may not take effect. The interrupt events of
+the ``clk`` domain that occur while ``presetn`` is low are lost. The
+counters in the ``clk`` domain keep them.
 
 3.5 Outstanding flash commands after a clk reset
 ------------------------------------------------
@@ -486,7 +505,8 @@ Address       Name             Domain Access Contents
 0x00C         CLK_STATE        pclk   RO     [0] INIT, [1] IN_RESET
 0x100         CTRL             clk    RW     [0] ENABLE, [1] START (write 1; reads 0),
                                              [2] STOP (write 1; reads 0; release 1.2)
-0x104         STATUS           clk    RO     [0] SWEEP_BUSY, [1] IDLE, [2] ENABLE
+0x104         STATUS           clk    RO     [0] SWEEP_BUSY, [1] IDLE, [2] ENABLE,
+                                             [3] STOPPED (release 1.4)
 0x108         DEAD_DIE         clk    RW     [4:0] dead die
 0x10C         SWEEP_FIRST      clk    RW     [23:0] first stripe of the sweep
 0x110         SWEEP_LAST       clk    RW     [23:0] last stripe of the sweep
@@ -524,6 +544,21 @@ every slot is FREE with no reservation, no command is waiting and the host
 queue is empty. ``HOST_RATIO`` counts the sweep stripes started since the
 last host stripe, across sweeps, so a host request queued at the end of a
 sweep goes first in the next.
+
+``STATUS.STOPPED`` (release 1.4) is set by a ``CTRL`` write with ``STOP``
+set that leaves a sweep stripe unstarted after the ``clk`` cycle in which
+the write is performed. This is the case whenever the busy sweep has a
+stripe left to start, except in the cycle in which ``SWEEP_LAST`` starts,
+and whatever ``START`` and ``ENABLE`` are in the write. ``STOPPED`` is cleared
+by a ``CTRL`` write that starts a sweep, one without stripes included, and
+by the ``clk`` reset. It keeps its value through a ``STOP`` that finds no
+stripe left to start, a ``START`` that is ignored, writes of other
+registers and the ``pclk`` reset. A new value is seen by every ``STATUS``
+read in a later access. ``STATUS`` is read through the same crossing as
+every other ``clk`` register, and a remap entry reads exactly as stored
+whatever ``STOPPED`` is. This includes REMAP[16n+1] (0x404 + 64n), whose
+address bits [5:2] equal those of ``STATUS``. Products without the release
+1.4 change read bit 3 as 0.
 
 ``IRQ_STATUS`` bits are set by events and cleared by writing 1.
 ``CLK_RESET`` is set in every ``pclk`` cycle in which the ``pclk`` domain
