@@ -47,18 +47,9 @@ Changes xre_cdc, xre_walker, xre. Applies after the sweep-stop patch.
    logic [31:0] register_read_data;
    logic [31:0] read_data_q;
    logic        remap_request_q;
-@@ -293,7 +296,7 @@ module xre_cdc #(
-     register_read_data = 32'd0;
-     case (access_address[3:0])
-       REG_CTRL:          register_read_data = {31'd0, cfg_enable};
--      REG_STATUS:        register_read_data = {29'd0, cfg_enable, slots_idle & walker_idle & host_empty, sweep_busy};
-+      REG_STATUS:        register_read_data = {28'd0, status_stopped, cfg_enable, slots_idle & walker_idle & host_empty, sweep_busy};
-       REG_DEAD_DIE:      register_read_data = {27'd0, cfg_dead_die};
-       REG_SWEEP_FIRST:   register_read_data = {8'd0, cfg_sweep_first};
-       REG_SWEEP_LAST:    register_read_data = {8'd0, cfg_sweep_last};
-@@ -318,6 +321,21 @@ module xre_cdc #(
-   // chooses no sweep stripe after that cycle.
-   assign sweep_stop = register_write & (access_address[3:0] == REG_CTRL) & access_data[2];
+@@ -238,6 +241,21 @@ module xre_cdc #(
+     end
+   end
  
 +  // STATUS.STOPPED, set by a STOP that leaves a stripe unstarted and
 +  // cleared by the write that starts the next sweep
@@ -75,9 +66,18 @@ Changes xre_cdc, xre_walker, xre. Applies after the sweep-stop patch.
 +    end
 +  end
 +
-   // ---------------------------------------------------------------------------
-   // Counters
-   // ---------------------------------------------------------------------------
+   assign tunnel_read_data = read_data_q;
+   assign remap_request    = remap_request_q;
+   assign remap_write      = access_write;
+@@ -293,7 +311,7 @@ module xre_cdc #(
+     register_read_data = 32'd0;
+     case (access_address[3:0])
+       REG_CTRL:          register_read_data = {31'd0, cfg_enable};
+-      REG_STATUS:        register_read_data = {29'd0, cfg_enable, slots_idle & walker_idle & host_empty, sweep_busy};
++      REG_STATUS:        register_read_data = {28'd0, status_stopped, cfg_enable, slots_idle & walker_idle & host_empty, sweep_busy};
+       REG_DEAD_DIE:      register_read_data = {27'd0, cfg_dead_die};
+       REG_SWEEP_FIRST:   register_read_data = {8'd0, cfg_sweep_first};
+       REG_SWEEP_LAST:    register_read_data = {8'd0, cfg_sweep_last};
 --- a/rtl/xre_walker.sv
 +++ b/rtl/xre_walker.sv
 @@ -17,6 +17,7 @@ module xre_walker #(
