@@ -335,3 +335,38 @@ check-spares-cases: $(SPARES)/place_detail/xre.def $(SPARES_START)
 	    elif ! grep -q "^MISS  $$item" $$log; then tail -5 $$log; echo "$$case: check stopped without a $$item miss"; exit 1; \
 	    else grep "^MISS  $$item" $$log | head -3; echo "$$case: fails as it must"; fi; \
 	done
+
+# ------------------------------------------------------------------------------
+# Mask layers of a metal-only ECO
+# ------------------------------------------------------------------------------
+
+# Release 1.4 reuses every base-layer mask of release 1.3 and may change M2
+# to M4 and V1 to V3 only. Neither layout is rebuilt here, since a rebuild
+# from later scripts would no longer be the released one: a missing layout
+# fails the check instead.
+MASKS_BEFORE ?= $(SPARES)/final/xre.gds
+MASKS_AFTER  ?= build/stop_status/final/xre.gds
+MASKS        ?= build/checks_status
+MASKS_CHECK   = taskset -c $(CHECK_CPUS) python3 scripts/compare_masks.py --platform $(PLATFORM) --threads 2
+
+.PHONY: check-masks check-masks-cases
+check-masks:
+	@mkdir -p $(MASKS)
+	$(MASKS_CHECK) --before $(MASKS_BEFORE) --after $(MASKS_AFTER) > $(MASKS)/masks.txt 2>&1 \
+	    || (grep -vE '^(before|after|$$)' $(MASKS)/masks.txt | tail -40; exit 1)
+	grep -vE '^(before|after|$$)' $(MASKS)/masks.txt
+
+# Each bad copy of the released layout must fail with a miss of its layer.
+MASKS_CASES := moved_base:7/0 moved_m5:50/0
+
+check-masks-cases:
+	@mkdir -p $(MASKS)/cases
+	@for pair in $(MASKS_CASES); do \
+	    case=masks_$${pair%%:*}; layer=$${pair#*:}; bad=$(MASKS)/cases/$$case; \
+	    taskset -c $(CHECK_CPUS) python3 tests/cases/$$case.py $(MASKS_BEFORE) $$bad.gds || exit 1; \
+	    if $(MASKS_CHECK) --before $(MASKS_BEFORE) --after $$bad.gds > $$bad.txt 2>&1; \
+	    then echo "$$case: check passed a bad input"; exit 1; \
+	    elif ! grep -q "^MISS  $$layer " $$bad.txt || [ "$$(tail -1 $$bad.txt)" != FAIL ]; \
+	    then tail -5 $$bad.txt; echo "$$case: check stopped without a $$layer miss"; exit 1; \
+	    else grep '^MISS' $$bad.txt; echo "$$case: fails as it must"; fi; \
+	done
