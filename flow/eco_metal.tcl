@@ -48,6 +48,313 @@ proc pin_center {iterm} {
 }
 
 # ------------------------------------------------------------------------------
+# Change: spare gates from a change list
+# ------------------------------------------------------------------------------
+
+# ECO_CHANGE_FILE lists the gates by group and role, ECO_POINTS the nets that
+# the points were found on. Each group takes the island nearest to the pins
+# it serves that has all its roles, one island a group.
+if {$step eq "change" && [info exists ::env(ECO_CHANGE_FILE)]} {
+    read_def $::env(FLOW_IN).def
+    set block [ord::get_db_block]
+    drt::check_drc -output_file $reports/start_drc.rpt
+
+    proc read_table {path} {
+        set file [open $path]
+        set rows {}
+        foreach line [split [read $file] \n] {
+            if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+            lappend rows [split $line \t]
+        }
+        close $file
+        return $rows
+    }
+    proc register_inst {name} {
+        global block
+        set found {}
+        foreach inst [$block getInsts] {
+            set plain [string map {\\ {}} [$inst getName]]
+            if {[regsub {\$_[A-Za-z0-9_]+_$} $plain {} register] && $register eq $name} { lappend found $inst }
+        }
+        if {[llength $found] != 1} { error "register $name is found [llength $found] times" }
+        return [lindex $found 0]
+    }
+    proc distance {first second} {
+        expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+    }
+    proc net_points {net} {
+        set points {}
+        foreach iterm [$net getITerms] { lappend points [pin_center $iterm] }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        return $points
+    }
+    proc nearest {points place} {
+        set best {}
+        foreach point $points {
+            set length [distance $point $place]
+            if {$best eq "" || $length < $best} { set best $length }
+        }
+        return $best
+    }
+
+    # Points, gates and loads
+    set points {}
+    foreach row [read_table $::env(ECO_POINTS)] {
+        dict set points [lindex $row 0] [lmap name [lrange $row 1 end] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "point net $name not in the layout" }
+            set net
+        }]
+    }
+    set gates {}
+    set loads {}
+    set groups {}
+    foreach row [read_table $::env(ECO_CHANGE_FILE)] {
+        switch [lindex $row 0] {
+            gate - flop {
+                lassign $row kind group role output
+                set inputs {}
+                foreach pair [lrange $row 4 end] {
+                    lassign [split $pair =] pin source
+                    lappend inputs $pin $source
+                }
+                lappend gates [list $kind $group $role $output $inputs]
+                if {$group ni $groups} { lappend groups $group }
+            }
+            load {
+                lassign $row kind group register pin source
+                lappend loads [list $group $register $pin $source]
+            }
+            default { error "change line unread: [join $row \t]" }
+        }
+    }
+    set outputs [lmap gate $gates { lindex $gate 3 }]
+
+    # Spare islands by number and role
+    set islands {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> number role]} {
+            dict set islands $number $role $inst
+        }
+    }
+    proc island_center {number} {
+        global islands
+        set x {}
+        set y {}
+        foreach inst [dict values [dict get $islands $number]] {
+            set box [$inst getBBox]
+            lappend x [$box xMin] [$box xMax]
+            lappend y [$box yMin] [$box yMax]
+        }
+        list [expr {([tcl::mathfunc::min {*}$x] + [tcl::mathfunc::max {*}$x]) / 2}] \
+             [expr {([tcl::mathfunc::min {*}$y] + [tcl::mathfunc::max {*}$y]) / 2}]
+    }
+
+    # Island of each group, nearest by the sum of its distances to the
+    # points it reads, the loads it drives and the islands already chosen
+    # for the groups that it shares nets with
+    set chosen {}
+    foreach group $groups {
+        set roles [lmap gate $gates { expr {[lindex $gate 1] eq $group ? [lindex $gate 2] : [continue]} }]
+        set best {}
+        foreach number [lsort [dict keys $islands]] {
+            if {$number in [dict values $chosen]} continue
+            set missing 0
+            foreach role $roles {
+                if {![dict exists $islands $number $role]} { set missing 1 }
+            }
+            if {$missing} continue
+            set center [island_center $number]
+            set cost 0
+            foreach gate $gates {
+                lassign $gate kind owner role output inputs
+                foreach {pin source} $inputs {
+                    if {$owner ne $group} continue
+                    if {[dict exists $points $source]} {
+                        set cost [expr {$cost + [tcl::mathfunc::min {*}[lmap net [dict get $points $source] {
+                            nearest [net_points $net] $center }]]}]
+                    }
+                    set index [lsearch $outputs $source]
+                    if {$index >= 0} {
+                        set other [lindex $gates $index 1]
+                        if {$other ne $group && [dict exists $chosen $other]} {
+                            set cost [expr {$cost + [distance [island_center [dict get $chosen $other]] $center]}]
+                        }
+                    }
+                }
+                if {$owner ne $group} {
+                    foreach {pin source} $inputs {
+                        if {[lsearch $outputs $source] >= 0 && [lindex $gates [lsearch $outputs $source] 1] eq $group
+                            && [dict exists $chosen $owner]} {
+                            set cost [expr {$cost + [distance [island_center [dict get $chosen $owner]] $center]}]
+                        }
+                    }
+                }
+            }
+            foreach load $loads {
+                lassign $load owner register pin source
+                if {$owner ne $group} continue
+                set cost [expr {$cost + [distance [pin_center [[register_inst $register] findITerm $pin]] $center]}]
+            }
+            if {$best eq "" || $cost < [lindex $best 1]} { set best [list $number $cost] }
+        }
+        if {$best eq ""} { error "no free island has the roles of group $group" }
+        dict set chosen $group [lindex $best 0]
+        puts [format "group %s: island %s, %.1f um of distances summed" $group [lindex $best 0] [expr {[lindex $best 1] / 1000.0}]]
+    }
+
+    # Connections. A spare input leaves its tie net unless that is the
+    # tie wanted; new outputs get new nets, and the flop's QN net keeps its
+    # chain and gains loads.
+    set pins_before {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins_before [$net getName] [lmap iterm [$net getITerms] { $iterm getName }]
+    }
+    set nets {}
+    set used {}
+    foreach gate $gates {
+        lassign $gate kind group role output
+        set inst [dict get $islands [dict get $chosen $group] $role]
+        lappend used [list [$inst getName] $group $role $output]
+        if {$kind eq "flop"} {
+            set net [[$inst findITerm QN] getNet]
+            if {$net eq "NULL"} { error "[$inst getName] has no QN net" }
+            dict set nets $output $net
+        } else {
+            set iterm {}
+            foreach candidate [$inst getITerms] {
+                if {[$candidate isOutputSignal]} { set iterm $candidate }
+            }
+            if {$iterm eq "" || [$iterm getNet] ne "NULL"} { error "[$inst getName] has no free output" }
+            set net [odb::dbNet_create $block $output]
+            $iterm connect $net
+            dict set nets $output $net
+        }
+    }
+    set cuts {}
+    set joins {}
+    set route_nets [lmap gate $gates { expr {[lindex $gate 0] eq "gate" ? [lindex $gate 3] : [continue]} }]
+    # Longest piece of a net's wire on M2 to M4, where a branch can join it
+    proc joinable_length {net} {
+        set length 0
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { return 0 }
+        set itr   [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $itr begin $wire
+        while {[$itr next $shape]} {
+            if {[$shape isVia]} continue
+            if {[[$shape getTechLayer] getName] ni {M2 M3 M4}} continue
+            set length [expr {max($length, [$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+        }
+        return $length
+    }
+
+    # Of a point's copies, the nearest with a piece of wire on M2 to M4 long
+    # enough for a join in its middle
+    proc source_net {group source place} {
+        global points nets islands chosen block
+        if {$source in {low high}} {
+            return [$block findNet spare_[dict get $chosen $group]_$source]
+        }
+        if {[dict exists $nets $source]} { return [dict get $nets $source] }
+        if {![dict exists $points $source]} { error "source $source is no point, tie or new net" }
+        set candidates [lmap net [dict get $points $source] { expr {[joinable_length $net] >= 600 ? $net : [continue]} }]
+        if {![llength $candidates]} { set candidates [dict get $points $source] }
+        set best {}
+        foreach net $candidates {
+            set length [nearest [net_points $net] $place]
+            if {$best eq "" || $length < [lindex $best 1]} { set best [list $net $length] }
+        }
+        return [lindex $best 0]
+    }
+    foreach gate $gates {
+        lassign $gate kind group role output inputs
+        set inst [dict get $islands [dict get $chosen $group] $role]
+        foreach {pin source} $inputs {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
+            set net [source_net $group $source [pin_center $iterm]]
+            set old [$iterm getNet]
+            if {$old ne "NULL" && [$old getName] eq [$net getName]} continue
+            if {$old ne "NULL"} {
+                lappend cuts [list [$old getName] $iterm]
+                $iterm disconnect
+            }
+            $iterm connect $net
+            if {[$net getName] ni $route_nets} { dict lappend joins [$net getName] [$iterm getName] }
+        }
+    }
+    foreach load $loads {
+        lassign $load group register pin source
+        set iterm [[register_inst $register] findITerm $pin]
+        set old [$iterm getNet]
+        lappend cuts [list [$old getName] $iterm]
+        $iterm disconnect
+        $iterm connect [dict get $nets $source]
+    }
+
+    # The tie nets of a used island are routed anew: their held wire would
+    # end beside the pins that left them.
+    set reroute {}
+    foreach number [dict values $chosen] {
+        foreach tie {low high} {
+            set name spare_${number}_$tie
+            if {$name in [lmap cut $cuts { lindex $cut 0 }]} { lappend reroute $name }
+        }
+    }
+    set cuts [lmap cut $cuts { expr {[lindex $cut 0] in $reroute ? [continue] : $cut} }]
+
+    set plan [open $work/plan.tsv w]
+    foreach name $reroute { puts $plan "reroute\t$name" }
+    set branch 0
+    dict for {name pins} $joins {
+        puts $plan "join\t$name\t[join $pins ,]\teco[incr branch]_branch"
+    }
+    foreach name $route_nets { puts $plan "route\t$name" }
+    foreach cut $cuts {
+        lassign $cut name iterm
+        puts $plan "cut\t$name\t[$iterm getName]"
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            puts $plan "shape\t$name\tcut\t[$iterm getName]\t[$layer getName]\t[$rect xMin]\t[$rect yMin]\t[$rect xMax]\t[$rect yMax]"
+        }
+    }
+    foreach name [lsort -unique [lmap cut $cuts { lindex $cut 0 }]] {
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getName] ni [dict get $pins_before $name]} continue
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer rect
+                puts $plan "shape\t$name\tkeep\t[$iterm getName]\t[$layer getName]\t[$rect xMin]\t[$rect yMin]\t[$rect xMax]\t[$rect yMax]"
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    puts $plan "shape\t$name\tkeep\t[$bterm getName]\t[[$box getTechLayer] getName]\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
+                }
+            }
+        }
+    }
+    close $plan
+
+    set list [open $work/spares_used.tsv w]
+    puts $list "# spare\tgroup\trole\tnet"
+    foreach entry $used { puts $list [join $entry \t] }
+    close $list
+    puts "used [llength $used] spares in [dict size $chosen] islands, [llength $route_nets] new nets, [dict size $joins] joined nets, [llength $cuts] cut pins, [llength $reroute] tie nets routed anew"
+    write_def $work/changed.def
+    exit
+}
+
+# ------------------------------------------------------------------------------
 # Change: inverter pairs from spare islands in front of loads
 # ------------------------------------------------------------------------------
 
@@ -179,7 +486,7 @@ set plan [open $work/plan.tsv]
 foreach line [split [string trim [read $plan]] \n] {
     set fields [split $line \t]
     switch [lindex $fields 0] {
-        route  { lappend route_nets [lindex $fields 1] }
+        route - reroute { lappend route_nets [lindex $fields 1] }
         join   { dict set joins [lindex $fields 1] [lrange $fields 2 3] }
         change { lappend changes [lrange $fields 1 end] }
     }
@@ -270,7 +577,7 @@ if {$step eq "route"} {
     set own {}
     set regions {}
     dict for {name join} $joins {
-        lassign [pin_center [$block findITerm [lindex $join 0]]] x y
+        lassign [pin_center [$block findITerm [lindex [split [lindex $join 0] ,] 0]]] x y
         set nearest {}
         $itr begin [[$block findNet $name] getWire]
         while {[$itr next $shape]} {
@@ -337,6 +644,9 @@ if {$step eq "route"} {
     }
     puts "held the wiring of $held nets as special wiring"
 
+    set join_lengths {}
+    set rerouted {}
+
     # Join points, on an old M2-M4 shape near the spare's input:
     # - a via's pad that no other shape of the net covers, as where a cut
     #   load's wire came down from M5. The pad becomes the scratch pin.
@@ -349,7 +659,7 @@ if {$step eq "route"} {
     #   2 um farther.
     dict for {name join} $joins {
         lassign $join pin_name branch_name
-        lassign [pin_center [$block findITerm $pin_name]] x y
+        lassign [pin_center [$block findITerm [lindex [split $pin_name ,] 0]]] x y
         set shapes [dict get $own $name]
         set nearest {}
         set clear_nearest {}
@@ -371,7 +681,14 @@ if {$step eq "route"} {
                     set distance [box_distance $box $x $y]
                     set place [list $distance $layer_name $box pad $box $pitch $candidate]
                     if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest $place }
-                    if {$clear_nearest eq "" || $distance < [lindex $clear_nearest 0]} { set clear_nearest $place }
+                    set clear 1
+                    foreach other [lsearch -all -inline -index 0 [dict get $foreign $name] $layer_name] {
+                        if {[overlaps [lindex $other 1] [grown $box [expr {2 * $pitch}]]]} {
+                            set clear 0
+                            break
+                        }
+                    }
+                    if {$clear && ($clear_nearest eq "" || $distance < [lindex $clear_nearest 0])} { set clear_nearest $place }
                     continue
                 }
                 set neighbours [lsearch -all -inline -index 0 [dict get $foreign $name] $layer_name]
@@ -416,11 +733,37 @@ if {$step eq "route"} {
         set best $nearest
         if {$clear_nearest ne "" && [lindex $clear_nearest 0] <= [lindex $nearest 0] + 2000} { set best $clear_nearest }
         lassign $best distance layer_name pin_box kind window pitch candidate
+
+        # A net with no clear join and no wire above M4 is routed anew with
+        # its new pins, since a scratch pin's ends would crowd its neighbours.
+        set low_only [expr {$best ne $clear_nearest}]
+        foreach own_shape $shapes {
+            foreach {layer box} [lindex $own_shape 1] {
+                if {$layer ni {M1 M2 M3 M4 V0 V1 V2 V3}} { set low_only 0 }
+            }
+        }
+        if {$low_only} {
+            set net [$block findNet $name]
+            odb::dbWire_destroy [$net getWire]
+            dict unset joins $name
+            lappend route_nets $name
+            lappend rerouted $name
+            lappend join_lengths [list $name $pin_name reroute [expr {$distance / 1000.0}]]
+            puts [format "reroute %s with %s, no clear join, %.2f um from its wire" $name $pin_name [expr {$distance / 1000.0}]]
+            continue
+        }
         dict set joins $name [list $pin_name $branch_name $layer_name $pin_box $kind $window $pitch $candidate]
         puts [format "join %s on the %s %s at %s, %.2f um from %s%s" $name $layer_name \
                   [expr {$kind eq "pad" ? "pad of a via" : "wire"}] $pin_box [expr {$distance / 1000.0}] \
                   $pin_name [expr {$best eq $clear_nearest ? "" : ", not clear"}]]
+        lappend join_lengths [list $name $pin_name $layer_name [expr {$distance / 1000.0}]]
     }
+    set file [open $work/joins.tsv w]
+    foreach entry $join_lengths { puts $file [join $entry \t] }
+    close $file
+    set plan [open $work/plan.tsv a]
+    foreach name $rerouted { puts $plan "reroute\t$name" }
+    close $plan
 
     # Joined nets, held with the pad or gap of their join; the spare's input
     # moves to the branch net, which ends on the scratch pin.
@@ -454,9 +797,11 @@ if {$step eq "route"} {
         $net setSpecial
 
         set branch [odb::dbNet_create $block $branch_name]
-        set pin [$block findITerm $pin_name]
-        $pin disconnect
-        $pin connect $branch
+        foreach name_of_pin [split $pin_name ,] {
+            set pin [$block findITerm $name_of_pin]
+            $pin disconnect
+            $pin connect $branch
+        }
         set bterm [odb::dbBTerm_create $branch $branch_name]
         $bterm setIoType INPUT
         set bpin [odb::dbBPin_create $bterm]
@@ -470,8 +815,9 @@ if {$step eq "route"} {
         -top_routing_layer $eco_top_layer -verbose 1
     write_def $work/scratch.def
 
-    # Violations at a scratch pin's ends and in the gaps beside it are not
-    # in the real layout, where the old wire goes on.
+    # Violations of the held net at a scratch pin's ends and in the gaps
+    # beside it are not in the real layout, where the old wire goes on. One
+    # between the new branch and a third net is.
     set file [open $reports/eco_metal_drc.rpt]
     set text [read $file]
     close $file
@@ -483,7 +829,7 @@ if {$step eq "route"} {
         set scratch 0
         dict for {name join} $joins {
             lassign $join pin_name branch_name pin_layer pin_box kind window pitch
-            if {("net:$branch_name" in $sources || "net:$name" in $sources) && $layer_name eq $pin_layer
+            if {"net:$name" in $sources && $layer_name eq $pin_layer
                 && [overlaps $box [grown $window [expr {2 * $pitch}]]]} {
                 set scratch 1
             }
@@ -537,6 +883,58 @@ if {$step eq "final"} {
     set violations_after  [violation_count $reports/final_drc.rpt]
     set wiring_faults     [check_wiring -verbose]
     extracted_timing $work/after.spef
+
+    # --------------------------------------------------------------------------
+    # Paths through the spares of a change list
+    # --------------------------------------------------------------------------
+
+    # Each joined pin with its distance to the join, and each used spare's
+    # output, with the worst setup slack at SS and hold slack at FF through it
+    if {[info exists ::env(ECO_CHANGE_FILE)]} {
+        proc through {pin corner delay} {
+            set path [lindex [find_timing_paths -through [get_pins $pin] -corner $corner -path_delay $delay] 0]
+            if {$path eq ""} { error "no timed path through $pin" }
+            set points [get_property $path points]
+            list [get_property $path slack] [get_full_name [get_property [lindex $points 0] pin]] \
+                [get_full_name [get_property [lindex $points end] pin]]
+        }
+        set report [open $reports/eco_metal.rpt w]
+        puts $report [format "%-22s %-28s %6s %9s %9s  %s" net pin um "setup SS" "hold FF" "worst setup path"]
+        set file [open $work/joins.tsv]
+        foreach line [split [string trim [read $file]] \n] {
+            lassign [split $line \t] net pins layer length
+            foreach pin [split $pins ,] {
+                lassign [through $pin slow max] setup from to
+                lassign [through $pin fast min] hold
+                puts $report [format "%-22s %-28s %6.2f %9.1f %9.1f  %s to %s" $net $pin $length $setup $hold $from $to]
+            }
+        }
+        close $file
+        set file [open $work/spares_used.tsv]
+        foreach line [split [string trim [read $file]] \n] {
+            if {[string index $line 0] eq "#"} continue
+            lassign [split $line \t] spare group role net
+            set output ""
+            foreach iterm [[$block findInst $spare] getITerms] {
+                if {[$iterm isOutputSignal]} { set output [$iterm getName] }
+            }
+            lassign [through $output slow max] setup from to
+            lassign [through $output fast min] hold
+            puts $report [format "%-22s %-28s %6s %9.1f %9.1f  %s to %s" $net $output "" $setup $hold $from $to]
+        }
+        close $file
+        foreach corner $corners {
+            puts $report [format "%-5s setup %7.1f ps  hold %7.1f ps" $corner \
+                              [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+        }
+        puts $report "rule violations: $violations_before at the start, $violations_after after the change"
+        puts $report "wiring faults: $wiring_faults"
+        close $report
+        if {$violations_after > $violations_before || $wiring_faults} {
+            error "the change leaves rule violations or wiring faults, see $reports"
+        }
+        exit
+    }
 
     # --------------------------------------------------------------------------
     # Delay of each spare pair, before and after

@@ -8,6 +8,8 @@
 #
 # The plan is written by flow/eco_metal.tcl, one tab-separated record a line:
 #   route  NET                      net routed in the scratch session
+#   reroute NET                     net whose wiring is all removed and
+#                                   routed again in the scratch session
 #   join   NET  INST/PIN  BRANCH    net that keeps its wiring and gains the
 #                                   wiring of BRANCH from the scratch session
 #   cut    NET  INST/PIN            pin taken off the net
@@ -417,6 +419,7 @@ arguments.add_argument("layouts", nargs="+")
 options = arguments.parse_args()
 
 route_nets = []
+reroute_nets = []
 join_nets = {}
 cut_pins = defaultdict(list)
 pin_shapes = defaultdict(lambda: defaultdict(list))
@@ -425,6 +428,9 @@ with open(options.plan) as plan:
         fields = line.rstrip("\n").split("\t")
         if fields[0] == "route":
             route_nets.append(fields[1])
+        elif fields[0] == "reroute":
+            route_nets.append(fields[1])
+            reroute_nets.append(fields[1])
         elif fields[0] == "join":
             join_nets[fields[1]] = fields[3]
         elif fields[0] == "cut":
@@ -455,6 +461,17 @@ def rule_of(header):
 # ------------------------------------------------------------------------------
 
 if options.action == "prune":
+    for net in reroute_nets:
+        if net not in nets:
+            fail(f"net {net} not in {options.layouts[0]}")
+        header, status, paths = wiring.split(nets[net][2])
+        if status is None:
+            fail(f"{net} has no wiring")
+        elements = wiring.elements(paths, rule_of(header))
+        if not all(editable(element) for element in elements):
+            fail(f"{net}: wiring above M4 cannot be routed anew")
+        print(f"removed {net}: {layer_counts(elements, range(len(elements)))}")
+        replaced[net] = write_net(header, None, [])
     for net, pins in cut_pins.items():
         if net not in nets:
             fail(f"net {net} not in {options.layouts[0]}")
@@ -480,7 +497,10 @@ if options.action == "splice":
     routed_nets = {text.split()[1]: text for _, _, text in statements(routed, routed_start, routed_end)}
     scratch_pins = pin_centres(routed, set(join_nets.values()))
     used_vias = set()
-    # A joined net that lost all its old wiring was routed under its own name.
+    # A joined net that lost all its old wiring was routed under its own name,
+    # as was one that the route step chose to route anew.
+    for net in reroute_nets:
+        join_nets.pop(net, None)
     sources = {net: net for net in route_nets}
     sources.update({net: branch for net, branch in join_nets.items() if branch in routed_nets})
     sources.update({net: net for net, branch in join_nets.items() if branch not in routed_nets})
@@ -498,6 +518,10 @@ if options.action == "splice":
                 used_vias.add(text.split()[-1])
         header, status, paths = wiring.split(nets[net][2])
         old = [] if status is None else wiring.elements(paths, rule_of(header))
+        if net in reroute_nets:
+            if not all(editable(element) for element in old):
+                fail(f"{net}: wiring above M4 cannot be routed anew")
+            old = []
         if old and net not in join_nets:
             fail(f"{net} is routed but is not a join")
 

@@ -11,6 +11,9 @@ set spares {INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7
             AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L}
 set smallest    NAND2xp33_ASAP7_75t_R
 set distances   {10 20 30}
+if {[info exists ::env(SPARE_COST_DISTANCES)] && $::env(SPARE_COST_DISTANCES) ne ""} {
+    set distances $::env(SPARE_COST_DISTANCES)
+}
 
 set old_driver  NAND2x1_ASAP7_75t_L
 set load_flop   SDFHx1_ASAP7_75t_R
@@ -293,16 +296,17 @@ puts [format "%-22s %5s %5s %8s %8s %8s %8s %8s" ---------------------- ----- --
 foreach master [concat $spares [list $smallest]] {
     foreach distance $distances {
         lassign [dict get $results [list $master $distance]] input spare wire driver setup total
-        puts [format "%-22s %5s %5d %8.1f %8.1f %8.1f %8.1f %8.1f" $master $input $distance $spare $wire $driver $setup $total]
+        puts [format "%-22s %5s %5s %8.1f %8.1f %8.1f %8.1f %8.1f" $master $input $distance $spare $wire $driver $setup $total]
     }
 }
 puts ""
-puts [format "%-22s %8s %8s %8s" Master "10 um" "20 um" "30 um"]
-puts [format "%-22s %8s %8s %8s" ---------------------- -------- -------- --------]
+set columns [llength $distances]
+puts [format "%-22s[string repeat { %8s} $columns]" Master {*}[lmap distance $distances { string cat $distance " um" }]]
+puts [format "%-22s[string repeat { %8s} $columns]" ---------------------- {*}[lrepeat $columns --------]]
 foreach master [concat $spares [list $smallest]] {
     set totals {}
     foreach distance $distances { lappend totals [lindex [dict get $results [list $master $distance]] end] }
-    puts [format "%-22s %8.1f %8.1f %8.1f" $master {*}$totals]
+    puts [format "%-22s[string repeat { %8.1f} $columns]" $master {*}$totals]
 }
 
 puts ""
@@ -321,14 +325,14 @@ proc chain_label {chain} { return [join [lmap master $chain {regsub {_ASAP7_75t_
 foreach chain $hold_chains {
     foreach distance $distances {
         lassign [dict get $hold_results [list $chain $distance]] edge delay wire other gain
-        puts [format "%-38s %5s %5d %8.1f %8.1f %8.1f %8.1f" [chain_label $chain] $edge $distance $delay $wire $other $gain]
+        puts [format "%-38s %5s %5s %8.1f %8.1f %8.1f %8.1f" [chain_label $chain] $edge $distance $delay $wire $other $gain]
     }
 }
 puts ""
-puts [format "%-38s %8s %8s %8s" Cells "10 um" "20 um" "30 um"]
-puts [format "%-38s %8s %8s %8s" [string repeat - 38] -------- -------- --------]
+puts [format "%-38s[string repeat { %8s} $columns]" Cells {*}[lmap distance $distances { string cat $distance " um" }]]
+puts [format "%-38s[string repeat { %8s} $columns]" [string repeat - 38] {*}[lrepeat $columns --------]]
 foreach chain $hold_chains {
     set gains {}
     foreach distance $distances { lappend gains [lindex [dict get $hold_results [list $chain $distance]] end] }
-    puts [format "%-38s %8.1f %8.1f %8.1f" [chain_label $chain] {*}$gains]
+    puts [format "%-38s[string repeat { %8.1f} $columns]" [chain_label $chain] {*}$gains]
 }
