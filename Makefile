@@ -21,6 +21,8 @@ include tools/grade.mk
 include tools/slots10.mk
 include tools/spares.mk
 include tools/spares_trial.mk
+include tools/stop_status.mk
+include tools/stop_status_sim.mk
 -include tools/sim.mk
 include scripts/checks.mk
 

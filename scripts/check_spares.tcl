@@ -4,8 +4,9 @@
 #
 # Environment: CHECK_DEF (layout checked); CHECK_START (layout written where
 # the islands were created); CHECK_EDIT (optional script that alters the
-# layout first, for the failing cases); SPARE_ROW_BOUND and SPARE_PORT_BOUND
-# (optional, in um). Exits 1 on any miss.
+# layout first, for the failing cases); CHECK_USED (optional list of the
+# spares that a metal-only change used, written by its stage); SPARE_ROW_BOUND
+# and SPARE_PORT_BOUND (optional, in um). Exits 1 on any miss.
 
 foreach name {CHECK_DEF CHECK_START} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} { error "$name is not set or not readable" }
@@ -404,6 +405,39 @@ foreach domain [lsort [dict keys $registers]] {
 }
 
 # ------------------------------------------------------------------------------
+# Spares used by a metal-only change
+# ------------------------------------------------------------------------------
+
+# Whether a spare left its ties: an input on another net, or a logic output
+# that drives a net
+proc spare_in_use {inst role tie_nets} {
+    set ties [lmap net [dict values $tie_nets] { $net getId }]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($role ni {flop_a flop_b} || [[$iterm getMTerm] getName] eq "D")} {
+            if {$net eq "NULL" || [$net getId] ni $ties} { return 1 }
+        }
+        if {[$iterm isOutputSignal] && $role ni {flop_a flop_b} && $net ne "NULL"
+            && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { return 1 }
+    }
+    return 0
+}
+
+# A used spare leaves its ties; every other spare keeps them.
+set used {}
+if {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""} {
+    set handle [open $::env(CHECK_USED)]
+    foreach line [split [read $handle] \n] {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+        set name [lindex [split $line \t] 0]
+        if {[$block findInst $name] eq "NULL"} { error "used spare $name is not in the layout" }
+        dict set used $name 0
+    }
+    close $handle
+    if {![dict size $used]} { error "$::env(CHECK_USED) lists no spare" }
+}
+
+# ------------------------------------------------------------------------------
 # Ties
 # ------------------------------------------------------------------------------
 
@@ -433,6 +467,10 @@ foreach number [lsort [dict keys $islands]] {
     foreach {role master tie} $roles {
         if {$tie eq "" || ![dict exists $cells $role]} continue
         set inst [dict get $cells $role]
+        if {[dict exists $used [$inst getName]]} {
+            dict set used [$inst getName] [spare_in_use $inst $role $tie_nets]
+            continue
+        }
         set pins {}
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} { lappend pins $iterm }
@@ -462,6 +500,13 @@ foreach number [lsort [dict keys $islands]] {
     }
 }
 result "ties: $tied inputs on their own island's tie nets, $open_outputs logic outputs open" $findings
+if {[dict size $used]} {
+    set findings {}
+    dict for {name in_use} $used {
+        if {!$in_use} { lappend findings "used $name is listed but keeps its ties and an open output" }
+    }
+    result "used: [dict size $used] spares listed by the change, each rewired" $findings
+}
 
 # ------------------------------------------------------------------------------
 # Flops
