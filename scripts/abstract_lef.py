@@ -140,6 +140,24 @@ for line in lines:
 if RESERVED_LAYER not in seen:
     fail(f"the closed abstract has no {RESERVED_LAYER} obstruction")
 
+# The supply pins follow the signal pins, as in a database built by the
+# flow. One read back from a DEF lists them first.
+def pin_blocks(lines):
+    start = next(index for index, line in enumerate(lines) if line.startswith("  PIN "))
+    end = next(index for index in range(start, len(lines)) if lines[index].startswith(("  OBS", "END ")))
+    blocks = []
+    for index in range(start, end):
+        if lines[index].startswith("  PIN "):
+            blocks.append([])
+        blocks[-1].append(lines[index])
+    return start, end, blocks
+
+
+start, end, blocks = pin_blocks(output)
+supply = [block for block in blocks if any(line.strip() in ("USE POWER ;", "USE GROUND ;") for line in block)]
+signal = [block for block in blocks if block not in supply]
+output[start:end] = [line for block in signal + supply for line in block]
+
 with open(options.output, "w") as result:
     result.write("\n".join(output) + "\n")
 print(f"opened {len(tracks[::RESERVED_EVERY])} of {len(tracks)} {RESERVED_LAYER} tracks, "
