@@ -563,8 +563,10 @@ if {$step eq "route"} {
     }
 
     # A net whose old wiring all served the cut load is routed anew.
+    set emptied {}
     dict for {name join} $joins {
         if {[[$block findNet $name] getWire] eq "NULL"} {
+            lappend emptied [list $name [lindex $join 0] new 0.0]
             dict unset joins $name
             lappend route_nets $name
             puts "$name has no old wiring left and is routed as a new net"
@@ -759,7 +761,7 @@ if {$step eq "route"} {
         lappend join_lengths [list $name $pin_name $layer_name [expr {$distance / 1000.0}]]
     }
     set file [open $work/joins.tsv w]
-    foreach entry $join_lengths { puts $file [join $entry \t] }
+    foreach entry [concat $join_lengths $emptied] { puts $file [join $entry \t] }
     close $file
     set plan [open $work/plan.tsv a]
     foreach name $rerouted { puts $plan "reroute\t$name" }

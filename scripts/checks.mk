@@ -336,6 +336,32 @@ check-spares-cases: $(SPARES)/place_detail/xre.def $(SPARES_START)
 	    else grep "^MISS  $$item" $$log | head -3; echo "$$case: fails as it must"; fi; \
 	done
 
+# The layout of a metal-only change on the islands, with the spares that its
+# stage lists as used. Each bad list, one used spare left out and one unused
+# spare added, must fail.
+SPARES_USED_DEF ?= build/stop_status/final/xre.def
+SPARES_USED     ?= build/stop_status/eco/spares_used.tsv
+
+.PHONY: check-spares-used check-spares-used-cases
+check-spares-used check-spares-used-cases: CHECK_LOGS = $(dir $(SPARES_USED))logs
+
+check-spares-used:
+	$(call run_check,check_spares_used,$(SPARES_USED_DEF),scripts/check_spares.tcl,CHECK_DEF=$(SPARES_USED_DEF) CHECK_START=$(SPARES_START) CHECK_USED=$(SPARES_USED))
+
+check-spares-used-cases:
+	@mkdir -p $(CHECK_LOGS)
+	grep -v '^#' $(SPARES_USED) | sed 1d > $(CHECK_LOGS)/used_unlisted.tsv
+	cp $(SPARES_USED) $(CHECK_LOGS)/used_idle.tsv
+	printf 'spare_01_inv_a\tnone\tinv_a\tnone\n' >> $(CHECK_LOGS)/used_idle.tsv
+	@for pair in unlisted:tie idle:used; do \
+	    case=$${pair%%:*}; item=$${pair#*:}; log=$(CHECK_LOGS)/case_used_$$case.log; \
+	    if CHECK_DEF=$(SPARES_USED_DEF) CHECK_START=$(SPARES_START) CHECK_USED=$(CHECK_LOGS)/used_$$case.tsv \
+	        $(RUN) $(LAYOUT) -exit scripts/check_spares.tcl > $$log 2>&1; \
+	    then echo "used_$$case: check passed a bad input"; exit 1; \
+	    elif ! grep -q "^MISS  $$item" $$log; then tail -5 $$log; echo "used_$$case: check stopped without a $$item miss"; exit 1; \
+	    else grep "^MISS  $$item" $$log | head -3; echo "used_$$case: fails as it must"; fi; \
+	done
+
 # ------------------------------------------------------------------------------
 # Mask layers of a metal-only ECO
 # ------------------------------------------------------------------------------

@@ -29,6 +29,11 @@ step function signoff run signoff/xre.toml --only ${CI_FUNCTION_CHECKS:-lock,des
 # Function of the sweep-stop ECO on its patched copy
 step stop_function make stop-src-function
 
+# Function of the STOPPED ECO on its patched copy: lock, design and bench,
+# then the stop runs with the STOPPED checks
+step status_function make status-src-function
+step status_stop_runs make status-sim
+
 # Flow through global placement, with its floorplan and constraint checks
 step flow make ci-flow
 

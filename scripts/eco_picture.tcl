@@ -1,8 +1,10 @@
 # ==============================================================================
-# eco_picture.tcl    Close-up of the sweep-stop ECO's cells
+# eco_picture.tcl    Close-up of an ECO's cells and nets
 # ==============================================================================
 #
-# Environment: IMAGE_DEF (the routed layout), IMAGE_PNG (the picture).
+# Environment: IMAGE_DEF (the routed layout), IMAGE_PNG (the picture),
+# IMAGE_CELLS (optional list of the cells, one a line first in its line;
+# the sweep-stop cells by name without it).
 # Run in the layout tool's GUI, offscreen.
 
 # The GUI stays open after an error, so every error ends the session here.
@@ -24,10 +26,23 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 set cells {}
-foreach inst [$block getInsts] {
-    if {[string match sweep_stop_* [$inst getName]]} { lappend cells $inst }
+if {[info exists ::env(IMAGE_CELLS)] && $::env(IMAGE_CELLS) ne ""} {
+    set file [open $::env(IMAGE_CELLS)]
+    foreach line [split [read $file] \n] {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+        set inst [$block findInst [lindex [split $line \t] 0]]
+        if {$inst eq "NULL"} { error "[lindex [split $line \t] 0] is not in the layout" }
+        lappend cells $inst
+    }
+    close $file
+    set legend "used spare cells and their nets, other cells in grey"
+} else {
+    foreach inst [$block getInsts] {
+        if {[string match sweep_stop_* [$inst getName]]} { lappend cells $inst }
+    }
+    set legend "new cells and their nets, other cells in grey"
 }
-if {![llength $cells]} { error "no sweep-stop cell in the layout" }
+if {![llength $cells]} { error "no cell of the change in the layout" }
 
 # Every net of a new cell, old ones included, is highlighted with the cells.
 set nets {}
@@ -68,8 +83,7 @@ set margin 6.0
 set label_size 11
 set legend_y [expr {$y_low - $margin + 1.5}]
 set legend_x [expr {$x_low - $margin + 1.0}]
-add_label -position [list $legend_x $legend_y] -anchor "left center" -color #40ff40 -size $label_size \
-    "new cells and their nets, other cells in grey"
+add_label -position [list $legend_x $legend_y] -anchor "left center" -color #40ff40 -size $label_size $legend
 
 # The area is widened to half its height, so the picture stays legible.
 set width  [expr {$x_high - $x_low + 2 * $margin}]
