@@ -307,54 +307,65 @@ signoff-early: $(FLOW)/place_detail/xre.def
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-# The five layouts are built side by side, each on its own share of the
+# The six layouts are built side by side, each on its own share of the
 # cores: the block and its ECO on 0 to 3, the grade on 4 to 7, the
-# derivative on 8 to 11 and the spare-cell revision on 12 to 14. Four
-# sign-off runs then go side by side, as many as the memory holds (five
-# ran out of it), and the revision's sign-off follows beside the own
-# checks of all five layouts. Each build runs one thread a core; the
+# derivative on 8 to 11, and the spare-cell revision and then its
+# metal-only ECO on 12 to 14. Each build runs one thread a core; the
 # layouts do not depend on the thread count.
+#
+# Sign-off runs go one at a time on cores 0 to 7, and the six sets of own
+# checks one at a time beside them on 8 to 14, because memory, not cores,
+# limits them. A whole run of xre_spares on eight cores took 21 minutes
+# and peaked at 21.1 GB in its timing check (its own process 6.4 GB, six
+# timer sessions 12.9 GB, the bench compile). On four cores it took 41
+# minutes and peaked at 14.0 GB, so two side by side gain no time. The
+# run's session count follows its cores (-j), and its grid check holds
+# one further session of 6.8 GB. A run is planned at 34 GB (that session
+# on the timing peak, and 20% more for the derivative) and a set of own
+# checks at 6 GB, which leaves 5 GB of the 47 GB in that worst case and
+# about 18 GB as measured. Four runs at once ran out of memory.
 SIGNOFF_LOGS := build/signoff_logs
 
 .PHONY: signoff
 signoff:
-	rm -rf $(FLOW) $(STOP) $(GRADE) $(SLOTS10) $(SPARES) $(SIGNOFF_LOGS)
+	rm -rf $(FLOW) $(STOP) $(GRADE) $(SLOTS10) $(SPARES) $(STATUS) $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	    ( $(MAKE) final views image FLOW_CPUS=0-3 FLOW_THREADS=4 && $(MAKE) stop FLOW_CPUS=0-3 FLOW_THREADS=4 ) \
 	        > $(SIGNOFF_LOGS)/build_block.log 2>&1 & block=$$!; \
 	    $(MAKE) grade grade-synth FLOW_CPUS=4-7 FLOW_THREADS=4 > $(SIGNOFF_LOGS)/build_grade.log 2>&1 & grade=$$!; \
 	    $(MAKE) slots10 slots10-synth FLOW_CPUS=8-11 FLOW_THREADS=4 > $(SIGNOFF_LOGS)/build_slots10.log 2>&1 & slots10=$$!; \
-	    $(MAKE) spares spares-synth FLOW_CPUS=12-14 FLOW_THREADS=3 > $(SIGNOFF_LOGS)/build_spares.log 2>&1 & spares=$$!; \
+	    ( $(MAKE) spares spares-synth FLOW_CPUS=12-14 FLOW_THREADS=3 && $(MAKE) status FLOW_CPUS=12-14 FLOW_THREADS=3 ) \
+	        > $(SIGNOFF_LOGS)/build_spares.log 2>&1 & spares=$$!; \
 	    wait $$block || { tail -20 $(SIGNOFF_LOGS)/build_block.log; status=1; }; \
 	    wait $$grade || { tail -20 $(SIGNOFF_LOGS)/build_grade.log; status=1; }; \
 	    wait $$slots10 || { tail -20 $(SIGNOFF_LOGS)/build_slots10.log; status=1; }; \
 	    wait $$spares || { tail -20 $(SIGNOFF_LOGS)/build_spares.log; status=1; }; \
 	    exit $$status
 	status=0; \
-	    taskset -c 0-3 signoff run signoff/xre.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre.log 2>&1 & block=$$!; \
-	    taskset -c 4-7 signoff run signoff/xre_sweep_stop.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_sweep_stop.log 2>&1 & stop=$$!; \
-	    taskset -c 8-11 signoff run signoff/xre_1300.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_1300.log 2>&1 & grade=$$!; \
-	    taskset -c 12-14 signoff run signoff/xre_slots10.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_slots10.log 2>&1 & slots10=$$!; \
-	    wait $$block || status=1; wait $$stop || status=1; wait $$grade || status=1; wait $$slots10 || status=1; \
-	    taskset -c 0-4 signoff run signoff/xre_spares.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/xre_spares.log 2>&1 & spares_signoff=$$!; \
-	    $(MAKE) -k block-checks CHECK_CPUS=5-6 SIM_CPUS=5-6 FLOW_CPUS=5-6 > $(SIGNOFF_LOGS)/checks_block.log 2>&1 & block=$$!; \
-	    $(MAKE) -k stop-checks CHECK_CPUS=7-8 SIM_CPUS=7-8 FLOW_CPUS=7-8 > $(SIGNOFF_LOGS)/checks_stop.log 2>&1 & stop=$$!; \
-	    $(MAKE) -k grade-checks CHECK_CPUS=9-10 SIM_CPUS=9-10 FLOW_CPUS=9-10 > $(SIGNOFF_LOGS)/checks_grade.log 2>&1 & grade=$$!; \
-	    $(MAKE) -k slots10-checks CHECK_CPUS=11-12 SIM_CPUS=11-12 FLOW_CPUS=11-12 > $(SIGNOFF_LOGS)/checks_slots10.log 2>&1 & slots10=$$!; \
-	    $(MAKE) -k spares-checks CHECK_CPUS=13-14 SIM_CPUS=13-14 FLOW_CPUS=13-14 > $(SIGNOFF_LOGS)/checks_spares.log 2>&1 & spares=$$!; \
-	    wait $$spares_signoff || status=1; \
-	    wait $$block && block=PASS || { block=FAIL; status=1; }; \
-	    wait $$stop && stop=PASS || { stop=FAIL; status=1; }; \
-	    wait $$grade && grade=PASS || { grade=FAIL; status=1; }; \
-	    wait $$slots10 && slots10=PASS || { slots10=FAIL; status=1; }; \
-	    wait $$spares && spares=PASS || { spares=FAIL; status=1; }; \
-	    for name in xre xre_sweep_stop xre_1300 xre_slots10 xre_spares; do tail -n 1 $(SIGNOFF_LOGS)/$$name.log; done; \
-	    echo "own checks block: $$block"; \
-	    echo "own checks stop: $$stop"; \
-	    echo "own checks grade: $$grade"; \
-	    echo "own checks slots10: $$slots10"; \
-	    echo "own checks spares: $$spares"; \
+	    ( runs=0; \
+	      for name in xre xre_sweep_stop xre_1300 xre_slots10 xre_spares xre_stop_status; do \
+	          taskset -c 0-7 signoff run signoff/$$name.toml -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 || runs=1; \
+	      done; exit $$runs ) & runs=$$!; \
+	    ( for layout in block stop grade slots10 spares status; do \
+	          $(MAKE) -k $$layout-checks CHECK_CPUS=8-14 SIM_CPUS=8-14 FLOW_CPUS=8-14 FLOW_THREADS=7 PATHS_CPUS="13 14" \
+	              > $(SIGNOFF_LOGS)/checks_$$layout.log 2>&1 && result=PASS || result=FAIL; \
+	          echo $$result > $(SIGNOFF_LOGS)/checks_$$layout.result; \
+	      done ) & checks=$$!; \
+	    wait $$runs || status=1; wait $$checks; \
+	    for name in xre xre_sweep_stop xre_1300 xre_slots10 xre_spares xre_stop_status; do \
+	        verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$$name.log 2>/dev/null); \
+	        case "$$verdict" in \
+	            "SIGNOFF PASS "*|"SIGNOFF OPEN "*) echo "$$verdict";; \
+	            "SIGNOFF "*) echo "$$verdict"; status=1;; \
+	            *) echo "$$name: no verdict"; status=1;; \
+	        esac; \
+	    done; \
+	    for layout in block stop grade slots10 spares status; do \
+	        result=$$(cat $(SIGNOFF_LOGS)/checks_$$layout.result 2>/dev/null); \
+	        echo "own checks $$layout: $${result:-not run}"; \
+	        test "$$result" = PASS || status=1; \
+	    done; \
 	    exit $$status
 
 # The own checks on the layout of release 1.1

@@ -109,3 +109,63 @@ status-image: $(STATUS)/final/xre_routed.png
 
 .PHONY: status-views status-image status
 status: status-final status-views status-image
+
+# A close-up of the used spares and their nets
+$(STATUS)/final/xre_eco.png: $(STATUS)/final/xre.gds scripts/eco_picture.tcl
+	IMAGE_DEF=$(abspath $(STATUS)/final/xre.def) IMAGE_PNG=$(abspath $@) \
+	    IMAGE_CELLS=$(abspath $(STATUS)/eco/spares_used.tsv) QT_QPA_PLATFORM=offscreen \
+	    timeout 600 $(RUN) openroad -threads 1 -gui -no_init scripts/eco_picture.tcl \
+	    > $(STATUS)/logs/image_eco.log 2>&1 || (tail -20 $(STATUS)/logs/image_eco.log; exit 1)
+	grep wrote $(STATUS)/logs/image_eco.log
+
+status-image: $(STATUS)/final/xre_eco.png
+
+# ------------------------------------------------------------------------------
+# Own checks of the ECO's layout
+# ------------------------------------------------------------------------------
+
+# Each new load's setup at SS and hold at FF, beside the cost of its master
+# at the wire that the ECO added to its net
+$(STATUS)/checks/new_paths.txt: $(STATUS)/final/xre.gds scripts/eco_paths_table.py scripts/spare_cost.tcl
+	@mkdir -p $(@D)
+	$(RUN) python3 scripts/eco_paths_table.py lengths --before $(STATUS_START).def --after $(STATUS)/final/xre.def \
+	    --joins $(STATUS)/eco/joins.tsv $(@D)/lengths.tsv > $(@D)/lengths.txt
+	SPARE_COST_DISTANCES="$$(cat $(@D)/lengths.txt)" $(RUN) openroad -threads 1 -no_init -exit scripts/spare_cost.tcl \
+	    > $(@D)/cost.txt 2>&1 || (tail -20 $(@D)/cost.txt; exit 1)
+	$(RUN) python3 scripts/eco_paths_table.py table --lengths $(@D)/lengths.tsv --report $(STATUS)/eco/reports/eco_metal.rpt \
+	    --cost $(@D)/cost.txt --after $(STATUS)/final/xre.def $@.new && mv $@.new $@
+
+.PHONY: status-paths
+status-paths: $(STATUS)/checks/new_paths.txt
+	cat $<
+
+STATUS_CHECKS = FINAL_DIR=$(STATUS)/final FLOORPLAN_DEF=$(STATUS)/final/xre.def START_DEF=$(SPARES)/floorplan/xre.def \
+                CHECK_LOGS=$(STATUS)/logs CHECKS=build/checks_status VIEWS=$(STATUS)/views PATHS_BUILD=$(STATUS) \
+                FUNC_SDC=$(STATUS_SDC) SRAM_HOLD_LIMIT=708
+
+# The rules, clock tree, scan shift, abstract and models of the ECO's
+# layout, the pool with the used spares, its masks against release 1.3, the
+# new paths, and the stop runs on the copy's RTL and netlist
+.PHONY: status-checks
+status-checks: status
+	status=0; \
+	    $(MAKE) -k check-rules check-floorplan check-targets check-hold-buffers $(STATUS_CHECKS) || status=1; \
+	    $(MAKE) -k check-spares-used check-masks status-paths || status=1; \
+	    $(MAKE) status-sim || status=1; \
+	    $(MAKE) status-sim-gates || status=1; \
+	    $(MAKE) sim-xcheck SIM_ROOT=$(STATUS_SRC) SIM_BUILD=$(STATUS)/tb SIM_PERIOD_NS=$(STATUS_PERIOD) || status=1; \
+	    exit $$status
+
+# Committed copies of the ECO's timing models and picture; the abstract is
+# the block's own
+.PHONY: status-views-copy
+status-views-copy: status-views status-image
+	cmp $(STATUS)/views/xre.lef views/xre.lef
+	cp $(STATUS)/views/xre_slow.lib views/xre_stop_status_slow.lib
+	cp $(STATUS)/views/xre_fast.lib views/xre_stop_status_fast.lib
+	cp $(STATUS)/final/xre_eco.png doc/xre_stop_status_eco.png
+
+# Lock, design and bench of the ECO configuration on the patched copy
+.PHONY: status-src-function
+status-src-function: $(STATUS_SRC)/design.json
+	signoff run signoff/xre_stop_status.toml --only lock,design,bench --out build/ci/signoff_status
