@@ -396,3 +396,26 @@ check-masks-cases:
 	    then tail -5 $$bad.txt; echo "$$case: check stopped without a $$layer miss"; exit 1; \
 	    else grep '^MISS' $$bad.txt; echo "$$case: fails as it must"; fi; \
 	done
+
+# Nets of a metal-only ECO: every net whose pins or wiring changed must be
+# one that the stage's plan names. A plan with its first join left out
+# must fail.
+NETS_BEFORE ?= $(SPARES)/final/xre.def
+NETS_AFTER  ?= build/stop_status/final/xre.def
+NETS_PLAN   ?= build/stop_status/eco/plan.tsv
+NETS_CHECK   = taskset -c $(CHECK_CPUS) python3 scripts/compare_nets.py
+
+.PHONY: check-nets check-nets-cases
+check-nets:
+	@mkdir -p $(MASKS)
+	$(NETS_CHECK) --plan $(NETS_PLAN) $(NETS_BEFORE) $(NETS_AFTER) > $(MASKS)/nets.txt 2>&1 \
+	    || (grep -E 'MISS|ERROR' $(MASKS)/nets.txt | head -20; tail -2 $(MASKS)/nets.txt; exit 1)
+	tail -2 $(MASKS)/nets.txt
+
+check-nets-cases:
+	@mkdir -p $(MASKS)/cases
+	awk '/^join/ && !dropped { dropped = 1; next } { print }' $(NETS_PLAN) > $(MASKS)/cases/plan_join_dropped.tsv
+	@if $(NETS_CHECK) --plan $(MASKS)/cases/plan_join_dropped.tsv $(NETS_BEFORE) $(NETS_AFTER) > $(MASKS)/cases/nets.txt 2>&1; \
+	then echo "nets_join_dropped: check passed a bad input"; exit 1; \
+	elif ! grep -q '^MISS  .* outside the plan' $(MASKS)/cases/nets.txt; then tail -3 $(MASKS)/cases/nets.txt; echo "nets_join_dropped: no miss"; exit 1; \
+	else grep '^MISS' $(MASKS)/cases/nets.txt; echo "nets_join_dropped: fails as it must"; fi
