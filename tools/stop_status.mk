@@ -150,7 +150,7 @@ STATUS_CHECKS = FINAL_DIR=$(STATUS)/final FLOORPLAN_DEF=$(STATUS)/final/xre.def 
 status-checks: status
 	status=0; \
 	    $(MAKE) -k check-rules check-floorplan check-targets check-hold-buffers $(STATUS_CHECKS) || status=1; \
-	    $(MAKE) -k check-spares-used check-masks status-paths || status=1; \
+	    $(MAKE) -k check-spares-used check-spares-used-cases check-masks check-masks-cases check-nets check-nets-cases status-paths || status=1; \
 	    $(MAKE) status-sim || status=1; \
 	    $(MAKE) status-sim-gates || status=1; \
 	    $(MAKE) sim-xcheck SIM_ROOT=$(STATUS_SRC) SIM_BUILD=$(STATUS)/tb SIM_PERIOD_NS=$(STATUS_PERIOD) || status=1; \
