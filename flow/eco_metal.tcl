@@ -107,6 +107,7 @@ if {$step eq "change" && [info exists ::env(ECO_CHANGE_FILE)]} {
     foreach row [read_table $::env(ECO_POINTS)] {
         dict set points [lindex $row 0] [lmap name [lrange $row 1 end] {
             set net [$block findNet $name]
+            if {$net eq "NULL" && [$block findBTerm $name] ne "NULL"} { set net [[$block findBTerm $name] getNet] }
             if {$net eq "NULL"} { error "point net $name not in the layout" }
             set net
         }]
@@ -157,16 +158,17 @@ if {$step eq "change" && [info exists ::env(ECO_CHANGE_FILE)]} {
 
     # Island of each group, nearest by the sum of its distances to the
     # points it reads, the loads it drives and the islands already chosen
-    # for the groups that it shares nets with
+    # for the groups that it shares nets with. Groups may share an island
+    # but not a spare.
     set chosen {}
+    set taken {}
     foreach group $groups {
         set roles [lmap gate $gates { expr {[lindex $gate 1] eq $group ? [lindex $gate 2] : [continue]} }]
         set best {}
         foreach number [lsort [dict keys $islands]] {
-            if {$number in [dict values $chosen]} continue
             set missing 0
             foreach role $roles {
-                if {![dict exists $islands $number $role]} { set missing 1 }
+                if {![dict exists $islands $number $role] || [dict exists $taken $number $role]} { set missing 1 }
             }
             if {$missing} continue
             set center [island_center $number]
@@ -199,12 +201,18 @@ if {$step eq "change" && [info exists ::env(ECO_CHANGE_FILE)]} {
             foreach load $loads {
                 lassign $load owner register pin source
                 if {$owner ne $group} continue
-                set cost [expr {$cost + [distance [pin_center [[register_inst $register] findITerm $pin]] $center]}]
+                if {[string match port:* $register]} {
+                    set place [nearest [net_points [[$block findBTerm [string range $register 5 end]] getNet]] $center]
+                    set cost [expr {$cost + $place}]
+                } else {
+                    set cost [expr {$cost + [distance [pin_center [[register_inst $register] findITerm $pin]] $center]}]
+                }
             }
             if {$best eq "" || $cost < [lindex $best 1]} { set best [list $number $cost] }
         }
         if {$best eq ""} { error "no free island has the roles of group $group" }
         dict set chosen $group [lindex $best 0]
+        foreach role $roles { dict set taken [lindex $best 0] $role $group }
         puts [format "group %s: island %s, %.1f um of distances summed" $group [lindex $best 0] [expr {[lindex $best 1] / 1000.0}]]
     }
 
@@ -291,19 +299,29 @@ if {$step eq "change" && [info exists ::env(ECO_CHANGE_FILE)]} {
             if {[$net getName] ni $route_nets} { dict lappend joins [$net getName] [$iterm getName] }
         }
     }
+    # A load is a register's pin, or every cell pin on an input port's net
+    # but the spares that the change put there
     foreach load $loads {
         lassign $load group register pin source
-        set iterm [[register_inst $register] findITerm $pin]
-        set old [$iterm getNet]
-        lappend cuts [list [$old getName] $iterm]
-        $iterm disconnect
-        $iterm connect [dict get $nets $source]
+        if {[string match port:* $register]} {
+            set iterms [lmap iterm [[[$block findBTerm [string range $register 5 end]] getNet] getITerms] {
+                expr {[string match spare_* [[$iterm getInst] getName]] ? [continue] : $iterm}
+            }]
+        } else {
+            set iterms [list [[register_inst $register] findITerm $pin]]
+        }
+        foreach iterm $iterms {
+            set old [$iterm getNet]
+            lappend cuts [list [$old getName] $iterm]
+            $iterm disconnect
+            $iterm connect [dict get $nets $source]
+        }
     }
 
     # The tie nets of a used island are routed anew: their held wire would
     # end beside the pins that left them.
     set reroute {}
-    foreach number [dict values $chosen] {
+    foreach number [lsort -unique [dict values $chosen]] {
         foreach tie {low high} {
             set name spare_${number}_$tie
             if {$name in [lmap cut $cuts { lindex $cut 0 }]} { lappend reroute $name }

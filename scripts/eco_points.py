@@ -9,6 +9,7 @@
 #   NAME  output    REGISTER            the register's QN net (its complement)
 #                                       and its copies behind buffers
 #   NAME  data      REGISTER            the net on the register's D pin
+#   NAME  port      PORT                the net of an input port
 #   NAME  function  REGISTER  EXPR      every net in the register's D cone,
 #                                       and every copy of those nets behind
 #                                       buffers, whose function of register
@@ -300,6 +301,12 @@ with open(options.points) as points:
         if len(fields) < 3:
             fail(f"point line unread: {line.strip()}")
         name, kind, register = fields[:3]
+        if kind == "port":
+            if register.split("[")[0] not in netlist.ports or register not in netlist.loads:
+                fail(f"{register} is no input port with loads")
+            print(f"{name}: port {register}")
+            results.append(f"{name}\t{register}")
+            continue
         pins = netlist.cells[netlist.register(register)][1]
         if kind == "output":
             if "QN" not in pins:

@@ -17,3 +17,17 @@ gate	read	nand_b	status_read_low_n	A=address_3_n	B=access_write_n
 gate	read	nor_b	status_read_status	A=status_read_high_n	B=status_read_low_n
 gate	read	ao	status_read_data	A1=read_data_next	A2=read_data_next	B1=status_read_stopped	B2=status_read_status
 load	read	u_cdc.read_data_q[3]	D	status_read_data
+# Hold at FF: the ECO's wiring moves the mean clock arrival that the port
+# budgets count from by one register's step (0.9 ps at FF), and four
+# input-port ends fall under the +20 ps goal. Each takes an island's delay
+# cell: the ingress ends in front of their D pins, and the host request
+# end on its port's net, because its D logic is also on the host port's
+# setup path through hrq_valid.
+gate	hold_ingress_1_data_17	delay	status_hold_ingress_1_data_17	A=ingress_1_data_17
+load	hold_ingress_1_data_17	g_ingress[1].u_ingress.in_data[17]	D	status_hold_ingress_1_data_17
+gate	hold_ingress_1_data_45	delay	status_hold_ingress_1_data_45	A=ingress_1_data_45
+load	hold_ingress_1_data_45	g_ingress[1].u_ingress.in_data[45]	D	status_hold_ingress_1_data_45
+gate	hold_ingress_1_valid	delay	status_hold_ingress_1_valid	A=ingress_1_valid
+load	hold_ingress_1_valid	g_ingress[1].u_ingress.in_valid	D	status_hold_ingress_1_valid
+gate	hold_host_data_22	delay	status_hold_host_data_22	A=host_data_22
+load	hold_host_data_22	port:hrq_data[22]	-	status_hold_host_data_22

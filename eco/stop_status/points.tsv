@@ -12,3 +12,7 @@ sweep_left	function	u_walker.choose_sweep	u_walker.sweep_pending & ~(u_cdc.tunne
 not_taken	function	u_walker.sweep_pending	~(u_walker.turn_full & u_walker.turn_clear_q & u_walker.turn_index[0] & u_walker.turn_index[1] & u_walker.turn_index[2] & u_walker.pointer_reservable & u_walker.choose_sweep)
 reset_released	function	u_walker.choose_host	u_clk_reset.stable_q
 register_idle	function	u_cdc.read_data_q[0]	~(u_clk_reset.stable_q & u_cdc.tunnel_state[0] & ~u_cdc.tunnel_state[1] & ~(u_cdc.access_address[8] & ~u_cdc.access_address[9]))
+ingress_1_data_17	data	g_ingress[1].u_ingress.in_data[17]
+ingress_1_data_45	data	g_ingress[1].u_ingress.in_data[45]
+ingress_1_valid	data	g_ingress[1].u_ingress.in_valid
+host_data_22	port	hrq_data[22]
