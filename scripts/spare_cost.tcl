@@ -8,7 +8,7 @@ set lib_dir  $platform/lib/NLDM
 # Spare logic of an island, and the smallest master for comparison
 set spares {INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
             AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L
-            AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L}
+            AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L HB2xp67_ASAP7_75t_R}
 set smallest    NAND2xp33_ASAP7_75t_R
 set distances   {10 20 30}
 if {[info exists ::env(SPARE_COST_DISTANCES)] && $::env(SPARE_COST_DISTANCES) ne ""} {
