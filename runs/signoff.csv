@@ -63,6 +63,22 @@ xre_spares,setup_slack_ns,0.149542
 xre_spares,synth_cells,37302
 xre_spares,timed_endpoints,46396
 xre_spares,wire_length_um,442513
+xre_stop_status,bench_chunk_cycles,4097
+xre_stop_status,bench_chunk_cycles_four_first,4099
+xre_stop_status,bench_chunk_cycles_four_last,4099
+xre_stop_status,cell_area_um2,7481.01
+xre_stop_status,core_area_um2,37320
+xre_stop_status,die_area_um2,38176.5
+xre_stop_status,excepted_endpoints,360
+xre_stop_status,exceptions,10
+xre_stop_status,hold_slack_ns,0.020256
+xre_stop_status,max_delays_ns,10.909
+xre_stop_status,period_ns,0.909
+xre_stop_status,power_mw,65.8344
+xre_stop_status,setup_slack_ns,0.141029
+xre_stop_status,synth_cells,37177
+xre_stop_status,timed_endpoints,46398
+xre_stop_status,wire_length_um,442973
 xre_sweep_stop,bench_chunk_cycles,4097
 xre_sweep_stop,bench_chunk_cycles_four_first,4099
 xre_sweep_stop,bench_chunk_cycles_four_last,4099
