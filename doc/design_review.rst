@@ -844,3 +844,203 @@ given in the following table, with the runs of the run records.
      - None needed. The spare logic is dont_touch and stays.
      - The contents item of ``make check-spares``, which counts every
        role of every island on the final DEF (774 of 774 in run 46).
+
+7 Release 1.4: the STOPPED Status ECO
+=====================================
+
+The plan of release 1.4 (floorplan and constraints, section 17) was
+reviewed twice. F1 to F4 came from one review of the plan's outline,
+before the change was built. G1 to G10 came from one design review of the
+section by a reviewer who had no part in it and got only the
+requirements, the specification and the plan, and who worked cases
+through it and recomputed its figures. The findings are given in the
+following table, with the runs of the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - After a stopped sweep STOPPED is 1, and firmware reads REMAP[1] at
+       0x404. The tunnel's word address is 0x101, so address[3:0] is 1.
+       A read leg decoded from address[3:0] = 1 and a read alone also
+       loads on the remap arm of the read-data register, so
+       REMAP[16n+1] reads its block bit 3 ORed with STOPPED, a
+       read-modify-write stores a wrong block, and equivalence with the
+       patched RTL fails on that bit.
+     - high
+     - The read leg takes the point ``register_idle``, which is 0 only
+       while the reset is released, the tunnel is busy and address bits
+       9:8 are not 01, so a remap access never loads STOPPED.
+     - Run ``stop_status``, which reads REMAP[16n] to REMAP[16n+2], n = 0
+       to 15, with STOPPED 1. The fault ``status_no_arm`` fails it
+       ("REMAP[1] with STOPPED 1: register 404 reads 6b7f3f8f, expected
+       6b7f3f87"). Check ``equiv`` in runs 55 and 57.
+   * - F2
+     - A load joined by a new V4 onto its net's own M5 wire fails the
+       ``[frozen]`` check of the layers M5 to M9, because sign-off
+       records a via on its bottom and top layers, so a new or removed
+       VIA45 is a change of M5.
+     - high
+     - Every join is on the net's own M2 to M4 wire or on a via pad
+       below M5 that no other shape of the net covers, and no VIA45 is
+       added or removed. A net with no clear join and no wire above M4
+       is routed anew on M2 to M4.
+     - Check ``frozen`` (13 of 13, layers M5 to M9 and V5 to V8) in
+       runs 55 and 57. The mask check (only M2, V1, V2, M3, V3 and M4
+       changed) and the net check.
+   * - F3
+     - ``choose_sweep`` is registered, so in one cycle the walker can
+       take SWEEP_LAST while the STOP write raises ``stop`` and the
+       pending sweep is still 1. A set term of ``stop`` and the pending
+       sweep alone sets STOPPED, although the commands, chunk and record
+       of SWEEP_LAST follow.
+     - medium
+     - The set term excludes a take of the last stripe in the write's
+       cycle: set = (P and stop) and OR2(not L, not T), one gate more.
+     - Run ``stop_status`` steps the STOP write from 3 cycles after to 5
+       cycles before the epoch end at which SWEEP_LAST is due, alone and
+       third in flight, fails unless one offset takes SWEEP_LAST and the
+       next does not, and checks the records after every stop run. The
+       fault ``status_plain_set`` fails it (at offset 0).
+   * - F4
+     - In the 1.2 layout the walker's pending-sweep register and the
+       tunnel's decode lie about 37 to 46 um apart, beyond the 30 um
+       bound and the 10 to 30 um cost table.
+     - medium
+     - The cost script runs at each branch's real added length, and
+       each new path is judged by the stage's slack and by sign-off
+       against the goals. In release 1.3 the walker's terms lie 25 to 29
+       um from island 14.
+     - ``make status-paths`` (each new load's setup at SS and hold at FF
+       beside its cost, failing under +100 or +20 ps). Check ``slack``
+       in runs 55, 56 and 57.
+   * - G1
+     - Only the new pins were timed. ``reset_released`` gains 25.2 um of
+       wire and two AO22 pins, about 6 fF, which would cost each old
+       load of that net 20 to 28 ps of setup. Seven nets are routed
+       anew, which changes the wire to their old loads, and the base
+       layout's FF hold of +21.0 ps leaves 1.0 ps over the goal.
+     - high
+     - Sign-off times every end of the layout with 5% OCV, and the
+       stage's report gives the whole layout's worst setup and hold. Run
+       55 read +19.2 ps of hold at four input-port ends. The cause was
+       no joined net's load: the change moved the mean clock arrival
+       from which the port budgets count by 0.9 ps. Four delay cells
+       close them (floorplan and constraints, section 17.4).
+     - Check ``slack`` (hold +19.2 ps in run 55, +20.3 ps in runs 56
+       and 57).
+   * - G2
+     - ``read_data_next`` through the AO22 to ``read_data_q[3]`` reads
+       +117.7 ps at SS in the flow's extraction. With an arrival of about
+       740 ps, a 5% late derate takes about 37 ps and the early derate on
+       the capture leaf 5 to 12 ps, which leaves about +70 to +80 ps,
+       under the +100 ps goal.
+     - high
+     - None needed. Sign-off's derated worst setup is +141.0 ps, and its
+       worst end lies elsewhere. The +117.7 ps is the flow's figure
+       without OCV.
+     - Check ``slack`` in runs 55, 56 and 57.
+   * - G3
+     - The F3 fix matters only when the STOP write falls in the exact
+       ``clk`` cycle of the take of SWEEP_LAST, once in 4,096 x N cycles
+       behind a 5 to 7 ``pclk`` crossing. A random test almost never
+       reaches it, a mutant without ``not (T and L)`` survives, and the
+       plan named no bench change.
+     - high
+     - The bench patch models STOPPED at every STATUS read and steps the
+       STOP write across the take (see F3). The exact cycle is inferred
+       from the boundary between taken and not taken, which is listed as
+       a weakness of the bench.
+     - Run ``stop_status`` on the RTL and at gate level (seven runs,
+       three random starts). The fault ``status_plain_set``. Check
+       ``mutants`` (2 of 2), with survivor 104 in ``choose_sweep``'s
+       ``~sweep_start`` term listed as likely equivalent and not proved.
+   * - G4
+     - The read leg decodes only address[3:0], so a read of word 0x051
+       (byte 0x144) or 0x201 (byte 0x804) loads STOPPED into
+       ``read_data_q[3]``. If the patched RTL decoded the full address, a
+       register-matched equivalence check would fail on that register.
+       The spare flop must also be matched to the RTL's register, and
+       the copy of ``address_2_n`` could be a register of another clock.
+     - medium
+     - None needed. The RTL's register decode uses address[3:0] only,
+       as the gates do. Sign-off's equivalence compares register by
+       register and maps the spare flop to ``u_cdc.status_stopped``. The
+       copy of ``address_2_n`` is a ``clk`` net behind a pair of
+       inverters.
+     - Checks ``equiv`` and ``crossings`` in runs 55 and 57.
+   * - G5
+     - Branches of up to 74 um on M3 and M4 end on x1 gate inputs. The
+       router's antenna repair inserts diodes, which a metal-only change
+       cannot place, and a jump to M5 is not allowed.
+     - medium
+     - None needed. The kit has no antenna rules, so sign-off's antenna
+       check does not apply. The stage adds no diode and places nothing.
+     - Sign-off's antenna check (not applicable to the kit) and check
+       ``frozen`` (``base_layers``) in runs 55 and 57.
+   * - G6
+     - QN of the x1 RVT spare flop drives its scan segment, routed anew,
+       with about 74 um of wire and two NOR2 pins, 15 to 18 fF against
+       the 2 fF of the cost model, and no shift-mode hold of QN to the
+       next SI is given. Capture differs from release 1.3, so its test
+       patterns would mismatch.
+     - medium
+     - The used flop stays on its chain with ``scan_en`` and its ``clk``
+       leaf, and sign-off times the shift mode and checks slew and
+       capacitance. The project keeps no test patterns, so none need
+       regenerating.
+     - The scan shift simulation through the nine chains on the 1.4
+       layout. Sign-off's shift-mode timing and slew, capacitance and
+       fanout in runs 55 and 57.
+   * - G7
+     - The mask check fails only on a change outside M2 to M4 and V1 to
+       V3, so a router that moves a neighbouring net's M2 to M4 wire
+       passes it.
+     - medium
+     - A net check: every net whose pins or wiring changed must be
+       named in the stage's plan.
+     - The net check, with none outside the plan on the run-54 layout
+       (18 nets changed, 11 added) and on the run-56 layout (26 changed,
+       15 added). A plan with its first join left out fails it.
+   * - G8
+     - The branch was said to run 74 um from island 14 to island 23,
+       but by the distances of section 17.2 the islands lie at most
+       about 55 um apart. Both loads of the flop's output were costed at
+       74 um with a NAND2x1 driver, where the driver is the flop's QN.
+       The hold sentence said that every new path passes two gates, but
+       ``read_data_next`` gains only the AO22.
+     - low
+     - The 74 um is the added wire of the whole chain net after it was
+       routed anew, and islands 14 and 23 lie about 55 um apart. The
+       cost table is a guide, and sign-off's slack judges. The hold
+       sentence says that the read-data path gains one gate on an old
+       path whose hold only grows.
+     - Document only. The stage's report.
+   * - G9
+     - The join rules left undefined a net with wire on M5 and no clear
+       join below M5, such as every crossbar and gather bit, and section
+       16.1 still allowed a V4 onto the net's own M5 wire, which F2
+       forbids.
+     - low
+     - Such a net is joined at the nearest place below M5, and the stage
+       fails on any violation against a third net. No net of release 1.4
+       is of that kind. Section 17.2 replaces the V4 rule of sections
+       16.1 and 16.2.
+     - The stage's rule check against the start. Check ``frozen`` of
+       the layers from M5 up.
+   * - G10
+     - Island 23, one of three islands that serve the ``clk``-side
+       register decode, lost both NOR2, both NAND2, the OR2 and the
+       AO22, and the plan named only the 41 untouched islands.
+     - low
+     - The spares left in each used island are listed in the
+       integration notes (section 14.3).
+     - ``spares_used.tsv`` and the pool check with the list of used
+       spares, which fails on a list with a used spare left out or an
+       unused spare added.

@@ -1664,3 +1664,306 @@ need a base-layer revision.
   R5).
 * A fix on the worst port, CRC or ``other`` end that keeps the +100 ps
   setup goal (section 16.4, finding R3).
+
+17 STOPPED Status ECO
+---------------------
+
+Release 1.4 adds ``STATUS.STOPPED`` (Specification, sections 2.2 and 7.2)
+as a metal-only ECO on the routed release 1.3 database. Sixteen spare
+cells of six islands are used. Twelve cells of islands 14 and 23 carry the
+new logic, and the delay cells of islands 01, 04, 08 and 09 close hold at
+four input-port ends (section 17.4). The new wiring runs on M2 to M4 with
+vias up to V3, so every base-layer mask of release 1.3 and its M5 to M9
+are reused. The RTL change is ``eco/stop_status/rtl.patch``, applied by
+make to the copy after the sweep-stop patch, and the bench change is
+``eco/stop_status/bench.patch``. The stage runs in ``build/stop_status``
+from ``build/spares/final`` as make rebuilds it.
+
+The ECO is signed off by ``signoff/xre_stop_status.toml`` under its locked
+limits. Its ``[frozen]`` table starts from the final 1.3 DEF and keeps
+``base_layers``, ``clock_tree``, ``pins`` and ``outline``, with the layers
+M5 to M9 and V5 to V8. The goals are those of release 1.3: setup of +100
+ps at SS in ``func``, hold of +20 ps at FF, at most 7,500 um2 of cells and
+66.3 mW. The figures of this section are those of the stage's report in
+run 56 of the run records, unless a run is named.
+
+17.1 Change at the Gate Level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched copy maps the new register's next state into a
+NOR2 of the reset and an OA33 over four terms: the STOP decode with a
+pending sweep, the take of the last stripe, the write that starts a sweep,
+and the register's own state. It adds ``STATUS`` bit 3 to the read
+multiplexer of ``read_data_q[3]``. The cells of that netlist cannot be
+placed in a metal-only change, so the ECO builds the same functions from
+nets that the 1.3 netlist already holds and from the islands' two-input
+gates. The register takes the ``clk`` spare flop of one island. A spare
+flop has no reset, so the synchronous reset is an AND term at its D pin.
+
+The following equations give the change. ``S`` is STOPPED, ``P`` the
+walker's pending sweep, ``L`` the registered compare with ``SWEEP_LAST``,
+``T`` the take of a sweep stripe at an epoch end, ``stop`` the STOP decode
+of the write's cycle, ``start`` the next state of ``sweep_start`` (a CTRL
+write that starts a sweep, with the reset), ``R`` the released ``clk``
+reset, and ``load`` the register arm's load condition of the tunnel's read
+data (reset released, tunnel busy, address bits 9:8 not 01).
+
+* set = P and stop and not (T and L)
+* S next = R and (set or (S and not start))
+* read data bit 3 next = old next state or (load and not write and
+  address[3:0] = 1 and S)
+
+The 1.3 netlist gives every term but ``S`` as an existing net. Each is
+found by ``scripts/eco_points.py`` from ``eco/stop_status/points.tsv`` by
+the register's RTL name, and for a derived term by its function of
+register states, which the script compares over the whole truth table of
+the net's cone after a filter of 256 random patterns. A point may also be
+a copy of the net behind buffers or a pair of inverters, and the stage
+takes the nearest copy that has a piece of wire of 0.6 um or more. The
+following table lists the points.
+
+==================  ===============================================  =======================
+Point               Function                                         Found as
+==================  ===============================================  =======================
+pending_n           not P                                            QN of ``sweep_pending``
+sweep_left          P and not stop                                   a net in ``choose_sweep``'s D cone
+at_last_n           not L                                            QN of ``sweep_at_last``
+not_taken           not T                                            a net in ``sweep_pending``'s D cone
+start_next          start                                            D net of ``sweep_start``
+reset_released      R                                                a net in ``choose_host``'s D cone
+register_idle       not load                                         a net in ``read_data_q[0]``'s D cone
+read_data_next      old next state of ``read_data_q[3]``             D net of ``read_data_q[3]``
+address_n_n         not address[n], n = 0 to 3                       QN of ``access_address[n]`` or a copy
+access_write_n      not write                                        QN of ``access_write`` or a copy
+==================  ===============================================  =======================
+
+The change list ``eco/stop_status/change.tsv`` maps the equations onto
+spare roles in two groups. The set group computes the register's next
+state beside the walker, and the read group the read leg beside the
+tunnel's read data. A two-input pair of an AO22 takes one net on both of
+its pins, so that no tie wire is left over the pins of a used cell.
+
+=====  ======  ==========================  =========================================
+Group  Role    Output                      Function
+=====  ======  ==========================  =========================================
+set    nor_a   status_stop_pending         NOR2(pending_n, sweep_left) = P and stop
+set    or      status_not_last_taken       OR2(at_last_n, not_taken)
+set    and     status_set                  AND2 of the two above
+set    nor_b   status_keep                 NOR2(not S, start_next) = S and not start
+set    ao      status_next                 AO22(R, set, R, keep)
+set    flop_a  QN (not S), on its chain    SDFHx1, D = status_next
+read   or      status_read_idle            OR2(register_idle, address_0_n)
+read   nor_a   status_read_stopped         NOR2(above, not S) = load, address[0], S
+read   nand_a  status_read_high_n          NAND2(address_1_n, address_2_n)
+read   nand_b  status_read_low_n           NAND2(address_3_n, access_write_n)
+read   nor_b   status_read_status          NOR2 of the two above
+read   ao      status_read_data            AO22(read_data_next, read_data_next,
+                                           read_stopped, read_status), to D
+=====  ======  ==========================  =========================================
+
+These are 12 cells, 11 gates and one flop. The read leg holds the register
+arm through ``register_idle`` (Design Review, section 7, F1), and the set
+term excludes the take of the last stripe through ``not_taken`` and
+``at_last_n`` (F3). The flop is ``spare_14_flop_a``, whose QN net
+``scan_chain_4_48516`` stays on its scan chain, and ``read_data_q[3]``
+loses its old D net to the AO22.
+
+17.2 Spares and Joins
+~~~~~~~~~~~~~~~~~~~~~
+
+Each group takes the island that holds all of its roles and lies nearest
+to the pins it serves, by the sum of Manhattan distances from the
+island's centre to the nearest pin of each point's net, to the loads it
+drives, and to the island of a group that it shares a net with. An island
+can serve more than one group, each group taking roles that no other
+group uses. The set group takes island 14 (149.7 um summed) and the read
+group island 23 (178.2 um). The two islands lie about 55 um apart, and the
+walker's terms lie 25 to 29 um from island 14.
+
+A new load joins its net on that net's own M2 to M4 wire near the spare,
+at a pad of a via that no other shape of the net covers or in the middle
+of a wire stretch. A join must be clear of the shapes of third nets. No
+load joins a net on M5 or above, and no VIA45 is added or removed, because
+sign-off reads a via on both of its layers, so a new V4 would change M5
+(F2). This replaces the V4 onto the net's own M5 wire of sections 16.1
+and 16.2. A net that has no clear join and no wire above M4 is routed
+anew on M2 to M4 with its new pins. A net with wire on M5 and no clear
+join below M5 is joined at the nearest place, and the stage fails on any
+violation against a third net. No net of release 1.4 is of that kind. The
+tie nets of all six used islands are routed anew as well, because their
+held wires would end beside the pins that left them. The joins are given
+in the following table.
+
+==================  ===================  ===========
+Net                 New load             Join
+==================  ===================  ===========
+pending_n           spare_14_nor_a/A     M3 wire
+sweep_left          spare_14_nor_a/B     routed anew
+at_last_n           spare_14_or/A        routed anew
+not_taken           spare_14_or/B        M2 wire
+not S (scan chain)  spare_14_nor_b/A,    routed anew
+                    spare_23_nor_a/B
+start_next          spare_14_nor_b/B     routed anew
+reset_released      spare_14_ao/A1, B1   M3 wire
+register_idle       spare_23_or/A        M4 wire
+address_0_n         spare_23_or/B        routed anew
+address_1_n         spare_23_nand_a/A    routed anew
+address_2_n (copy)  spare_23_nand_a/B    M2 wire
+address_3_n         spare_23_nand_b/A    M2 wire
+access_write_n      spare_23_nand_b/B    M3 wire
+read_data_next      spare_23_ao/A1, A2   routed anew
+==================  ===================  ===========
+
+The copy of ``address_2_n`` is a ``clk`` net behind a pair of inverters
+from ``access_address[2]``. ``read_data_next`` has no wiring left once
+its load at ``read_data_q[3]`` is cut, so it is routed anew.
+
+17.3 Setup and Hold of the New Paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new load is judged by the slack that the stage measures through it
+after its extraction (SS setup, FF hold), and set beside the cost that
+``scripts/spare_cost.tcl`` gives for its master at the wire that the ECO
+added to the net. The added wire is measured between the 1.3 and 1.4
+DEFs by ``scripts/eco_paths_table.py``, and the cost script runs with
+``SPARE_COST_DISTANCES`` set to those lengths and the command of section
+16.4. The cost table assumes a NAND2x1 driver
+with 2 fF of base load, not the real driver, such as the flop's QN with
+its scan load, so it is a guide, and sign-off's slack is the judge. The
+following table gives both for the run-56 layout. Where a net gains two
+pins, the lower figures of the two are given.
+
+==================  =================  ========  =========  ========  ========
+Net                 Load (master)      Added um  Cost ps    Setup ps  Hold ps
+==================  =================  ========  =========  ========  ========
+pending_n           nor_a (NOR2x1)     27.2      91.6       596.7     78.3
+sweep_left          nor_a (NOR2x1)     28.7      96.1       304.7     110.5
+at_last_n           or (OR2x2)         27.3      85.0       598.9     75.9
+not_taken           or (OR2x2)         7.1       39.9       418.9     89.7
+not S               nor_b (NOR2x1)     74.0      257.5      608.4     78.7
+not S               nor_a (NOR2x1)     74.0      257.5      574.9     83.4
+start_next          nor_b (NOR2x1)     28.9      96.7       264.8     102.3
+reset_released      ao (AO22x1)        25.2      106.9      437.2     153.5
+register_idle       or (OR2x2)         20.1      68.7       432.3     123.5
+address_0_n         or (OR2x2)         21.0      70.7       603.3     78.9
+address_1_n         nand_a (NAND2x1)   10.8      34.6       622.9     77.2
+address_2_n         nand_a (NAND2x1)   11.1      35.5       524.9     110.1
+address_3_n         nand_b (NAND2x1)   8.0       26.2       641.7     68.3
+access_write_n      nand_b (NAND2x1)   13.7      44.1       618.9     80.5
+read_data_next      ao (AO22x1)        10.2      55.7       117.6     64.6
+==================  =================  ========  =========  ========  ========
+
+The 74.0 um of the register's output is the added wire of the whole chain
+net after it was routed anew, the scan segment included, not one branch
+between the islands. Every new path keeps more than the +100 ps setup
+goal and the +20 ps hold goal. The path into ``read_data_q[3]`` through
+the new AO22 is the tightest (117.6 ps at SS), because the old next state
+of that bit now passes the AO22 and the wire of its new net. The walker's
+terms reach the spare flop with 264.8 ps or more. The read-data path
+gains one gate, the AO22, on an old path whose hold can only grow, and
+every other new path passes at least two new gates, so every new hold
+path keeps 64.6 ps or more at FF. In the stage's extraction the whole
+layout reads 117.6 ps of setup at SS and 21.1 ps of hold at FF.
+
+17.4 Hold Closure
+~~~~~~~~~~~~~~~~~
+
+The first sign-off of the change (run 55) read +19.2 ps of hold at FF
+against the +20 ps goal, where release 1.3 had +20.17 ps. The misses were
+at four input-port ends, and none lay on a new path. Sign-off counts the
+port budgets from the ``clk`` sink nearest the mean clock arrival. The
+change's wiring added up to 0.2 fF to several clock leaf nets (such as
+``clknet_leaf_6_clk``), which moved the mean, so the reference pin changed
+from ``g_ingress[2].u_ingress.queue_data[216]/CLK`` (126.3 ps at FF) to
+``g_bank[2].u_bank.xor_word[103]/CLK`` (125.4 ps), and every ``clk`` input
+port lost 0.9 ps of hold. The stage's own extraction read 20.7 ps of hold
+for the whole layout in run 54, so only sign-off showed the misses.
+
+Each failing end takes the HB2xp67 delay cell of an island that the
+STOPPED logic does not use. At the three ingress ends the register's D pin
+is cut from its net, which then drives the delay cell, and the cell
+drives D. At the host request end the cell sits on the net of port
+``hrq_data[22]`` instead, and every cell load of that net moves behind it.
+The D logic of the skid entries lies on the host port's setup path
+through ``hrq_valid``, and a delay cell in front of D there read -15.2 ps
+of setup at ``skid_entry[22]`` with the only free delay cell, island 14's,
+85.6 um away. The end ``hrq_data[12]`` to ``skid_entry[12]`` read 20.3 ps
+in run 55 and takes no cell. The four cells are given in the following
+table, with the summed distance of section 17.2, the wire added to the
+cell's input net, the hold of sign-off in run 55 and the stage's slack
+through the cell. The ingress ends are registers of
+``g_ingress[1].u_ingress`` and the host request end one of ``u_hostq``.
+
+==================  =================  ======  ======  =====  =======  ========  =======
+End                 Port               Island  Summed  Added  Hold ps  Setup ps  Hold ps
+                                               um      um     run 55   stage     stage
+==================  =================  ======  ======  =====  =======  ========  =======
+``in_data[17]``     ``ing1_data[17]``  01      25.2    12.5   19.2     194.1     75.4
+``in_data[45]``     ``ing1_data[45]``  08      37.2    17.9   19.8     190.2     78.5
+``in_valid``        ``ing1_valid``     04      38.3    18.9   19.4     158.7     79.0
+``skid_entry[22]``  ``hrq_data[22]``   09      16.1    7.4    19.5     150.2     52.8
+==================  =================  ======  ======  =====  =======  ========  =======
+
+The host cell's figures are the worst over every load that moved behind
+it, and its worst setup path ends at ``u_hostq.skid_entry[46]``.
+
+17.5 What the Stage Changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing is placed, moved, resized, added or removed. The used flop keeps
+its chain, its scan enable and its leaf of the ``clk`` tree. The stage
+writes ``spares_used.tsv``, which the pool check reads to exempt the used
+cells from the tie checks. The final layout is spliced into the 1.3 DEF,
+so nets that the change does not touch keep their wiring. The stage's
+result is held to the following checks.
+
+* The stage's rule check against the start: 0 new violations and 0
+  wiring faults.
+* The net check, ``scripts/compare_nets.py``, which fails on a net whose
+  pins or wiring changed and which the stage's plan does not name. On the
+  run-54 layout it found 45,401 nets before and 45,412 after, 18 changed,
+  11 added, none removed and none outside the plan.
+* The mask check, ``scripts/compare_masks.py``, which compares the GDS
+  with that of release 1.3 layer by layer and fails on a change outside M2
+  to M4 and V1 to V3. On the run-54 layout 6 of 42 layers changed (M2, V1,
+  V2, M3, V3 and M4), and M1, V0 and V4 are unchanged.
+* The pool check with the list of used spares.
+* Sign-off's ``[frozen]`` check of the layers from M5 up.
+
+On the final layout of run 56, checked after run 57, the net check found
+26 nets changed, 15 added, none removed and none outside the plan, and
+the mask check again found changes on M2, V1, V2, M3, V3 and M4 only.
+Each check failed on its bad inputs.
+
+Of the 817 spare cells of release 1.3, 801 are left, and the roles left in
+each used island are listed in the integration notes (section 14.3).
+Island 23 is one of the three islands that serve the ``clk``-side
+register decode (section 16.6), with islands 17 and 26. A later fix of
+bit 3 of the read data joins ``status_read_data``, since the old D net of
+``read_data_q[3]`` now ends at the AO22.
+
+17.6 Sign-off
+~~~~~~~~~~~~~
+
+The first sign-off (run 55, on the run-54 layout) ended SIGNOFF FAIL with
+29 checks passed. Three checks failed: the goals on hold (section 17.4), the
+record, which had no row yet, and the rebuilt views. An abstract written
+from a database read back from a DEF lists the supply pins first, so
+``scripts/abstract_lef.py`` now puts them after the signal pins, and the
+earlier abstracts are byte-equal. The sign-off figures are given in the
+following table.
+
+===========================  ===========  ========  ============  ========
+Figure                       Goal         Run 55    Run 56,       Run 57
+                                                    slack only
+===========================  ===========  ========  ============  ========
+Setup at SS, ``func``, ps    +100         +141.0    +141.0        +141.0
+Hold at FF, ps               +20          +19.2     +20.3         +20.3
+Cell area, um2               7,500        7,481     not run       7,481
+Power, mW                    66.3         65.833    not run       65.834
+===========================  ===========  ========  ============  ========
+
+Run 57, the full sign-off of the run-56 layout with ``--record``, ended
+SIGNOFF PASS with 31 checks passed and the goals met (8 of 8). The
+antenna, levels and record checks did not apply, the last because
+``--record`` writes the row.
