@@ -115,6 +115,25 @@ Run   Record                            Stage reached        WNS       TNS   Hol
                                         out of memory        ps
 53    ``14_release_1_3.rst``            Release sign-off,    +149.5    0     +20.2 ps  0         0    20,131
                                         all five, PASS       ps
+54    ``15_release_1_4.rst``            Metal-only ECO,      +117.7    0     +20.7 ps  n/a       0    20,131
+                                        five attempts        ps
+55    ``15_release_1_4.rst``            Sign-off, FAIL       +141.0    0     +19.2 ps  n/a       0    20,131
+                                        (views, hold,        ps
+                                        record)
+56    ``15_release_1_4.rst``            Metal-only ECO,      +141.0    0     +20.3 ps  n/a       0    20,131
+                                        hold cells, partial  ps
+                                        sign-off
+57    ``15_release_1_4.rst``            Sign-off, PASS,      +141.0    0     +20.3 ps  n/a       0    20,131
+                                        record               ps
+58    ``15_release_1_4.rst``            Power and IR of 1.1  n/a       n/a   n/a       n/a       n/a  n/a
+                                        to 1.3, partial
+                                        sign-off
+59    ``15_release_1_4.rst``            Sign-off of 1.3,     +149.5    0     +20.2 ps  0         0    20,131
+                                        memory measured,     ps
+                                        FAIL (views)
+60    ``15_release_1_4.rst``            Release sign-off,
+                                        all six, in
+                                        progress
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
@@ -211,6 +230,24 @@ once ran out of memory, and run 53 the release: ``make signoff
 SIGNOFF_ARGS=--release`` on a fresh clone of commit ``4a78d1d`` gave
 SIGNOFF PASS for the five configurations at the release bars, and the own
 checks passed on the five layouts. Its row gives the revision's figures.
+
+Runs 54 to 60 are the STOPPED status ECO ``xre_stop_status`` of release
+1.4, a metal-only change of the 1.3 layout (``15_release_1_4.rst``).
+Nothing is placed, moved or resized, so the area is that of release 1.3.
+Run 54's WNS and hold are those of the ECO stage's own extraction, and the
+DRC of runs 54 and 56 is the stage's rule check of the final layout. Run
+55 is the first whole sign-off, on the layout of run 54. Run 56 is the
+stage with the hold cells, and its row gives the slack check of sign-off
+on its layout. Run 57 is the whole sign-off with ``--record`` on that
+layout, which gave SIGNOFF PASS with 31 checks passed. Run 58 ran only the power and IR checks of sign-off on the final
+layouts of releases 1.1, 1.2 and 1.3, to trace the IR drop of 1.3. Run 59
+is a sign-off of ``xre_spares`` on the 1.3 layout whose memory was
+measured. It failed only the abstract compare, because the views were not
+built in its folder, and its figures equal those of run 50. Run 60, the
+release run from a fresh clone of ``f1bd009`` (``make signoff
+SIGNOFF_ARGS=--release``, six configurations), is in progress, and its
+verdicts are added when it ends. The commits after ``f1bd009`` change
+only documents and run records.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and
