@@ -605,3 +605,233 @@ The trial and the development of the stage found the following hazards.
 * Thin hold. Sign-off reads the worst hold path, from an ingress port,
   0.8 ps worse than the flow's extraction, so a fix near the ingress
   registers is judged by sign-off alone.
+
+14 Release 1.4
+==============
+
+Release 1.4 is ``xre_stop_status``, the routed layout of release 1.3 with
+``STATUS.STOPPED`` added as a metal-only ECO through its spare cells. It
+drops into the same top level in place of release 1.3. Its abstract is
+``views/xre.lef``, and the pins, port budgets, resets, reserved M7 tracks,
+supply pins and feeds are those of sections 3 to 9. Its timing models,
+given in the following table, are its own and are written as those of
+section 2. The models of release 1.3 must not be used for it.
+
+============================== ==================================================
+View                           Contents
+============================== ==================================================
+``xre_stop_status_slow.lib``   Timing model at SS, 0.63 V, 100 C, mode ``func``
+``xre_stop_status_fast.lib``   Timing model at FF, mode ``func``
+============================== ==================================================
+
+The ECO's wiring moved the ``clk`` sink from which sign-off counts the
+port budgets. At FF it is now ``g_bank[2].u_bank.xor_word[103]/CLK`` at
+125.4 ps, where release 1.3 used
+``g_ingress[2].u_ingress.queue_data[216]/CLK`` at 126.3 ps (run 55 of the
+run records). A latency annotated by hand must therefore be that of
+release 1.4's own sign-off in run 57, not the figures of section 13.
+
+14.1 Firmware
+-------------
+
+``STATUS`` bit 3 is ``STOPPED`` (specification, sections 2.2 and 7.2). It
+reads 1 when the sweep was stopped by ``CTRL.STOP`` with a stripe of its
+range left unstarted. It is set by the ``STOP`` write itself, so it also
+reads 1 while the stopped sweep drains. The events that set, clear and
+keep it are given in the following table.
+
+===========================================================  ==========
+Event                                                        STOPPED
+===========================================================  ==========
+``CTRL`` write with ``STOP`` that leaves a sweep stripe      set
+unstarted after the write's ``clk`` cycle, whatever
+``START`` and ``ENABLE`` are in the write
+``CTRL`` write that starts a sweep, one without stripes      cleared
+included
+``clk`` reset                                                cleared
+``STOP`` in the cycle in which ``SWEEP_LAST`` starts, or     kept
+while no sweep is busy, or after the last stripe has
+started, or a second ``STOP``
+``START`` that is ignored (``SWEEP_BUSY`` 1 or ``ENABLE``    kept
+0)
+Writes of other registers, ``pclk`` reset                    kept
+===========================================================  ==========
+
+When ``IRQ_STATUS.SWEEP_DONE`` is set, firmware reads ``STATUS``. With
+``STOPPED`` at 0 the sweep rebuilt every stripe from ``SWEEP_FIRST`` to
+``SWEEP_LAST``. With ``STOPPED`` at 1 it ended early, and the last record
+of the sweep (the highest stripe with the host bit at 0) names the last
+stripe rebuilt. To resume, firmware writes ``SWEEP_FIRST`` as that stripe
+plus 1, keeps ``SWEEP_LAST`` and writes ``CTRL`` with ``START`` and
+``ENABLE`` set and ``STOP`` clear (0x3). A stopped sweep that gave no
+record is resumed at its own ``SWEEP_FIRST``, which a ``STOP`` leaves
+unchanged. A stripe that starts in the write's own cycle counts as
+started, so the bit always agrees with the records once the sweep has
+drained. A new value is seen by every ``STATUS`` read
+in a later access, and the write that starts the next sweep clears it.
+
+A ``clk`` reset ends a busy sweep without ``SWEEP_DONE``, as in section
+10, and ``STOPPED`` reads 0 once the ``clk`` domain is initialized again.
+The records then show which stripes were rebuilt. Products without
+release 1.4 (releases 1.0 to 1.3, 2.0 and 3.0) read bit 3 as 0, so
+firmware that also runs on them must tell a stopped sweep from the
+records alone. Remap reads are not affected. Every entry reads exactly as
+stored whatever ``STOPPED`` is, REMAP[16n+1] (0x404 + 64n) included,
+whose address bits [5:2] equal those of ``STATUS``.
+
+14.2 Mask shop
+--------------
+
+Release 1.4 changes six mask layers of release 1.3: M2, V1, V2, M3, V3
+and M4. Every other layer, the base layers, M1, V0, V4 and M5 to M9 with
+their vias, is reused from release 1.3 byte for byte. The mask check
+compares the 42 layers of the two GDS files and finds no polygon of them
+changed, and it fails on any change outside M2 to M4 and V1 to V3. Its
+figures on the layout of run 54 are given in the following table, and
+the own checks after run 57 found the same six layers changed on the
+final layout.
+
+=========  ===================  =============
+Layer      Differing polygons   Area
+=========  ===================  =============
+M2         319                  0.32 um2
+V1         83
+V2         123
+M3         443                  4.06 um2
+V3         171
+M4         254                  3.50 um2
+=========  ===================  =============
+
+The GDS of release 1.4 is ``build/stop_status/final/xre.gds``, which
+``make status`` writes from the routed database of release 1.3
+(``build/spares/final``). The SRAMs are empty
+cells in it, as in section 2.
+
+14.3 Next fix
+-------------
+
+The change of release 1.4 used 16 spares in six islands, and 801 of the
+817 remain. The set group of ``STOPPED`` took island 14 and its read group
+island 23, and the four delay cells for hold came from islands 01, 04, 08
+and 09. The other 37 islands are untouched. The spares left in the used
+islands are given in the following table.
+
+==============  ==========================  ==========================================
+Island          Used                        Left
+==============  ==========================  ==========================================
+14              ``nor_a``, ``or``,          ``tie_lo``, ``tie_hi``, ``inv_a``,
+                ``and``, ``nor_b``,         ``inv_b``, ``buf``, ``nand_a``,
+                ``ao``, ``flop_a``          ``nand_b``, ``xor``, ``xnor``, ``aoi``,
+                                            ``oai``, ``flop_b``, ``delay``
+23              ``or``, ``nor_a``,          ``tie_lo``, ``tie_hi``, ``inv_a``,
+                ``nand_a``, ``nand_b``,     ``inv_b``, ``buf``, ``and``, ``xor``,
+                ``nor_b``, ``ao``           ``xnor``, ``aoi``, ``oai``, ``flop_a``,
+                                            ``flop_b``, ``delay``
+01, 04, 08, 09  ``delay``                   the other 18 cells of each
+==============  ==========================  ==========================================
+
+The ``flop_b`` of island 23 is on ``pclk`` (section 13.1). The ``aoi`` of
+island 14 has a neighbouring net's M2 wire over its A1 pin (y 36.018 to
+36.036 um), and the router found no access point to it in run 54. The
+tie nets of the six used islands were routed anew on M2 to M4, and their
+unused cells keep their levels.
+
+A fix is made in the stage and with the change list format of release
+1.4, with ``eco/stop_status/change.tsv`` and
+``eco/stop_status/points.tsv`` as the example. The points file names each
+point of the change once, found in the routed netlist by the register's
+RTL name (``output`` for its QN, ``data`` for its D net), by a port's
+net (``port``), or by its function of register states in the D cone of a
+named register (``function``). Copies of a point behind buffers and
+inverter pairs are found too, and the stage takes the nearest copy with
+a piece of wire of 0.6 um or more. Each line of the change list gives a
+spare gate (``gate``, the group, the role, the new output net and its
+inputs as ``PIN=SOURCE``), a spare flop (``flop``, with its existing QN
+net), or a load that the change moves (``load``, the instance or
+``port:NAME``, the pin and the new net). A source is a point, a new net of
+the list, or the island's tie net (``low``, ``high``). The stage chooses
+each group's island by the summed Manhattan distance to its pins and
+writes ``plan.tsv`` and ``spares_used.tsv``, which the net check and the
+pool check read. The following lines are from the release 1.4 change
+list, with its tabs shown as spaces::
+
+    gate  set   nor_a   status_stop_pending  A=pending_n  B=sweep_left
+    flop  set   flop_a  stopped_n            D=status_next
+    load  read  u_cdc.read_data_q[3]  D      status_read_data
+
+A new load joins its net below M5, on that net's own M2 to M4 wire near
+the spare, at a pad of a via that no other shape of the net covers or in
+the middle of a wire stretch. The join must be clear of the shapes of
+third nets. No load joins a net on M5 or above, and no VIA45 is added or
+removed, because sign-off reads a via on both of its layers and M5 is
+frozen. A net with no clear join and
+no wire above M4 is routed anew on M2 to M4 with its new pins, as are the
+tie nets of every used island. A 2-2 gate takes one net on both pins of a
+pair, so that no tie wire is left over the pins of a used cell.
+
+The hold at FF of the input ports is a trap for every fix. The port
+budgets count from the ``clk`` sink nearest the mean clock arrival. The
+wiring of an ECO adds a little load to the clock leaf nets that it passes
+(up to 0.2 fF in release 1.4), the mean moves, and the reference can step
+to another register's clock pin, about 0.9 ps away at FF. Every ``clk``
+input port then gains or loses that much hold at once. In release 1.4
+four ends fell to +19.2 to +19.8 ps, under the goal of +20 ps, and took
+delay cells (release note, section 10.4). A next fix should expect to
+close input-port hold again with delay cells, timed by sign-off. A delay
+cell in front of a D pin whose logic also lies on a port's setup path can
+break that setup. Such an end takes the cell on the port's net instead,
+as the host request end did, so that every cell load of the net moves
+behind it.
+
+14.4 Power and IR share
+-----------------------
+
+Release 1.4 keeps the power grid and the placement of release 1.3, so it
+carries the drop of release 1.3: 1.78% (12.43 mV) on VDD and 1.61% (11.28
+mV) on VSS, both worst at the leaf buffer ``clkbuf_leaf_0_clk`` (40.82,
+43.47 um) at the west mouth of shared channel 0. The IR check of release
+1.4's own sign-off passes in run 57, and these figures of release 1.3
+stand for it. The VDD drop leaves 0.22 points of the 2%
+limit to the top level, against 0.69 points in release 1.2. The figures
+rest on the feeds and SRAM power of section 8 and are estimates.
+
+The cause was traced in run 58. The power grid is byte-equal in releases
+1.1, 1.2 and 1.3. The rows of channel 0 run from x = 40.122 to 48.006 um,
+and the 5.4 um pitch of the M5 straps puts only one VDD and VSS pair
+inside them (44.772 and 44.580 um). The west 4.65 um of every row is
+therefore fed only along the M1 and M2 rails, at about 28 ohm/um.
+Channel 3 has a stub of 5.18 um on its east side. The fresh clock tree of
+release 1.3 placed ``clkbuf_leaf_0_clk`` (BUFx16f, 49.5 uA) 3.95 um from
+the via column, where release 1.2 had a register of 1.6 uA. Its net
+carries 34.3 fF against 12.0 fF in release 1.2. The rail falls from 6.87
+mV at the via to 12.43 mV at the buffer and carries 51.7 uA. The split of
+the drop at the buffer's point is given in the following table (VDD, mV).
+
+=====================================================  =============  ================
+Part of the path                                       Release 1.2    Release 1.3, 1.4
+=====================================================  =============  ================
+Top grid, to the M5 strap                              5.4            5.6
+V2 to V4 stack onto the rail, about 20 ohm             0.50 (24.7     1.27 (62.7 uA)
+                                                       uA)
+M1 and M2 rail from the via to the point, 3.95 um      0.26 (6.0 uA)  5.56 (51.7 uA)
+Total                                                  6.16           12.43
+=====================================================  =============  ================
+
+The current of the region hardly changed (545 and 555 uA within 10 um),
+and no spare island lies within 10 um of the point. The tree of release
+1.3 has 410 clock buffers against 354, and which input of its build moved
+the tree was not traced.
+
+The next base-layer revision should put an M5 VDD and VSS strap pair
+within about 1.5 um of each end of every channel row segment, that is at
+the west edge of channel 0 (VDD at 40.572 um, VSS at 40.380 um) and at
+the east edge of channel 3 (about 189.95 um), with V2 to V4 stacks onto
+every rail and V5 onto the M6 straps. A what-if on a copy of the 1.3
+database gave 1.31% on VDD (9.18 mV, worst back at the remap table) and
+1.31% on VSS. This is an estimate, and the straps were not checked for
+DRC or against the M5 signal wiring of the channels. It would leave the
+top level 0.69 points on either rail again. Keeping clock buffers of BUFx12 and larger
+out of the first 3 um of the open channel ends is a weaker fix that
+protects only the cells that it names. As a rule of thumb, a cell of
+current I at a distance d from the straps adds about 28 ohm/um x I x d on
+the rail, so a 50 uA buffer at 1.5 um adds about 2.1 mV.

@@ -1,6 +1,6 @@
-================================================================
-XRE die-failure rebuild engine: releases 1.0 to 3.0 and 1.3
-================================================================
+======================================================================
+XRE die-failure rebuild engine: releases 1.0 to 3.0, 1.3 and 1.4
+======================================================================
 
 1 Release
 =========
@@ -1182,3 +1182,337 @@ five layouts, in 121 minutes. The final DEFs of releases 1.1, 1.2, 2.0 and
 of run 48. Run 52, on commit ``83200af``, had run five sign-off runs at
 once and lost two of them when the machine ran out of memory. The
 commits after ``4a78d1d`` change only documents and run records.
+
+10 Release 1.4
+==============
+
+Release 1.4 of ``xre`` is ``xre_stop_status``, a metal-only functional ECO
+on the routed database of release 1.3 that adds ``STATUS.STOPPED``
+(specification, sections 2.2 and 7.2). The bit tells firmware whether a
+sweep that has set ``SWEEP_DONE`` was stopped before its last stripe.
+Sixteen spare cells in six islands are put to use: twelve carry the new
+register and its read leg, and four delay cells restore hold at FF. No
+cell is placed, moved, resized, added or removed, and the new wiring runs
+on M2 to M4 with vias up to V3. Every base-layer mask of release 1.3 and
+its M5 to M9 are therefore reused. The outline, pins, abstract, clock tree
+and scan chains are those of release 1.3, so the block drops into the same
+top level in its place, with timing models of its own (integration notes,
+section 14). The plan of the ECO is section 17 of the floorplan and
+constraints (STOPPED Status ECO), and its review is section 7 of the
+design review. Section 10.6 gives the release commit and run.
+
+10.1 Views
+----------
+
+The views of release 1.4 are given in the following table. ``make status``
+builds them under ``build/stop_status/``, and sign-off holds the committed
+ones equal to the rebuilt ones. The abstract is the block's own.
+
+====================  ==========================  ==========================================
+View                  Corner or mode              Where
+====================  ==========================  ==========================================
+Abstract (LEF)        none                        ``views/xre.lef``, shared
+Timing model          SS, 0.63 V, 100 C, func     ``views/xre_stop_status_slow.lib``
+Timing model          FF, func                    ``views/xre_stop_status_fast.lib``
+GDS                   none                        ``build/stop_status/final/xre.gds``
+Netlist, SPEF         none, SS and FF             ``build/stop_status/views/``
+Close-up picture      none                        ``doc/xre_stop_status_eco.png``
+====================  ==========================  ==========================================
+
+The change does not show at the scale of the block's picture. The
+close-up shows the used spares and the new wiring. ``make status`` draws
+it from the final DEF and the stage's list of used spares, and ``make
+status-views-copy`` copies it to ``doc/`` with the timing models.
+
+10.2 Changes
+------------
+
+The changes of release 1.4 are the following.
+
+* The RTL and bench changes are ``eco/stop_status/rtl.patch`` and
+  ``eco/stop_status/bench.patch``. Make applies them after the patches of
+  release 1.2 to a copy under ``build/stop_status/src`` and synthesizes
+  the copy, which gives the netlist that equivalence compares against
+  (37,177 cells, against 37,313 for the 1.3 copy). ``rtl/`` is unchanged,
+  and the ECO starts from the final DEF of release 1.3 as make rebuilds it.
+* The metal-only stage of release 1.3 now takes any spare gate.
+  ``scripts/eco_points.py`` finds the points of the change
+  (``eco/stop_status/points.tsv``) in the 1.3 netlist by register name,
+  or by function, which it compares over the whole truth table of a net's
+  cone after a filter of 256 random patterns. Copies of a point behind
+  buffers and inverter pairs are found too. ``flow/eco_metal.tcl`` reads
+  the change list ``eco/stop_status/change.tsv``, chooses the island of
+  each group by summed Manhattan distance, makes the connections and
+  writes ``plan.tsv`` and ``spares_used.tsv``. ``scripts/def_splice.py``
+  prunes the cut pieces. The new nets are routed on M2 to M4 in a scratch
+  session that holds every other net as special wiring, and are spliced
+  back. The final step adds fill, connects the supplies, counts the rule
+  violations against the start and writes ``eco_metal.rpt``. The GDS,
+  the views (one session for each corner) and the picture follow.
+* A new load joins its net below M5, and a net with no clear join and no
+  wire above M4 is routed anew, as are the tie nets of the used islands
+  (integration notes, section 14.3). Run 54 of the run records took five
+  attempts to reach a clean layout, and each fault that it met is now a
+  rule of the stage. The layout is the same at 2, 3 and 4 threads.
+* Four delay cells close hold at FF at the input ports (section 10.4).
+  The change list may give one island's roles to several groups, and a
+  load may be every cell pin on the net of an input port.
+* ``signoff/xre_stop_status.toml`` signs off the ECO under its locked
+  limits (``signoff/xre_stop_status.limits.toml``) with the goals of
+  release 1.3 unchanged, a ``[frozen]`` table against
+  ``build/spares/final/xre.def`` (base layers, clock tree, pins, outline,
+  and M5 to M9 with V5 to V8), the four planted faults of release 1.2
+  and three of the new logic (``status_no_arm``, ``status_plain_set`` and
+  ``status_no_clear``), and its rebuilt views.
+* ``scripts/abstract_lef.py`` puts the supply pins after the signal pins.
+  An abstract written from a database read back from a DEF listed them
+  first, so the ECO's abstract differed from ``views/xre.lef`` in run 55.
+  The abstracts of the earlier layouts are byte-equal to those before.
+* Three own checks are added for a metal-only ECO. The pool check reads
+  the stage's list of used spares and exempts those cells from the tie
+  checks. The mask check (``scripts/compare_masks.py``) compares the GDS
+  with that of release 1.3 layer by layer and fails on a change outside
+  M2 to M4 and V1 to V3. The net check (``scripts/compare_nets.py``)
+  fails on a net whose pins or wiring changed and which the stage's plan
+  does not name. Each is seen to fail on its bad inputs: a list that
+  leaves out a used spare or names an unused one, a gate shape moved in a
+  cell copy or an M5 stripe moved by 0.1 um, and a plan without its first
+  join. ``make status-paths`` tables each new load's setup and hold
+  beside the cost of its master at the wire that the ECO added.
+* ``make signoff`` builds six layouts. The block with its sweep-stop ECO,
+  the grade and the derivative build side by side as before, and release
+  1.3 then 1.4 build on cores 12 to 14. It then runs the six sign-off
+  configurations one at a time on cores 0 to 7 (``-j 8``), beside the
+  own checks of one layout at a time on cores 8 to 14. The schedule
+  follows the memory that one sign-off run was measured to take (run 59),
+  given in the table below. A run is planned at 34 GB (the grid
+  session on the timing peak, with 20% more for the derivative) and a set
+  of own checks at 6 GB (an estimate), which leaves 5 GB of the machine's
+  47 GB in the worst case and about 18 GB as measured. Several sign-offs
+  side by side ran out of memory in run 52 and in a later rerun of 1.3,
+  and the run that was killed printed a check's line in place of a
+  verdict. The recipe now prints ``<name>: no verdict`` for such a run
+  and fails. The whole command is expected to take 2.7 to 3.2 hours.
+* CI adds two steps for the ECO's patched copy: ``status_function``
+  (the sign-off command's lock, design and bench checks of
+  ``signoff/xre_stop_status.toml``) and ``status_stop_runs`` (``make
+  status-sim``). CI now has 21 steps. It passed from a fresh clone with
+  an empty HOME on ``3d2fe7c``, 21 of 21 steps in 17.8 min, while run 57
+  and the own checks loaded the machine. The two new steps took 53 s and
+  54 s. The later commits change the cost script, which CI does not run,
+  the run records, the views and the documents.
+
+The memory of one sign-off run of the release 1.3 layout (run 59) is
+given in the following table.
+
+=================================  ==========  ===========  =====================================
+Run                                Time        Peak (RSS)   Note
+=================================  ==========  ===========  =====================================
+One run, 8 cores                   21.1 min    21.1 GB      at 2:46 in the timing check (run
+                                                            6.4 GB, six timer sessions 12.9 GB,
+                                                            bench compile about 2 GB); second
+                                                            peak 15.6 GB at 4:35 (grid session
+                                                            6.8 GB)
+One run, 4 cores                   41.2 min    14.0 GB
+One run, 4 cores, ``-j 2``         stopped at  12.9 GB
+                                   49.8 min
+Two 4-core runs side by side       41 min      22.1 GB      for the pair
+=================================  ==========  ===========  =====================================
+
+Every measurement run ended SIGNOFF FAIL only on the rebuilt check,
+because the views of release 1.3 were not built in its folder, and its
+other figures equal those of run 50.
+
+The make targets of the ECO are given in the following table.
+
+=============================  ==================================================
+Target                         Result
+=============================  ==================================================
+``make status``                the STOPPED ECO: patched copy, its synthesis, the
+                               points, the change on the final 1.3 layout, GDS,
+                               views and pictures under ``build/stop_status/``
+``make status-checks``         the own checks on the ECO's layout: rules,
+                               floorplan, clock tree, scan shift, utilization,
+                               abstract, models, hold buffers, the pool check
+                               with the used list, the mask and net checks,
+                               each with its bad inputs, the new-path table,
+                               the stop runs on the copy's RTL and on its
+                               netlist from three random starts, and the
+                               four-state run
+``make status-sim``            the seven stop runs on the copy's RTL
+``make status-paths``          the new-path table of the final layout
+``make status-views-copy``     the ECO's timing models and close-up copied to
+                               ``views/`` and ``doc/``, after the rebuilt
+                               abstract is compared with ``views/xre.lef``
+=============================  ==================================================
+
+10.3 Goals and Signed-off Figures
+---------------------------------
+
+The goals of release 1.3 stand for release 1.4 unchanged. They are given
+in the following table with the figures of release 1.3 (run 50), of the
+first whole sign-off of the ECO on the layout of run 54 (run 55), and of
+sign-off's slack check on the final layout after hold closure (run 56,
+``--only slack``). Run 55 gave SIGNOFF FAIL with 29 checks passed. It
+failed the rebuilt check (section 10.2), the hold goal (section 10.4) and
+the record check, because the ECO had no row in ``runs/signoff.csv`` yet.
+The last column is run 57, the whole sign-off with ``--record`` of the
+final layout on cores 0 to 7. It gave SIGNOFF PASS with 31 checks passed
+and the goals met (8 of 8). The antenna, levels and record checks did not
+apply, the last because ``--record`` writes the row.
+
+==========================================  ==============  ==============  ====================  ==============
+Figure                                      1.3, run 50     Goal or limit   Runs 55 and 56        Run 57
+==========================================  ==============  ==============  ====================  ==============
+Setup slack, SS, func                       +149.5 ps       >= 100 ps       +141.0 ps (55, 56)    +141.0 ps
+Hold slack, FF, both modes                  +20.2 ps        >= 20 ps        +19.2 ps (55),        +20.3 ps
+                                                                            +20.3 ps (56)
+Cell area                                   7,481.0 um2     <= 7,500 um2    7,481 um2 (55)        7,481 um2
+Power on the workload, TT                   65.832 mW       <= 66.3 mW      65.833 mW (55)        65.834 mW
+Static IR drop, VDD and VSS                 1.78%, 1.61%    <= 2%           ir passes (55)        ir passes
+Frozen layers, clock tree, pins, outline    n/a             no change       13 of 13 (55)         13 of 13
+Equivalence                                 pass            proved          6 of 6 (55)           6 of 6
+Bench and gate-level runs                   pass            every run       16 of 16, 24 of 24    16 of 16, 24
+                                                                            (55)                  of 24
+Planted faults, four of 1.2 and three new   4 of 4          every fault     7 of 7 (55)           7 of 7
+Mutants, all and control                    29 of 30, 19    26 of 30, 14    pass, 2 of 2 items    pass, 2 of 2
+                                            of 20           of 20           (55)                  items
+Synthesized cells                           37,302                          37,177 (55)           37,177
+Timed endpoints                             46,396                          46,398 (55)           46,398
+DRC beyond stock, LVS                       0, pass                         pass (77 of 384       pass, pass
+                                                                            windows), pass (55)
+==========================================  ==============  ==============  ====================  ==============
+
+Release 1.4 keeps the power grid and the placement of release 1.3, so its
+IR drop is that of release 1.3, 1.78% on VDD at the leaf buffer
+``clkbuf_leaf_0_clk`` and 1.61% on VSS. Its cause was traced in run 58
+(integration notes, section 14.4). The power and the IR drop rest on the
+SRAMs' typical-only views and the assumed SRAM power, so they are
+estimates.
+
+The project's own targets of release 1.4 are given in the following
+table, with the figures measured on the stage's layout of run 54 or of
+run 56 where they exist. The last column gives the own checks on the
+final layout after run 57 (``make status-checks``), which ended with every
+item passing.
+
+==================================================  ==================  ===============================  ===============================
+Target                                              Limit               Stage layout                     After run 57
+==================================================  ==================  ===============================  ===============================
+Stop runs on the copy's RTL                         every run           7 of 7                           7 of 7
+Stop runs on the netlist from three random starts   every run           21 of 21 on the run 54 netlist   21 of 21 on the run 56 netlist
+                                                                        (starts 2, 11 and 23)
+Stop runs on the 1.3 netlist (bad input)            must fail           6 of 7 fail                      n/a
+Manufacturability rules and padding                 zero, every listed  n/a                              0 segments on reserved tracks,
+                                                    instance                                             0 trunk segments below M6, 0
+                                                                                                         instances without padding
+Clock insertion delay and skew                      350 ps, 80 ps       n/a                              243.4 ps, 51.4 ps derated (SS)
+Scan shift through all nine chains                  every chain         n/a                              9 of 9 chains, 10,857 flops
+Abstract equal to ``views/xre.lef``, true of the    every track, pin    differed in run 55 (supply pins  equal, pass
+layout                                              and shape           first), fixed in section 10.2
+Timing models against the flat block                within 20 ps per    n/a                              within 14.6 ps (SS), 7.0 ps
+                                                    port                                                 (FF)
+Pool check with the list of used spares             every unused spare  passes, both bad lists fail      passes, both bad lists fail
+                                                    as in 1.3, every
+                                                    used one listed
+Mask layers against release 1.3                     M2 to M4 and V1 to  6 of 42 layers changed: M2, V1,  only M2, V1, V2, M3, V3, M4
+                                                    V3 only             V2, M3, V3, M4 (run 54)          changed, both bad copies fail
+Nets against the stage's plan                       none outside the    18 changed, 11 added, 0          26 changed, 15 added, 0
+                                                    plan                removed, 0 outside (run 54)      removed, 0 outside, bad plan
+                                                                                                         fails
+New paths, setup at SS and hold at FF               >= 100 ps, >= 20    +117.7 ps, +64.6 ps (run 54);    21 new loads, none under a
+                                                    ps                  delay cells +150.2 ps, +52.8     goal, worst setup +117.6 ps
+                                                                        ps (run 56)
+Hold buffers, all and on SRAM inputs                3,500 and 708       n/a                              1,382 and 672
+Four-state run                                      no unknown control  n/a                              passes
+                                                    output
+==================================================  ==================  ===============================  ===============================
+
+The mask check of the run 54 layout found 319 differing polygons on M2
+(0.32 um2), 83 on V1, 123 on V2, 443 on M3 (4.06 um2), 171 on V3 and 254
+on M4 (3.50 um2). It took 115 to 177 s and about 1.1 GB. The net check
+counted 45,401 nets before the change and 45,412 after. The tightest new
+path is the old next state of ``u_cdc.read_data_q[3]`` through the new
+AO22, at +117.7 ps on the stage's extraction, and the layout as a whole
+read +117.7 ps of setup and +20.7 ps of hold in the stage.
+
+10.4 Hold at FF
+---------------
+
+Run 55 read +19.2 ps of hold at FF, under the goal of +20 ps, at five
+input-port ends that release 1.3 had passed (+20.17 ps in run 50). They
+are given in the following table.
+
+==============================  ================================================  =========
+Port                            End                                               Run 55
+==============================  ================================================  =========
+``ing1_data[17]``               ``g_ingress[1].u_ingress.in_data[17]``            +19.2 ps
+``ing1_valid``                  ``g_ingress[1].u_ingress.in_valid``               +19.4 ps
+``hrq_data[22]``                ``u_hostq.skid_entry[22]``                        +19.5 ps
+``ing1_data[45]``               ``g_ingress[1].u_ingress.in_data[45]``            +19.8 ps
+``hrq_data[12]``                ``u_hostq.skid_entry[12]``                        +20.3 ps
+==============================  ================================================  =========
+
+The port budgets count from the ``clk`` sink nearest the mean clock
+arrival. The ECO's wiring added up to 0.2 fF to several clock leaf nets
+(``clknet_leaf_6_clk``, ``_9_``, ``_14_`` and ``_17_`` among them), which
+moved the mean. The reference pin changed from
+``g_ingress[2].u_ingress.queue_data[216]/CLK`` (126.3 ps at FF) to
+``g_bank[2].u_bank.xor_word[103]/CLK`` (125.4 ps), so the hold of every
+``clk`` input port lost 0.9 ps.
+
+Run 56 closed hold in the stage in two attempts. The first put a delay
+cell in front of D at all five ends. The stage measured -15.2 ps of setup
+at ``skid_entry[22]``, whose D logic is also on the host port's setup
+path through ``hrq_valid`` and whose only free delay cell was island 14's,
+85.6 um away. It was rejected. The second keeps the three ingress ends
+with the delay cells of islands 01, 08 and 04 in front of D (summed
+distances 25.2, 37.2 and 38.3 um), and puts the delay cell of island 09 on
+the net of the port ``hrq_data[22]`` (16.1 um), so that every cell load
+of the port's net moves behind it. The stage read 150.2 to 194.1 ps of
+setup and 52.8 to 79.0 ps of hold through the new cells, and 117.6 ps and
+21.1 ps on the whole layout. Sign-off's slack check then read +141.0 ps
+of setup and +20.3 ps of hold.
+
+10.5 Known limitations
+----------------------
+
+The limitations of sections 5.3, 6.4 and 9.5 remain. Release 1.4 adds the
+following.
+
+* Hold at FF keeps 0.3 ps over its goal of +20 ps (+20.3 ps in runs 56
+  and 57).
+* The IR drop of release 1.3 is carried unchanged, 1.78% on VDD, which
+  leaves 0.22% of the 2% limit to the top level. The fix belongs to the
+  next base-layer revision (integration notes, section 14.4). Which input
+  of the 1.3 build moved the clock tree was not traced.
+* The bench's weaknesses are the following. The cycle of finding F3 is
+  inferred from the boundary between a taken and a not-taken stripe, only
+  0x5 is written in the take cycle, and ``stop_reset`` reads no
+  ``STATUS`` before the reset. STOP or START in the cycle in which a sweep
+  finishes, a ``clk`` reset during a ``STATUS`` read, a ``pclk`` reset
+  during a STOP write, remap entries with bit 3 set while ``STOPPED`` is
+  1 and remap reads beyond REMAP[16n] to REMAP[16n+2] are untested. Only
+  ``HOST_RATIO`` 0 is run. The planted fault ``status_plain_set`` is
+  caught at one STOP offset only.
+* Mutants 21 (the watchdog count of ``xre_slots``) and 91 (the bank's
+  ``read_valid``) survive, as in release 1.3. Mutant 104, ``sweep_start``
+  held at 0 in the ``~sweep_start`` term of ``choose_sweep``, survives too
+  and is likely equivalent, because a start needs ``SWEEP_BUSY`` at 0, so
+  no sweep is pending in the start's cycle. This is not proved.
+* The seven stop runs are judged by the project's own targets, because
+  the sign-off command runs the bench runs of release 1.1.
+* The pool keeps 801 of its 817 spares. Islands 01, 04, 08 and 09 have
+  no delay cell left, and islands 14 and 23 keep 13 cells each
+  (integration notes, section 14.3).
+
+10.6 Release commit and run
+---------------------------
+
+The release run is ``make signoff SIGNOFF_ARGS=--release`` on a fresh
+clone of the release commit, with an empty build folder and
+``signoff/pending`` empty. It builds, signs off and checks the six
+layouts, and is recorded as run 60 of the run records.
+Release 1.4 is commit ``f1bd009``, and the commits after it change only
+documents and run records. Run 60, the release run from a fresh clone of
+``f1bd009``, is in progress, and its verdicts are added when it ends.
