@@ -1505,6 +1505,16 @@ following.
 * The pool keeps 801 of its 817 spares. Islands 01, 04, 08 and 09 have
   no delay cell left, and islands 14 and 23 keep 13 cells each
   (integration notes, section 14.3).
+* The stage reads its own timing with the router's extraction. It reads
+  the new read path into ``read_data_q[3]`` at +117.6 ps, while sign-off
+  reads no end of the layout under +141.0 ps. The gap was not traced.
+* The metal-only trial of release 1.3 (section 9.4) was not run again
+  after its stage was generalized. Its joins may now be taken otherwise,
+  since a via pad must be clear of other nets' shapes and a net without a
+  clear join is routed anew.
+* The ECO's own wiring moves the port budgets' reference register, so a
+  later change on this layout can move it again. The next fix should
+  expect to close input-port hold again.
 
 10.6 Release commit and run
 ---------------------------

@@ -693,3 +693,5 @@ which CI does not run, the run records, the views and the documents.
   or timing of the straps, and it needs a base-layer revision.
 * The memory of the own checks and of the other five sign-off
   configurations was not measured.
+* The metal-only trial of release 1.3 was not run again after the stage
+  was generalized, so its joins may now be taken otherwise.
