@@ -324,6 +324,8 @@ SIGNOFF_ARGS ?=
 # on the timing peak, and 20% more for the derivative) and a set of own
 # checks at 6 GB, which leaves 5 GB of the 47 GB in that worst case and
 # about 18 GB as measured. Four runs at once ran out of memory.
+# The ECO of release 1.2 reads its paths from its own sign-off folder, so
+# its own checks go last and wait for that sign-off's verdict.
 SIGNOFF_LOGS := build/signoff_logs
 
 .PHONY: signoff
@@ -347,7 +349,10 @@ signoff:
 	      for name in xre xre_sweep_stop xre_1300 xre_slots10 xre_spares xre_stop_status; do \
 	          taskset -c 0-7 signoff run signoff/$$name.toml -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 || runs=1; \
 	      done; exit $$runs ) & runs=$$!; \
-	    ( for layout in block stop grade slots10 spares status; do \
+	    ( for layout in block grade slots10 spares status stop; do \
+	          if [ $$layout = stop ]; then \
+	              until grep -q '^SIGNOFF ' $(SIGNOFF_LOGS)/xre_sweep_stop.log 2>/dev/null || ! kill -0 $$runs 2>/dev/null; do sleep 30; done; \
+	          fi; \
 	          $(MAKE) -k $$layout-checks CHECK_CPUS=8-14 SIM_CPUS=8-14 FLOW_CPUS=8-14 FLOW_THREADS=7 PATHS_CPUS="13 14" \
 	              > $(SIGNOFF_LOGS)/checks_$$layout.log 2>&1 && result=PASS || result=FAIL; \
 	          echo $$result > $(SIGNOFF_LOGS)/checks_$$layout.result; \
