@@ -1522,7 +1522,9 @@ following.
 The release run is ``make signoff SIGNOFF_ARGS=--release`` on a fresh
 clone of the release commit, with an empty build folder and
 ``signoff/pending`` empty. It builds, signs off and checks the six
-layouts, and is recorded as run 60 of the run records.
-Release 1.4 is commit ``f1bd009``, and the commits after it change only
-documents and run records. Run 60, the release run from a fresh clone of
-``f1bd009``, is in progress, and its verdicts are added when it ends.
+layouts, and is recorded as run 61 of the run records. Run 60, on
+``f1bd009``, ran the own checks of the sweep-stop ECO before that ECO's
+sign-off and was stopped.
+Release 1.4 is commit ``2994b5b``, and the commits after it change only
+documents and run records. Run 61, the release run from a fresh clone of
+``2994b5b``, is in progress, and its verdicts are added when it ends.

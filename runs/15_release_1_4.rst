@@ -24,7 +24,7 @@ document, and its review is section 7 of the design review.
 Runs 54 and 56 are runs of the ECO stage, and runs 55 and 57 sign-offs of
 their layouts. Run 58 traces the IR drop of release 1.3, which 1.4
 carries, and run 59 measures the memory of one sign-off run to set the
-schedule of ``make signoff``. Run 60 is the release run.
+schedule of ``make signoff``. Runs 60 and 61 are release runs.
 
 1 The Stage
 -----------
@@ -629,14 +629,36 @@ fails the recipe. The whole run is expected to take about 2.7 to 3.2
 hours. The own checks' memory and time and the sign-off runs of the other
 five configurations were not measured.
 
-10 Run 60: Release Sign-off
----------------------------
+10 Runs 60 and 61: Release Sign-off
+-----------------------------------
 
-``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of the release
-commit ``f1bd009``, with an empty build folder. The commits after
-``f1bd009`` change only documents and run records.
+Run 60 was ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of
+``f1bd009``, with an empty build folder. The six layouts were built in
+about 14 minutes, and their final DEFs hash as the earlier builds (1.1
+``52413a42``, 1.2 ``125d1879``, 2.0 ``8a1b7464``, 3.0 ``5762105c``, 1.3
+``d515c3cb`` and 1.4 ``89064e12``). The sign-off of ``xre`` gave the
+following line.
 
-Run 60, the release run from a fresh clone of ``f1bd009``, is in
+::
+
+   SIGNOFF PASS xre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The own checks of the block passed. Those of the sweep-stop ECO failed,
+because the recipe ran them first while the sign-off runs were still at
+the block, and their path step reads the ECO's sign-off folder.
+
+::
+
+   [ERROR STA-0340] cannot open 'build/signoff/xre_sweep_stop/timing/func/SS/effective.sdc'.
+   make[2]: *** [scripts/checks.mk:166: stop-paths] Error 1
+
+Every other item of those checks passed. The recipe now runs that
+layout's checks last and waits for the sweep-stop sign-off's verdict
+(commit ``2994b5b``), and run 60 was stopped 40 minutes in.
+
+Run 61 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of
+the release commit ``2994b5b``, with an empty build folder. The commits
+after ``2994b5b`` change only documents and run records. Run 61 is in
 progress, and its verdicts are added when it ends.
 
 11 Tests

@@ -131,7 +131,10 @@ Run   Record                            Stage reached        WNS       TNS   Hol
 59    ``15_release_1_4.rst``            Sign-off of 1.3,     +149.5    0     +20.2 ps  0         0    20,131
                                         memory measured,     ps
                                         FAIL (views)
-60    ``15_release_1_4.rst``            Release sign-off,
+60    ``15_release_1_4.rst``            Release sign-off,    +141.0    0     +20.3 ps  0         0    20,131
+                                        stopped (own checks  ps
+                                        order)
+61    ``15_release_1_4.rst``            Release sign-off,
                                         all six, in
                                         progress
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
@@ -231,7 +234,7 @@ SIGNOFF_ARGS=--release`` on a fresh clone of commit ``4a78d1d`` gave
 SIGNOFF PASS for the five configurations at the release bars, and the own
 checks passed on the five layouts. Its row gives the revision's figures.
 
-Runs 54 to 60 are the STOPPED status ECO ``xre_stop_status`` of release
+Runs 54 to 61 are the STOPPED status ECO ``xre_stop_status`` of release
 1.4, a metal-only change of the 1.3 layout (``15_release_1_4.rst``).
 Nothing is placed, moved or resized, so the area is that of release 1.3.
 Run 54's WNS and hold are those of the ECO stage's own extraction, and the
@@ -243,11 +246,16 @@ layout, which gave SIGNOFF PASS with 31 checks passed. Run 58 ran only the power
 layouts of releases 1.1, 1.2 and 1.3, to trace the IR drop of 1.3. Run 59
 is a sign-off of ``xre_spares`` on the 1.3 layout whose memory was
 measured. It failed only the abstract compare, because the views were not
-built in its folder, and its figures equal those of run 50. Run 60, the
-release run from a fresh clone of ``f1bd009`` (``make signoff
-SIGNOFF_ARGS=--release``, six configurations), is in progress, and its
-verdicts are added when it ends. The commits after ``f1bd009`` change
-only documents and run records.
+built in its folder, and its figures equal those of run 50. Run 60, a release
+run from a fresh clone of ``f1bd009``, built the six layouts with their
+final DEFs byte-equal to the earlier builds and gave SIGNOFF PASS for
+``xre``, but it ran the own checks of the sweep-stop ECO before that
+ECO's sign-off had written the folder that they read, so they failed,
+and it was stopped. Run 61, the release run from a fresh clone of
+``2994b5b`` (``make signoff SIGNOFF_ARGS=--release``, six
+configurations), is in progress, and its verdicts are added when it
+ends. The commits after ``2994b5b`` change only documents and run
+records.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and

@@ -23,7 +23,7 @@ pictures of the earlier releases in sections 2, 6, 7.1, 8.1 and 9.1.
 
 ## Targets and results
 
-Every figure below is of release 1.4 at its release commit, `f1bd009`,
+Every figure below is of release 1.4 at its release commit, `2994b5b`,
 and the later commits change only documents and records. The last column
 names the run that made each figure. Run 57 is the whole sign-off with
 `--record` of the final layout, which gave SIGNOFF PASS with 31 checks,
@@ -72,7 +72,7 @@ The release note describes release 1.0 in sections 1 to 4 and releases
 | 2.0 | `94aa5ad` | the 1.3 GHz grade `xre_1300`, in the outline, pins and abstract of 1.0 | SIGNOFF PASS for its three configurations (run 38) | `runs/12_release_2_0.rst` |
 | 3.0 | `aedad59` | the ten-slot derivative `xre_slots10`, with 13 SRAMs in its own outline | SIGNOFF PASS for its four configurations (run 44) | `runs/13_release_3_0.rst` |
 | 1.3 | `4a78d1d` | the release 1.2 function built again with 43 islands of spare cells (`xre_spares`), in the outline, pins and abstract of 1.0 | SIGNOFF PASS for its five configurations (run 53) | `runs/14_release_1_3.rst` |
-| 1.4 | `f1bd009` | `STATUS.STOPPED` as a metal-only ECO through 16 spare cells on the routed 1.3 layout (`xre_stop_status`), reusing every base-layer mask of 1.3 | run 60 in progress | `runs/15_release_1_4.rst` |
+| 1.4 | `2994b5b` | `STATUS.STOPPED` as a metal-only ECO through 16 spare cells on the routed 1.3 layout (`xre_stop_status`), reusing every base-layer mask of 1.3 | run 61 in progress | `runs/15_release_1_4.rst` |
 
 Closed: the specification and interface, the RTL at full size (frozen at
 commit `fcf0929`, with the patches in `eco/` as the changes of 1.2 and
@@ -89,7 +89,7 @@ its goals met.
 The main open items follow, and the full lists are the known limitations
 of the release note, sections 5.3, 6.4, 7.4, 8.4, 9.5 and 10.5.
 
-- Run 60, the release run from a fresh clone of `f1bd009`, is in
+- Run 61, the release run from a fresh clone of `2994b5b`, is in
   progress, and its verdicts are added when it ends.
 - Hold at FF is thin. Release 1.4 keeps 0.3 ps over its goal of 20 ps
   in run 57, after four delay cells restored the 0.9 ps that the ECO's
