@@ -1527,4 +1527,6 @@ layouts, and is recorded as run 61 of the run records. Run 60, on
 sign-off and was stopped.
 Release 1.4 is commit ``2994b5b``, and the commits after it change only
 documents and run records. Run 61, the release run from a fresh clone of
-``2994b5b``, is in progress, and its verdicts are added when it ends.
+``2994b5b`` (2 h 29 min), gave SIGNOFF PASS for ``xre`` (30 checks), ``xre_sweep_stop`` (32), ``xre_1300`` (31), ``xre_slots10`` (31), ``xre_spares`` (31) and ``xre_stop_status`` (32) at the release bars, and the own
+checks passed on all six layouts. The six final DEFs hash as the earlier
+builds.

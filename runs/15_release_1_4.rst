@@ -658,8 +658,25 @@ layout's checks last and waits for the sweep-stop sign-off's verdict
 
 Run 61 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of
 the release commit ``2994b5b``, with an empty build folder. The commits
-after ``2994b5b`` change only documents and run records. Run 61 is in
-progress, and its verdicts are added when it ends.
+after ``2994b5b`` change only documents and run records. It took
+2 h 29 min. Its last lines follow.
+
+::
+
+   SIGNOFF PASS xre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS xre_sweep_stop: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS xre_1300: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS xre_slots10: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS xre_spares: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS xre_stop_status: 32 passed; not applicable: antenna, levels
+   own checks block: PASS
+   own checks stop: PASS
+   own checks grade: PASS
+   own checks slots10: PASS
+   own checks spares: PASS
+   own checks status: PASS
+
+The six final DEFs hash as in run 60 and the earlier builds.
 
 11 Tests
 --------

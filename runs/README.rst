@@ -134,9 +134,8 @@ Run   Record                            Stage reached        WNS       TNS   Hol
 60    ``15_release_1_4.rst``            Release sign-off,    +141.0    0     +20.3 ps  0         0    20,131
                                         stopped (own checks  ps
                                         order)
-61    ``15_release_1_4.rst``            Release sign-off,
-                                        all six, in
-                                        progress
+61    ``15_release_1_4.rst``            Release sign-off,    +141.0    0     +20.3 ps  0         0    20,131
+                                        all six, PASS        ps
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
@@ -253,8 +252,8 @@ final DEFs byte-equal to the earlier builds and gave SIGNOFF PASS for
 ECO's sign-off had written the folder that they read, so they failed,
 and it was stopped. Run 61, the release run from a fresh clone of
 ``2994b5b`` (``make signoff SIGNOFF_ARGS=--release``, six
-configurations), is in progress, and its verdicts are added when it
-ends. The commits after ``2994b5b`` change only documents and run
+configurations), gave SIGNOFF PASS for all six at the release bars, and
+the own checks passed on all six layouts. The commits after ``2994b5b`` change only documents and run
 records.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes

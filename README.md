@@ -25,7 +25,7 @@ pictures of the earlier releases in sections 2, 6, 7.1, 8.1 and 9.1.
 
 Every figure below is of release 1.4 at its release commit, `2994b5b`,
 and the later commits change only documents and records. The last column
-names the run that made each figure. Run 57 is the whole sign-off with
+names the run that made each figure. The release run, run 61 (`make signoff SIGNOFF_ARGS=--release` on a fresh clone of `2994b5b`, 2 h 29 min), gave SIGNOFF PASS for `xre` (30 checks), `xre_sweep_stop` (32), `xre_1300` (31), `xre_slots10` (31), `xre_spares` (31) and `xre_stop_status` (32) at the release bars, and the own checks passed on all six layouts. Run 57 is the whole sign-off with
 `--record` of the final layout, which gave SIGNOFF PASS with 31 checks,
 and the own checks after it (`make status-checks`) passed every item. The
 release note gives the figures of releases 1.2, 2.0, 3.0, 1.3 and 1.4 in
@@ -72,7 +72,7 @@ The release note describes release 1.0 in sections 1 to 4 and releases
 | 2.0 | `94aa5ad` | the 1.3 GHz grade `xre_1300`, in the outline, pins and abstract of 1.0 | SIGNOFF PASS for its three configurations (run 38) | `runs/12_release_2_0.rst` |
 | 3.0 | `aedad59` | the ten-slot derivative `xre_slots10`, with 13 SRAMs in its own outline | SIGNOFF PASS for its four configurations (run 44) | `runs/13_release_3_0.rst` |
 | 1.3 | `4a78d1d` | the release 1.2 function built again with 43 islands of spare cells (`xre_spares`), in the outline, pins and abstract of 1.0 | SIGNOFF PASS for its five configurations (run 53) | `runs/14_release_1_3.rst` |
-| 1.4 | `2994b5b` | `STATUS.STOPPED` as a metal-only ECO through 16 spare cells on the routed 1.3 layout (`xre_stop_status`), reusing every base-layer mask of 1.3 | run 61 in progress | `runs/15_release_1_4.rst` |
+| 1.4 | `2994b5b` | `STATUS.STOPPED` as a metal-only ECO through 16 spare cells on the routed 1.3 layout (`xre_stop_status`), reusing every base-layer mask of 1.3 | SIGNOFF PASS for its six configurations (run 61) | `runs/15_release_1_4.rst` |
 
 Closed: the specification and interface, the RTL at full size (frozen at
 commit `fcf0929`, with the patches in `eco/` as the changes of 1.2 and
@@ -80,7 +80,7 @@ commit `fcf0929`, with the patches in `eco/` as the changes of 1.2 and
 layout to GDS with the manufacturability rules held, the hand-off views
 checked against the layout and committed, the integration notes, and
 releases 1.0 to 3.0 and 1.3. The ECO of release 1.4 is built and signed
-off in run 57. Releases 1.2 to 1.4 were reviewed (the design review,
+off in run 57 and released in run 61. Releases 1.2 to 1.4 were reviewed (the design review,
 sections 3 to 7), and each release from 1.1 to 1.4 was signed off with
 its goals met.
 
@@ -89,8 +89,6 @@ its goals met.
 The main open items follow, and the full lists are the known limitations
 of the release note, sections 5.3, 6.4, 7.4, 8.4, 9.5 and 10.5.
 
-- Run 61, the release run from a fresh clone of `2994b5b`, is in
-  progress, and its verdicts are added when it ends.
 - Hold at FF is thin. Release 1.4 keeps 0.3 ps over its goal of 20 ps
   in run 57, after four delay cells restored the 0.9 ps that the ECO's
   wiring took from every input port. Release 1.3 keeps
