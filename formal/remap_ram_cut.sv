@@ -1,10 +1,11 @@
 // =============================================================================
 // remap_ram_cut.sv
-// Remap table macro cut for the sweep-stop proof
+// Remap table macro cut for the walker proofs
 // =============================================================================
 
 // Read data is unknown, which setundef turns into a free value in every
-// cycle. The stop property does not depend on the remap table.
+// cycle. Neither the stop nor the CTRL write property depends on the remap
+// table.
 module fakeram7_256x32 (
   output logic [31:0] rd_out,
   input  logic [7:0]  addr_in,
