@@ -9,9 +9,6 @@ source flow/padding.tcl
 
 set started [clock seconds]
 read_db $::env(FLOW_IN).odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-free_scan_enable
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -20,6 +17,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner $corners {
     read_spef -corner $corner $::env(FLOW_SPEF)
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read. Read after the
+# parasitics, they choose it as sign-off does; read before, they chose one
+# whose arrival differed by 4.6 ps at FF, and input-port hold read 21.0 ps
+# here against 16.0 ps at sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+free_scan_enable
 
 set reports [file dirname $::env(FLOW_OUT)]/reports
 file mkdir $reports

@@ -22,12 +22,15 @@ write_spef $::env(FLOW_OUT).spef
 # Slack
 # ------------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-free_scan_enable
 foreach corner $corners {
     read_spef -corner $corner $::env(FLOW_OUT).spef
 }
+
+# Read after the parasitics, so that the port budgets count from the
+# register that sign-off chooses (eco.tcl)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+free_scan_enable
 set summary [open $::env(FLOW_OUT).slack w]
 foreach corner $corners {
     set line [format "%-5s setup %7.1f ps  hold %7.1f ps" $corner \
