@@ -211,26 +211,29 @@ check-constraints: $(FLOW)/place_global/xre.def
 CHECK_CASES := constraints_unmatched constraints_unconstrained
 
 .PHONY: check-cases
-check-cases: $(FLOW)/place_global/xre.def $(FLOW)/route_detail/xre.def
-	@mkdir -p $(FLOW)/logs
+# CASES_BUILD names the build whose placed and routed layouts they read.
+CASES_BUILD ?= $(FLOW)
+
+check-cases: $(CASES_BUILD)/place_global/xre.def $(CASES_BUILD)/route_detail/xre.def
+	@mkdir -p $(CASES_BUILD)/logs
 	@for case in $(CHECK_CASES); do \
-	    if CHECK_DB=$(FLOW)/place_global/xre.odb CHECK_SDC=tests/cases/$$case.sdc \
-	        $(RUN) $(LAYOUT) -exit scripts/check_constraints.tcl > $(FLOW)/logs/case_$$case.log 2>&1; \
+	    if CHECK_DB=$(CASES_BUILD)/place_global/xre.odb CHECK_SDC=tests/cases/$$case.sdc \
+	        $(RUN) $(LAYOUT) -exit scripts/check_constraints.tcl > $(CASES_BUILD)/logs/case_$$case.log 2>&1; \
 	    then echo "$$case: check passed a bad input"; exit 1; \
 	    else echo "$$case: fails as it must"; fi; \
 	done
-	@if CHECK_DEF=$(FLOW)/place_global/xre.def CHECK_EDIT=tests/cases/floorplan_unmirrored.tcl \
-	    $(RUN) $(LAYOUT) -exit scripts/check_floorplan.tcl > $(FLOW)/logs/case_floorplan_unmirrored.log 2>&1; \
+	@if CHECK_DEF=$(CASES_BUILD)/place_global/xre.def CHECK_EDIT=tests/cases/floorplan_unmirrored.tcl \
+	    $(RUN) $(LAYOUT) -exit scripts/check_floorplan.tcl > $(CASES_BUILD)/logs/case_floorplan_unmirrored.log 2>&1; \
 	then echo "floorplan_unmirrored: check passed a bad input"; exit 1; \
-	else grep MISS $(FLOW)/logs/case_floorplan_unmirrored.log; echo "floorplan_unmirrored: fails as it must"; fi
-	@if CHECK_DEF=$(FLOW)/route_detail/xre.def CHECK_EDIT=tests/cases/rules_broken.tcl \
-	    $(RUN) $(LAYOUT) -exit scripts/check_rules.tcl > $(FLOW)/logs/case_rules_broken.log 2>&1; \
+	else grep MISS $(CASES_BUILD)/logs/case_floorplan_unmirrored.log; echo "floorplan_unmirrored: fails as it must"; fi
+	@if CHECK_DEF=$(CASES_BUILD)/route_detail/xre.def CHECK_EDIT=tests/cases/rules_broken.tcl \
+	    $(RUN) $(LAYOUT) -exit scripts/check_rules.tcl > $(CASES_BUILD)/logs/case_rules_broken.log 2>&1; \
 	then echo "rules_broken: check passed a bad input"; exit 1; \
-	else grep MISS $(FLOW)/logs/case_rules_broken.log; echo "rules_broken: fails as it must"; fi
-	@if CHECK_DEF=$(FLOW)/route_detail/xre.def CHECK_EDIT=tests/cases/rules_trunk_beside_reserved.tcl \
-	    $(RUN) $(LAYOUT) -exit scripts/check_rules.tcl > $(FLOW)/logs/case_rules_trunk_beside_reserved.log 2>&1; \
+	else grep MISS $(CASES_BUILD)/logs/case_rules_broken.log; echo "rules_broken: fails as it must"; fi
+	@if CHECK_DEF=$(CASES_BUILD)/route_detail/xre.def CHECK_EDIT=tests/cases/rules_trunk_beside_reserved.tcl \
+	    $(RUN) $(LAYOUT) -exit scripts/check_rules.tcl > $(CASES_BUILD)/logs/case_rules_trunk_beside_reserved.log 2>&1; \
 	then echo "rules_trunk_beside_reserved: check passed a bad input"; exit 1; \
-	else grep MISS $(FLOW)/logs/case_rules_trunk_beside_reserved.log; echo "rules_trunk_beside_reserved: fails as it must"; fi
+	else grep MISS $(CASES_BUILD)/logs/case_rules_trunk_beside_reserved.log; echo "rules_trunk_beside_reserved: fails as it must"; fi
 
 # ------------------------------------------------------------------------------
 # Continuous integration: through global placement, then equivalence
@@ -307,58 +310,44 @@ signoff-early: $(FLOW)/place_detail/xre.def
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-# The six layouts are built side by side, each on its own share of the
-# cores: the block and its ECO on 0 to 3, the grade on 4 to 7, the
-# derivative on 8 to 11, and the spare-cell revision and then its
-# metal-only ECO on 12 to 14. Each build runs one thread a core; the
-# layouts do not depend on the thread count.
+# The two current products are built side by side, the block on cores 0
+# to 6 and the derivative on 7 to 14, one thread a core; the layouts do
+# not depend on the thread count.
 #
-# Sign-off runs go one at a time on cores 0 to 7, and the six sets of own
+# Sign-off runs go one at a time on cores 0 to 7, and the two sets of own
 # checks one at a time beside them on 8 to 14, because memory, not cores,
-# limits them. A whole run of xre_spares on eight cores took 21 minutes
-# and peaked at 21.1 GB in its timing check (its own process 6.4 GB, six
-# timer sessions 12.9 GB, the bench compile). On four cores it took 41
-# minutes and peaked at 14.0 GB, so two side by side gain no time. The
-# run's session count follows its cores (-j), and its grid check holds
-# one further session of 6.8 GB. A run is planned at 34 GB (that session
-# on the timing peak, and 20% more for the derivative) and a set of own
-# checks at 6 GB, which leaves 5 GB of the 47 GB in that worst case and
-# about 18 GB as measured. Four runs at once ran out of memory.
-# The ECO of release 1.2 reads its paths from its own sign-off folder, so
-# its own checks go last and wait for that sign-off's verdict.
-SIGNOFF_LOGS := build/signoff_logs
+# limits them. A whole run of the block on eight cores took 21 minutes and
+# peaked at 21.1 GB in its timing check (its own process 6.4 GB, six timer
+# sessions 12.9 GB, the bench compile); on four cores it took 41 minutes
+# and peaked at 14.0 GB, so two side by side gain no time. A run is planned
+# at 34 GB (the grid check's session of 6.8 GB on the timing peak, and 20%
+# more for the derivative) and a set of own checks at 6 GB, which leaves
+# 7 GB of the 47 GB in that worst case.
+SIGNOFF_LOGS    := build/signoff_logs
+SIGNOFF_CONFIGS := xre_rel15 xre_slots10_rel31
 
 .PHONY: signoff
 signoff:
-	rm -rf $(FLOW) $(STOP) $(GRADE) $(SLOTS10) $(SPARES) $(STATUS) $(SIGNOFF_LOGS)
+	rm -rf $(REL15) $(REL31) $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	    ( $(MAKE) final views image FLOW_CPUS=0-3 FLOW_THREADS=4 && $(MAKE) stop FLOW_CPUS=0-3 FLOW_THREADS=4 ) \
-	        > $(SIGNOFF_LOGS)/build_block.log 2>&1 & block=$$!; \
-	    $(MAKE) grade grade-synth FLOW_CPUS=4-7 FLOW_THREADS=4 > $(SIGNOFF_LOGS)/build_grade.log 2>&1 & grade=$$!; \
-	    $(MAKE) slots10 slots10-synth FLOW_CPUS=8-11 FLOW_THREADS=4 > $(SIGNOFF_LOGS)/build_slots10.log 2>&1 & slots10=$$!; \
-	    ( $(MAKE) spares spares-synth FLOW_CPUS=12-14 FLOW_THREADS=3 && $(MAKE) status FLOW_CPUS=12-14 FLOW_THREADS=3 ) \
-	        > $(SIGNOFF_LOGS)/build_spares.log 2>&1 & spares=$$!; \
-	    wait $$block || { tail -20 $(SIGNOFF_LOGS)/build_block.log; status=1; }; \
-	    wait $$grade || { tail -20 $(SIGNOFF_LOGS)/build_grade.log; status=1; }; \
-	    wait $$slots10 || { tail -20 $(SIGNOFF_LOGS)/build_slots10.log; status=1; }; \
-	    wait $$spares || { tail -20 $(SIGNOFF_LOGS)/build_spares.log; status=1; }; \
+	    $(MAKE) rel15 rel15-synth FLOW_CPUS=0-6 FLOW_THREADS=7 > $(SIGNOFF_LOGS)/build_rel15.log 2>&1 & rel15=$$!; \
+	    $(MAKE) rel31 rel31-synth FLOW_CPUS=7-14 FLOW_THREADS=8 > $(SIGNOFF_LOGS)/build_rel31.log 2>&1 & rel31=$$!; \
+	    wait $$rel15 || { tail -20 $(SIGNOFF_LOGS)/build_rel15.log; status=1; }; \
+	    wait $$rel31 || { tail -20 $(SIGNOFF_LOGS)/build_rel31.log; status=1; }; \
 	    exit $$status
 	status=0; \
 	    ( runs=0; \
-	      for name in xre xre_sweep_stop xre_1300 xre_slots10 xre_spares xre_stop_status; do \
+	      for name in $(SIGNOFF_CONFIGS); do \
 	          taskset -c 0-7 signoff run signoff/$$name.toml -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 || runs=1; \
 	      done; exit $$runs ) & runs=$$!; \
-	    ( for layout in block grade slots10 spares status stop; do \
-	          if [ $$layout = stop ]; then \
-	              until grep -q '^SIGNOFF ' $(SIGNOFF_LOGS)/xre_sweep_stop.log 2>/dev/null || ! kill -0 $$runs 2>/dev/null; do sleep 30; done; \
-	          fi; \
+	    ( for layout in rel15 rel31; do \
 	          $(MAKE) -k $$layout-checks CHECK_CPUS=8-14 SIM_CPUS=8-14 FLOW_CPUS=8-14 FLOW_THREADS=7 PATHS_CPUS="13 14" \
 	              > $(SIGNOFF_LOGS)/checks_$$layout.log 2>&1 && result=PASS || result=FAIL; \
 	          echo $$result > $(SIGNOFF_LOGS)/checks_$$layout.result; \
 	      done ) & checks=$$!; \
 	    wait $$runs || status=1; wait $$checks; \
-	    for name in xre xre_sweep_stop xre_1300 xre_slots10 xre_spares xre_stop_status; do \
+	    for name in $(SIGNOFF_CONFIGS); do \
 	        verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$$name.log 2>/dev/null); \
 	        case "$$verdict" in \
 	            "SIGNOFF PASS "*|"SIGNOFF OPEN "*) echo "$$verdict";; \
@@ -366,7 +355,7 @@ signoff:
 	            *) echo "$$name: no verdict"; status=1;; \
 	        esac; \
 	    done; \
-	    for layout in block stop grade slots10 spares status; do \
+	    for layout in rel15 rel31; do \
 	        result=$$(cat $(SIGNOFF_LOGS)/checks_$$layout.result 2>/dev/null); \
 	        echo "own checks $$layout: $${result:-not run}"; \
 	        test "$$result" = PASS || status=1; \
