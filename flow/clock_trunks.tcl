@@ -70,3 +70,63 @@ proc assign_trunk_spacing {trunk_nets layer_range} {
     }
     puts "rule $rule on [llength $trunk_nets] clock trunk nets"
 }
+
+# ------------------------------------------------------------------------------
+# Trunk wire below the clock layers
+# ------------------------------------------------------------------------------
+
+# Trunk nets with routing below the layer bottom that is not pin access:
+# a metal box, vias included, that does not lie within reach um of one of
+# the net's pins. The rules allow only the stack from a pin to the clock
+# layers there, and the router now and then steps such a stack aside.
+proc trunk_nets_below {trunk_nets bottom reach} {
+    set block  [ord::get_db_block]
+    set tech   [ord::get_db_tech]
+    set grow   [expr {round($reach * [$tech getDbUnitsPerMicron])}]
+    set bottom [[$tech findLayer $bottom] getRoutingLevel]
+    set found  {}
+    foreach name $trunk_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                               [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+        }
+        set boxes {}
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                foreach via_box [$via getBoxes] {
+                    set layer [$via_box getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                    lappend boxes [list [$layer getRoutingLevel] [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] \
+                                        [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]
+                }
+            } else {
+                lappend boxes [list [[$shape getTechLayer] getRoutingLevel] [$shape xMin] [$shape yMin] \
+                                    [$shape xMax] [$shape yMax]]
+            }
+        }
+        foreach box $boxes {
+            lassign $box level x0 y0 x1 y1
+            if {$level >= $bottom} continue
+            set inside 0
+            foreach pin $pins {
+                lassign $pin px0 py0 px1 py1
+                if {$x0 >= $px0 && $x1 <= $px1 && $y0 >= $py0 && $y1 <= $py1} { set inside 1; break }
+            }
+            if {!$inside} {
+                lappend found $name
+                break
+            }
+        }
+    }
+    return $found
+}

@@ -257,6 +257,15 @@ foreach inst [concat $inserted $resized $moved] {
         dict set touched [$net getName] $net
     }
 }
+# A trunk net whose route leaves the clock layers outside pin access is
+# routed again with the others (manufacturability rules: no clock trunk
+# below M6 but at the pins).
+set low_trunks [trunk_nets_below [clock_trunk_nets {clk pclk}] M6 1.0]
+note "trunk nets below M6 outside pin access, routed again: [llength $low_trunks]"
+foreach name $low_trunks {
+    set net [$block findNet $name]
+    dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
