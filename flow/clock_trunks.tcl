@@ -75,10 +75,28 @@ proc assign_trunk_spacing {trunk_nets layer_range} {
 # Trunk wire below the clock layers
 # ------------------------------------------------------------------------------
 
+# Whether every point of a box, every 50 nm along it and at both ends, lies
+# in one of the pin boxes, as the rules check measures pin access
+proc box_in_pins {pins x0 y0 x1 y1} {
+    set step  [expr {round(0.05 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set steps [expr {max(1, int(ceil(max($x1 - $x0, $y1 - $y0) / double($step))))}]
+    for {set index 0} {$index <= $steps} {incr index} {
+        set x [expr {$x0 + ($x1 - $x0) * $index / double($steps)}]
+        set y [expr {$y0 + ($y1 - $y0) * $index / double($steps)}]
+        set inside 0
+        foreach pin $pins {
+            lassign $pin px0 py0 px1 py1
+            if {$x >= $px0 && $x <= $px1 && $y >= $py0 && $y <= $py1} { set inside 1; break }
+        }
+        if {!$inside} { return 0 }
+    }
+    return 1
+}
+
 # Trunk nets with routing below the layer bottom that is not pin access:
-# a metal box, vias included, that does not lie within reach um of one of
-# the net's pins. The rules allow only the stack from a pin to the clock
-# layers there, and the router now and then steps such a stack aside.
+# a metal box, vias included, with a point farther than reach um from
+# every pin of the net. The rules allow only the stack from a pin to the
+# clock layers there, and the router now and then steps such a stack aside.
 proc trunk_nets_below {trunk_nets bottom reach} {
     set block  [ord::get_db_block]
     set tech   [ord::get_db_tech]
@@ -89,8 +107,7 @@ proc trunk_nets_below {trunk_nets bottom reach} {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
         set pins {}
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
+        foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
             lappend pins [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
                                [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
         }
@@ -117,16 +134,57 @@ proc trunk_nets_below {trunk_nets bottom reach} {
         foreach box $boxes {
             lassign $box level x0 y0 x1 y1
             if {$level >= $bottom} continue
-            set inside 0
-            foreach pin $pins {
-                lassign $pin px0 py0 px1 py1
-                if {$x0 >= $px0 && $x1 <= $px1 && $y0 >= $py0 && $y1 <= $py1} { set inside 1; break }
-            }
-            if {!$inside} {
+            if {![box_in_pins $pins $x0 $y0 $x1 $y1]} {
                 lappend found $name
                 break
             }
         }
+    }
+    return $found
+}
+
+# For each trunk net that trunk_nets_below finds, the instance whose pin on
+# the net lies nearest to its first stray box, as {net instance}.
+proc trunk_stray_instances {trunk_nets bottom reach} {
+    set block  [ord::get_db_block]
+    set tech   [ord::get_db_tech]
+    set level  [[$tech findLayer $bottom] getRoutingLevel]
+    set grow   [expr {round($reach * [$tech getDbUnitsPerMicron])}]
+    set found  {}
+    foreach name [trunk_nets_below $trunk_nets $bottom $reach] {
+        set net [$block findNet $name]
+        set stray {}
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape] && ![llength $stray]} {
+            if {[$shape isVia]} continue
+            if {[[$shape getTechLayer] getRoutingLevel] >= $level} continue
+            set x0 [$shape xMin]
+            set y0 [$shape yMin]
+            set x1 [$shape xMax]
+            set y1 [$shape yMax]
+            set pins {}
+            foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
+                lappend pins [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                                   [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+            }
+            if {![box_in_pins $pins $x0 $y0 $x1 $y1]} { set stray [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] }
+        }
+        if {![llength $stray]} continue
+        lassign $stray sx sy
+        set best ""
+        set best_distance 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] getPlacementStatus] in {FIXED FIRM LOCKED COVER}} continue
+            set box [$iterm getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $sx) + abs(([$box yMin] + [$box yMax]) / 2 - $sy)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [[$iterm getInst] getName]
+                set best_distance $distance
+            }
+        }
+        lappend found $name $best
     }
     return $found
 }

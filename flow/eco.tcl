@@ -311,6 +311,46 @@ if {$violations} {
     lassign [route_violations $reports/eco_drc.rpt] violations faulty_nets
 }
 
+# A trunk net routed again can still step its stack from a pin to M6 more
+# than the rules' reach aside, where the tracks above the pin are taken.
+# The instance whose pin lies nearest the stray wire then moves one micron
+# aside, left in odd rounds and right in even ones, the other cells locked,
+# and its nets are routed again, for up to four rounds.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+for {set round 1} {$round <= 4} {incr round} {
+    set strays [trunk_stray_instances [clock_trunk_nets {clk pclk}] M6 1.0]
+    if {![llength $strays]} break
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    set step [expr {($round % 2 ? -1 : 1) * round(1.08 * $dbu)}]
+    foreach {name inst_name} $strays {
+        set inst [$block findInst $inst_name]
+        $inst setPlacementStatus PLACED
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $step}] $y
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            dict set touched [$net getName] $net
+        }
+        note "round $round: $inst_name moved [expr {$step / double($dbu)}] um for the trunk net $name"
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt {*}$route_options
+    lassign [route_violations $reports/eco_drc.rpt] violations faulty_nets
+}
+note "trunk nets below M6 outside pin access at the end: [llength [trunk_nets_below [clock_trunk_nets {clk pclk}] M6 1.0]]"
+
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
