@@ -20,7 +20,7 @@ REL15_PATCHES  := eco/sweep_stop/rtl.patch eco/sweep_stop/bench.patch eco/stop_s
 REL31_PATCHES  := eco/sweep_stop/rtl.patch eco/sweep_stop/bench.patch flow/slots10.patch flow/slots10_bench.patch \
                   $(FIXES_RTL) $(FIXES_BENCH)
 REL15_SETTINGS := flow/rel15.tcl
-REL31_SETTINGS := flow/slots10.tcl
+REL31_SETTINGS := flow/rel31.tcl
 REL15_SDC      := constraints/func.sdc
 REL31_SDC      := constraints/func.sdc
 REL15_PERIOD   := 0.909
@@ -211,7 +211,7 @@ REL15_CHECKS = FINAL_DIR=$(REL15)/final FLOORPLAN_DEF=$(REL15)/place_detail/xre.
                FUNC_SDC=$(REL15_SDC) SRAM_HOLD_LIMIT=708
 REL31_CHECKS = FINAL_DIR=$(REL31)/final FLOORPLAN_DEF=$(REL31)/place_detail/xre.def START_DEF=$(REL31)/floorplan/xre.def \
                CHECK_LOGS=$(REL31)/logs CHECKS=build/checks_rel31 VIEWS=$(REL31)/views PATHS_BUILD=$(REL31) \
-               FUNC_SDC=$(REL31_SDC) SRAM_HOLD_LIMIT=708 RELEASE_LEF=
+               FUNC_SDC=$(REL31_SDC) SRAM_HOLD_LIMIT=708 RELEASE_LEF=views/xre_slots10.lef
 
 # The rules, floorplan, clock tree, scan shift, abstract and models, hold
 # buffers and (in the block) the spare pool, then the bench runs on the
@@ -234,8 +234,8 @@ rel31-checks: rel31
 	    exit $$status
 
 # Committed copies of the hand-off views and layout pictures, which
-# sign-off holds equal to the rebuilt ones. The block's abstract is that of
-# release 1.0.
+# sign-off holds equal to the rebuilt ones. The abstracts are those of
+# releases 1.0 and 3.0, whose pins the layouts take.
 .PHONY: rel15-views-copy rel31-views-copy
 rel15-views-copy: rel15-views rel15-image
 	cmp $(REL15)/views/xre.lef views/xre.lef
@@ -244,7 +244,7 @@ rel15-views-copy: rel15-views rel15-image
 	cp $(REL15)/final/xre_routed.png doc/xre_rel15_routed.png
 
 rel31-views-copy: rel31-views rel31-image
-	cp $(REL31)/views/xre.lef views/xre_slots10_rel31.lef
+	cmp $(REL31)/views/xre.lef views/xre_slots10.lef
 	cp $(REL31)/views/xre_slow.lib views/xre_slots10_rel31_slow.lib
 	cp $(REL31)/views/xre_fast.lib views/xre_slots10_rel31_fast.lib
 	cp $(REL31)/final/xre_routed.png doc/xre_slots10_rel31_routed.png
