@@ -15,19 +15,15 @@ FINAL_DIR     ?= $(FLOW)/final
 FLOORPLAN_DEF ?= $(FLOW)/place_detail/xre.def
 CHECK_LOGS    ?= $(FLOW)/logs
 
+# The builds of the current products. The makefiles of earlier releases
+# and of their ECOs stay in tools/ and run at their release commits.
 include tools/flow.mk
-include tools/eco.mk
-include tools/grade.mk
-include tools/slots10.mk
-include tools/spares.mk
-include tools/spares_trial.mk
-include tools/stop_status.mk
-include tools/stop_status_sim.mk
+include tools/fixes.mk
 -include tools/sim.mk
 include scripts/checks.mk
 
 .PHONY: all
-all: final views image
+all: rel15 rel31
 
 .PHONY: clean
 clean:
@@ -47,4 +43,4 @@ ci:
 
 .PHONY: formal
 formal:
-	$(MAKE) -C formal prove broken stop stop-broken
+	$(MAKE) -C formal prove broken stop stop-broken ctrl ctrl-broken

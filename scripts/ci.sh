@@ -23,56 +23,40 @@ step() {
     fi
 }
 
-# Function: lock, design, bench, coverage and mutants
-step function signoff run signoff/xre.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} --out build/ci/signoff_function
+# The current products: the block of release 1.5 (rel15) and the ten-slot
+# derivative of release 3.1 (rel31), each from its patched copy.
 
-# Function of the sweep-stop ECO on its patched copy
-step stop_function make stop-src-function
+# Function of the block's copy: lock, design, bench, coverage and mutants;
+# of the derivative's copy: lock, design and bench
+step function make rel15-function REL15_FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
+step rel31_function make rel31-function
 
-# Function of the STOPPED ECO on its patched copy: lock, design and bench,
-# then the stop runs with the STOPPED checks
-step status_function make status-src-function
-step status_stop_runs make status-sim
+# The stop runs, STOPPED and the runs of the mends on each copy's RTL
+step rel15_runs make rel15-sim
+step rel31_runs make rel31-sim
 
-# Flow through global placement, with its floorplan and constraint checks
-step flow make ci-flow
+# Block: flow through global placement with its floorplan and constraint
+# checks, the pool checks on the legalized placement, the own checks seen
+# to fail on their bad inputs, early sign-off, the placed design against
+# the floorplan and scan targets, and its last netlist against its RTL copy
+step rel15_flow make rel15-ci-flow
+step rel15_pool make check-spares-placed check-spares-cases
+step check_cases make check-cases CASES_BUILD=build/rel15
+step rel15_early make rel15-signoff-early
+step rel15_floorplan make check-floorplan FLOORPLAN_DEF=build/rel15/place_detail/xre.def
+step rel15_equivalence make rel15-equivalence
 
-# Own checks seen to fail on their bad inputs
-step check_cases make check-cases
-
-# Last netlist of that flow against the RTL
-step equivalence make equivalence
-
-# Constraints and taps of the placed design
-step early make signoff-early
-
-# Placed design against the floorplan and scan targets
-step floorplan make check-floorplan
-
-# The 1.3 GHz grade: flow through global placement with its checks, early
+# Derivative: flow through global placement with its checks, early
 # sign-off, and its last netlist against its RTL copy
-step grade_flow make grade-ci-flow
-step grade_early make grade-signoff-early
-step grade_equivalence make grade-equivalence
-
-# Ten-slot derivative
-step slots10_flow make slots10-ci-flow
-step slots10_early make slots10-signoff-early
-step slots10_equivalence make slots10-equivalence
-
-# Spare-cell revision: flow through the islands and global placement with
-# its checks, the pool checks on the legalized placement and their bad
-# inputs, early sign-off, and its last netlist against its RTL copy
-step spares_flow make spares-ci-flow
-step spares_pool make check-spares-placed check-spares-cases
-step spares_early make spares-signoff-early
-step spares_equivalence make spares-equivalence
+step rel31_flow make rel31-ci-flow
+step rel31_early make rel31-signoff-early
+step rel31_equivalence make rel31-equivalence
 
 # Bank forwarding and sweep-stop proofs, each with its failing copy
 step proofs make formal
 
-# No control output unknown after reset
-step xcheck make sim-xcheck
+# No control output unknown after reset, on the block's copy
+step xcheck make sim-xcheck SIM_ROOT=build/rel15/src SIM_BUILD=build/rel15/tb
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
