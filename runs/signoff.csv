@@ -31,6 +31,22 @@ xre_1300,setup_slack_ns,0.023995
 xre_1300,synth_cells,36937
 xre_1300,timed_endpoints,46224
 xre_1300,wire_length_um,449711
+xre_rel15,bench_chunk_cycles,4097
+xre_rel15,bench_chunk_cycles_four_first,4099
+xre_rel15,bench_chunk_cycles_four_last,4099
+xre_rel15,cell_area_um2,7495.37
+xre_rel15,core_area_um2,37320
+xre_rel15,die_area_um2,38176.5
+xre_rel15,excepted_endpoints,360
+xre_rel15,exceptions,10
+xre_rel15,hold_slack_ns,0.02061
+xre_rel15,max_delays_ns,10.909
+xre_rel15,period_ns,0.909
+xre_rel15,power_mw,65.9611
+xre_rel15,setup_slack_ns,0.127888
+xre_rel15,synth_cells,37339
+xre_rel15,timed_endpoints,46420
+xre_rel15,wire_length_um,447245
 xre_slots10,bench_chunk_cycles,4097
 xre_slots10,bench_chunk_cycles_four_first,4099
 xre_slots10,bench_chunk_cycles_four_last,4099
