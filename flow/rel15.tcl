@@ -29,3 +29,15 @@ set spare_islands       1
 # then took 282.
 set sram_clock_lift     2
 set sram_clock_lead     58
+
+# ------------------------------------------------------------------------------
+# Clock tree and global route repair
+# ------------------------------------------------------------------------------
+
+# The block's setup keeps about 28 ps over its goal, and its cell area none:
+# with the full spare demand it took 7,506.9 um2 at the margins of 92 and 84
+# ps. Setup repair after the tree and at global routing aims 6 and 4 ps
+# lower: 7,490.4 um2, setup +131.2 ps and hold +21.0 ps in the flow. At 80
+# and 76 ps the area was 7,475.6 um2 but setup +102.2 ps.
+set cts_setup_margin    86
+set route_setup_margin  80

@@ -136,9 +136,13 @@ for {set level 2} {$level < [llength $row_ys]} {incr level 4} {
 }
 
 proc is_flop {inst} { return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] }
+proc is_repeater {inst} { return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] }
 
-# Registers that a port reaches, or that reach a port, through at most two
-# cells
+# Registers that a port reaches, or that reach a port, through repeaters
+# and at most two other cells, as the pool check counts them on the final
+# layout. Counting the repeaters that synthesis and placement leave on a
+# port's path as cells dropped 27 port registers from the demand, and one
+# of them lay 20.3 um from its nearest island at the end.
 proc registers_after {net depth} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -146,10 +150,13 @@ proc registers_after {net depth} {
         set inst [$iterm getInst]
         if {[is_flop $inst]} {
             lappend found $inst
-        } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set left [expr {[is_repeater $inst] ? $depth : $depth - 1}]
+        if {$left >= 0 && ![[$inst getMaster] isBlock]} {
             set output [output_iterm $inst]
             if {$output ne "" && [$output getNet] ne "NULL"} {
-                lappend found {*}[registers_after [$output getNet] [expr {$depth - 1}]]
+                lappend found {*}[registers_after [$output getNet] $left]
             }
         }
     }
@@ -161,10 +168,11 @@ proc registers_before {net depth} {
     if {$driver eq ""} { return {} }
     set inst [$driver getInst]
     if {[is_flop $inst]} { return [list $inst] }
-    if {$depth == 0 || [[$inst getMaster] isBlock]} { return {} }
+    set left [expr {[is_repeater $inst] ? $depth : $depth - 1}]
+    if {$left < 0 || [[$inst getMaster] isBlock]} { return {} }
     set found {}
     foreach input [signal_inputs $inst] {
-        lappend found {*}[registers_before [$input getNet] [expr {$depth - 1}]]
+        lappend found {*}[registers_before [$input getNet] $left]
     }
     return $found
 }
