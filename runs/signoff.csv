@@ -34,19 +34,19 @@ xre_1300,wire_length_um,449711
 xre_rel15,bench_chunk_cycles,4097
 xre_rel15,bench_chunk_cycles_four_first,4099
 xre_rel15,bench_chunk_cycles_four_last,4099
-xre_rel15,cell_area_um2,7495.37
+xre_rel15,cell_area_um2,7490.37
 xre_rel15,core_area_um2,37320
 xre_rel15,die_area_um2,38176.5
 xre_rel15,excepted_endpoints,360
 xre_rel15,exceptions,10
-xre_rel15,hold_slack_ns,0.02061
+xre_rel15,hold_slack_ns,0.020828
 xre_rel15,max_delays_ns,10.909
 xre_rel15,period_ns,0.909
-xre_rel15,power_mw,65.9611
-xre_rel15,setup_slack_ns,0.127888
+xre_rel15,power_mw,65.7516
+xre_rel15,setup_slack_ns,0.129328
 xre_rel15,synth_cells,37339
-xre_rel15,timed_endpoints,46420
-xre_rel15,wire_length_um,447245
+xre_rel15,timed_endpoints,46424
+xre_rel15,wire_length_um,445635
 xre_slots10,bench_chunk_cycles,4097
 xre_slots10,bench_chunk_cycles_four_first,4099
 xre_slots10,bench_chunk_cycles_four_last,4099
@@ -63,6 +63,22 @@ xre_slots10,setup_slack_ns,0.101418
 xre_slots10,synth_cells,42674
 xre_slots10,timed_endpoints,52640
 xre_slots10,wire_length_um,526186
+xre_slots10_rel31,bench_chunk_cycles,4097
+xre_slots10_rel31,bench_chunk_cycles_four_first,4099
+xre_slots10_rel31,bench_chunk_cycles_four_last,4099
+xre_slots10_rel31,cell_area_um2,8487.48
+xre_slots10_rel31,core_area_um2,44761.8
+xre_slots10_rel31,die_area_um2,45699.2
+xre_slots10_rel31,excepted_endpoints,360
+xre_slots10_rel31,exceptions,10
+xre_slots10_rel31,hold_slack_ns,0.020556
+xre_slots10_rel31,max_delays_ns,10.909
+xre_slots10_rel31,period_ns,0.909
+xre_slots10_rel31,power_mw,70.854
+xre_slots10_rel31,setup_slack_ns,0.116979
+xre_slots10_rel31,synth_cells,42617
+xre_slots10_rel31,timed_endpoints,52660
+xre_slots10_rel31,wire_length_um,531292
 xre_spares,bench_chunk_cycles,4097
 xre_spares,bench_chunk_cycles_four_first,4099
 xre_spares,bench_chunk_cycles_four_last,4099
