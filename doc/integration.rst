@@ -225,9 +225,25 @@ Instances without padding (of 7,807 listed)            0
 After a ``clk``-domain reset, firmware must not set ``CTRL.ENABLE`` until
 the flash fabric has returned or cancelled every command issued before the
 reset and the remap table has been reloaded (specification, section 3.5).
-The watchdog limit must exceed the longest time a slot can wait for a
-member from the flash fabric, plus ``SLOTS`` drains, because the
+``WATCHDOG`` must exceed the flash read latency plus ``SLOTS`` drains of
+512 cycles (4,096 in the block, 5,120 in the derivative), because the
 watchdogs do not freeze while a drain waits in the queue behind another.
+The flash read latency is the longest time for which the flash fabric
+leaves a member that it owes without a beat: from the member's command,
+or from the last beat of the member before it on the same port if that is
+later, to its first beat, and between two of its beats (specification,
+section 6.3). The bound is a figure of the fabric and of ``SLOTS`` alone:
+it does not grow with how long egress, the map update port, the command
+port or a wait for a lost member holds a port, nor with a fabric that
+pauses between beats and so runs behind the schedule, as long as each
+pause is within the latency. A member returned later than the latency
+fails its stripe, and can fail the stripes queued behind it on its port,
+the more the longer the delay (release note, section 11.4). With a fabric that answers 40 cycles after a command, 4,137
+is the least value in the block and 5,161 in the derivative. Firmware
+waits for ``CLK_STATE.INIT`` or the ``INIT_DONE`` interrupt after every
+power-up and every ``pclk`` reset, in whatever order the resets were
+released, and writes ``DEAD_DIE`` only while ``STATUS.IDLE`` is 1, which
+is once the record of every drained chunk has been queued.
 
 From release 1.2, ``CTRL`` bit 2 is ``STOP`` (specification, section 2.2).
 Firmware written for release 1.1 that writes ones to the unused bits of
@@ -835,3 +851,75 @@ out of the first 3 um of the open channel ends is a weaker fix that
 protects only the cells that it names. As a rule of thumb, a cell of
 current I at a distance d from the straps adds about 28 ohm/um x I x d on
 the rail, so a 50 uA buffer at 1.5 um adds about 2.1 mV.
+
+15 Releases 1.5 and 3.1
+=======================
+
+Release 1.5 of the block (``xre_rel15``) and release 3.1 of the
+derivative (``xre_slots10_rel31``) mend four faults seen at the ports
+(release note, section 11). Each is laid out anew, so the clock tree,
+placement and routing are new, but each keeps the outline, pins and
+abstract of its product: the block drops into the top level of releases
+1.0 to 1.4 with ``views/xre.lef``, and the derivative into that of
+release 3.0 with ``views/xre_slots10.lef``. The reserved M7 tracks, supply
+pins and feeds are those of sections 3 to 9 and 12. The timing models,
+given in the following table, are their own and are written as those of
+section 2; the models of earlier releases must not be used for them.
+
+==================================== ==================================================
+View                                 Contents
+==================================== ==================================================
+``xre_rel15_slow.lib``               Block 1.5: timing model at SS, 0.63 V, 100 C, ``func``
+``xre_rel15_fast.lib``               Block 1.5: timing model at FF, ``func``
+``xre_slots10_rel31_slow.lib``       Derivative 3.1: timing model at SS, ``func``
+``xre_slots10_rel31_fast.lib``       Derivative 3.1: timing model at FF, ``func``
+==================================== ==================================================
+
+The block's SRAM clock pins are now lifted as in the derivative (section
+12), so its SRAMs are clocked up to 58 ps ahead of the latest register.
+The port budgets count from the ``clk`` sink nearest the mean clock
+arrival of each layout, which for release 1.5 is
+``u_hostq.out_stripe[22]/CLK`` at 140.4 ps at FF and
+``g_bank[0].u_bank.result_q[46]/CLK`` at 231.6 ps at SS (run 79 of the run
+records), and for release 3.1 ``g_bank[5].u_bank.result_q[97]/CLK`` at
+137.9 ps at FF (run 73). A latency annotated by hand must be that of the release's own
+sign-off.
+
+15.1 Firmware
+-------------
+
+What firmware sees changes in four places (specification, sections 2.2,
+3.4, 6.3 and 7.2; interface description, section 2):
+
+* ``WATCHDOG`` must exceed the flash read latency plus ``SLOTS`` drains
+  of 512 cycles, with the latency as section 10 defines it. A stall of
+  egress or of the map update port, a held command, or a lost member no
+  longer fails the healthy stripes behind it, however long it lasts.
+* ``STATUS.IDLE`` reads 1 only once the record of the last drained chunk
+  is in the map update queue, and ``CHUNK_COUNT`` then counts it.
+  ``DEAD_DIE`` written while ``IDLE`` is 1 never reaches a record of an
+  earlier chunk.
+* ``IRQ_STATUS.CLK_RESET`` and ``INIT_DONE`` are set after every
+  power-up, whatever the order in which ``rst_n`` and ``presetn`` are
+  released, and after every ``pclk`` reset alone. After a ``pclk`` reset,
+  an access to a ``clk`` register or remap entry taken in the first two
+  ``pclk`` cycles out of reset ends with ``apb_pslverr``: firmware waits
+  for ``CLK_STATE.INIT`` or ``INIT_DONE`` first. ``CLK_RESET`` alone does
+  not tell a ``clk`` reset from a ``pclk`` reset; ``CTRL.ENABLE`` at 0 and
+  the configuration at its reset values do.
+* A ``CTRL`` write with ``ENABLE`` 0 (0x0, 0x4, 0x6) lets no stripe start
+  after the cycle in which it is performed, and a write that starts a
+  sweep lets none start in the two cycles after it.
+
+Firmware written for releases 1.4 and 3.0 runs unchanged, except that a
+handler which treated ``CLK_RESET`` as proof of a ``clk`` reset now also
+sees it after a ``pclk`` reset.
+
+15.2 Spare cells of release 1.5
+-------------------------------
+
+The block keeps spare islands by the rules of release 1.3, placed anew;
+none is used. Its demand now counts the port registers through
+repeaters, as the pool check does, which gives 44 islands of 19 cells
+(836 cells), one more than release 1.3, and every port, CRC and row point
+within its reach (section 13).

@@ -38,8 +38,9 @@ hrq_ready          low from the assertion high once initialized
 cmd_valid          low from the assertion high when a command is issued
 eg_valid           low from the assertion high when a drain starts
 map_valid          low from the assertion high when a record is queued
-apb_pready         low from the assertion high for the first access, two ``pclk``
-                                          cycles after ``presetn`` rises at the latest
+apb_pready         low from the assertion high for the first access. An access begun before
+                                          the third rising ``pclk`` edge after ``presetn``
+                                          rises is taken at that edge
 apb_pslverr        low from the assertion with ``apb_pready`` only
 irq                low from the assertion as the interrupt registers give
 ================== ====================== =============================================
@@ -71,7 +72,8 @@ flash fabric may take commands at any rate, and the schedule waits for it.
 ----------------
 
 A request is taken whenever ``hrq_ready`` is high. ``hrq_ready`` is low while the host queue is full and until initialization
-ends. The queue holds at least 128 requests.
+ends. ``hrq_ready`` may also fall for single cycles while the queue memory
+is busy. The queue holds at least 128 requests.
 Requests are kept while ``CTRL.ENABLE`` is 0 and start only when it is 1.
 
 1.6 Egress and map update
@@ -93,6 +95,8 @@ crosses to the ``clk`` domain and back, and completes after 5 to 7
 refused. ``apb_prdata`` is valid in
 the cycle with ``apb_pready`` of a read. ``apb_pslverr`` is high in that
 cycle when the access was refused, and a refused write changes nothing.
+An access to an unmapped or unaligned address completes in the first
+access cycle.
 
 The conditions for ``apb_pslverr`` are given in the following table.
 
@@ -161,7 +165,8 @@ correct and a checker must accept each.
      - The order is free during the access: a sweep stripe may or may not
        start. After it, the sweep's stripes are ``SWEEP_FIRST`` to k in
        order, where k is the highest sweep stripe named by a command
-       before the access's setup cycle or the next one. Each gives its
+       presented before the access's setup cycle (``cmd_valid`` high,
+       taken or not) or the next one. Each gives its
        commands, chunk and record. ``SWEEP_BUSY`` falls and ``SWEEP_DONE``
        is set once all their records have entered the map update queue,
        within 4 ``clk`` cycles of the write when none is left (spec
@@ -169,9 +174,13 @@ correct and a checker must accept each.
        when the write leaves a stripe of the range unstarted, which is when
        the sweep names no stripe or k is below ``SWEEP_LAST``, so it agrees
        with the records whichever k is (release 1.4).
-   * - ``CTRL.STOP`` written with ``ENABLE`` 0 (0x4) while a sweep is busy
-     - The sweep stops as above. No stripe starts after the access until
-       ``ENABLE`` is set again, and the sweep's started stripes finish.
+   * - ``CTRL.STOP`` written with ``ENABLE`` 0 (0x4 or 0x6) while a sweep
+       is busy
+     - The sweep stops as above. No stripe, sweep or host, starts after
+       the ``clk`` cycle in which the write is performed until ``ENABLE``
+       is set again, and the sweep's started stripes finish. A stripe
+       that starts at an epoch end in the write's own cycle was chosen
+       before the write (spec section 7.2).
    * - ``CTRL.START`` and ``CTRL.STOP`` in one write
      - No sweep starts, and ``SWEEP_DONE`` is not set by the write, even
        with ``SWEEP_FIRST`` greater than ``SWEEP_LAST``. A busy sweep
@@ -221,11 +230,13 @@ correct and a checker must accept each.
    * - A read of a ``clk`` register when ``rst_n`` asserts during it
      - It completes with ``apb_pslverr``, or with OKAY and the value read
        before the reset, never with a value from after it.
-   * - A ``clk`` register access in the first two ``pclk`` cycles after
-       ``presetn`` is released
-     - The order is free. It completes with ``apb_pslverr`` or performs
-       normally, because the ``pclk`` domain's view of ``CLK_STATE.INIT``
-       passes a two-flop synchronizer again.
+   * - A ``clk`` register or remap access taken in the first two
+       ``pclk`` cycles after ``presetn`` is released (at the third or
+       fourth rising ``pclk`` edge after ``presetn`` rises)
+     - It completes with ``apb_pslverr`` and changes nothing, because the
+       ``pclk`` domain's view of ``CLK_STATE.INIT`` passes a two-flop
+       synchronizer again and reads 0 until then. ``IRQ_STATUS.CLK_RESET``
+       and ``INIT_DONE`` are set (spec section 7.2).
    * - A ``RELOC_BASE`` write while a chunk drains
      - The order is free. That chunk's record carries the old pointer or
        the new base. When it carries the old pointer, the next record

@@ -34,8 +34,8 @@ number of active slots from 4 to ``SLOTS``.
 2.1 Start-up
 ------------
 
-After both resets are released the engine writes zero to every row of
-every accumulator and to every remap entry, one row per cycle for 256
+After ``rst_n`` is released, whatever ``presetn`` is, the engine writes
+zero to every row of every accumulator and to every remap entry, one row per cycle for 256
 cycles. It is then initialized. Firmware waits for ``CLK_STATE.INIT``
 (or the ``INIT_DONE`` interrupt), loads the configuration registers and
 the remap table, and sets ``CTRL.ENABLE``. No stripe starts while
@@ -51,8 +51,10 @@ initialization and wait in the host queue. At every stripe start the
 walker takes a host request if the queue is not empty and either no sweep
 is running or at least ``HOST_RATIO`` sweep stripes have started since the
 last host stripe. Otherwise it takes the next sweep stripe. A ratio of 0
-gives host requests priority. The sweep ends when its last stripe has been
-drained, which sets ``IRQ_STATUS.SWEEP_DONE``.
+gives host requests priority. A request takes part in the choice at a
+stripe start from 5 ``clk`` cycles after its transfer. The sweep ends when
+every stripe of the sweep has been drained, which sets
+``IRQ_STATUS.SWEEP_DONE``.
 
 A write of 1 to ``CTRL.STOP`` ends a busy sweep early, for example when a
 second die of the same stripes fails or the dead-die declaration is
@@ -62,7 +64,8 @@ command. No sweep stripe starts after the access has completed, while one
 may or may not start during it. The access begins with its APB setup
 cycle. Seen at the ports, the sweep's stripes are ``SWEEP_FIRST`` to k in
 order, where k is either the highest sweep stripe named by a command
-before the access began or the next one. The first command of k may come
+presented before the access began (``cmd_valid`` high, taken or not) or
+the next one. The first command of k may come
 after the access, for example while ``cmd_ready`` is low. Each of these
 stripes gives its commands, chunk and record as usual, and the sweep then
 ends as at its normal end. ``SWEEP_BUSY`` falls and ``SWEEP_DONE`` is set
@@ -111,7 +114,9 @@ commanded. The engine XORs every 128-bit row of every member into the
 slot. When all 31 members have ended and the last write is done, the slot
 drains: its 256 rows leave on the egress port, the CRC-32C of the chunk is
 checked, and a relocation record enters the map update queue. The slot is
-then free, or starts its next stripe at once if one was already commanded.
+free for its next stripe once its last row has been read, and starts that
+stripe at once if one was already commanded; ``STATUS.IDLE`` waits for the
+record (section 7.2).
 
 3 Clocks, resets and modes
 ==========================
@@ -142,7 +147,9 @@ on ``clk`` and one on ``pclk``. Mode ``func`` holds ``scan_en`` at 0.
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
 Both are active low, assert asynchronously and are released through a
 reset synchronizer of two flops in their own domain. Every other register
-is reset synchronously from its domain's synchronized reset. Every ready
+is reset synchronously from its domain's synchronized reset, except the
+two flops of the ``pclk`` domain's view of initialization, which that
+reset clears at once and releases on ``pclk`` (section 7.2). Every ready
 and valid output is low from the assertion of its domain's reset until the
 logic behind it can take or give a transfer.
 
@@ -220,7 +227,8 @@ The ``pclk`` domain sees the reset through a synchronizer. It sets
 to the remap table completes with ``apb_pslverr`` from the moment the
 ``pclk`` domain sees the reset until it sees the ``clk`` domain
 initialized. An access in progress when the reset is seen completes with
-``apb_pslverr``, and a write in it may or may not have taken effect.
+``apb_pslverr``, and a write in it may or may not have taken effect before
+the reset, and none takes effect after it.
 
 3.4 Reset of the pclk domain alone
 ----------------------------------
@@ -231,7 +239,11 @@ on, keeps its configuration and finishes any register access that was
 already passed to it. ``STATUS.STOPPED`` (release 1.4) keeps its value.
 A write in progress may or may not take effect. The interrupt events of
 the ``clk`` domain that occur while ``presetn`` is low are lost. The
-counters in the ``clk`` domain keep them.
+counters in the ``clk`` domain keep them. After the release, the ``pclk``
+domain sees the ``clk`` domain initialized again through its synchronizer,
+so ``IRQ_STATUS.CLK_RESET`` and ``INIT_DONE`` are set (section 7.2), and an
+access to a ``clk``-domain register or to the remap table that is taken in
+the first two ``pclk`` cycles out of reset completes with ``apb_pslverr``.
 
 3.5 Outstanding flash commands after a clk reset
 ------------------------------------------------
@@ -417,7 +429,8 @@ the slot's state as it is in that cycle:
 A member ends at its beat with ``ingN_last``. A member whose last beat is
 not beat 511, or whose beat 511 does not carry ``ingN_last``, marks its
 slot failed. Beats after beat 511 of a long member still count to the
-same rows modulo 256. A slot leaves FILL when 31 members have ended and
+same rows modulo 256. An unpaired last beat is XORed into the low half of
+its row. A slot leaves FILL when 31 members have ended and
 their last write is done.
 
 6.3 Watchdog
@@ -425,18 +438,50 @@ their last write is done.
 
 Each slot in FILL counts the cycles since its last accepted beat, or since
 it entered FILL. The count runs only while fewer than 31 members have
-ended. It is frozen while a drain is held by egress or map update
-backpressure, in the cycle after a command is held at the command port,
-and while any ingress port holds a beat that waits for the
-reservation of another slot, so backpressure never fails a slot. The
-count of the slot that a port waits for keeps running, because a lost
-member of that slot would otherwise hold the port for ever. When the count reaches
-``WATCHDOG`` the slot is failed and drains at once. Its chunk leaves with
-``eg_crc_ok`` at 0 and its record has ``failed`` set. Later beats of its
-members are discarded as older generations. A ``WATCHDOG`` of 0 turns the watchdog off. The freeze does not cover
-the time in which finished slots wait for their turn to drain, so
+ended. The flash fabric returns the members of each port in command order,
+and every port serves the stripes in the order of their allocation, so the
+members of a stripe can wait behind those of an older stripe that is still
+in FILL, however far a port runs behind the schedule. The count of the
+slot that holds the oldest stripe in FILL runs as just said. The count of
+every other slot in FILL also restarts at every beat that passes the tag
+check of any ingress port, accepted or discarded, so it runs only while
+the flash fabric returns nothing. Stripes are allocated to the active slots in rotation, so
+the oldest stripe in FILL is that of the first slot in FILL after the
+newest allocation in the rotation, a slot with a reservation before any
+slot without one.
+
+Every count is frozen while a drain is held by egress or map update
+backpressure before its last row has been read, in the cycle after a
+command is held at the command port,
+and while any ingress port holds a beat that waits for the reservation of
+another slot. The count of the slot that a port waits for keeps running,
+because a lost member of that slot would otherwise hold the port for ever.
+When the count reaches ``WATCHDOG`` the slot is failed and drains at once.
+Its chunk leaves with ``eg_crc_ok`` at 0 and its record has ``failed``
+set. Later beats of its members are discarded as older generations. The
+remaining commands of a failed stripe are still issued, and their beats
+are discarded. A ``WATCHDOG`` of 0 turns the watchdog off. A slot is thus
+failed when one of its own members is lost, short, long or late, and never
+because the engine held a port (egress or map update backpressure, a held
+command, a wait for a reservation, another stripe's lost member) or
+because the fabric pauses within the latency below, however far such
+holds put a port behind the schedule. A member that the fabric returns
+later than the latency allows holds its port: its stripe is failed, and
+the stripes whose members wait behind it on that port can be failed too,
+the more the longer the delay, because the engine does not see which
+stripe a silent port owes.
+
 ``WATCHDOG`` must exceed the flash read latency plus ``SLOTS`` drains of
-512 cycles each.
+512 cycles each, because the freeze does not cover the time in which
+finished slots wait for their turn to drain. The flash read latency is the
+longest time for which the flash fabric leaves a member that it owes
+without a beat: from the member's command, or from the last beat of the
+member before it on the same port that the fabric returns if that is
+later, to its first beat, and between two of its beats. A lost member
+does not count as the member before. A fabric that pauses between beats,
+and so runs behind the schedule, falls under this bound as long as each
+pause is within that latency. The bound does not depend on how long the
+engine holds any port.
 
 6.4 Drain
 ---------
@@ -451,10 +496,13 @@ chunks and loses none.
 --------------
 
 The same RTL is built as two products. The block ``xre`` is the product
-of releases 1.0 to 2.0. The derivative ``xre_slots10`` is the release 1.2
-function, ``CTRL.STOP`` included, at the clocks of release 1.2 and with
-more slots. What the slot count changes at the ports and registers is
-given in the following table.
+of releases 1.0 to 2.0, 1.3, 1.4 and 1.5; its current release, 1.5, is the
+release 1.4 function with the watchdog, ``STATUS.IDLE``, initialization
+view and ``CTRL`` write of sections 6.3 and 7.2. The derivative
+``xre_slots10`` is the release 1.2 function, ``CTRL.STOP`` included, at
+the clocks of release 1.2 and with more slots; its current release, 3.1,
+has the same four behaviours. What the slot count changes at the ports
+and registers is given in the following table.
 
 =================================== ============= ===========================
 Item                                Block ``xre`` Derivative ``xre_slots10``
@@ -465,6 +513,7 @@ Values stored in ``ACTIVE_SLOTS``   4 to 8        4 to 10
 Slot numbers of a tag discarded     8 to 15       10 to 15
 256 x 128 accumulator SRAMs         8             10
 SRAMs in all                        11            13
+``STATUS.STOPPED``                  bit 3         reads 0
 =================================== ============= ===========================
 
 All else that the ports and registers show is the same in both products:
@@ -535,13 +584,21 @@ must be written only while ``SWEEP_BUSY`` is 0. ``START`` while ``SWEEP_BUSY`` i
 ``START`` set starts a sweep. A write of ``CTRL`` with ``STOP`` set while
 ``SWEEP_BUSY`` is 1 stops the sweep (section 2.2). Every ``CTRL`` write sets
 ``ENABLE``, so 0x5 stops the sweep and keeps host rebuilds going, and 0x4
-stops both. A write with both ``START`` and ``STOP`` set starts no sweep,
+stops both. A ``CTRL`` write is performed in one ``clk`` cycle, and the
+walker chooses each stripe in the cycle before the epoch end at which it
+starts. A choice made in the cycle of a ``CTRL`` write sees every field of
+the write: after a write with ``ENABLE`` 0 no stripe starts until
+``ENABLE`` is set again, and a write that starts a sweep lets no stripe
+start in either of the two cycles after it, so that a host request does
+not pass the sweep. A write with both ``START`` and ``STOP`` set starts no sweep,
 stops a busy one and never sets ``SWEEP_DONE`` by itself, whatever the
 sweep range. Firmware written for release 1.1 must therefore write 0 to
 bit 2 with ``START``. ``STOP`` while no sweep is busy, or after the sweep's
 last stripe has started, changes nothing but ``ENABLE``. ``STATUS.IDLE`` is 1 when no sweep is busy,
-every slot is FREE with no reservation, no command is waiting and the host
-queue is empty. ``HOST_RATIO`` counts the sweep stripes started since the
+every slot is FREE with no reservation, the record of every drained chunk
+has entered the map update queue, no command is waiting and the host
+queue is empty. A record therefore carries the ``DEAD_DIE`` in effect when
+its chunk was rebuilt. ``HOST_RATIO`` counts the sweep stripes started since the
 last host stripe, across sweeps, so a host request queued at the end of a
 sweep goes first in the next.
 
@@ -562,13 +619,21 @@ address bits [5:2] equal those of ``STATUS``. Products without the release
 
 ``IRQ_STATUS`` bits are set by events and cleared by writing 1.
 ``CLK_RESET`` is set in every ``pclk`` cycle in which the ``pclk`` domain
-sees the ``clk`` domain in reset or not initialized, so it is also set
-after power-up. ``INIT_DONE`` is set when the ``pclk`` domain, out of its
-own reset, sees initialization end. ``DISCARD``, ``CHUNK_FAILED`` and
+sees the ``clk`` domain in reset or not initialized. ``INIT_DONE`` is set
+when the ``pclk`` domain, out of its own reset, sees initialization end.
+The ``pclk`` domain's view of initialization starts from 0 at every release
+of ``presetn`` and passes its two-flop synchronizer again. Both bits are
+therefore set after every power-up, whatever the order in which the resets
+are released, and after every reset of the ``pclk`` domain alone:
+``CLK_RESET`` at the first ``pclk`` edge out of reset, and ``INIT_DONE``
+two edges later when the ``clk`` domain is initialized. ``CLK_RESET``
+therefore does not tell a ``clk`` reset from a ``pclk`` reset; a ``clk``
+reset also returns the configuration registers to their reset values and
+clears ``CTRL.ENABLE``, which firmware can read. ``DISCARD``, ``CHUNK_FAILED`` and
 ``SWEEP_DONE`` events cross from ``clk`` at most once every 16 ``clk``
 cycles, so events closer together set the bit once. ``irq`` follows
 ``IRQ_STATUS`` one ``pclk`` cycle later. ``CHUNK_FAILED`` is set for every
-record with ``crc_ok`` at 0. ``SWEEP_DONE`` is set when the last stripe of
+record with ``crc_ok`` at 0. ``SWEEP_DONE`` is set when every stripe of
 a sweep has been drained.
 
 7.3 Remap table
