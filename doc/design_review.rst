@@ -1044,3 +1044,106 @@ following table, with the runs of the run records.
      - ``spares_used.tsv`` and the pool check with the list of used
        spares, which fails on a list with a used spare left out or an
        unused spare added.
+
+8 Releases 1.5 and 3.1: the Port Mends
+======================================
+
+The mends of releases 1.5 and 3.1 (release note, section 11) were
+reviewed once, after they were written and before the release run, by a
+reviewer who had no part in them and got only the requirements, the
+specification, interface description and integration notes with their
+new text, the RTL before and after the mends and the bench. The reviewer
+read the patch against both RTL copies and ran the four runs of the
+mends and two directed runs of its own: a port held by the flash model
+for a given time, pauses, gaps and random ready, and egress held on the
+last rows of a chunk. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - The fabric holds one member of an older stripe beyond the latency,
+       for example port 0 for 10,000 cycles with ``WATCHDOG`` 4,137. That
+       stripe fails, as it should. The next stripe is then the oldest in
+       FILL, waits on that port behind the late member and the failed
+       stripe's other members, and fails too, and so on while the port
+       stays behind: holds of 6,000, 10,000 and 20,000 cycles failed 0, 2
+       and 15 further stripes, against 3, 10 and 18 before the mends. The
+       documents said the bound did not depend on how long any port is
+       held.
+     - high
+     - None in the RTL. Telling which stripe a silent port owes needs
+       each port to follow the tags of its commands in flight, which the
+       area goal does not leave room for (7,495.4 of 7,500 um2). The
+       specification, section 6.3, and the integration notes, sections
+       10 and 15, now give the limit: holds by the engine do not fail a
+       healthy stripe, pauses within the latency do not, and a member
+       later than the latency can fail the stripes behind it on its
+       port.
+     - Listed in the release note, section 11.4
+   * - H2
+     - The latency of the member after a lost member is not defined,
+       because the member before it has no last beat.
+     - medium
+     - Section 6.3 counts from the last beat of the member before it that
+       the fabric returns; a lost member does not count.
+     - Documents
+   * - H3
+     - ``CLK_RESET`` is now also set after a ``pclk`` reset alone, so it
+       no longer tells firmware that the ``clk`` domain lost its
+       configuration.
+     - medium
+     - Section 7.2 and the integration notes, section 15.1, say so and
+       name what tells the two apart: ``CTRL.ENABLE`` at 0 and the
+       configuration at its reset values. The statement of section 2 of
+       this review that ``CLK_RESET`` records each ``clk`` reset still
+       holds; the bit is now set by a ``pclk`` reset alone as well.
+     - ``fix_init``, ``reset_pclk``
+   * - H4
+     - Section 6.3 froze every count while egress holds a drain, but the
+       RTL does not freeze once the drain's last row has been read.
+     - low
+     - Section 6.3 now says so. No healthy stripe failed in the cases run.
+     - Documents
+   * - H5
+     - Section 6.3 said the counts restart at every beat that a port
+       takes; the RTL restarts them when a beat passes the tag check.
+     - low
+     - Section 6.3 now says the tag check.
+     - Documents
+   * - H6
+     - ``xre_sync_reset`` clears asynchronously, against section 3.2,
+       which had every register but the reset synchronizers reset
+       synchronously.
+     - low
+     - Section 3.2 now names the two flops of the ``pclk`` domain's view
+       of initialization.
+     - Sign-off's crossings check, runs 72, 73 and 79
+   * - H7
+     - The sentence of section 7.2 on a write that starts a sweep was
+       unclear, and such a write now lets no stripe start in two cycles,
+       where the start alone held one.
+     - low
+     - Section 7.2 now says two cycles. At one epoch end in 4,097 cycles
+       the write can delay one stripe by an epoch.
+     - ``fix_ctrl``, CTRL write proof
+   * - H8
+     - ``STATUS.IDLE``: at the cause, and the RTL matches the text.
+     - none
+     - None needed.
+     - ``fix_idle``
+   * - H9
+     - With egress held on the last rows of a chunk, a slot starts its
+       next stripe before its record is queued, against section 2.3,
+       which called the slot free only after its record. Before and after
+       the mends alike.
+     - low
+     - Section 2.3 now says what the RTL does: the slot is free once its
+       last row has been read, and ``STATUS.IDLE`` waits for the record.
+     - Documents

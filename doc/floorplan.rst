@@ -1967,3 +1967,39 @@ Run 57, the full sign-off of the run-56 layout with ``--record``, ended
 SIGNOFF PASS with 31 checks passed and the goals met (8 of 8). The
 antenna, levels and record checks did not apply, the last because
 ``--record`` writes the row.
+
+18 Layouts of Releases 1.5 and 3.1
+==================================
+
+Releases 1.5 and 3.1 take the plans of sections 1 to 13 and 16 (block
+with spare islands) and 15 (derivative) unchanged, with three
+differences, each found on a first layout (runs 62 to 78 of the run
+records), and two changes of the spare islands and repair margins.
+
+* The block lifts its SRAM clock pins up to two buffer levels, no SRAM
+  more than 58 ps ahead of the latest register, as the derivative does
+  (section 15). With the SRAM pins on the register tree, the first layout
+  took 970 hold buffers on SRAM inputs, against the 708 of this plan's
+  limit; lifted, it took 698, and 493 on the final layout. The derated
+  skew at SS is 79.8 ps against 80 ps, and the SRAMs' clock arrives 173.5
+  to 243.4 ps at SS, derated (run 81).
+* The derivative takes its pins from the abstract of release 3.0
+  (``views/xre_slots10.lef``) instead of placing them, so its abstract
+  stays that of release 3.0.
+* The ECO stage, after its route, finds every clock trunk net with wire
+  below M6 outside the 1.0 um of pin access that section 10 allows, routes
+  it again, and where the stack still steps aside moves the buffer whose
+  pin lies nearest 1.08 um aside, the other cells locked, for up to four
+  rounds. The derivative's first layouts stepped two such stacks 1.1 to
+  1.6 um aside; one round moved ``clkbuf_2_0__f_clk``.
+
+* The spare islands' demand counts the port registers through
+  repeaters, as the pool check of section 16 does, so it holds 590
+  registers and 44 islands where it held 563 and 43; one register had
+  ended 20.30 um from its island.
+* The block's setup repair after the tree and at global routing aims at
+  86 and 80 ps (section 13 gives 92 and 84), because the block keeps about
+  28 ps of setup over its goal and no cell area.
+
+The ECO and extraction stages read the constraints after the parasitics,
+so their port budgets count from the register that sign-off chooses.

@@ -1,5 +1,5 @@
 ======================================================================
-XRE die-failure rebuild engine: releases 1.0 to 3.0, 1.3 and 1.4
+XRE die-failure rebuild engine: releases 1.0 to 3.1
 ======================================================================
 
 1 Release
@@ -1530,3 +1530,232 @@ documents and run records. Run 61, the release run from a fresh clone of
 ``2994b5b`` (2 h 29 min), gave SIGNOFF PASS for ``xre`` (30 checks), ``xre_sweep_stop`` (32), ``xre_1300`` (31), ``xre_slots10`` (31), ``xre_spares`` (31) and ``xre_stop_status`` (32) at the release bars, and the own
 checks passed on all six layouts. The six final DEFs hash as the earlier
 builds.
+
+11 Releases 1.5 and 3.1
+=======================
+
+Release 1.5 of ``xre`` and release 3.1 of ``xre_slots10`` mend four
+faults seen at the ports, in one change of the RTL that both products
+take: ``fixes/rtl.patch``, with the bench runs of ``fixes/bench.patch``.
+Make applies them to the copy of each product after its earlier patches:
+the block's copy is the release 1.4 function (``CTRL.STOP`` and
+``STATUS.STOPPED``), the derivative's the release 3.0 function. The
+watchdog change reaches every slot's count and the initialization view
+needs a synchronizer with a clear, which the spare pool of release 1.4
+does not serve (integration notes, section 14.3), and the derivative has
+no spare cells, so each product is laid out anew from its synthesis. The
+block keeps the outline, pins, abstract and spare islands of release 1.3
+(``signoff/xre_rel15.toml``), and the derivative the outline, pins and
+abstract of release 3.0 (``signoff/xre_slots10_rel31.toml``). Each is
+signed off at the goals of its last release. ``rtl/``, ``tb/`` and
+``model/`` are unchanged.
+
+From these releases on, ``make``, ``make signoff`` and CI build only
+these two products. The makefiles, configurations and patches of the
+earlier releases and of their ECOs stay in the tree and run at their
+release commits (section 11.6).
+
+11.1 Faults and the releases that carry them
+--------------------------------------------
+
+The four faults are given in the following table with the releases that
+carry them. Every release carries the first three, because their causes
+are in the RTL frozen for release 1.0. The fourth needs ``CTRL.STOP``,
+which release 1.2 added.
+
+=====================================================  ==================================
+Fault                                                  Carried by releases
+=====================================================  ==================================
+1 The watchdog fails healthy slots whose members wait  1.0, 1.1, 1.2, 2.0, 3.0, 1.3, 1.4
+  behind a port that runs behind the schedule
+2 ``STATUS.IDLE`` rises before the last record, which  1.0, 1.1, 1.2, 2.0, 3.0, 1.3, 1.4
+  takes the ``DEAD_DIE`` written then
+3 No ``CLK_RESET`` or ``INIT_DONE`` after a power-up   1.0, 1.1, 1.2, 2.0, 3.0, 1.3, 1.4
+  in which ``presetn`` is released late
+4 A ``CTRL`` write of ``STOP`` with ``ENABLE`` 0 is     1.2, 3.0, 1.3, 1.4
+  seen half applied by the choice in its cycle
+=====================================================  ==================================
+
+11.2 Changes
+------------
+
+* Watchdog (specification, section 6.3). A slot's count started when it
+  entered FILL, and no freeze held while its members waited behind those
+  of older stripes at a port that a wait, backpressure, a held command or
+  a pausing flash had put behind the turn schedule; at full rate such a
+  port never catches up. Now only the slot that holds the oldest stripe
+  in FILL counts as before. Every other slot's count also restarts at
+  each beat that any port takes, so it runs only while the flash fabric
+  returns nothing. The oldest stripe follows from the rotation of
+  allocations: a slot with a reservation first, then the first slot
+  after the newest allocation. The bound on ``WATCHDOG`` stays the flash
+  read latency plus ``SLOTS`` drains of 512 cycles, with the latency now
+  defined, and it does not grow with how long a port is held. A variant
+  that held the turn schedule while a port waited took the rate with
+  four active slots and the dead die in the last group from 4,099 to
+  4,375 cycles per chunk and was dropped.
+* ``STATUS.IDLE`` (sections 2.3 and 7.2) rose when a slot's last row left
+  its SRAM, with up to five rows still in the egress path and the record
+  not yet queued. It now waits for the end of the drain, which is the
+  record's entry into the map update queue.
+* Initialization view (section 7.2). The ``pclk`` domain's synchronizer
+  of ``initialized`` had no clear, and the edge detector loaded through
+  the ``pclk`` reset, so after a late ``presetn`` the domain left its
+  reset seeing initialization done, with no edge for ``INIT_DONE`` and no
+  cycle of ``CLK_RESET``. The synchronizer is now ``xre_sync_reset``,
+  cleared by the ``pclk`` reset (assertion at once, release on
+  ``pclk``), and the edge detector is cleared too. Both bits are set
+  after every power-up and after a ``pclk`` reset alone, and a ``clk``
+  register access in the first two cycles out of a ``pclk`` reset ends
+  with ``apb_pslverr`` (interface description, section 2).
+* ``CTRL`` write (sections 2.2 and 7.2). ``STOP`` is decoded in the
+  write's cycle, while ``ENABLE`` is a register that takes the written
+  value at the edge, so a choice in that cycle saw the new ``STOP`` with
+  the old ``ENABLE``. The walker now takes the written ``ENABLE`` in that
+  cycle (``choice_enable`` of ``xre_cdc``), forced to 0 in a write that
+  starts a sweep, whose own cycle chooses nothing as before.
+* Bench: ``fix_watchdog`` (cases A and B at the bound, 4,137 and 4,157 in
+  the block, 5,161 and 5,181 in the derivative, case A 599 above it, case
+  B with stalls of 24,000 and 100,000 cycles), ``fix_idle`` (egress held
+  after 250 to 256 rows), ``fix_init`` (late ``presetn``, ``presetn``
+  first, a ``pclk`` reset alone, both resets in mid-run) and ``fix_ctrl``
+  (``CTRL`` 0x4 and 0x6 from four cycles before to four after an epoch
+  end). Each fails on the copy without the mends and passes with them,
+  in both products. ``reset_pclk`` now accepts ``CLK_RESET`` after a
+  ``pclk`` reset alone.
+* Proof: ``make -C formal ctrl`` proves on the walker and the register
+  file together, with every input free, that no stripe starts after a
+  ``CTRL`` write with ``ENABLE`` 0 until ``ENABLE`` is set again, and
+  that the ``STOP`` property of release 1.2 holds in that composition.
+  ``make -C formal ctrl-broken`` gives a counterexample of 14 steps on
+  the copy without the mend.
+* Flow. The ECO and extraction stages read the constraints after the
+  parasitics, so that the port budgets count from the register that
+  sign-off chooses; read before, the first layout of 1.5 showed input-port
+  hold at +21.0 ps in the flow and +16.0 ps at sign-off. The block lifts
+  its SRAM clock pins as the derivative does (``flow/rel15.tcl``), which
+  took the SRAM input hold buffers from 970 to 698 (limit 708) and the
+  cell area from 7,535.6 to 7,495.4 um2. The spare islands' demand now
+  counts the port registers through repeaters, as the pool check does:
+  590 registers and 44 islands (836 cells) where it had 563 and 43, and
+  one register had ended 20.30 um from its island against 20 um. With
+  the islands added, the block's setup repair after the tree and at global
+  routing aims at 86 and 80 ps instead of 92 and 84, which keeps the cell
+  area under its goal. The derivative takes the pins of release 3.0
+  (``flow/rel31.tcl``). The ECO stage routes again every clock
+  trunk net whose wire leaves M6 and M7 outside pin access, and moves the
+  nearest buffer 1.08 um aside where the route steps aside again.
+* The block's configuration plants eleven faults: the two of release
+  1.1, the two of release 1.2, the three of release 1.4 and the four
+  mends each left out in turn (``tests/cases/fault_fix_*.patch``), which
+  the runs of the mends catch. The derivative's plants eight, those of
+  release 1.4 aside.
+* Make and CI. ``tools/fixes.mk`` builds both products; ``make signoff``
+  rebuilds them side by side and signs them off one at a time beside
+  their own checks. CI runs the function checks, the stop and mend runs,
+  the flows through global placement with their checks, early sign-off
+  and equivalence of both products, and the proofs.
+
+11.3 Goals and Signed-off Figures
+---------------------------------
+
+The figures of both products are given in the following table, from the
+sign-offs with ``--record`` of the layouts that make builds at the
+release commit (runs 79 and 73 of the run records) and the own checks
+on them (runs 81 and 74).
+
+===================================  ==================  ==================  ==================
+Figure                               Goal                Block 1.5           Derivative 3.1
+===================================  ==================  ==================  ==================
+Setup slack, SS, ``func``            +100 ps / +50 ps    +129.3 ps           +117.0 ps
+Hold slack, FF                       +20 ps              +20.8 ps            +20.6 ps
+Cell area                            7,500 / 9,200 um2   7,490.4 um2         8,487.5 um2
+Power, workload at TT                66.3 / 80 mW        65.75 mW            70.85 mW
+Static IR drop, VDD and VSS          2%                  1.48%, 1.30%        1.04%, 1.39%
+Cycles per chunk, 8 slots / 4 slots  4,200               4,097 / 4,099       4,097 / 4,099
+Synthesized cells                    about 50,000        37,339              42,617
+Hold buffers on SRAM inputs (own)    708                 493                 1,188 (missed)
+Spare islands, pool check (own)      every point         44, pass            none
+Stop, STOPPED and mend runs (own)    every run           11 of 11, 33 of 33  10 of 10, 30 of 30
+Planted faults                       every fault         11 of 11            8 of 8
+Mutants caught, all and control      26 of 30, 14 of 20  28 of 30, 17 of 20  27 of 30, 17 of 20
+===================================  ==================  ==================  ==================
+
+11.4 Known limitations
+----------------------
+
+The limitations of sections 5.3, 6.4, 8.4, 9.5 and 10.5 that concern the
+function, the bench and the sign-off command remain. Releases 1.5 and 3.1
+add the following.
+
+* A member that the flash fabric returns later than the latency of the
+  ``WATCHDOG`` bound fails its stripe, as it should, and can fail the
+  healthy stripes whose members wait behind it on its port, because the
+  engine does not see which stripe a silent port owes. In a review run
+  with ``WATCHDOG`` at its least value of 4,137 and port 0 held by the
+  flash for 6,000, 10,000 and 20,000 cycles, 0, 2 and 15 further stripes
+  failed, against 3, 10 and 18 in release 1.4 (design review, section 8,
+  H1). Holds by the engine itself, and pauses within the latency, fail
+  none. A fix needs each port to follow the tags of its commands in
+  flight, for which the block's area goal leaves no room.
+* A lost member of a stripe that is not the oldest in FILL is found only
+  once the older stripes have left FILL, plus ``WATCHDOG``, while ports
+  keep returning beats; before, it was found ``WATCHDOG`` after the
+  stripe's own last beat. In the steady schedule the two times agree, as
+  the expiry timing of the ``errors`` run shows, which the mends leave
+  unchanged.
+* After a ``pclk`` reset alone, ``CLK_RESET`` is set too, and an access to
+  a ``clk`` register in the first two cycles ends with ``apb_pslverr``.
+* The derivative's SRAM inputs take 1,188 hold buffers, against the
+  project's limit of 708 (``make rel31-checks`` fails that item). With the
+  pins of release 3.0 the lift of its SRAM clock pins stops at one level
+  for every SRAM, where its own pins had let most of them rise two (282
+  buffers). The pins were kept, so that release 3.1 drops into the top
+  level of 3.0; the buffers cost area and power within the derivative's
+  goals.
+* The block is 9.6 um2 under its cell area goal, 0.8 ps over its hold
+  goal and 0.55 mW under its power goal, and its derated clock skew at SS
+  is 79.8 ps against the limit of 80 ps (run 81).
+* The bench of the mends runs the report's cases and the bound in both
+  products, but not case A with five active slots or ``WATCHDOG`` 13,000,
+  the 30-stripe sweep, or case B with eight slots and a stall of 120,000
+  cycles. ``fix_ctrl`` writes at one epoch end per case with one host
+  request waiting, and takes each write to land where it aims, as the
+  stop runs do; at the epoch end itself both designs start the due sweep
+  stripe, which the specification allows. In ``fix_idle`` the holds after
+  250 and 256 rows cannot show the fault, and in ``fix_init`` the
+  power-up with ``presetn`` first passes on the copy without the mends.
+* The mends' runs are judged by the project's own targets, because the
+  sign-off command runs the twelve bench runs of release 1.1; sign-off
+  judges them through the planted faults.
+* Mutants survive the bench: 11 (the sweep-done synchronizer's first
+  flop), 22 (the count's clear when a slot stops counting), 91, 96 and 105
+  in the block (run 79), and 25, 91, 96 and 104 in the derivative (run
+  73). Mutant 25 changes a constant of the age order in ``after_newest``,
+  which the runs of the mends do not tell apart; no better test was
+  written for it, and none of them is proved equivalent.
+* No release run was made from a fresh clone (section 11.5).
+
+11.5 Release commit and runs
+----------------------------
+
+Releases 1.5 and 3.1 are commit ``13428f3``. The sign-off verdicts of the
+table above are those of ``signoff run`` with ``--record`` on the two
+layouts that ``make rel15 rel31`` builds at that commit (SIGNOFF PASS,
+30 checks each, runs 79 and 73), and CI passed on a fresh clone with an
+empty HOME (run 80). A release run, ``make signoff SIGNOFF_ARGS=--release``
+on a fresh clone, was not run for these releases: it rebuilds and signs
+off both layouts in about an hour and a half, and was left for the next
+session. The commits after ``13428f3`` change only documents and run records.
+
+11.6 Earlier releases
+---------------------
+
+The makefiles of the earlier releases and their ECOs are no longer
+included by the Makefile: ``tools/eco.mk`` (1.2), ``tools/grade.mk``
+(2.0), ``tools/slots10.mk`` (3.0), ``tools/spares.mk`` and
+``tools/spares_trial.mk`` (1.3), ``tools/stop_status.mk`` and
+``tools/stop_status_sim.mk`` (1.4), with their configurations in
+``signoff/`` and patches and change lists in ``eco/``. Each builds and
+signs off at the commit of its release in the README's table, where the
+sections above give its targets.

@@ -136,6 +136,50 @@ Run   Record                            Stage reached        WNS       TNS   Hol
                                         order)
 61    ``15_release_1_4.rst``            Release sign-off,    +141.0    0     +20.3 ps  0         0    20,131
                                         all six, PASS        ps
+62    ``16_release_1_5.rst``            Routed, GDS, both    +155.7    0     +21.0 ps  0         0    20,186
+                                        products (flow)      ps
+63    ``16_release_1_5.rst``            Sign-off of 1.5,     +155.7    0     +16.0 ps  0         0    20,186
+                                        FAIL (goals)         ps
+64    ``16_release_1_5.rst``            Routed, GDS, both    +128.2    0     +21.0 ps  0         0    20,145
+                                        products (flow)      ps
+65    ``16_release_1_5.rst``            Sign-off of 1.5,     n/a       n/a   n/a       0         0    20,145
+                                        FAIL (design),
+                                        stopped
+66    ``16_release_1_5.rst``            Sign-off of 1.5,     +127.9    0     +20.6 ps  0         0    20,145
+                                        FAIL (faults,        ps
+                                        record)
+67    ``16_release_1_5.rst``            Routed, island       +128.2    0     +21.1 ps  0         0    20,150
+                                        reach trial (flow)   ps
+68    ``16_release_1_5.rst``            Own checks of run    n/a       n/a   n/a       n/a       n/a  n/a
+                                        64, FAIL (pool,
+                                        rules)
+69    ``16_release_1_5.rst``            Routed, GDS, both    +128.2    0     +21.0 ps  0         0    20,145
+                                        products (flow)      ps
+70    ``16_release_1_5.rst``            Routed, 3.1 with     +116.9    0     +20.6 ps  0         0    n/a
+                                        3.0 pins (flow),
+                                        FAIL (rules)
+71    ``16_release_1_5.rst``            Routed, 3.1 (flow)   +117.2    0     +20.6 ps  0         0    n/a
+                                                             ps
+72    ``16_release_1_5.rst``            Sign-off of 1.5,     +127.9    0     +20.6 ps  0         0    20,145
+                                        record, PASS         ps
+73    ``16_release_1_5.rst``            Sign-off of 3.1,     +117.0    0     +20.6 ps  0         0    23,947
+                                        record, PASS         ps
+74    ``16_release_1_5.rst``            Own checks of runs   n/a       n/a   n/a       n/a       n/a  n/a
+                                        72 and 73, FAIL
+                                        (pool, SRAM hold)
+75    ``16_release_1_5.rst``            Review runs,         n/a       n/a   n/a       n/a       n/a  n/a
+                                        held port
+76    ``16_release_1_5.rst``            CI, 14 of 15 steps   n/a       n/a   n/a       n/a       n/a  n/a
+77    ``16_release_1_5.rst``            Routed, 1.5 with     +132.4    0     +21.0 ps  0         0    20,157
+                                        full demand (flow)   ps
+78    ``16_release_1_5.rst``            Routed, 1.5 repair   +131.2    0     +21.0 ps  0         0    20,140
+                                        margin trials        ps
+                                        (flow)
+79    ``16_release_1_5.rst``            Sign-off of 1.5,     +129.3    0     +20.8 ps  0         0    20,140
+                                        record, PASS         ps
+80    ``16_release_1_5.rst``            CI, 15 of 15 steps   n/a       n/a   n/a       n/a       n/a  n/a
+81    ``16_release_1_5.rst``            Own checks of run    n/a       n/a   n/a       n/a       n/a  n/a
+                                        79, PASS
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
@@ -255,6 +299,15 @@ and it was stopped. Run 61, the release run from a fresh clone of
 configurations), gave SIGNOFF PASS for all six at the release bars, and
 the own checks passed on all six layouts. The commits after ``2994b5b`` change only documents and run
 records.
+
+Runs 62 to 81 are the port mends of releases 1.5 (block) and 3.1
+(derivative), each laid out anew (``16_release_1_5.rst``). Rows marked
+"(flow)" give the figures of the flow's own extraction of the final layout,
+which reads the constraints after the parasitics from run 64 on, and the
+area column is the block's cells and SRAMs where the row is of the block;
+the derivative's SRAMs take 15,459.3 um2. Run 78's row is the trial that
+was taken, margins of 86 and 80 ps; the release note and the record give
+the other three.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and
