@@ -19,7 +19,7 @@ pins and abstract of its product.
 [layout]: doc/xre_rel15_routed.png
 
 The picture is the routed block of release 1.5: the SRAMs, the clock
-trunks on M6 and M7 and the 43 spare-cell islands. The release note
+trunks on M6 and M7 and the 44 spare-cell islands. The release note
 explains it, and gives the pictures of the earlier releases.
 
 ## Targets and results
@@ -45,7 +45,7 @@ those of the earlier releases in sections 6.3 to 10.3.
 | Equivalence, DRC, LVS | proved, none beyond stock, pass | pass, pass, pass | pass, pass, pass | runs 79, 73 |
 | Bench, gate-level runs, planted faults | every run and fault | 16 of 16, 24 of 24, 11 of 11 | 16 of 16, 24 of 24, 8 of 8 | runs 79, 73 |
 | Coverage, mutants | 90%, 26 of 30 and 14 of 20 | pass (28 of 30, 17 of 20) | pass (27 of 30, 17 of 20) | runs 79, 73 |
-| Synthesized and placed cells | about 50,000 (an estimate) | 37,339 synthesized, 44,371 placed | 42,617 synthesized, 50,417 placed | runs 81, 74 |
+| Synthesized and placed cells | about 50,000 (an estimate) | 37,339 synthesized, 44,371 placed | 42,617 synthesized, 50,417 placed | runs 79 and 81, 73 and 74 |
 | Stop, STOPPED and mend runs on the RTL copy and on the netlist from three random starts | every run | 11 of 11, 33 of 33 | 10 of 10, 30 of 30 | runs 81, 74 |
 | Clock insertion delay and skew | 350 ps, 80 ps | 253.3 ps, 79.8 ps at SS (derated) | 249.5 ps, 60.1 ps at SS (derated) | runs 81, 74 |
 | Manufacturability rules and padding | zero, every listed instance | 0 segments out of place, every listed instance padded | 0 segments out of place, every listed instance padded | runs 81, 74 |
