@@ -1716,7 +1716,7 @@ add the following.
 * The block is 9.6 um2 under its cell area goal, 0.8 ps over its hold
   goal and 0.55 mW under its power goal, and its derated clock skew at SS
   is 79.8 ps against the limit of 80 ps (run 81).
-* The bench of the mends runs the report's cases and the bound in both
+* The bench of the mends runs its cases at the bound and above it in both
   products, but not case A with five active slots or ``WATCHDOG`` 13,000,
   the 30-stripe sweep, or case B with eight slots and a stall of 120,000
   cycles. ``fix_ctrl`` writes at one epoch end per case with one host
