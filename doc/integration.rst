@@ -902,8 +902,9 @@ What firmware sees changes in four places (specification, sections 2.2,
 * ``IRQ_STATUS.CLK_RESET`` and ``INIT_DONE`` are set after every
   power-up, whatever the order in which ``rst_n`` and ``presetn`` are
   released, and after every ``pclk`` reset alone. After a ``pclk`` reset,
-  an access to a ``clk`` register or remap entry taken in the first two
-  ``pclk`` cycles out of reset ends with ``apb_pslverr``: firmware waits
+  an access to a ``clk`` register or remap entry whose setup cycle ends at
+  or before the fourth rising ``pclk`` edge after ``presetn`` rises ends
+  with ``apb_pslverr`` (interface description, section 2): firmware waits
   for ``CLK_STATE.INIT`` or ``INIT_DONE`` first. ``CLK_RESET`` alone does
   not tell a ``clk`` reset from a ``pclk`` reset; ``CTRL.ENABLE`` at 0 and
   the configuration at its reset values do.

@@ -38,9 +38,10 @@ hrq_ready          low from the assertion high once initialized
 cmd_valid          low from the assertion high when a command is issued
 eg_valid           low from the assertion high when a drain starts
 map_valid          low from the assertion high when a record is queued
-apb_pready         low from the assertion high for the first access. An access begun before
-                                          the third rising ``pclk`` edge after ``presetn``
-                                          rises is taken at that edge
+apb_pready         low from the assertion high for the first access. An access whose setup
+                                          cycle ends at or before the third rising ``pclk``
+                                          edge after ``presetn`` rises completes at the
+                                          fourth
 apb_pslverr        low from the assertion with ``apb_pready`` only
 irq                low from the assertion as the interrupt registers give
 ================== ====================== =============================================
@@ -96,7 +97,8 @@ refused. ``apb_prdata`` is valid in
 the cycle with ``apb_pready`` of a read. ``apb_pslverr`` is high in that
 cycle when the access was refused, and a refused write changes nothing.
 An access to an unmapped or unaligned address completes in the first
-access cycle.
+access cycle. Section 1.2 (row ``apb_pready``) and section 2 give the
+edges of an access made just after ``presetn`` rises.
 
 The conditions for ``apb_pslverr`` are given in the following table.
 
@@ -230,9 +232,8 @@ correct and a checker must accept each.
    * - A read of a ``clk`` register when ``rst_n`` asserts during it
      - It completes with ``apb_pslverr``, or with OKAY and the value read
        before the reset, never with a value from after it.
-   * - A ``clk`` register or remap access taken in the first two
-       ``pclk`` cycles after ``presetn`` is released (at the third or
-       fourth rising ``pclk`` edge after ``presetn`` rises)
+   * - A ``clk`` register or remap access whose setup cycle ends at or
+       before the fourth rising ``pclk`` edge after ``presetn`` rises
      - It completes with ``apb_pslverr`` and changes nothing, because the
        ``pclk`` domain's view of ``CLK_STATE.INIT`` passes a two-flop
        synchronizer again and reads 0 until then. ``IRQ_STATUS.CLK_RESET``

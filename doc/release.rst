@@ -1606,8 +1606,8 @@ Fault                                                  Carried by releases
   cleared by the ``pclk`` reset (assertion at once, release on
   ``pclk``), and the edge detector is cleared too. Both bits are set
   after every power-up and after a ``pclk`` reset alone, and a ``clk``
-  register access in the first two cycles out of a ``pclk`` reset ends
-  with ``apb_pslverr`` (interface description, section 2).
+  register access made just after a ``pclk`` reset ends with
+  ``apb_pslverr`` (interface description, section 2, gives the edges).
 * ``CTRL`` write (sections 2.2 and 7.2). ``STOP`` is decoded in the
   write's cycle, while ``ENABLE`` is a register that takes the written
   value at the edge, so a choice in that cycle saw the new ``STOP`` with
@@ -1705,7 +1705,8 @@ add the following.
   the expiry timing of the ``errors`` run shows, which the mends leave
   unchanged.
 * After a ``pclk`` reset alone, ``CLK_RESET`` is set too, and an access to
-  a ``clk`` register in the first two cycles ends with ``apb_pslverr``.
+  a ``clk`` register made just after it ends with ``apb_pslverr``
+  (interface description, section 2, gives the edges).
 * The derivative's SRAM inputs take 1,188 hold buffers, against the
   project's limit of 708 (``make rel31-checks`` fails that item). With the
   pins of release 3.0 the lift of its SRAM clock pins stops at one level

@@ -242,8 +242,9 @@ the ``clk`` domain that occur while ``presetn`` is low are lost. The
 counters in the ``clk`` domain keep them. After the release, the ``pclk``
 domain sees the ``clk`` domain initialized again through its synchronizer,
 so ``IRQ_STATUS.CLK_RESET`` and ``INIT_DONE`` are set (section 7.2), and an
-access to a ``clk``-domain register or to the remap table that is taken in
-the first two ``pclk`` cycles out of reset completes with ``apb_pslverr``.
+access to a ``clk``-domain register or to the remap table whose setup cycle
+ends at or before the fourth rising ``pclk`` edge after ``presetn`` rises
+completes with ``apb_pslverr``.
 
 3.5 Outstanding flash commands after a clk reset
 ------------------------------------------------

@@ -112,7 +112,8 @@ of the release note, sections 5.3, 6.4, 7.4, 8.4, 9.5, 10.5 and 11.4.
   sign-offs of the layouts that `make` builds, and `make signoff` was not
   run end to end on the release commit.
 - After a `pclk` reset alone, `CLK_RESET` is set too, and a `clk`
-  register access in the first two cycles ends with `apb_pslverr`.
+  register access made just after it ends with `apb_pslverr`
+  (interface description, section 2, gives the edges).
 - The mend runs leave some variants of their cases unrun (release note,
   section 11.4). The sign-off command runs at most twelve bench runs,
   which are those of 1.1, so the stop and mend runs are judged by the
