@@ -1735,7 +1735,6 @@ add the following.
   73). Mutant 25 changes a constant of the age order in ``after_newest``,
   which the runs of the mends do not tell apart; no better test was
   written for it, and none of them is proved equivalent.
-* No release run was made from a fresh clone (section 11.5).
 
 11.5 Release commit and runs
 ----------------------------
@@ -1744,10 +1743,14 @@ Releases 1.5 and 3.1 are commit ``13428f3``. The sign-off verdicts of the
 table above are those of ``signoff run`` with ``--record`` on the two
 layouts that ``make rel15 rel31`` builds at that commit (SIGNOFF PASS,
 30 checks each, runs 79 and 73), and CI passed on a fresh clone with an
-empty HOME (run 80). A release run, ``make signoff SIGNOFF_ARGS=--release``
-on a fresh clone, was not run for these releases: it rebuilds and signs
-off both layouts in about an hour and a half, and was left for the next
-session. The commits after ``13428f3`` change only documents and run records.
+empty HOME (run 80). The release run, ``make signoff
+SIGNOFF_ARGS=--release`` on a fresh clone of ``5438b0a``, whose files
+outside ``doc/``, ``runs/`` and the README equal those of ``13428f3``,
+built the same two final DEFs and gave SIGNOFF PASS for both products at
+the release bars, 31 checks each (run 82). The block's own checks passed
+there, and the derivative's failed on its SRAM input hold buffers alone
+(section 11.4). The commits after ``13428f3`` change only documents and
+run records.
 
 11.6 Earlier releases
 ---------------------

@@ -173,6 +173,41 @@ four-state run passes.
 
 Commit ``13428f3`` is the release commit of 1.5 and 3.1: its make builds
 the layouts of runs 79 and 73 (final DEFs ``51d9c44a...`` and
-``c8bc6105...``). No release run was made from a fresh clone; the
-commits after it change only documents and run records.
+``c8bc6105...``). The commits after it change only documents and run
+records.
+
+7 Release run
+-------------
+
+Run 82 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of
+commit ``5438b0a``, with an empty build folder and an empty
+``signoff/pending``. That commit differs from ``13428f3`` only in
+``doc/``, ``runs/`` and the README. The two layouts were built side by
+side (the block on cores 0 to 6, the derivative on 7 to 14), and their
+final DEFs hashed ``51d9c44a...`` and ``c8bc6105...``, those of runs 79
+and 73. The two sign-offs then ran one after the other on cores 0 to 7,
+beside the own checks of both layouts on 8 to 14. The whole run took 97
+minutes and peaked at 9.5 GB in one process. It ended with these lines
+(``build/signoff_logs``)::
+
+    SIGNOFF PASS xre_rel15: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS xre_slots10_rel31: 31 passed; not applicable: frozen, antenna, levels
+    own checks rel15: PASS
+    own checks rel31: FAIL
+
+At the release bars the record check compares the figures with
+``runs/signoff.csv`` (18 of 18 items in each), so each run has 31 checks
+where runs 79 and 73, which wrote the record, had 30. The block's figures
+equal run 79's (setup +129.3 ps, hold +20.8 ps, 7,490.4 um2, 65.75 mW),
+and the derivative's run 73's (+117.0 ps, +20.6 ps, 8,487.5 um2, 70.85
+mW). All eleven and all eight planted faults were caught.
+
+The derivative's own checks failed on one item alone, the one listed in
+the release note, section 11.4::
+
+    MISS  SRAM input pins: 1188 hold buffers, limit 708
+
+Its other items passed, with the stop and mend runs on the RTL copy and
+on the netlist from three random starts and the four-state run. make
+therefore ended with status 2.
 

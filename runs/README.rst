@@ -180,6 +180,10 @@ Run   Record                            Stage reached        WNS       TNS   Hol
 80    ``16_release_1_5.rst``            CI, 15 of 15 steps   n/a       n/a   n/a       n/a       n/a  n/a
 81    ``16_release_1_5.rst``            Own checks of run    n/a       n/a   n/a       n/a       n/a  n/a
                                         79, PASS
+82    ``16_release_1_5.rst``            Release sign-off,    +129.3    0     +20.8 ps  0         0    20,140
+                                        both, PASS; own      ps
+                                        checks of 3.1 FAIL
+                                        (SRAM hold)
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
@@ -300,8 +304,9 @@ configurations), gave SIGNOFF PASS for all six at the release bars, and
 the own checks passed on all six layouts. The commits after ``2994b5b`` change only documents and run
 records.
 
-Runs 62 to 81 are the port mends of releases 1.5 (block) and 3.1
-(derivative), each laid out anew (``16_release_1_5.rst``). Rows marked
+Runs 62 to 82 are the port mends of releases 1.5 (block) and 3.1
+(derivative), each laid out anew (``16_release_1_5.rst``). Run 82's row
+gives the block's figures; the derivative's equal those of run 73. Rows marked
 "(flow)" give the figures of the flow's own extraction of the final layout,
 which reads the constraints after the parasitics from run 64 on, and the
 area column is the block's cells and SRAMs where the row is of the block;

@@ -29,8 +29,11 @@ last column names the run that made it. Runs 79 and 73 are the
 sign-offs with `--record` of the block's and the derivative's layouts as
 `make` builds them at that commit, runs 81 and 74 the own checks on
 them, and run 80 CI from a fresh clone with an empty HOME (15 of 15
-steps). No release run (`make signoff SIGNOFF_ARGS=--release` on a fresh
-clone) was made for these releases (release note, section 11.5). The release note gives the figures in section 11.3, and
+steps). Run 82, the release run (`make signoff SIGNOFF_ARGS=--release`
+on a fresh clone of `5438b0a`, which differs from `13428f3` only in
+documents and run records), rebuilt the same two layouts and repeated
+these figures: SIGNOFF PASS for both at the release bars (release note,
+section 11.5). The release note gives the figures in section 11.3, and
 those of the earlier releases in sections 6.3 to 10.3.
 
 | Target | Limit | Block 1.5 | Derivative 3.1 | From |
@@ -77,7 +80,7 @@ run at the commit of their release in this table.
 | 3.0 | `aedad59` | the ten-slot derivative `xre_slots10`, with 13 SRAMs in its own outline | SIGNOFF PASS for its four configurations (run 44) | `runs/13_release_3_0.rst` |
 | 1.3 | `4a78d1d` | the release 1.2 function built again with 43 islands of spare cells (`xre_spares`), in the outline, pins and abstract of 1.0 | SIGNOFF PASS for its five configurations (run 53) | `runs/14_release_1_3.rst` |
 | 1.4 | `2994b5b` | `STATUS.STOPPED` as a metal-only ECO through 16 spare cells on the routed 1.3 layout (`xre_stop_status`), reusing every base-layer mask of 1.3 | SIGNOFF PASS for its six configurations (run 61) | `runs/15_release_1_4.rst` |
-| 1.5 and 3.1 | `13428f3` | the four port mends: the block with the 1.4 function (`xre_rel15`) and the derivative with the 3.0 function (`xre_slots10_rel31`), each laid out anew in the outline, pins and abstract of its product | SIGNOFF PASS for `xre_rel15` and `xre_slots10_rel31`, 30 checks each (runs 79 and 73; no release run) | `runs/16_release_1_5.rst` |
+| 1.5 and 3.1 | `13428f3` | the four port mends: the block with the 1.4 function (`xre_rel15`) and the derivative with the 3.0 function (`xre_slots10_rel31`), each laid out anew in the outline, pins and abstract of its product | SIGNOFF PASS for `xre_rel15` and `xre_slots10_rel31`, 31 checks each (run 82, on a fresh clone of `5438b0a`, whose code equals `13428f3`'s) | `runs/16_release_1_5.rst` |
 
 Every release up to 1.4 and 3.0 carries the first three faults that 1.5
 and 3.1 mend, and releases 1.2, 3.0, 1.3 and 1.4 the fourth (release
@@ -89,7 +92,8 @@ of 1.2, 1.4 and 1.5), the testbench, the constraints of both modes, the
 outlines, the layout to GDS with the manufacturability rules held, the
 hand-off views checked against the layout and committed, the integration
 notes, and releases 1.0 to 1.4 and 3.0. Releases 1.5 and 3.1 are signed
-off in runs 79 and 73 with their goals met, without a release run.
+off with their goals met (runs 79 and 73, and the release run 82); the
+derivative's own checks miss one item (below).
 Releases 1.2 to 1.5 were reviewed (the design review, sections 3 to 8).
 
 ## Open
@@ -108,9 +112,6 @@ of the release note, sections 5.3, 6.4, 7.4, 8.4, 9.5, 10.5 and 11.4.
 - The block is 9.6 um2 under its area goal, 0.8 ps over its hold goal
   and 0.55 mW under its power goal, and its derated clock skew at SS is
   79.8 ps against 80 ps, so a later change on it has little room.
-- No release run was made for 1.5 and 3.1: the verdicts are those of
-  sign-offs of the layouts that `make` builds, and `make signoff` was not
-  run end to end on the release commit.
 - After a `pclk` reset alone, `CLK_RESET` is set too, and a `clk`
   register access made just after it ends with `apb_pslverr`
   (interface description, section 2, gives the edges).
