@@ -72,10 +72,14 @@ estimate_parasitics -placement
 # a buffer of its own, beside the pin, fed from the net up to
 # sram_clock_lift buffer levels above it (never above a clock gate), so that
 # it is clocked earlier than its flops. The pin's 25 fF stays off that net,
-# whose other branches it would slow. A buffer moves down a level while its
-# SRAM would be clocked more than sram_clock_lead ahead of the latest
-# register, which holds the derated skew limit.
-set lift_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+# whose other branches it would slow. While its SRAM would be clocked more
+# than sram_clock_lead ahead of the latest register, which holds the derated
+# skew limit, a buffer above the first level takes the next, slower cell of
+# sram_clock_cells, and after the last it moves down a level and takes the
+# first again.
+set lift_cells {}
+foreach cell $sram_clock_cells { lappend lift_cells [[ord::get_db] findMaster $cell] }
+set lift_buffer [lindex $lift_cells 0]
 set lifted [dict create]
 foreach inst $macros_placed {
     set iterm [$inst findITerm clk]
@@ -99,10 +103,11 @@ foreach inst $macros_placed {
     set pin_box [$iterm getBBox]
     $buffer setLocation [$pin_box xMin] [$pin_box yMin]
     $buffer setPlacementStatus PLACED
-    dict set lifted $inst [list $buffer $nets $level]
+    dict set lifted $inst [list $buffer $nets $level 0]
 }
 
-for {set round 0} {$round < $sram_clock_lift && [dict size $lifted]} {incr round} {
+set rounds [expr {$sram_clock_lift * [llength $lift_cells]}]
+for {set round 0} {$round < $rounds && [dict size $lifted]} {incr round} {
     estimate_parasitics -placement
     set latest 0.0
     foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -111,20 +116,30 @@ for {set round 0} {$round < $sram_clock_lift && [dict size $lifted]} {incr round
     }
     set stepped 0
     dict for {inst entry} $lifted {
-        lassign $entry buffer nets level
+        lassign $entry buffer nets level cell
         set pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "lib_pin_name == clk"]
         if {$level > 1 && [get_property $pin arrival_max_rise] < $latest - $sram_clock_lead} {
-            incr level -1
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect [lindex $nets $level]
-            dict set lifted $inst [list $buffer $nets $level]
+            if {$cell < [llength $lift_cells] - 1} {
+                incr cell
+                $buffer swapMaster [lindex $lift_cells $cell]
+            } else {
+                if {$cell} {
+                    set cell 0
+                    $buffer swapMaster [lindex $lift_cells $cell]
+                }
+                incr level -1
+                [$buffer findITerm A] disconnect
+                [$buffer findITerm A] connect [lindex $nets $level]
+            }
+            dict set lifted $inst [list $buffer $nets $level $cell]
             incr stepped
         }
     }
     if {!$stepped} { break }
 }
 dict for {inst entry} $lifted {
-    puts [format "SRAM clock buffer %s: %d levels up" [$inst getName] [lindex $entry 2]]
+    puts [format "SRAM clock buffer %s: %d levels up, %s" [$inst getName] [lindex $entry 2] \
+        [[[lindex $entry 0] getMaster] getName]]
 }
 if {[dict size $lifted]} { estimate_parasitics -placement }
 

@@ -29,7 +29,15 @@ set feed_rows           {27.7 67.6 107.5 147.3}
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# Up to two levels, and no SRAM more than 58 ps ahead of the latest
-# register
+# Up to two levels. With these pins the registers arrive at about 241 to
+# 265 ps after the tree (estimates). A BUFx16f two levels up clocks the
+# SRAMs 58 to 72 ps ahead of the latest register, more than the skew limit
+# allows, and one level up not ahead at all, which left 1,188 hold buffers
+# on SRAM inputs. So a buffer two levels up steps through slower cells
+# before it moves down. The lifts also make the latest register about 8 ps
+# later, and at 272 ps the derated skew limit of 80 ps allows a lead of
+# 55.6 ps: a lead of 58 ps read 82.0 ps at the tree stage, and 54 ps reads
+# 77.5 ps and leaves 462 SRAM-input hold buffers on the final layout.
 set sram_clock_lift     2
-set sram_clock_lead     58
+set sram_clock_lead     54
+set sram_clock_cells    {BUFx16f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}

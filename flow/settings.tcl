@@ -61,9 +61,11 @@ set place_setup_margin  10
 # ------------------------------------------------------------------------------
 
 # Buffer levels of the built tree that an SRAM clock pin skips, and how far
-# ahead of the latest register it may then be clocked
+# ahead of the latest register it may then be clocked, with the cells that
+# its buffer may take in turn, fastest first
 set sram_clock_lift     0
 set sram_clock_lead     0
+set sram_clock_cells    {BUFx16f_ASAP7_75t_L}
 
 # ------------------------------------------------------------------------------
 # Clock tree repair

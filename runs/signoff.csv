@@ -66,19 +66,19 @@ xre_slots10,wire_length_um,526186
 xre_slots10_rel31,bench_chunk_cycles,4097
 xre_slots10_rel31,bench_chunk_cycles_four_first,4099
 xre_slots10_rel31,bench_chunk_cycles_four_last,4099
-xre_slots10_rel31,cell_area_um2,8487.48
+xre_slots10_rel31,cell_area_um2,8425.05
 xre_slots10_rel31,core_area_um2,44761.8
 xre_slots10_rel31,die_area_um2,45699.2
 xre_slots10_rel31,excepted_endpoints,360
 xre_slots10_rel31,exceptions,10
-xre_slots10_rel31,hold_slack_ns,0.020556
+xre_slots10_rel31,hold_slack_ns,0.020078
 xre_slots10_rel31,max_delays_ns,10.909
 xre_slots10_rel31,period_ns,0.909
-xre_slots10_rel31,power_mw,70.854
-xre_slots10_rel31,setup_slack_ns,0.116979
+xre_slots10_rel31,power_mw,70.7195
+xre_slots10_rel31,setup_slack_ns,0.110479
 xre_slots10_rel31,synth_cells,42617
 xre_slots10_rel31,timed_endpoints,52660
-xre_slots10_rel31,wire_length_um,531292
+xre_slots10_rel31,wire_length_um,528626
 xre_spares,bench_chunk_cycles,4097
 xre_spares,bench_chunk_cycles_four_first,4099
 xre_spares,bench_chunk_cycles_four_last,4099
