@@ -1972,9 +1972,10 @@ antenna, levels and record checks did not apply, the last because
 ==================================
 
 Releases 1.5 and 3.1 take the plans of sections 1 to 13 and 16 (block
-with spare islands) and 15 (derivative) unchanged, with three
-differences, each found on a first layout (runs 62 to 78 of the run
-records), and two changes of the spare islands and repair margins.
+with spare islands) and 15 (derivative) unchanged, with four
+differences, each found on a first layout (runs 62 to 78 and 83 to 85
+of the run records), and two changes of the spare islands and repair
+margins.
 
 * The block lifts its SRAM clock pins up to two buffer levels, no SRAM
   more than 58 ps ahead of the latest register, as the derivative does
@@ -1986,6 +1987,20 @@ records), and two changes of the spare islands and repair margins.
 * The derivative takes its pins from the abstract of release 3.0
   (``views/xre_slots10.lef``) instead of placing them, so its abstract
   stays that of release 3.0.
+* With those pins a BUFx16f two levels up clocks the derivative's SRAMs
+  58 to 72 ps ahead of the latest register, more than the derated skew
+  of section 15.6 allows, and one level up about as early as the earliest
+  registers. Its SRAM clock buffer therefore takes a slower cell (BUFx6f,
+  then BUFx8, then BUFx4f, ``sram_clock_cells`` in ``flow/rel31.tcl``)
+  while its SRAM would lead by more than 54 ps, and moves down a level
+  only after the last. The lifts make the latest register about 8 ps
+  later, and at 272 ps the limit allows a lead of 55.6 ps. Twelve SRAMs
+  are clocked two levels up (eight with BUFx6f, two with BUFx8, two with
+  BUFx4f) and bank 2, whose clock gate is two levels above its pin, one
+  level up. The tree stage reads a derated skew of 77.5 ps, and the
+  final layout takes 462 hold buffers on SRAM inputs against the limit
+  of 708, with a routed derated skew of 61.0 ps at SS and the SRAMs'
+  clock at 193.7 to 247.5 ps, derated (run 87).
 * The ECO stage, after its route, finds every clock trunk net with wire
   below M6 outside the 1.0 um of pin access that section 10 allows, routes
   it again, and where the stack still steps aside moves the buffer whose

@@ -877,12 +877,18 @@ View                                 Contents
 
 The block's SRAM clock pins are now lifted as in the derivative (section
 12), so its SRAMs are clocked up to 58 ps ahead of the latest register.
-The port budgets count from the ``clk`` sink nearest the mean clock
+The derivative's SRAM clock buffers take slower cells before a lower
+level, so its SRAMs are clocked up to 54 ps ahead (floorplan, section
+18). The port budgets count from the ``clk`` sink nearest the mean clock
 arrival of each layout, which for release 1.5 is
 ``u_hostq.out_stripe[22]/CLK`` at 140.4 ps at FF and
 ``g_bank[0].u_bank.result_q[46]/CLK`` at 231.6 ps at SS (run 79 of the run
-records), and for release 3.1 ``g_bank[5].u_bank.result_q[97]/CLK`` at
-137.9 ps at FF (run 73). A latency annotated by hand must be that of the release's own
+records), and for release 3.1 ``g_bank[1].u_bank.xor_row[2]/CLK`` at
+129.0 ps at FF (its early arrival in the hold check) and
+``g_bank[9].u_bank.input_word[84]/CLK`` at 244.7 ps at SS (its late
+arrival in the setup check, run 88). The timing models of release 3.1 are those of the
+layout of commit ``e3a0dfb``; the models of the derivative's layout of
+commit ``13428f3`` must not be used with it. A latency annotated by hand must be that of the release's own
 sign-off.
 
 15.1 Firmware

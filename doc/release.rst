@@ -1642,7 +1642,14 @@ Fault                                                  Carried by releases
   the islands added, the block's setup repair after the tree and at global
   routing aims at 86 and 80 ps instead of 92 and 84, which keeps the cell
   area under its goal. The derivative takes the pins of release 3.0
-  (``flow/rel31.tcl``). The ECO stage routes again every clock
+  (``flow/rel31.tcl``). With them, a BUFx16f two levels up clocked its
+  SRAMs 58 to 72 ps ahead of the latest register, more than the derated
+  skew limit allows, and one level up not ahead at all. Its SRAM clock
+  buffers therefore step through slower cells (BUFx6f, BUFx8, BUFx4f)
+  before they move down a level, with a lead of 54 ps: twelve of the 13
+  SRAMs are clocked two levels up, and the SRAM inputs take 462 hold
+  buffers against the limit of 708. The block keeps BUFx16f alone and
+  its layout. The ECO stage routes again every clock
   trunk net whose wire leaves M6 and M7 outside pin access, and moves the
   nearest buffer 1.08 um aside where the route steps aside again.
 * The block's configuration plants eleven faults: the two of release
@@ -1661,20 +1668,20 @@ Fault                                                  Carried by releases
 
 The figures of both products are given in the following table, from the
 sign-offs with ``--record`` of the layouts that make builds at the
-release commit (runs 79 and 73 of the run records) and the own checks
-on them (runs 81 and 74).
+release commits (runs 79 and 88 of the run records) and the own checks
+on them (runs 81 and 87).
 
 ===================================  ==================  ==================  ==================
 Figure                               Goal                Block 1.5           Derivative 3.1
 ===================================  ==================  ==================  ==================
-Setup slack, SS, ``func``            +100 ps / +50 ps    +129.3 ps           +117.0 ps
-Hold slack, FF                       +20 ps              +20.8 ps            +20.6 ps
-Cell area                            7,500 / 9,200 um2   7,490.4 um2         8,487.5 um2
-Power, workload at TT                66.3 / 80 mW        65.75 mW            70.85 mW
-Static IR drop, VDD and VSS          2%                  1.48%, 1.30%        1.04%, 1.39%
+Setup slack, SS, ``func``            +100 ps / +50 ps    +129.3 ps           +110.5 ps
+Hold slack, FF                       +20 ps              +20.8 ps            +20.1 ps
+Cell area                            7,500 / 9,200 um2   7,490.4 um2         8,425.1 um2
+Power, workload at TT                66.3 / 80 mW        65.75 mW            70.72 mW
+Static IR drop, VDD and VSS          2%                  1.48%, 1.30%        1.02%, 1.42%
 Cycles per chunk, 8 slots / 4 slots  4,200               4,097 / 4,099       4,097 / 4,099
 Synthesized cells                    about 50,000        37,339              42,617
-Hold buffers on SRAM inputs (own)    708                 493                 1,188 (missed)
+Hold buffers on SRAM inputs (own)    708                 493                 462
 Spare islands, pool check (own)      every point         44, pass            none
 Stop, STOPPED and mend runs (own)    every run           11 of 11, 33 of 33  10 of 10, 30 of 30
 Planted faults                       every fault         11 of 11            8 of 8
@@ -1707,13 +1714,10 @@ add the following.
 * After a ``pclk`` reset alone, ``CLK_RESET`` is set too, and an access to
   a ``clk`` register made just after it ends with ``apb_pslverr``
   (interface description, section 2, gives the edges).
-* The derivative's SRAM inputs take 1,188 hold buffers, against the
-  project's limit of 708 (``make rel31-checks`` fails that item). With the
-  pins of release 3.0 the lift of its SRAM clock pins stops at one level
-  for every SRAM, where its own pins had let most of them rise two (282
-  buffers). The pins were kept, so that release 3.1 drops into the top
-  level of 3.0; the buffers cost area and power within the derivative's
-  goals.
+* The derivative's hold slack at FF is 0.1 ps over its goal (+20.078
+  ps, run 88). Its tree stage reads a derated skew of 77.5 ps against 80
+  ps on its estimates, so a later change may step an SRAM clock buffer
+  to another cell; the routed layout reads 61.0 ps (run 87).
 * The block is 9.6 um2 under its cell area goal, 0.8 ps over its hold
   goal and 0.55 mW under its power goal, and its derated clock skew at SS
   is 79.8 ps against the limit of 80 ps (run 81).
@@ -1731,26 +1735,38 @@ add the following.
   judges them through the planted faults.
 * Mutants survive the bench: 11 (the sweep-done synchronizer's first
   flop), 22 (the count's clear when a slot stops counting), 91, 96 and 105
-  in the block (run 79), and 25, 91, 96 and 104 in the derivative (run
-  73). Mutant 25 changes a constant of the age order in ``after_newest``,
+  in the block (run 79), and 12 and 23 (the same two), 25, and 91, 96 and
+  104 of the control set in the derivative (run 88). Mutant 25 changes a
+  constant of the age order in ``after_newest``,
   which the runs of the mends do not tell apart; no better test was
   written for it, and none of them is proved equivalent.
 
 11.5 Release commit and runs
 ----------------------------
 
-Releases 1.5 and 3.1 are commit ``13428f3``. The sign-off verdicts of the
-table above are those of ``signoff run`` with ``--record`` on the two
-layouts that ``make rel15 rel31`` builds at that commit (SIGNOFF PASS,
-30 checks each, runs 79 and 73), and CI passed on a fresh clone with an
-empty HOME (run 80). The release run, ``make signoff
-SIGNOFF_ARGS=--release`` on a fresh clone of ``5438b0a``, whose files
-outside ``doc/``, ``runs/`` and the README equal those of ``13428f3``,
-built the same two final DEFs and gave SIGNOFF PASS for both products at
-the release bars, 31 checks each (run 82). The block's own checks passed
-there, and the derivative's failed on its SRAM input hold buffers alone
-(section 11.4). The commits after ``13428f3`` change only documents and
-run records.
+Release 1.5 is commit ``13428f3``, and release 3.1 is commit
+``e3a0dfb``, which builds the block's layout of ``13428f3`` unchanged and
+the derivative's with the SRAM clock buffers of section 11.2. The
+derivative's timing models in ``views/`` and its picture are those of the
+layout of ``e3a0dfb``; its function, pins and abstract equal those of
+``13428f3``. The block's verdict is that of ``signoff run`` with
+``--record`` on the layout that ``make rel15`` builds at ``13428f3``
+(SIGNOFF PASS, 30 checks, run 79), and CI passed on a fresh clone with an
+empty HOME (run 80). The derivative's figures are those of the sign-off
+with ``--record`` of the layout of ``e3a0dfb`` (run 88), which failed
+only the rebuilt check, because the models in ``views/`` were then those
+of the earlier layout; with the models copied, that check passed.
+The release run, ``make signoff SIGNOFF_ARGS=--release`` on a fresh
+clone of ``e3a0dfb`` (run 89), built both layouts with the final DEFs
+``51d9c44a...`` and ``aa00c0e1...``, gave SIGNOFF PASS for both products
+at the release bars with 30 checks each, and the own checks of both
+layouts passed every item, so make ended with status 0. The clone lay
+where the sign-off found no locked files to compare, so its lock check
+did not apply; run alone on the same files in the project's checkout
+(run 90), the lock check passed for both products. CI
+passed 15 of 15 steps on a fresh clone of ``e3a0dfb`` with an empty HOME
+(run 91). The commits after ``e3a0dfb`` change only documents and run
+records.
 
 11.6 Earlier releases
 ---------------------

@@ -184,6 +184,27 @@ Run   Record                            Stage reached        WNS       TNS   Hol
                                         both, PASS; own      ps
                                         checks of 3.1 FAIL
                                         (SRAM hold)
+83    ``17_derivative_sram_hold.rst``   Tree stage, SRAM     n/a       n/a   n/a       n/a       n/a  n/a
+                                        clock arrivals by
+                                        level and cell
+84    ``17_derivative_sram_hold.rst``   Tree stage, lead 58  n/a       n/a   n/a       n/a       n/a  n/a
+                                        ps, FAIL (skew)
+85    ``17_derivative_sram_hold.rst``   Routed, 3.1 with     +110.1    0     +20.0 ps  0         0    n/a
+                                        stepped SRAM clock   ps
+                                        cells (flow)
+86    ``17_derivative_sram_hold.rst``   Tree stage of 1.5,   n/a       n/a   n/a       n/a       n/a  n/a
+                                        byte-equal
+87    ``17_derivative_sram_hold.rst``   Own checks of run    n/a       n/a   n/a       n/a       n/a  n/a
+                                        85, PASS
+88    ``17_derivative_sram_hold.rst``   Sign-off of 3.1,     +110.5    0     +20.1 ps  0         0    23,884
+                                        record, FAIL         ps
+                                        (rebuilt)
+89    ``17_derivative_sram_hold.rst``   Release sign-off,    +110.5    0     +20.1 ps  0         0    23,884
+                                        both, PASS; own      ps
+                                        checks of both PASS
+90    ``17_derivative_sram_hold.rst``   Lock check alone,    n/a       n/a   n/a       n/a       n/a  n/a
+                                        both, PASS
+91    ``17_derivative_sram_hold.rst``   CI, 15 of 15 steps   n/a       n/a   n/a       n/a       n/a  n/a
 ====  ================================  ===================  ========  ====  ========  ========  ===  ==========
 
 Run 01's slack is an estimate of the synthesis. Runs 10 to 12, 15 and 16 ran only
@@ -313,6 +334,12 @@ area column is the block's cells and SRAMs where the row is of the block;
 the derivative's SRAMs take 15,459.3 um2. Run 78's row is the trial that
 was taken, margins of 86 and 80 ps; the release note and the record give
 the other three.
+
+Runs 83 to 91 bring the derivative's hold buffers on SRAM inputs within
+the limit (``17_derivative_sram_hold.rst``); run 88 failed only the
+rebuilt check, because the committed timing models were still those of
+the earlier layout. Run 89's row gives the derivative's figures; the
+block's equal those of run 79.
 
 ``signoff.csv`` is generated, not written by hand: the sign-off run writes
 it when given ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and

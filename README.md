@@ -24,37 +24,42 @@ explains it, and gives the pictures of the earlier releases.
 
 ## Targets and results
 
-Every figure below is of release 1.5 or 3.1 at commit `13428f3`, and the
-last column names the run that made it. Runs 79 and 73 are the
-sign-offs with `--record` of the block's and the derivative's layouts as
-`make` builds them at that commit, runs 81 and 74 the own checks on
-them, and run 80 CI from a fresh clone with an empty HOME (15 of 15
-steps). Run 82, the release run (`make signoff SIGNOFF_ARGS=--release`
-on a fresh clone of `5438b0a`, which differs from `13428f3` only in
-documents and run records), rebuilt the same two layouts and repeated
-these figures: SIGNOFF PASS for both at the release bars (release note,
-section 11.5). The release note gives the figures in section 11.3, and
-those of the earlier releases in sections 6.3 to 10.3.
+Every figure below is of release 1.5 at commit `13428f3` or of release
+3.1 at commit `e3a0dfb` (which builds the same block), and the last
+column names the run that made it. Runs 79 and 88 are the sign-offs with
+`--record` of the block's and the derivative's layouts as `make` builds
+them at those commits, runs 81 and 87 the own checks on them, and run 80
+CI from a fresh clone with an empty HOME (15 of 15 steps). Run 88 failed
+only its rebuilt check, because the committed timing models were then
+those of the derivative's earlier layout; they are renewed at
+`e3a0dfb`. Run 89, the release run (`make signoff
+SIGNOFF_ARGS=--release` on a fresh clone of `e3a0dfb`), rebuilt both
+layouts, gave SIGNOFF PASS for both at the release bars with these
+figures, and passed both sets of own checks, so make ended with status
+0; its lock check did not apply there, and passed when run alone on the
+same files (run 90). Run 91 is CI on a fresh clone of `e3a0dfb` with an
+empty HOME (15 of 15 steps). The release note gives the figures in section
+11.3, and those of the earlier releases in sections 6.3 to 10.3.
 
 | Target | Limit | Block 1.5 | Derivative 3.1 | From |
 |---|---|---|---|---|
-| clk setup, SS 0.63 V 100 C, 909 ps, 5% OCV, 27 ps uncertainty | slack >= 100 ps (block), >= 50 ps (derivative) | +129.3 ps | +117.0 ps | runs 79, 73 |
-| Hold at FF, 8 ps uncertainty | slack >= 20 ps | +20.8 ps | +20.6 ps | runs 79, 73 |
-| Cell area, taps and fill aside | at most 7,500 um2 (block), 9,200 um2 (derivative) | 7,490.4 um2 | 8,487.5 um2 | runs 79, 73 |
-| Power on the workload, TT | at most 66.3 mW (block), 80 mW (derivative) | 65.75 mW (estimate) | 70.85 mW (estimate) | runs 79, 73 |
-| Static IR drop, per rail | at most 2% | 1.48% VDD, 1.30% VSS (estimate) | 1.04% VDD, 1.39% VSS (estimate) | runs 79, 73 |
-| Rate, cycles per chunk (8 slots; 4 slots, dead die first and last) | at most 4,200 | 4,097; 4,099; 4,099 | 4,097; 4,099; 4,099 | runs 79, 73 |
-| pclk 200 MHz, modes func and shift, port budgets | as specified | met | met | runs 79, 73 |
-| Equivalence, DRC, LVS | proved, none beyond stock, pass | pass, pass, pass | pass, pass, pass | runs 79, 73 |
-| Bench, gate-level runs, planted faults | every run and fault | 16 of 16, 24 of 24, 11 of 11 | 16 of 16, 24 of 24, 8 of 8 | runs 79, 73 |
-| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | pass (28 of 30, 17 of 20) | pass (27 of 30, 17 of 20) | runs 79, 73 |
-| Synthesized and placed cells | about 50,000 (an estimate) | 37,339 synthesized, 44,371 placed | 42,617 synthesized, 50,417 placed | runs 79 and 81, 73 and 74 |
-| Stop, STOPPED and mend runs on the RTL copy and on the netlist from three random starts | every run | 11 of 11, 33 of 33 | 10 of 10, 30 of 30 | runs 81, 74 |
-| Clock insertion delay and skew | 350 ps, 80 ps | 253.3 ps, 79.8 ps at SS (derated) | 249.5 ps, 60.1 ps at SS (derated) | runs 81, 74 |
-| Manufacturability rules and padding | zero, every listed instance | 0 segments out of place, every listed instance padded | 0 segments out of place, every listed instance padded | runs 81, 74 |
-| Abstract and timing models | equal to the product's abstract, within 20 ps per port | equal to `views/xre.lef`, pass | equal to `views/xre_slots10.lef`, pass | runs 81, 74 |
-| Scan shift through all nine chains, four-state run | every chain, no unknown control output | 9 of 9 chains, pass | 9 of 9 chains, pass | runs 81, 74 |
-| Hold buffers on SRAM inputs | at most 708 | 493 | 1,188 (missed, see Open) | runs 81, 74 |
+| clk setup, SS 0.63 V 100 C, 909 ps, 5% OCV, 27 ps uncertainty | slack >= 100 ps (block), >= 50 ps (derivative) | +129.3 ps | +110.5 ps | runs 79, 88 |
+| Hold at FF, 8 ps uncertainty | slack >= 20 ps | +20.8 ps | +20.1 ps | runs 79, 88 |
+| Cell area, taps and fill aside | at most 7,500 um2 (block), 9,200 um2 (derivative) | 7,490.4 um2 | 8,425.1 um2 | runs 79, 88 |
+| Power on the workload, TT | at most 66.3 mW (block), 80 mW (derivative) | 65.75 mW (estimate) | 70.72 mW (estimate) | runs 79, 88 |
+| Static IR drop, per rail | at most 2% | 1.48% VDD, 1.30% VSS (estimate) | 1.02% VDD, 1.42% VSS (estimate) | runs 79, 88 |
+| Rate, cycles per chunk (8 slots; 4 slots, dead die first and last) | at most 4,200 | 4,097; 4,099; 4,099 | 4,097; 4,099; 4,099 | runs 79, 88 |
+| pclk 200 MHz, modes func and shift, port budgets | as specified | met | met | runs 79, 88 |
+| Equivalence, DRC, LVS | proved, none beyond stock, pass | pass, pass, pass | pass, pass, pass | runs 79, 88 |
+| Bench, gate-level runs, planted faults | every run and fault | 16 of 16, 24 of 24, 11 of 11 | 16 of 16, 24 of 24, 8 of 8 | runs 79, 88 |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | pass (28 of 30, 17 of 20) | pass (27 of 30, 17 of 20) | runs 79, 88 |
+| Synthesized and placed cells | about 50,000 (an estimate) | 37,339 synthesized, 44,371 placed | 42,617 synthesized, 49,663 placed | runs 79 and 81, 88 and 87 |
+| Stop, STOPPED and mend runs on the RTL copy and on the netlist from three random starts | every run | 11 of 11, 33 of 33 | 10 of 10, 30 of 30 | runs 81, 87 |
+| Clock insertion delay and skew | 350 ps, 80 ps | 253.3 ps, 79.8 ps at SS (derated) | 253.9 ps, 61.0 ps at SS (derated) | runs 81, 87 |
+| Manufacturability rules and padding | zero, every listed instance | 0 segments out of place, every listed instance padded | 0 segments out of place, every listed instance padded | runs 81, 87 |
+| Abstract and timing models | equal to the product's abstract, within 20 ps per port | equal to `views/xre.lef`, pass | equal to `views/xre_slots10.lef`, pass | runs 81, 87 |
+| Scan shift through all nine chains, four-state run | every chain, no unknown control output | 9 of 9 chains, pass | 9 of 9 chains, pass | runs 81, 87 |
+| Hold buffers on SRAM inputs | at most 708 | 493 | 462 | runs 81, 87 |
 | Spare pool: every port, CRC and row point within reach of an island | every point | pass, 44 islands of 19 cells, none used | no spare cells | run 81 |
 
 The IR drop, the power and the SRAM timing rest on the SRAMs'
@@ -80,7 +85,8 @@ run at the commit of their release in this table.
 | 3.0 | `aedad59` | the ten-slot derivative `xre_slots10`, with 13 SRAMs in its own outline | SIGNOFF PASS for its four configurations (run 44) | `runs/13_release_3_0.rst` |
 | 1.3 | `4a78d1d` | the release 1.2 function built again with 43 islands of spare cells (`xre_spares`), in the outline, pins and abstract of 1.0 | SIGNOFF PASS for its five configurations (run 53) | `runs/14_release_1_3.rst` |
 | 1.4 | `2994b5b` | `STATUS.STOPPED` as a metal-only ECO through 16 spare cells on the routed 1.3 layout (`xre_stop_status`), reusing every base-layer mask of 1.3 | SIGNOFF PASS for its six configurations (run 61) | `runs/15_release_1_4.rst` |
-| 1.5 and 3.1 | `13428f3` | the four port mends: the block with the 1.4 function (`xre_rel15`) and the derivative with the 3.0 function (`xre_slots10_rel31`), each laid out anew in the outline, pins and abstract of its product | SIGNOFF PASS for `xre_rel15` and `xre_slots10_rel31`, 31 checks each (run 82, on a fresh clone of `5438b0a`, whose code equals `13428f3`'s) | `runs/16_release_1_5.rst` |
+| 1.5 and 3.1 | `13428f3` | the four port mends: the block with the 1.4 function (`xre_rel15`) and the derivative with the 3.0 function (`xre_slots10_rel31`), each laid out anew in the outline, pins and abstract of its product; the derivative's own checks fail on 1,188 hold buffers on SRAM inputs | SIGNOFF PASS for `xre_rel15` and `xre_slots10_rel31`, 31 checks each (run 82, on a fresh clone of `5438b0a`, whose code equals `13428f3`'s) | `runs/16_release_1_5.rst` |
+| 3.1 | `e3a0dfb` | the derivative of `13428f3` laid out again with its SRAM clock buffers stepped through slower cells, so that its SRAM inputs take 462 hold buffers; same function, pins and abstract, new timing models; the block's layout unchanged | SIGNOFF PASS for `xre_rel15` and `xre_slots10_rel31`, 30 checks each, own checks PASS for both (run 89; lock check alone, run 90) | `runs/17_derivative_sram_hold.rst` |
 
 Every release up to 1.4 and 3.0 carries the first three faults that 1.5
 and 3.1 mend, and releases 1.2, 3.0, 1.3 and 1.4 the fourth (release
@@ -92,8 +98,8 @@ of 1.2, 1.4 and 1.5), the testbench, the constraints of both modes, the
 outlines, the layout to GDS with the manufacturability rules held, the
 hand-off views checked against the layout and committed, the integration
 notes, and releases 1.0 to 1.4 and 3.0. Releases 1.5 and 3.1 are signed
-off with their goals met (runs 79 and 73, and the release run 82); the
-derivative's own checks miss one item (below).
+off with their goals met (runs 79 and 88), and their own checks pass
+every item (runs 81 and 87, and the release run 89).
 Releases 1.2 to 1.5 were reviewed (the design review, sections 3 to 8).
 
 ## Open
@@ -105,10 +111,9 @@ of the release note, sections 5.3, 6.4, 7.4, 8.4, 9.5, 10.5 and 11.4.
   `WATCHDOG` bound fails its stripe and can fail the healthy stripes
   queued behind it on its port (design review, section 8, H1). Holds by
   the engine itself no longer fail any stripe.
-- The derivative's SRAM inputs take 1,188 hold buffers against the
-  project's own limit of 708, so its own checks fail that item: with the
-  pins of release 3.0 kept for a drop-in, its SRAM clock lift stops at
-  one level.
+- The derivative's hold slack is +20.1 ps, 0.1 ps over its goal, and
+  its tree stage reads a derated skew of 77.5 ps against 80 ps on its
+  estimates.
 - The block is 9.6 um2 under its area goal, 0.8 ps over its hold goal
   and 0.55 mW under its power goal, and its derated clock skew at SS is
   79.8 ps against 80 ps, so a later change on it has little room.
@@ -121,7 +126,7 @@ of the release note, sections 5.3, 6.4, 7.4, 8.4, 9.5, 10.5 and 11.4.
   project's own targets and by the planted faults. Sign-off's DRC deck
   reads a sample of the die at each run, and the slow and fast corners
   share their wire parasitics, because ASAP7 has one set of RC rules.
-- Mutants 11, 22, 91, 96 and 105 of the block and 25, 91, 96 and 104 of the derivative survive. Scan flops are RVT where the plan has LVT flops.
+- Mutants 11, 22, 91, 96 and 105 of the block and 12, 23, 25, 91, 96 and 104 of the derivative survive. Scan flops are RVT where the plan has LVT flops.
 
 ## Use
 
